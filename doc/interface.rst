@@ -125,7 +125,7 @@ Each lane N has these ports, all timed on ``rx_fclkN``.
        start, ``mark[4d+2]`` TLP end, ``mark[4d+3]`` parity
    * - ``rx_laneN_valid``
      - 1
-     - the word is written into the lane FIFO on this rising edge
+     - the word is a beat word to be kept
 
 Data and marks are launched on the rising edge of ``rx_fclkN`` and are valid
 at the pins from 100 ps to 450 ps after it. They are captured on the next
@@ -146,10 +146,12 @@ with no TLP counted). A beat may hold up to four TLP starts at any dword.
 
 A dword is big-endian: bits ``[31:24]`` are byte 0 of the dword in PCIe order.
 
-Beats are read from the lane FIFOs into ``core_clk`` as 512-bit beats. The
-lane word written on an ``rx_fclkN`` edge is read, at the latest, on the third
-``core_clk`` rising edge after the latest of the four ``rx_fclkN`` edges that
-wrote its beat. That edge is cycle 0 of the latency bound below.
+A lane word launched on one ``rx_fclkN`` edge is captured on the next edge
+and written into the lane FIFO on the edge after that (its write edge). Beats
+are read from the lane FIFOs into ``core_clk`` as 512-bit beats. A beat is
+read, at the latest, on the third ``core_clk`` rising edge after the latest of
+the write edges of its four lane words. That ``core_clk`` edge is cycle 0 of
+the latency bound below.
 
 TLP checks
 ----------
@@ -449,8 +451,9 @@ return 0. Addresses are byte addresses.
      - hclk
      - RO
      - see text
-     - bit 0 ``cr_ready``, bit 1 core in reset, bits 5:2 lane N in reset
-       (bit 2+N), each synchronized into ``hclk``
+     - bit 0 ``cr_ready``, bit 1 core in reset, bits 5:2 lane N held in
+       reset by its own reset or the core reset (bit 2+N), each synchronized
+       into ``hclk``
    * - 0x010
      - ``HDR_LIMIT_P``
      - hclk

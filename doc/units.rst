@@ -61,8 +61,9 @@ Beat merge to receive path
      - mark bits of dword k in ``[4k+3:4k]``
    * - ``beat_flush``
      - 1
-     - one-cycle pulse at the start of a restart: drop the open TLP and all
-       partial state. Never in the same cycle as ``beat_valid``.
+     - one-cycle pulse when a lane reset or an overflow is seen: drop the
+       open TLP and all partial state. Never in the same cycle as
+       ``beat_valid``. A core reset clears that state by itself.
 
 All are registers. ``beat_valid`` is low whenever the core is in reset.
 
@@ -202,7 +203,7 @@ Restart and credits
      - pulse: one lane FIFO overflow
    * - ``restart_active``
      - credit to beat merge
-     - drop every lane word; the merge pulses ``beat_flush`` when it rises
+     - drop every lane word
    * - ``lanes_ok``
      - beat merge to credit
      - every lane out of reset and all FIFO pointers matched for three cycles

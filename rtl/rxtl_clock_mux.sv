@@ -1,0 +1,13 @@
+// Clock select
+
+module rxtl_clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // test_mode is static in each mode, so a plain mux serves
+  assign clk_out = test_mode ? clk_scan : clk_func;
+
+endmodule
