@@ -52,7 +52,8 @@ at least its minimum length, with the clocks it names running.
    * - ``core_rst_n``
      - 20 ns, with ``core_clk``, ``hclk`` and every ``rx_fclkN`` running
      - every ``core_clk`` register: queues, payload pointers, error counters,
-       error log, credit counters. Both pointers of all four lane FIFOs.
+       error log. Both pointers of all four lane FIFOs. The credit counters
+       keep their value, and the restart sets them.
    * - ``rx_rstN_n``
      - 10 ns, with ``rx_fclkN`` and ``core_clk`` running
      - lane N's capture flops and both pointers of lane N's FIFO
@@ -76,9 +77,12 @@ A reset of one domain alone has these effects:
   core keeps running with the limits it loaded at its last restart. An AHB
   access in progress is abandoned, and no core register is written by it.
 
-A transfer is never accepted by logic that is in reset. The first AHB access
-after a reset ends may start in the first ``hclk`` cycle after ``hresetn``
-rises, and it completes normally.
+A transfer is never accepted by logic that is in reset. ``ahb_hreadyout`` is
+low while the slave is in reset, which lasts until two ``hclk`` cycles after
+``hresetn`` rises. The first AHB access after a reset may start in the first
+``hclk`` cycle after ``hresetn`` rises, and it completes normally after wait
+states. A core register access that starts within four ``hclk`` cycles after
+``core_rst_n`` rises can still see the core in reset and end with ERROR.
 
 Restart
 ~~~~~~~
@@ -424,8 +428,8 @@ unmapped address, or that a register refuses gets the two-cycle ERROR
 response and has no effect. ``ahb_hrdata`` is zero in every cycle in which no
 read data is returned.
 
-Registers in the ``hclk`` domain answer with no wait state and work while the
-core is in reset. Core registers are reached through a request and
+Reads of registers in the ``hclk`` domain answer with no wait state, and
+writes to them with one. They work while the core is in reset. Core registers are reached through a request and
 acknowledge handshake between the clocks and answer with wait states. An
 access to a core register while the core is in reset, or that is pending when
 a core reset arrives, ends with an ERROR response. Reads of write-only bits
@@ -553,7 +557,11 @@ Error counting and the log:
   dwords (dwords not received read 0) and its class. When several TLPs are
   dropped in one cycle, the oldest is logged.
 * A write that clears a counter in the same cycle as an increment leaves the
-  counter at the increment.
+  counter at the increment. A write to a core register takes effect after the
+  AHB transfer has completed, within four ``core_clk`` cycles plus one
+  ``hclk`` cycle.
+* Clearing the log also clears ``LOG_HDR0`` to ``LOG_HDR3`` and the class
+  bits.
 
 Test ports
 ----------

@@ -222,8 +222,10 @@ Register handshake
 ------------------
 
 ``rxtl_ahb_regs`` (``hclk``) answers the ``hclk`` registers and passes core
-register accesses to ``rxtl_err_log`` (``core_clk``) by a request toggle,
-with address, write flag and data held until the acknowledge toggle returns
-with read data and an error flag. The core reset state crosses to ``hclk``,
+register accesses to ``rxtl_err_log`` (``core_clk``) by a request toggle
+(``reg_req``), with address, write flag and data held until the acknowledge
+toggle (``reg_ack``) returns with read data and an error flag. A write is
+applied in the core only when a second toggle (``reg_commit``) says that the
+AHB transfer has completed, so that an ``hresetn`` in between writes nothing. The core reset state crosses to ``hclk``,
 and a pending access then ends with ERROR. At the exit of either reset each
 side loads its edge detector from the synchronized toggle of the other.
