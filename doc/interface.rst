@@ -366,13 +366,18 @@ but a test must not rely on that).
    a Cpl TLP with RO set may pass any P TLP, and a Cpl TLP with IDO set may
    pass P TLPs whose ID differs from its own.
 4. P TLPs are never held back by NP or Cpl TLPs.
-5. While some queued TLP may leave under rules 1 to 3 and the ready input of
-   its class is high, at most two cycles in a row pass without a header on
-   ``fab_hdr``.
+5. While some queued TLP is eligible and the ready input of its class is
+   high, at most two cycles in a row pass without a header on ``fab_hdr``,
+   unless 16 headers are already ahead of the payload stream. A TLP is
+   eligible when it is the oldest queued TLP of its class and every P TLP
+   that arrived before it has left, or it is a Cpl with RO set, or it has
+   IDO set and no queued P TLP (older or younger) has the same ID hash.
 
 The exceptions in rules 2 and 3 compare a 4-bit hash of the IDs (the XOR of
-the four nibbles). Two different IDs with the same hash are treated as equal,
-which only delays a TLP.
+the four nibbles of dword 1 bits ``[31:16]``). Two different IDs with the same
+hash are treated as equal, which only delays a TLP. P TLPs that end in the
+same beat as an NP or Cpl TLP but earlier in it count as arriving before it.
+A Cpl with both RO and IDO set is ordered as with RO alone.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~

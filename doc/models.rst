@@ -1,0 +1,314 @@
+Protocol models
+===============
+
+The ordering of TLPs on the fabric ports is the part of rxtl where a wrong
+decision shows up only after a long and unlikely sequence, so it is checked by
+explicit-state model checking before and beside simulation. Two Murphi models
+in ``model/`` cover it. ``ordering.m`` holds the ordering rules themselves and
+shows that they are consistent and that the ID hash is safe. ``pick.m`` holds
+the pick-and-advance pipeline as the design builds it, cycle by cycle, with
+its barriers, satisfied pointers and hash counters. A Python reference model,
+``model/rxtl_ref.py``, gives the TLP behaviour of the whole block for the
+testbench.
+
+Both Murphi models are checked with Rumur. Each model has bad variants,
+selected by a constant, that break one rule on purpose. Every property of the
+models has been seen to fail on one of them, so a passing run means
+something. The rule 3 stop of ``pick.m`` shares its test with rule 2 and was
+reached only through rule 2.
+
+Ordering model
+--------------
+
+``ordering.m`` holds up to four TLPs at once, each of class P, NP or Cpl, with
+RO (Cpl only), IDO (NP and Cpl) and an ID out of three. IDs 1 and 2 have the
+same hash, which models a collision of the 4-bit nibble XOR. TLPs arrive in
+any order into free slots, the fabric toggles each ready input at any time,
+and the block issues any queued TLP that rules 1 to 3 allow, with IDs compared
+by hash, when its class is ready. The model runs without end: a slot is freed
+when the fabric takes the header, so the sequences are unbounded.
+
+The model keeps for each TLP the set of TLPs that arrived before it and are
+still queued. The issued header carries that set, which is the list of TLPs it
+passed, and the fabric checks it against rules 1 to 3 with the true IDs. A
+header for a TLP that is not on the wire is an error. Two invariants complete
+the check:
+
+* Rule 4: the oldest queued P is always allowed to leave.
+* Rule 5: whenever a queued TLP may leave under rules 1 to 3 and its class is
+  ready, the block can issue some TLP.
+
+Pick model
+----------
+
+``pick.m`` is the design's pipeline with a P queue of two entries (pointers
+mod 4, so a barrier can go stale) and NP and Cpl queues of two entries each.
+Each cycle, from the registers of that cycle, the block
+
+* picks one eligible class in round-robin order,
+* checks the entry at each satisfied pointer against the P window and moves
+  the pointer by one if it is satisfied,
+* issues the picked head, updating the hash counters and pointers,
+* registers the three fabric ready inputs, which are free each cycle.
+
+Results written at the same edge are seen by the next pick. An NP or Cpl
+entry stores its barrier, the P tail at its arrival. Eligibility is as in the
+design: P needs a valid entry and ``ready_p``; NP needs ``ready_np`` and a
+satisfied head, or IDO with a hash count of 0; Cpl also accepts RO.
+
+The model keeps ground truth beside the design's fields: for each NP and Cpl
+entry, the number of P entries that arrived before it and are still queued.
+It checks:
+
+* every issued NP or Cpl passes only P entries that rules 2 and 3 allow,
+* each hash counter equals the number of queued P entries with that hash,
+  which also rules out underflow and overflow,
+* a satisfied pointer never passes an entry with an older P still queued,
+* an eligible P waits at most two cycles (rule 4 under round robin),
+* whenever a head may leave and its registered ready input is high, the pick
+  is not empty (rule 5, with no idle cycle at all).
+
+Rule 1 holds by construction, because every queue is a FIFO.
+
+Sizes and results
+-----------------
+
+The runs below used four checker threads on the project machine, with other
+jobs sharing it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Sizes
+     - States
+     - Run time
+     - Result
+   * - ``ordering``
+     - 4 TLPs held, 3 IDs (one hash collision)
+     - 3,929,016
+     - 43 s to 48 s
+     - no error
+   * - ``pick``
+     - P 2, NP 2, Cpl 2 entries, 2 IDs
+     - 4,887,128
+     - 59 s to 66 s
+     - no error
+
+Three TLPs are the fewest at which every finding below shows, and two entries
+per queue are the fewest at which a satisfied pointer can lag its head. Four
+held TLPs and two-entry queues keep each run near one minute.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You should keep these limits in mind when you read a passing run.
+
+* ``ordering.m`` has no cycles. Ready changes and arrivals wait while a header
+  is on the wire, which loses no behaviour because they commute with its take.
+* ``pick.m`` has two IDs without a collision. Collisions are covered in
+  ``ordering.m``.
+* ``pick.m`` limits arrivals per cycle only by queue space (up to six here).
+  This includes every pattern of up to four results per cycle.
+* ``pick.m`` keeps P pointers relative to ``p_head`` and the NP and Cpl
+  queues as shift registers. Only pointer differences enter any comparison,
+  so this changes no outcome.
+* A Cpl with both RO and IDO is left out, because it behaves as RO alone.
+* Neither model covers payloads, credits, restarts, the limit of 16 headers
+  ahead of the payload stream, or the three-cycle window after a ready input
+  falls.
+* The real queues hold 256 entries. The state space of a larger model grows
+  too fast for the run-time budget of five minutes, so larger depths rely on
+  the depth rule below.
+
+Rules for the specification
+---------------------------
+
+Each rule below is a decision that the models forced. The variant that shows
+what goes wrong without it is named in parentheses.
+
+1. Rule 5 is judged with IDs compared by hash. An IDO TLP held by a queued P
+   TLP whose ID differs but has the same hash does not count as able to
+   leave (``ordering_by_id``).
+2. The IDO exception of rules 2 and 3 is taken only while no queued P TLP,
+   older or younger, has the same ID hash. A younger P TLP with the same hash
+   can therefore hold an IDO TLP until every older P TLP has left. The
+   design counts every queued P per hash, and rule 5 as worded now fails
+   against it (``ordering_all_p``, ``pick_strict``).
+3. The barrier of an NP or Cpl TLP covers every P TLP that arrived before it,
+   including P TLPs in lower result slots of the same cycle.
+4. The satisfied pointer is required. Without it, a barrier goes stale after
+   one P queue's worth of further P issues, and a satisfied head then looks
+   unsatisfied (``pick_no_sat``).
+5. The satisfied pointer is checked against the P window of the current
+   cycle and advances by at most one entry per cycle. When the entry it
+   points at leaves, it moves with the head.
+6. No NP or Cpl header queue is deeper than the P header queue, because the
+   barrier carries a single wrap bit and the pointer walks one entry per
+   cycle. With a P queue of 2 and a Cpl queue of 3 entries, the third Cpl
+   goes stale before the pointer reaches it (``pick_deep``).
+7. Round robin gives rule 4 its cycle-level meaning: an eligible P TLP waits
+   at most two cycles for NP and Cpl picks (``pick_priority``).
+8. A Cpl TLP with RO and IDO both set is ordered as RO alone.
+
+Counterexamples and testbench cases
+-----------------------------------
+
+Every counterexample is listed with the testbench case that should be added
+for it. D is the depth of the P header queue in entries, and IDs ``A`` and
+``B`` differ in hash unless stated otherwise. "Ready" refers to the fabric
+ready inputs, each held for as long as the case needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - What the checker found
+     - Testbench case
+   * - ``ordering_ido``, ``pick_ido``
+     - IDO passes a P TLP with the same ID (rule 2 or 3 broken)
+     - Send P(ID A), then NP with IDO and ID A, with ``fab_ready_p`` low
+       and ``fab_ready_np`` high. No NP header may appear until the P has
+       left. Repeat with a Cpl with IDO.
+   * - ``ordering_by_id``
+     - an NP with IDO and ID 2 is held by P(ID 1), although the IDs differ
+     - Send P(ID 0x0011), then NP with IDO and ID 0x0101 (same hash), with
+       ``fab_ready_p`` low and ``fab_ready_np`` high. The NP waits, and the
+       bench must not flag rule 5. Raise ``fab_ready_p``: the P leaves, then
+       the NP.
+   * - ``ordering_all_p``, ``pick_strict``
+     - P(A), NP with IDO and ID B, then P with ID hash of B: the NP may
+       leave under rule 2 as worded, but the design holds it
+     - Send that sequence with ``fab_ready_p`` low and ``fab_ready_np``
+       high. The NP waits while both P TLPs are queued. Raise
+       ``fab_ready_p``: the NP may leave as soon as P(A) has left.
+   * - ``ordering_p_waits``
+     - a P behind an NP is held (rule 4 broken)
+     - Send NP, then P, with ``fab_ready_np`` low and ``fab_ready_p`` high.
+       The P header must appear.
+   * - ``ordering_np_fifo``
+     - an NP with IDO passes an older NP held by a P (rule 1 broken)
+     - Send P(A), NP(A), then NP with IDO and ID B, with ``fab_ready_p`` low
+       and ``fab_ready_np`` high. No NP header may appear until the P has
+       left, and then NP(A) leaves first.
+   * - ``pick_no_sat``
+     - an NP that arrived while no P was queued looks unsatisfied after two
+       P issues with the P queue full
+     - Queue one NP while no P is queued, hold ``fab_ready_np`` low, and
+       pass at least D P TLPs with ``fab_ready_p`` high. Keep the P queue
+       full, drop ``fab_ready_p`` and raise ``fab_ready_np``. The NP header
+       must appear. Repeat with the NP behind one P, and with a Cpl.
+   * - ``pick_deep``
+     - with three Cpl entries and two P entries, the third Cpl goes stale
+       before the satisfied pointer reaches it
+     - Fill the NP header queue while no P is queued, hold ``fab_ready_np``
+       low, and pass at least D P TLPs. Keep the P queue full, drop
+       ``fab_ready_p`` and raise ``fab_ready_np``. Every NP must leave with
+       no idle cycle. Repeat with Cpl.
+   * - ``pick_priority``
+     - with fixed priority NP, Cpl, P, an eligible P waits forever
+     - Keep all three queues busy with every ready input high. A P header
+       must appear at least every third cycle.
+   * - ``pick_window``
+     - a pointer check one entry late passes an NP whose older P is still
+       queued
+     - Send P and NP in one beat, P in the lower slot, with ``fab_ready_p``
+       low and ``fab_ready_np`` high: no NP header. Send NP and P in one
+       beat, NP first: the NP leaves.
+   * - ``pick_count``
+     - a P issue that does not decrement its hash count leaves the count
+       wrong
+     - Fill the P queue with D P TLPs of one ID hash, drain it, then send
+       P(A) and an NP with IDO and ID B of that hash. The NP must leave
+       while P(A) is held by ``fab_ready_p`` low.
+   * - ``ordering_wire``
+     - the block issues a TLP without marking it issued
+     - None. This checks the model itself.
+
+The traces are written to ``build/model/<variant>.trace``. Rumur runs four
+threads, so the steps of a trace can differ from run to run. The property that
+fails is the same every time.
+
+Running the models
+------------------
+
+You need Rumur (``apt-get install rumur``). Run ``make model`` from the top,
+or call the model Makefile directly:
+
+.. code-block:: sh
+
+   make -C model            # ordering and pick, about two minutes
+   make -C model bad        # every bad variant, under one minute
+   make -C model pick_deep  # one variant
+
+Rumur output, the compiled checkers, logs and traces are written to
+``build/model/``. The generated C is compiled with ``-O2 -mcx16``, and every
+checker is limited to four threads and 300 s. A model passes only when its log
+says ``No error found`` over at least 1000 states. A bad variant passes only
+when its checker stops on the expected property. If a constant edit does not
+apply, the target fails.
+
+Python reference model
+----------------------
+
+``model/rxtl_ref.py`` follows interface.rst at the level of TLPs and uses the
+standard library of Python 3.11 only. It parses 16-dword beats with their mark
+bits into TLPs and gives each TLP one verdict: parity, malformed, ecrc,
+poisoned or accepted, in that order of priority. It computes the ECRC, the
+class and data credits of every TLP, the 16-bit saturating error counters and
+the error log, and it keeps per-class queues of accepted TLPs with headers as
+``fab_hdr`` carries them and payloads split into ``fab_data`` quads. Three
+functions serve the testbench. ``check_order`` reports the first violation of
+rules 1 to 3 in a sequence of issued headers. ``pack_beats`` packs TLPs into
+beats with two gap dwords before each TLP, optional extra gap dwords and at
+most four starts per beat, and ``beat_to_lanes`` splits a beat into the four
+lane words.
+
+Where interface.rst leaves a detail open, the model makes these choices:
+
+* A gap inside a TLP marks it malformed, and the TLP still ends at its end
+  mark.
+* A valid dword outside a TLP with no start mark is ignored, like a stray
+  end.
+* The header of any TLP, even one not in the table, is 3 dwords plus
+  Fmt[0]. Header dwords that were not received, or that lie past the header,
+  read 0 in the log.
+* A TLP dropped at a restart frees its credits but is not counted and not
+  logged.
+* The Length field of a TLP without payload is not checked.
+
+Run the tests with ``python3 tests/test_ref.py`` or ``python3 -m pytest
+tests/test_ref.py``. The ECRC is compared with a bit-serial CRC in the test,
+with ``zlib`` through bit reversal, and with the catalogue check value of
+CRC-32/BZIP2 (0xFC891918 over ``123456789``), which uses the same
+polynomial, preset and complement without reflection.
+
+Single-TLP cases
+~~~~~~~~~~~~~~~~
+
+``model/gen_cases.py`` writes ``tests/cases/ref_tlps.hex`` for the top-level
+testbench, and ``python3 model/gen_cases.py --check`` tells whether the file
+is up to date. The file has a comment line, then one hex word per line, which
+``$readmemh`` reads. Each TLP is a control word followed by its dwords, and a
+control word of 0 ends the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control bits
+     - Meaning
+   * - ``[15:0]``
+     - dword count n of the TLP
+   * - ``[19:16]``
+     - expected error class, one-hot: bit 16 malformed, 17 ecrc, 18 parity,
+       19 poisoned, all 0 for an accepted TLP
+   * - ``[20]``
+     - send every dword of the TLP with wrong parity
+
+The 63 cases are every TLP kind of the table with and without ECRC, five
+corrupted ECRCs, four poisoned TLPs, five Fmt and Type codes not in the table,
+three payload lengths out of range (one of them Length 0, a TLP of 1028
+dwords), three IO or configuration writes with Length not 1, six dword count
+mismatches, six TLPs with bad parity over other errors, and three cases of
+priority between malformed, ecrc and poisoned. The generator checks each
+expected class against the reference model before it writes the file.
