@@ -373,6 +373,12 @@ but a test must not rely on that).
    that arrived before it has left, or it is a Cpl with RO set, or it has
    IDO set and no queued P TLP (older or younger) has the same ID hash.
 
+   NP TLPs that arrive with no P TLP between them form a group, and so do
+   Cpl TLPs. While 16 groups of a class are queued, a TLP that would start
+   another group joins the youngest group instead. From then on, the P TLPs
+   that arrived before any TLP of that group include every P TLP that
+   arrived before the TLP that joined it last.
+
 The exceptions in rules 2 and 3 compare a 4-bit hash of the IDs (the XOR of
 the four nibbles of dword 1 bits ``[31:16]``). Two different IDs with the same
 hash are treated as equal, which only delays a TLP. P TLPs that end in the

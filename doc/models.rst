@@ -14,8 +14,7 @@ testbench.
 Both Murphi models are checked with Rumur. Each model has bad variants,
 selected by a constant, that break one rule on purpose. Every property of the
 models has been seen to fail on one of them, so a passing run means
-something. The rule 3 stop of ``pick.m`` shares its test with rule 2 and was
-reached only through rule 2.
+something.
 
 Ordering model
 --------------
@@ -42,31 +41,47 @@ Pick model
 ----------
 
 ``pick.m`` is the design's pipeline with a P queue of two entries (pointers
-mod 4, so a barrier can go stale) and NP and Cpl queues of two entries each.
-Each cycle, from the registers of that cycle, the block
+mod 4, so a barrier can go stale), an NP queue of three entries and a Cpl
+queue of one entry. Each class has a run table of two runs, so the third NP
+group merges. Each cycle, from the registers of that cycle, the block
 
 * picks one eligible class in round-robin order,
-* checks the entry at each satisfied pointer against the P window and moves
-  the pointer by one if it is satisfied,
-* issues the picked head, updating the hash counters and pointers,
+* checks the run at each satisfied pointer against the P window and moves
+  the pointer by one run if it is satisfied,
+* issues the picked head, updating the hash counters, the runs and the
+  pointers,
 * registers the three fabric ready inputs, which are free each cycle.
 
-Results written at the same edge are seen by the next pick. An NP or Cpl
-entry stores its barrier, the P tail at its arrival. Eligibility is as in the
-design: P needs a valid entry and ``ready_p``; NP needs ``ready_np`` and a
-satisfied head, or IDO with a hash count of 0; Cpl also accepts RO.
+Results written at the same edge are seen by the next pick. A run holds its
+barrier (the P tail at the arrival of its first entry), its size and a
+satisfied bit. An arriving NP or Cpl entry joins the last run when no P has
+arrived since the barrier of that run was set. Otherwise it opens a new run,
+or joins the last run and raises its barrier to the P tail when the table
+was full at the start of the cycle. A run that retired at the same edge still
+counts as the last run and still takes its slot, as in the design. A pop
+shrinks the first run and retires it when it is empty. The design stores
+the queue index of the last entry of a run instead of its size, which gives
+the same retire test.
 
-The model keeps ground truth beside the design's fields: for each NP and Cpl
-entry, the number of P entries that arrived before it and are still queued.
-It checks:
+Eligibility is as in the design. P needs a valid entry and ``ready_p``. NP
+needs ``ready_np`` and a satisfied first run, or IDO with a hash count of 0.
+Cpl also accepts RO.
+
+The model keeps ground truth beside the design's fields. Each NP and Cpl
+entry counts the P entries that arrived before it and are still queued, and
+each run counts them for the entry that set its barrier, so a merge adds the
+P entries that interface.rst allows it to add. The model checks that
 
 * every issued NP or Cpl passes only P entries that rules 2 and 3 allow,
+  judged with the count of the entry,
 * each hash counter equals the number of queued P entries with that hash,
   which also rules out underflow and overflow,
-* a satisfied pointer never passes an entry with an older P still queued,
+* the run sizes add up to the queue,
+* a satisfied pointer never passes a run with an older P still queued,
 * an eligible P waits at most two cycles (rule 4 under round robin),
 * whenever a head may leave and its registered ready input is high, the pick
-  is not empty (rule 5, with no idle cycle at all).
+  is not empty (rule 5 with the count of the first run, with no idle cycle
+  at all).
 
 Rule 1 holds by construction, because every queue is a FIFO.
 
@@ -90,14 +105,16 @@ jobs sharing it.
      - 43 s to 48 s
      - no error
    * - ``pick``
-     - P 2, NP 2, Cpl 2 entries, 2 IDs
-     - 4,887,128
-     - 59 s to 66 s
+     - P 2, NP 3, Cpl 1 entries, 2 runs per class, 2 IDs
+     - 4,325,824
+     - 63 s
      - no error
 
-Three TLPs are the fewest at which every finding below shows, and two entries
-per queue are the fewest at which a satisfied pointer can lag its head. Four
-held TLPs and two-entry queues keep each run near one minute.
+Three TLPs are the fewest at which every finding below shows, and three NP
+entries are the fewest at which a group merges into a table of two runs. A
+Cpl queue of two entries as well was still running after 300 s at 43
+million states, so the Cpl queue holds one entry. The run logic is the same
+for both classes, and the Cpl queue is there for RO.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,16 +127,18 @@ You should keep these limits in mind when you read a passing run.
   ``ordering.m``.
 * ``pick.m`` limits arrivals per cycle only by queue space (up to six here).
   This includes every pattern of up to four results per cycle.
-* ``pick.m`` keeps P pointers relative to ``p_head`` and the NP and Cpl
-  queues as shift registers. Only pointer differences enter any comparison,
-  so this changes no outcome.
+* ``pick.m`` keeps P pointers relative to ``p_head``, and the NP and Cpl
+  queues and their run tables as shift registers. Only pointer differences
+  enter any comparison, so this changes no outcome.
+* ``pick.m`` fixes the ID of an NP or Cpl without IDO at 0, because such an
+  ID is never compared.
 * A Cpl with both RO and IDO is left out, because it behaves as RO alone.
 * Neither model covers payloads, credits, restarts, the limit of 16 headers
   ahead of the payload stream, or the three-cycle window after a ready input
   falls.
-* The real queues hold 256 entries. The state space of a larger model grows
-  too fast for the run-time budget of five minutes, so larger depths rely on
-  the depth rule below.
+* The real queues hold 256 entries and 16 runs per class. The state space
+  of a larger model grows too fast for the run-time budget of five minutes,
+  so larger depths rely on rule 6 below.
 
 Rules for the specification
 ---------------------------
@@ -141,15 +160,20 @@ what goes wrong without it is named in parentheses.
    one P queue's worth of further P issues, and a satisfied head then looks
    unsatisfied (``pick_no_sat``).
 5. The satisfied pointer is checked against the P window of the current
-   cycle and advances by at most one entry per cycle. When the entry it
-   points at leaves, it moves with the head.
-6. No NP or Cpl header queue is deeper than the P header queue, because the
-   barrier carries a single wrap bit and the pointer walks one entry per
-   cycle. With a P queue of 2 and a Cpl queue of 3 entries, the third Cpl
-   goes stale before the pointer reaches it (``pick_deep``).
-7. Round robin gives rule 4 its cycle-level meaning: an eligible P TLP waits
+   cycle and advances by at most one run per cycle. When the run it points
+   at retires, it moves with the head.
+6. The run table may hold more runs than the P queue holds entries. Runs
+   have distinct barriers, so at most one run becomes satisfied per P issue,
+   and a run that is satisfied when it opens has no P queued ahead of it.
+   The pointer is therefore never more than one run behind. With three runs
+   per class against a P queue of 2, ``pick_deep`` finds no error (385,440
+   states).
+7. A merge raises the barrier of the last run to the P tail and clears its
+   satisfied bit. Without that, the pointer marks the run satisfied while the
+   P ahead of its newest entry is queued (``pick_merge``).
+8. Round robin gives rule 4 its cycle-level meaning. An eligible P TLP waits
    at most two cycles for NP and Cpl picks (``pick_priority``).
-8. A Cpl TLP with RO and IDO both set is ordered as RO alone.
+9. A Cpl TLP with RO and IDO both set is ordered as RO alone.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -199,18 +223,26 @@ ready inputs, each held for as long as the case needs.
        full, drop ``fab_ready_p`` and raise ``fab_ready_np``. The NP header
        must appear. Repeat with the NP behind one P, and with a Cpl.
    * - ``pick_deep``
-     - with three Cpl entries and two P entries, the third Cpl goes stale
-       before the satisfied pointer reaches it
-     - Fill the NP header queue while no P is queued, hold ``fab_ready_np``
-       low, and pass at least D P TLPs. Keep the P queue full, drop
-       ``fab_ready_p`` and raise ``fab_ready_np``. Every NP must leave with
-       no idle cycle. Repeat with Cpl.
+     - no error with three runs per class and two P entries (rule 6), so
+       ``make bad`` reports this variant as failed
+     - Queue four NP runs and four Cpl runs, one P between runs, hold
+       ``fab_ready_np`` and ``fab_ready_cpl`` low, and pass at least 4D P
+       TLPs. Hold 20 P TLPs and raise both ready inputs. Every run must
+       leave with no idle cycle.
+   * - ``pick_merge``
+     - a merge that keeps the old barrier lets the pointer mark the merged
+       run satisfied while the P ahead of its newest NP is queued. With the
+       pointer check taken out, that NP passes the P (rule 2).
+     - Hold every ready input low and send 16 groups, each a P and an NP.
+       Let the P TLPs drain, then send a P and an NP and raise
+       ``fab_ready_np``. The NP of group 16 and the new NP must wait until
+       the new P has left.
    * - ``pick_priority``
      - with fixed priority NP, Cpl, P, an eligible P waits forever
      - Keep all three queues busy with every ready input high. A P header
        must appear at least every third cycle.
    * - ``pick_window``
-     - a pointer check one entry late passes an NP whose older P is still
+     - a pointer check one run late passes an NP whose older P is still
        queued
      - Send P and NP in one beat, P in the lower slot, with ``fab_ready_p``
        low and ``fab_ready_np`` high: no NP header. Send NP and P in one

@@ -12,7 +12,7 @@ TIME_LIMIT := 300
 GOOD := ordering pick
 BAD := ordering_ido ordering_p_waits ordering_all_p ordering_by_id \
        ordering_np_fifo ordering_wire \
-       pick_no_sat pick_ido pick_strict pick_deep \
+       pick_no_sat pick_ido pick_strict pick_merge \
        pick_count pick_window pick_priority
 
 # variants: source, constant edits, expected failure
@@ -55,10 +55,10 @@ SOURCE_pick_strict := pick.m
 EDIT_pick_strict := s/^  STRICT : 0;/  STRICT : 1;/
 EXPECT_pick_strict := rule 5: 
 
-# IDs play no part in this one, and one ID keeps it to seconds
-SOURCE_pick_deep := pick.m
-EDIT_pick_deep := s/^  Q_DEPTH : 2;/  Q_DEPTH : 3;/;s/^  IDS : 2;/  IDS : 1;/
-EXPECT_pick_deep := rule 5: 
+# merge into a full run ring without raising its barrier
+SOURCE_pick_merge := pick.m
+EDIT_pick_merge := s/^  VARIANT : 0;/  VARIANT : 6;/
+EXPECT_pick_merge := satisfied pointer passes
 
 SOURCE_pick_count := pick.m
 EDIT_pick_count := s/^  VARIANT : 0;/  VARIANT : 3;/

@@ -2,12 +2,15 @@
 
 const
   P_DEPTH : 2;
+  NP_DEPTH : 3;
+  CPL_DEPTH : 1;
+  -- runs per class
   Q_DEPTH : 2;
   IDS : 2;
 
   -- 0 design, 1 no satisfied pointer, 2 IDO ignores the hash count,
-  -- 3 P issue keeps its hash count, 4 pointer check one entry late,
-  -- 5 fixed priority NP, Cpl, P
+  -- 3 P issue keeps its hash count, 4 pointer check one run late,
+  -- 5 fixed priority NP, Cpl, P, 6 merge without raising the barrier
   VARIANT : 0;
 
   -- 1 judges rule 5 against older P TLPs only
@@ -26,27 +29,46 @@ type
   pptr_t : 0..2*P_DEPTH-1;
   pcount_t : 0..P_DEPTH;
   pslot_t : 0..P_DEPTH-1;
-  qslot_t : 0..Q_DEPTH-1;
-  qcount_t : 0..Q_DEPTH;
+  qslot_t : 0..NP_DEPTH-1;
+  qcount_t : 0..NP_DEPTH;
+  rslot_t : 0..Q_DEPTH-1;
+  rcount_t : 0..Q_DEPTH;
 
   -- NP or Cpl entry. Older is ground truth kept by the model alone: the
   -- number of P entries that arrived before this one and are still queued.
   -- Because P leaves in order, they are the first older entries of the P
-  -- queue. An entry that the satisfied pointer has passed is undefined.
+  -- queue.
   entry_t : record
     id : id_t;
     ido : boolean;
     ro : boolean;
-    barrier : pptr_t;
     older : pcount_t;
   end;
 
-  -- Entry 0 is the head. Known is the satisfied pointer u counted from the
-  -- head, so entries 0 to known-1 are known satisfied.
+  -- Run of entries with one barrier. Bound is ground truth for rule 5: the
+  -- queued P entries older than the entry that set the barrier, so it
+  -- counts the P entries that a merge adds. A satisfied run drops its
+  -- barrier.
+  run_t : record
+    barrier : pptr_t;
+    bound : pcount_t;
+    size : 1..NP_DEPTH;
+    sat : boolean;
+  end;
+
+  -- Entry 0 and run 0 are the heads. Check is the satisfied pointer
+  -- counted from run 0, so runs 0 to check-1 are satisfied. Same tells
+  -- that no P arrived since the barrier of the last run was set. Lapsed
+  -- records a run that retired at this edge (1 unsatisfied, 2 satisfied),
+  -- because the design still counts its slot and can still join it.
   queue_t : record
     entry : array [qslot_t] of entry_t;
     count : qcount_t;
-    known : qcount_t;
+    run : array [rslot_t] of run_t;
+    runs : rcount_t;
+    check : rcount_t;
+    same : boolean;
+    lapsed : 0..2;
   end;
 
 var
@@ -76,6 +98,14 @@ begin
   return value % (2 * P_DEPTH);
 end;
 
+function depth(c : class_t) : qcount_t;
+begin
+  if c = CPL then
+    return CPL_DEPTH;
+  end;
+  return NP_DEPTH;
+end;
+
 -- P entry at barrier-1 is outside the window [p_head, p_tail)
 function fresh(barrier : pptr_t) : boolean;
 begin
@@ -84,10 +114,12 @@ end;
 
 function head_satisfied(c : class_t) : boolean;
 begin
-  if VARIANT != 1 & queue[c].known > 0 then
-    return true;
+  alias head : queue[c].run[0] do
+    if VARIANT != 1 & head.sat then
+      return true;
+    end;
+    return fresh(head.barrier);
   end;
-  return fresh(queue[c].entry[0].barrier);
 end;
 
 function eligible(c : class_t) : boolean;
@@ -138,16 +170,9 @@ begin
   return NONE;
 end;
 
-function older_of(c : class_t) : pcount_t;
-begin
-  if queue[c].known > 0 then
-    return 0;
-  end;
-  return queue[c].entry[0].older;
-end;
-
--- rules 2 and 3 for the head, with IDs compared by hash. Without STRICT the
--- IDO exception also needs every younger P to differ, as the design does.
+-- rules 2 and 3 for the head, with IDs compared by hash and the older P
+-- entries that merges add. Without STRICT the IDO exception also needs
+-- every younger P to differ, as the design does.
 function may_leave(c : class_t) : boolean;
 var
   older : pcount_t;
@@ -158,7 +183,7 @@ begin
   if queue[c].count = 0 then
     return false;
   end;
-  older := older_of(c);
+  older := queue[c].run[0].bound;
   alias head : queue[c].entry[0] do
     if older = 0 | (c = CPL & head.ro) then
       return true;
@@ -189,14 +214,25 @@ begin
   return total;
 end;
 
-procedure check_passed(c : class_t);
+function run_total(c : class_t) : 0..Q_DEPTH*NP_DEPTH;
 var
-  older : pcount_t;
+  total : 0..Q_DEPTH*NP_DEPTH;
 begin
-  older := older_of(c);
+  total := 0;
+  for r : rslot_t do
+    if r < queue[c].runs then
+      total := total + queue[c].run[r].size;
+    end;
+  end;
+  return total;
+end;
+
+-- rules 2 and 3 against the true older P entries of the head
+procedure check_passed(c : class_t);
+begin
   alias head : queue[c].entry[0] do
     for i : pslot_t do
-      if i < older then
+      if i < head.older then
         if !(c = CPL & head.ro) & !(head.ido & p_id[i] != head.id) then
           if c = NP then
             error "rule 2: NP passed an older P";
@@ -225,13 +261,18 @@ begin
 
   for c : NP..CPL do
     for j : qslot_t do
-      if j < queue[c].count then
-        alias e : queue[c].entry[j] do
-          if !isundefined(e.barrier) then
-            e.barrier := wrap(e.barrier + 2 * P_DEPTH - 1);
+      if j < queue[c].count & queue[c].entry[j].older > 0 then
+        queue[c].entry[j].older := queue[c].entry[j].older - 1;
+      end;
+    end;
+    for r : rslot_t do
+      if r < queue[c].runs then
+        alias run : queue[c].run[r] do
+          if !isundefined(run.barrier) then
+            run.barrier := wrap(run.barrier + 2 * P_DEPTH - 1);
           end;
-          if !isundefined(e.older) & e.older > 0 then
-            e.older := e.older - 1;
+          if run.bound > 0 then
+            run.bound := run.bound - 1;
           end;
         end;
       end;
@@ -239,15 +280,38 @@ begin
   end;
 end;
 
+-- pop the head entry and retire its run when it was the last one
 procedure pop(c : class_t);
 begin
-  for j : qslot_t do
-    if j + 1 < queue[c].count then
-      queue[c].entry[j] := queue[c].entry[j + 1];
+  alias q : queue[c] do
+    for j : qslot_t do
+      if j + 1 < q.count then
+        q.entry[j] := q.entry[j + 1];
+      end;
+    end;
+    undefine q.entry[q.count - 1];
+    q.count := q.count - 1;
+
+    if q.run[0].size > 1 then
+      q.run[0].size := q.run[0].size - 1;
+    else
+      if q.run[0].sat then
+        q.lapsed := 2;
+      else
+        q.lapsed := 1;
+      end;
+      for r : rslot_t do
+        if r + 1 < q.runs then
+          q.run[r] := q.run[r + 1];
+        end;
+      end;
+      undefine q.run[q.runs - 1];
+      q.runs := q.runs - 1;
+      if q.check > 0 then
+        q.check := q.check - 1;
+      end;
     end;
   end;
-  undefine queue[c].entry[queue[c].count - 1];
-  queue[c].count := queue[c].count - 1;
 end;
 
 startstate
@@ -260,7 +324,11 @@ begin
   for c : NP..CPL do
     undefine queue[c].entry;
     queue[c].count := 0;
-    queue[c].known := 0;
+    undefine queue[c].run;
+    queue[c].runs := 0;
+    queue[c].check := 0;
+    queue[c].same := false;
+    queue[c].lapsed := 0;
   end;
   for c : class_t do
     ready[c] := false;
@@ -292,14 +360,15 @@ ruleset ready_p : boolean; ready_np : boolean; ready_cpl : boolean do
       p_wait := 0;
     end;
 
-    -- check the entry at the satisfied pointer
+    -- check the run at the satisfied pointer
     for c : NP..CPL do
+      queue[c].lapsed := 0;
       advance[c] := false;
-      if VARIANT != 1 & queue[c].known < queue[c].count then
-        alias e : queue[c].entry[queue[c].known] do
-          if fresh(e.barrier) | (VARIANT = 4 & e.barrier >= p_count) then
-            if e.older != 0 then
-              error "satisfied pointer passes an unsatisfied entry";
+      if VARIANT != 1 & queue[c].check < queue[c].runs then
+        alias run : queue[c].run[queue[c].check] do
+          if fresh(run.barrier) | (VARIANT = 4 & run.barrier >= p_count) then
+            if run.bound != 0 then
+              error "satisfied pointer passes an unsatisfied run";
             end;
             advance[c] := true;
           end;
@@ -307,28 +376,28 @@ ruleset ready_p : boolean; ready_np : boolean; ready_cpl : boolean do
       end;
     end;
 
-    -- issue
+    -- issue, and drop the test of a run that retired at the pointer
     if pick = P then
       issue_p();
     elsif pick != NONE then
       check_passed(pick);
+      if queue[pick].run[0].size = 1 & queue[pick].check = 0 then
+        advance[pick] := false;
+      end;
       pop(pick);
     end;
     if pick != NONE then
       last := pick;
     end;
 
-    -- move the satisfied pointers and drop what they passed
+    -- latch the satisfied bits
     for c : NP..CPL do
-      if advance[c] & pick = c then
-        if queue[c].known > 0 then
-          undefine queue[c].entry[queue[c].known - 1];
+      if advance[c] then
+        alias run : queue[c].run[queue[c].check] do
+          run.sat := true;
+          undefine run.barrier;
         end;
-      elsif advance[c] then
-        undefine queue[c].entry[queue[c].known];
-        queue[c].known := queue[c].known + 1;
-      elsif pick = c & queue[c].known > 0 then
-        queue[c].known := queue[c].known - 1;
+        queue[c].check := queue[c].check + 1;
       end;
     end;
 
@@ -340,7 +409,8 @@ end;
 
 -- Results of the receive path, in slot order. Arrivals per cycle are
 -- limited by queue space only, which covers the four of the design. A Cpl
--- with RO and IDO behaves as RO alone and is left out.
+-- with RO and IDO behaves as RO alone and is left out. The ID of an NP or
+-- Cpl without IDO is never compared, so it is fixed at 0.
 ruleset id : id_t do
   rule "P arrives"
     p_count < P_DEPTH
@@ -349,28 +419,78 @@ ruleset id : id_t do
     hash_count[hash(id)] := hash_count[hash(id)] + 1;
     p_id[p_count] := id;
     p_count := p_count + 1;
+    for c : NP..CPL do
+      queue[c].same := false;
+    end;
   end;
 end;
 
+-- An entry joins the last run when no P arrived since its barrier was set,
+-- and a run that retired at this edge still counts as the last run. When
+-- the table was full at the start of the cycle, the entry joins the last
+-- run and raises its barrier.
 ruleset c : NP..CPL; id : id_t; ido : boolean; ro : boolean do
   rule "NP or Cpl arrives"
-    queue[c].count < Q_DEPTH & (c = CPL | !ro) & !(ro & ido)
+    queue[c].count < depth(c) & (c = CPL | !ro) & !(ro & ido) & (ido | id = 0)
   ==>
   begin
-    alias e : queue[c].entry[queue[c].count] do
-      e.id := id;
-      e.ido := ido;
-      e.ro := ro;
-      e.barrier := p_count;
-      e.older := p_count;
+    alias q : queue[c] do
+      alias e : q.entry[q.count] do
+        e.id := id;
+        e.ido := ido;
+        e.ro := ro;
+        e.older := p_count;
+      end;
+      q.count := q.count + 1;
+
+      if q.runs = 0 & q.lapsed != 0 & q.same then
+        q.run[0].bound := p_count;
+        q.run[0].size := 1;
+        if q.lapsed = 2 then
+          q.run[0].sat := true;
+          q.check := 1;
+        else
+          q.run[0].barrier := p_count;
+          q.run[0].sat := false;
+        end;
+        q.runs := 1;
+        q.lapsed := 0;
+      elsif q.runs > 0 & q.same then
+        q.run[q.runs - 1].size := q.run[q.runs - 1].size + 1;
+      elsif q.runs + (q.lapsed != 0 ? 1 : 0) = Q_DEPTH then
+        alias run : q.run[q.runs - 1] do
+          run.size := run.size + 1;
+          run.bound := p_count;
+          if VARIANT != 6 then
+            run.barrier := p_count;
+            run.sat := false;
+            if q.check = q.runs then
+              q.check := q.runs - 1;
+            end;
+          end;
+        end;
+      else
+        alias run : q.run[q.runs] do
+          run.barrier := p_count;
+          run.bound := p_count;
+          run.size := 1;
+          run.sat := false;
+        end;
+        q.runs := q.runs + 1;
+      end;
+      q.same := true;
     end;
-    queue[c].count := queue[c].count + 1;
   end;
 end;
 
 invariant "hash counts match the P queue"
   forall h : hash_t do
     hash_count[h] = queued_with_hash(h)
+  end;
+
+invariant "run sizes match the queue"
+  forall c : NP..CPL do
+    queue[c].count = run_total(c)
   end;
 
 invariant "rule 5: a ready TLP that may leave is picked"

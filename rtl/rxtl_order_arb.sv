@@ -71,7 +71,6 @@ module rxtl_order_arb (
   logic [8:0] p_head;
   logic [8:0] p_tail;
   logic [8:0] p_count;
-  logic [8:0] p_mark [4];
 
   always_comb begin
     p_before[0] = 3'd0;
@@ -80,9 +79,6 @@ module rxtl_order_arb (
     end
     p_head = head_ptr[8:0];
     p_tail = tail_ptr[8:0];
-    for (int k = 0; k < 4; k++) begin
-      p_mark[k] = p_tail + 9'(p_before[k]);
-    end
   end
 
   // Queued P entries, so that the window test needs no subtraction of
@@ -131,93 +127,243 @@ module rxtl_order_arb (
   end
 
   // ordering state of NP (x = 0) and Cpl (x = 1)
-  // Each entry keeps the P tail at its arrival as its barrier. The entry is
-  // satisfied when P entry barrier - 1 has left the window [p_head, p_tail),
-  // that is when (barrier - 1 - p_head) mod 512 >= p_count.
-  logic [8:0] barrier [2][256];
+  // Barriers never decrease along a queue, so each class keeps them run
+  // length coded in a ring of 16 runs. A run holds the P tail at the arrival
+  // of its first entry as its barrier, the queue index of its last entry and
+  // a satisfied bit. The index stands in for a count of entries, so that a
+  // pop writes nothing and the first run retires when its last entry is
+  // popped. A run is satisfied when P entry barrier - 1 has left the window
+  // [p_head, p_tail), that is when (barrier - 1 - p_head) mod 512 >= p_count.
+  localparam int RUNS = 16;
+
   logic [8:0] gap [2];
-  logic [8:0] satisfied [2];
   logic       known [2];
 
   for (genvar x = 0; x < 2; x++) begin : g_order
     localparam int C = x + 1;
 
-    logic [3:0] arrive;
-    logic [8:0] tail;
-    logic [8:0] head;
-    logic [1:0] offset [4];
-    logic [2:0] arrivals;
-    logic [8:0] lane_mark [4];
-    logic [255:0] at_tail;
-    logic [7:0] head_next;
-    logic [8:0] mark_head;
-    logic [8:0] mark_next;
-    logic [8:0] mark_check;
-    logic [8:0] lag;
-    logic       behind;
-    logic [10:0] check_sum;
-    logic       check_above;
-    logic       check_fresh;
-    logic       advance;
-    logic [8:0] lead;
-    logic       known_same;
-    logic       known_pop;
-    logic       known_step;
+    logic [8:0]      run_barrier [RUNS];
+    logic [7:0]      run_end [RUNS];
+    logic [RUNS-1:0] run_valid;
+    logic [RUNS-1:0] run_sat;
+    logic [3:0]      first_run;
+    logic [3:0]      second_run;
+    logic [3:0]      last_run;
+    logic [3:0]      check_run;
+    logic            same;
 
-    // place arrivals
+    logic [3:0] arrive;
+    logic [2:0] first_p;
+    logic [2:0] last_p;
+    logic [2:0] count_a;
+    logic [2:0] count_b;
+    logic       any;
+    logic       split;
+    logic       quiet;
+    logic [8:0] mark_a;
+    logic [8:0] mark_last;
+    logic [7:0] tail;
+    logic [7:0] end_a;
+    logic [7:0] end_all;
+
+    // group the arrivals by barrier
+    // The lanes of one class fall into at most two groups, because a second
+    // change of barrier would take five lanes.
     always_comb begin
       arrive = push[4*C +: 4];
-      tail = tail_ptr[9*C +: 9];
-      head = head_ptr[9*C +: 9];
-      offset[0] = 2'd0;
-      for (int k = 1; k < 4; k++) begin
-        offset[k] = offset[k-1] + 2'(arrive[k-1]);
+      first_p = 3'd0;
+      last_p = 3'd0;
+      for (int k = 3; k >= 0; k--) begin
+        if (arrive[k]) begin
+          first_p = p_before[k];
+        end
       end
-      arrivals = 3'(arrive[0]) + 3'(arrive[1]) + 3'(arrive[2]) + 3'(arrive[3]);
-      for (int m = 0; m < 4; m++) begin
-        lane_mark[m] = 9'd0;
-        for (int k = 0; k < 4; k++) begin
-          if (arrive[k] && ((tail[1:0] + offset[k]) == 2'(m))) begin
-            lane_mark[m] = p_mark[k];
+      for (int k = 0; k < 4; k++) begin
+        if (arrive[k]) begin
+          last_p = p_before[k];
+        end
+      end
+      count_a = 3'd0;
+      count_b = 3'd0;
+      for (int k = 0; k < 4; k++) begin
+        if (arrive[k] && (p_before[k] == first_p)) begin
+          count_a = count_a + 3'd1;
+        end else if (arrive[k]) begin
+          count_b = count_b + 3'd1;
+        end
+      end
+      any = arrive != 4'd0;
+      split = count_b != 3'd0;
+      quiet = p_before[4] == last_p;
+      mark_a = p_tail + 9'(first_p);
+      mark_last = p_tail + 9'(last_p);
+      tail = tail_ptr[9*C +: 8];
+      end_a = tail + 8'(count_a) - 8'd1;
+      end_all = tail + 8'(count_a) + 8'(count_b) - 8'd1;
+    end
+
+    // place the groups
+    // The first group joins the last run when no P arrived since that run
+    // began. A group that finds the ring full joins the last run and raises
+    // its barrier, which only makes older entries wait for more P entries.
+    logic [3:0] spare_run;
+    logic [3:0] spare_next;
+    logic       join_last;
+    logic       room_one;
+    logic       room_two;
+    logic       open_first;
+    logic       open_second;
+    logic [8:0] open_mark;
+    logic [7:0] open_end;
+    logic       grow;
+    logic [7:0] grow_end;
+    logic       raise;
+
+    always_comb begin
+      spare_run = last_run + 4'd1;
+      spare_next = last_run + 4'd2;
+      join_last = any && same && run_valid[last_run] && (first_p == 3'd0);
+      room_one = !run_valid[spare_run];
+      room_two = !run_valid[spare_next];
+      open_first = 1'b0;
+      open_second = 1'b0;
+      open_mark = mark_a;
+      open_end = end_a;
+      grow = 1'b0;
+      grow_end = end_all;
+      raise = 1'b0;
+      if (join_last) begin
+        grow = 1'b1;
+        if (split && room_one) begin
+          open_first = 1'b1;
+          open_mark = mark_last;
+          open_end = end_all;
+          grow_end = end_a;
+        end else if (split) begin
+          raise = 1'b1;
+        end
+      end else if (any) begin
+        if (!room_one) begin
+          grow = 1'b1;
+          raise = 1'b1;
+        end else if (split && !room_two) begin
+          open_first = 1'b1;
+          open_mark = mark_last;
+          open_end = end_all;
+        end else begin
+          open_first = 1'b1;
+          open_second = split;
+        end
+      end
+    end
+
+    // retire the first run with its last entry
+    // A run never holds more than 256 entries, so 8 bits of index suffice.
+    logic retire;
+
+    always_comb begin
+      retire = (run_end[first_run] == head_ptr[9*C +: 8]) && !(grow && (first_run == last_run));
+    end
+
+    // test the run at the satisfied pointer
+    // The window test is folded into one sum:
+    // (barrier - 1 - p_head) mod 512 >= p_count exactly when
+    // barrier + ~p_head + ~p_count + 1 reaches 512, or 1024 when the
+    // barrier is above p_head. The test of a run that is raised in the same
+    // cycle used the old barrier, so it is thrown away.
+    logic [8:0]  probe;
+    logic [10:0] probe_sum;
+    logic        probe_fresh;
+    logic        advance;
+
+    always_comb begin
+      probe = run_barrier[check_run];
+      probe_sum = {2'b00, probe} + {2'b00, ~p_head} + {2'b00, ~p_count} + 11'd1;
+      probe_fresh = (probe > p_head) ? probe_sum[10] : (probe_sum[10] || probe_sum[9]);
+      advance = run_valid[check_run] && !run_sat[check_run] && probe_fresh && !(raise && (check_run == last_run));
+    end
+
+    // update the runs
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < RUNS; i++) begin
+        if (open_first && (spare_run == 4'(i))) begin
+          run_barrier[i] <= open_mark;
+          run_end[i] <= open_end;
+        end else if (open_second && (spare_next == 4'(i))) begin
+          run_barrier[i] <= mark_last;
+          run_end[i] <= end_all;
+        end else if (grow && (last_run == 4'(i))) begin
+          run_end[i] <= grow_end;
+          if (raise) begin
+            run_barrier[i] <= mark_last;
           end
         end
       end
-      for (int i = 0; i < 256; i++) begin
-        at_tail[i] = tail[7:0] == 8'(i);
-      end
     end
 
-    // Arrivals of one cycle have consecutive indices, so entry i takes the
-    // value of lane i mod 4 when it is one of the next arrivals after tail.
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 256; i++) begin
-        if ((at_tail[i] && arrivals > 3'd0) || (at_tail[(i+255)%256] && arrivals > 3'd1) || (at_tail[(i+254)%256] && arrivals > 3'd2) || (at_tail[(i+253)%256] && arrivals > 3'd3)) begin
-          barrier[x][i] <= lane_mark[i%4];
+      for (int i = 0; i < RUNS; i++) begin
+        if (rst) begin
+          run_valid[i] <= 1'b0;
+          run_sat[i] <= 1'b0;
+        end else if ((open_first && (spare_run == 4'(i))) || (open_second && (spare_next == 4'(i)))) begin
+          run_valid[i] <= 1'b1;
+          run_sat[i] <= 1'b0;
+        end else if (pop[C] && retire && (first_run == 4'(i))) begin
+          run_valid[i] <= 1'b0;
+          run_sat[i] <= 1'b0;
+        end else if (raise && (last_run == 4'(i))) begin
+          run_sat[i] <= 1'b0;
+        end else if (advance && (check_run == 4'(i))) begin
+          run_sat[i] <= 1'b1;
         end
       end
     end
 
-    // Keep head + 1 in a register of its own, so that no incrementer sits
-    // in front of the barrier read.
+    // move the ring pointers
+    // With all 16 runs satisfied the pointer wraps onto the first run, and
+    // it stays there when that run retires, because the slot is the next
+    // one to open.
     always_ff @(posedge clk) begin
       if (rst) begin
-        head_next <= 8'd1;
+        first_run <= 4'd0;
+        second_run <= 4'd1;
+        last_run <= 4'd15;
+        check_run <= 4'd0;
+        same <= 1'b0;
       end else begin
-        head_next <= head_next + 8'(pop[C]);
+        if (pop[C] && retire) begin
+          first_run <= second_run;
+          second_run <= second_run + 4'd1;
+        end
+        last_run <= last_run + 4'(open_first) + 4'(open_second);
+        if (advance) begin
+          check_run <= check_run + 4'd1;
+        end else if (raise && run_sat[last_run]) begin
+          check_run <= last_run;
+        end else if (pop[C] && retire && (check_run == first_run) && !run_sat[first_run]) begin
+          check_run <= second_run;
+        end
+        same <= any ? quiet : (same && (p_before[4] == 3'd0));
       end
     end
 
-    // read the barriers
+    // Precompute the head test for the next cycle, selected late by the
+    // pick: gap is barrier - 1 - p_head of the run that will be first.
+    logic [8:0] mark_head;
+    logic [8:0] mark_next;
+    logic       sat_head;
+    logic       sat_next;
+
     always_comb begin
-      mark_head = barrier[x][head[7:0]];
-      mark_next = barrier[x][head_next];
-      mark_check = barrier[x][satisfied[x][7:0]];
+      mark_head = run_barrier[first_run];
+      mark_next = run_barrier[second_run];
+      sat_head = run_sat[first_run] || (advance && (check_run == first_run));
+      sat_next = run_valid[second_run] && (run_sat[second_run] || (advance && (check_run == second_run)));
     end
 
-    // Precompute the head test for the next cycle, selected late by the
-    // pick: gap is barrier - 1 - p_head of the entry that will be at head.
     always_ff @(posedge clk) begin
-      if (pop[C]) begin
+      if (pop[C] && retire) begin
         gap[x] <= mark_next + ~p_head;
       end else if (pop[0]) begin
         gap[x] <= mark_head + ~p_head - 9'd1;
@@ -226,40 +372,11 @@ module rxtl_order_arb (
       end
     end
 
-    // step the satisfied pointer
-    // The window test of the entry at the pointer is folded into one sum:
-    // (barrier - 1 - p_head) mod 512 >= p_count exactly when
-    // barrier + ~p_head + ~p_count + 1 reaches 512, or 1024 when the
-    // barrier is above p_head.
-    // A pointer that fell behind head (the head left on an exception) is
-    // pulled up to head, because its slot may be reused after 256 arrivals.
-    always_comb begin
-      lag = head - satisfied[x];
-      behind = (lag != 9'd0) && !lag[8];
-      check_sum = {2'b00, mark_check} + {2'b00, ~p_head} + {2'b00, ~p_count} + 11'd1;
-      check_above = mark_check > p_head;
-      check_fresh = check_above ? check_sum[10] : (check_sum[10] || check_sum[9]);
-      advance = !behind && (satisfied[x] != tail) && check_fresh;
-      lead = satisfied[x] - head;
-      known_same = (lead != 9'd0) && (lead <= 9'd256);
-      known_pop = (lead != 9'd0) && (lead != 9'd1) && (lead <= 9'd257);
-      known_step = lead <= 9'd255;
-    end
-
     always_ff @(posedge clk) begin
       if (rst) begin
-        satisfied[x] <= 9'd0;
-        known[x] <= 1'b0;
-      end else if (behind) begin
-        satisfied[x] <= head;
         known[x] <= 1'b0;
       end else begin
-        satisfied[x] <= satisfied[x] + 9'(advance);
-        if (advance) begin
-          known[x] <= pop[C] ? known_same : known_step;
-        end else begin
-          known[x] <= pop[C] ? known_pop : known_same;
-        end
+        known[x] <= (pop[C] && retire) ? sat_next : sat_head;
       end
     end
   end

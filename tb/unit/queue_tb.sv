@@ -110,7 +110,22 @@ module queue_tb;
     bit           dropped;
   } tlp_t;
 
+  // run tables of NP and Cpl
+  // Limit is the sequence number of the TLP that set the barrier of a run.
+  typedef struct {
+    int limit;
+    int count;
+  } run_t;
+
+  localparam int RUNS = 16;
+
   tlp_t tlps [$];
+  run_t runs_np [$];
+  run_t runs_cpl [$];
+  bit   p_since_np = 1'b0;
+  bit   p_since_cpl = 1'b0;
+  int   modeled = 0;
+  int   merges = 0;
   int   pending_p [$];
   int   pending_np [$];
   int   pending_cpl [$];
@@ -221,11 +236,67 @@ module queue_tb;
     room_seen[edge_count % HIST] = issue_room;
   end
 
+  // add one run entry, merging into the last run when the table is full
+  function automatic void run_join(ref run_t runs [$], ref bit since, input int seq);
+    run_t r;
+    if (runs.size() > 0 && !since) begin
+      runs[runs.size() - 1].count++;
+    end else if (runs.size() == RUNS) begin
+      runs[RUNS - 1].count++;
+      runs[RUNS - 1].limit = seq;
+      merges++;
+    end else begin
+      r.limit = seq;
+      r.count = 1;
+      runs.push_back(r);
+    end
+    since = 1'b0;
+  endfunction
+
+  function automatic void run_leave(ref run_t runs [$]);
+    if (runs.size() == 0) begin
+      fail("run table empty at an issue");
+    end else begin
+      runs[0].count--;
+      if (runs[0].count == 0) begin
+        runs.delete(0);
+      end
+    end
+  endfunction
+
+  // Results sampled at edge m are entered before the issue of edge m,
+  // because the block counts its runs at the start of the cycle.
+  function automatic void model_arrivals(input int m);
+    while (modeled < tlps.size() && tlps[modeled].arrived <= m - 1) begin
+      if (!tlps[modeled].dropped) begin
+        case (tlps[modeled].cls)
+          P: begin
+            p_since_np = 1'b1;
+            p_since_cpl = 1'b1;
+          end
+          NP: run_join(runs_np, p_since_np, modeled);
+          default: run_join(runs_cpl, p_since_cpl, modeled);
+        endcase
+      end
+      modeled++;
+    end
+  endfunction
+
+  // first TLP whose older P entries bound the head of a class under rule 5
+  function automatic int run_limit(input int cls, input int seq);
+    case (cls)
+      NP: return (runs_np.size() > 0) ? runs_np[0].limit : seq;
+      CPL: return (runs_cpl.size() > 0) ? runs_cpl[0].limit : seq;
+      default: return seq;
+    endcase
+  endfunction
+
   // A TLP may leave at edge m under rules 1 to 3 when it heads its class,
   // it has had time to pass the queue, its ready was high at edge m - 1 and
   // room was given. An IDO exception counts only when no queued P shares the
   // hash, as the design counts P entries per hash over the whole queue.
-  function automatic bit may_pass(input int seq);
+  // Every P TLP older than limit counts as older than the TLP.
+  function automatic bit may_pass(input int seq, input int limit);
     tlp_t t;
     bit   older;
     bit   same;
@@ -233,7 +304,7 @@ module queue_tb;
     older = 1'b0;
     same = 1'b0;
     foreach (pending_p[i]) begin
-      if (pending_p[i] < seq) begin
+      if (pending_p[i] < limit) begin
         older = 1'b1;
       end
       if (hash_of(tlps[pending_p[i]].hdr[95:80]) == hash_of(t.hdr[95:80])) begin
@@ -252,7 +323,7 @@ module queue_tb;
   function automatic bit may_leave(input int m);
     for (int c = 0; c < 3; c++) begin
       if (oldest(c) >= 0) begin
-        if (tlps[oldest(c)].arrived <= m - 3 && ready_seen[c][(m - 1) % HIST] && room_seen[m % HIST] && may_pass(oldest(c))) begin
+        if (tlps[oldest(c)].arrived <= m - 3 && ready_seen[c][(m - 1) % HIST] && room_seen[m % HIST] && may_pass(oldest(c), run_limit(c, oldest(c)))) begin
           return 1'b1;
         end
       end
@@ -283,6 +354,7 @@ module queue_tb;
       end else begin
         idle = 0;
       end
+      model_arrivals(m);
       if (free_hdr_valid !== issue_valid || (issue_valid && free_hdr_class !== issue_class)) begin
         fail("free_hdr differs from the issue");
       end
@@ -310,11 +382,16 @@ module queue_tb;
           if (!ready_seen[cls][(m - 2) % HIST] && !ready_seen[cls][(m - 1) % HIST] && !ready_seen[cls][m % HIST]) begin
             fail($sformatf("TLP %0d on fab_hdr four cycles after ready fell", seq));
           end
-          if (!may_pass(seq)) begin
+          if (!may_pass(seq, seq)) begin
             fail($sformatf("TLP %0d of class %0d passed an older P", seq, cls));
           end
           tlps[seq].left = m;
           dequeue(cls, seq);
+          if (cls == NP) begin
+            run_leave(runs_np);
+          end else if (cls == CPL) begin
+            run_leave(runs_cpl);
+          end
         end
       end
       accepted_seen += accepted_at[(m - 1) % HIST];
@@ -482,6 +559,7 @@ module queue_tb;
   int first;
   int last;
   int s [8];
+  int group [17];
 
   initial begin
     // reset
@@ -636,6 +714,86 @@ module queue_tb;
     set_ready(1, 1, 1);
     drain(100);
 
+    // barriers of several runs older than 256 P issues
+    $display("stale runs: four NP and four Cpl runs wait while over 1000 P entries pass");
+    set_ready(1, 0, 0);
+    idle_for(4);
+    first = int'(tail_ptr[8:0]);
+    for (int i = 0; i < 4; i++) begin
+      add(NP, 16'h0001, 0, 0, 0, s[i]);
+      add(CPL, 16'h0001, 0, 0, 0, s[4+i]);
+      add(P, 16'h0001, 0, 0, 0, seq);
+    end
+    tick();
+    for (int i = 0; i < 1015; i++) begin
+      add(P, 16'h0001, 0, 0, 0, seq);
+      tick();
+    end
+    drain_class(P, 100);
+    set_ready(0, 0, 0);
+    for (int i = 0; i < 20; i++) begin
+      add(P, 16'h0001, 0, 0, 0, seq);
+    end
+    idle_for(10);
+    $display("stale runs: p_head %0d, p_tail %0d, first barrier %0d, %0d NP and %0d Cpl runs", head_ptr[8:0], tail_ptr[8:0], first, runs_np.size(), runs_cpl.size());
+    set_ready(0, 1, 1);
+    idle_for(10);
+    for (int i = 0; i < 8; i++) begin
+      expect_left(s[i], 1, "run with a stale barrier");
+    end
+    set_ready(1, 1, 1);
+    drain(100);
+
+    // more groups than the 16 runs of a class
+    for (int c = NP; c <= CPL; c++) begin
+      $display("merge: 17 groups of class %0d, the last one after 16 satisfied runs", c);
+      set_ready(0, 0, 0);
+      idle_for(4);
+      for (int i = 0; i < 16; i++) begin
+        add(P, 16'h0001, 0, 0, 0, seq);
+        add(c, 16'h0001, 0, 0, 0, group[i]);
+        tick();
+      end
+      set_ready(1, 0, 0);
+      drain_class(P, 100);
+      set_ready(0, 0, 0);
+      idle_for(4);
+      add(P, 16'h0001, 0, 0, 0, s[0]);
+      add(c, 16'h0001, 0, 0, 0, group[16]);
+      tick();
+      set_ready(0, c == NP, c == CPL);
+      idle_for(30);
+      for (int i = 0; i < 15; i++) begin
+        expect_left(group[i], 1, "group of its own run");
+      end
+      expect_left(group[15], 0, "group merged behind a later P");
+      expect_left(group[16], 0, "group behind its P");
+      set_ready(1, 1, 1);
+      drain(100);
+      if (tlps[group[15]].left < tlps[s[0]].left) begin
+        fail("merged group left before the P of the group that joined it");
+      end
+
+      $display("merge: 25 groups of class %0d with every ready low, two groups a cycle", c);
+      set_ready(0, 0, 0);
+      idle_for(4);
+      first = merges;
+      add(c, 16'h0001, 0, 0, 0, seq);
+      tick();
+      for (int i = 0; i < 24; i++) begin
+        add(P, 16'h0001, 0, 0, 0, seq);
+        add(c, 16'h0001, 0, 0, 0, seq);
+      end
+      tick();
+      idle_for(10);
+      set_ready(1, 1, 1);
+      drain(300);
+      $display("merge: %0d groups joined the last run", merges - first);
+      if (merges - first != 9) begin
+        fail("run table did not fill at 16 runs");
+      end
+    end
+
     // four results of one class per cycle
     // Four every cycle outruns the two banks, so the stall is measured
     // there. At three per cycle the stall rule is checked.
@@ -677,7 +835,7 @@ module queue_tb;
     issue_room = 1'b1;
     set_ready(1, 1, 1);
     drain(3000);
-    $display("random: longest stall %0d cycles", idle_worst);
+    $display("random: longest stall %0d cycles, %0d merges in all", idle_worst, merges);
 
     // finish
     idle_for(4);
