@@ -1,0 +1,511 @@
+// East output
+
+module rxtl_fab_out #(
+  parameter int GROUPS = 5
+) (
+  input  logic          clk,
+  input  logic          rst,
+
+  // regions from the credit unit
+  input  logic          region_load,
+  input  logic [32:0]   region_base,
+  input  logic [35:0]   region_size,
+
+  // issue from the header side
+  input  logic          issue_valid,
+  input  logic [1:0]    issue_class,
+  input  logic [127:0]  issue_hdr,
+  input  logic [8:0]    issue_quads,
+  output logic          issue_room,
+
+  // slice read port of the store
+  output logic [3:0]    read_request,
+  output logic [3:0]    read_bank,
+  output logic [31:0]   read_row,
+  input  logic [3:0]    read_grant,
+  input  logic [7:0]    write_plan,
+  input  logic [23:0]   slot_pending,
+  input  logic [23:0]   slot_lap,
+  input  logic [511:0]  slice_data,
+
+  // fabric header channel
+  output logic          fab_hdr_valid,
+  output logic [127:0]  fab_hdr,
+  output logic [1:0]    fab_hdr_type,
+
+  // fabric payload channel
+  output logic [511:0]  fab_data,
+  output logic [3:0]    fab_data_qvalid,
+  output logic [3:0]    fab_data_qstart,
+  output logic [3:0]    fab_data_qend,
+  output logic [7:0]    fab_data_dwend,
+
+  // freed data credits
+  output logic [8:0]    free_data_quads
+);
+
+  localparam int POSITIONS = 4 * GROUPS;
+
+  // header register
+  logic                  hdr_valid_q;
+  logic [127:0]          hdr_q;
+  logic [1:0]            hdr_type_q;
+
+  // data order FIFO
+  logic [15:0][1:0]      order_class_q;
+  logic [15:0][8:0]      order_quads_q;
+  logic [15:0][1:0]      order_dwend_q;
+  logic [4:0]            order_write_q;
+  logic [4:0]            order_assign_q;
+  logic [8:0]            assigned_q;
+  logic [4:0]            ahead_q;
+  logic                  room_q;
+
+  // read pointers per class
+  logic [2:0][10:0]      base_q;
+  logic [2:0][11:0]      size_q;
+  logic [2:0][11:0]      end_q;
+  logic [2:0][10:0]      read_ptr_q;
+  logic [2:0][3:0]       read_seq_q;
+
+  // window of stream positions, four lanes per group
+  logic [2:0]            head_q;
+  logic [3:0]            closed_q;
+  logic [1:0]            lane_q;
+  logic [POSITIONS-1:0][1:0]   state_q;
+  logic [POSITIONS-1:0][1:0]   pos_class_q;
+  logic [POSITIONS-1:0][8:0]   pos_group_q;
+  logic [POSITIONS-1:0][3:0]   pos_seq_q;
+  logic [POSITIONS-1:0]        pos_first_q;
+  logic [POSITIONS-1:0]        pos_last_q;
+  logic [POSITIONS-1:0][1:0]   pos_dwend_q;
+  logic [POSITIONS-1:0][127:0] entry_q;
+
+  // reads in flight, by slice
+  logic [3:0]            flight1_q;
+  logic [3:0][4:0]       flight1_pos_q;
+  logic [3:0]            flight2_q;
+  logic [3:0][4:0]       flight2_pos_q;
+
+  // output registers
+  logic [3:0][127:0]     data_q;
+  logic [3:0]            qvalid_q;
+  logic [3:0]            qstart_q;
+  logic [3:0]            qend_q;
+  logic [3:0][1:0]       dwend_q;
+  logic [2:0][2:0]       free_q;
+
+  // emission
+  logic [3:0]            head_valid;
+  logic [3:0]            head_ready;
+  logic                  emit;
+  logic                  emit_partial;
+  logic [3:0][127:0]     emit_data;
+
+  // assignment
+  logic                  order_idle;
+  logic                  assign_open;
+  logic [2:0]            assign_group;
+  logic [3:0]            take;
+  logic [3:0][1:0]       take_class;
+  logic [3:0][8:0]       take_group;
+  logic [3:0][3:0]       take_seq;
+  logic [3:0]            take_first;
+  logic [3:0]            take_last;
+  logic [3:0][1:0]       take_dwend;
+  logic [2:0]            take_count;
+  logic [1:0]            entries_done;
+  logic [8:0]            assigned_n;
+  logic [2:0][2:0]       advance;
+
+  // read data landing
+  logic [POSITIONS-1:0]        arrive;
+  logic [POSITIONS-1:0][127:0] arrive_data;
+
+  // fetch
+  logic [3:0]            pick_valid;
+  logic [3:0][4:0]       pick_pos;
+  logic [3:0][1:0]       pick_lane;
+
+  // wrap a group index
+  function automatic logic [2:0] group_add(input logic [2:0] a, input logic [3:0] b);
+    logic [4:0] sum;
+    sum = 5'(a) + 5'(b);
+    if (sum >= 5'(GROUPS)) begin
+      sum = sum - 5'(GROUPS);
+    end
+    return sum[2:0];
+  endfunction
+
+  // read data that lands in each position this cycle
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      logic [1:0] slice;
+      slice = pos_seq_q[p][1:0];
+      arrive[p] = flight2_q[slice] & (flight2_pos_q[slice] == 5'(p));
+      arrive_data[p] = slice[1] ? (slice[0] ? slice_data[511:384] : slice_data[383:256]) : (slice[0] ? slice_data[255:128] : slice_data[127:0]);
+    end
+  end
+
+  // emit the head group once every assigned lane holds its quad
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic [1:0]   state;
+      logic [1:0]   slice;
+      logic         landing;
+      logic [127:0] stored;
+      state = 2'd0;
+      slice = 2'd0;
+      landing = 1'b0;
+      stored = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (head_q == 3'(g)) begin
+          state = state_q[4*g + l];
+          slice = pos_seq_q[4*g + l][1:0];
+          landing = arrive[4*g + l];
+          stored = entry_q[4*g + l];
+        end
+      end
+      head_valid[l] = state != 2'd0;
+      head_ready[l] = (state == 2'd3) | ((state == 2'd2) & landing);
+      emit_data[l] = landing ? (slice[1] ? (slice[0] ? slice_data[511:384] : slice_data[383:256]) : (slice[0] ? slice_data[255:128] : slice_data[127:0])) : stored;
+    end
+    order_idle = order_assign_q == order_write_q;
+    emit = (|head_valid) & (&(~head_valid | head_ready)) & ((closed_q != 4'd0) | order_idle);
+    emit_partial = emit & (closed_q == 4'd0);
+  end
+
+  // assign the next quads of the order FIFO to the open group
+  always_comb begin
+    logic [3:0] index_a;
+    logic [3:0] index_b;
+    logic       has_a;
+    logic       has_b;
+    logic [1:0] class_a;
+    logic [1:0] class_b;
+    logic [8:0] quads_a;
+    logic [8:0] quads_b;
+    logic [8:0] remain_a;
+    logic [2:0] room;
+    logic [2:0] count_a;
+    logic [2:0] count_b;
+    logic       done_a;
+    logic       done_b;
+    logic [2:0][8:0] group0;
+    logic [2:0][8:0] group1;
+
+    assign_open = (closed_q < 4'(GROUPS)) | (emit & ~emit_partial);
+    assign_group = group_add(head_q, closed_q);
+    index_a = order_assign_q[3:0];
+    index_b = index_a + 4'd1;
+    has_a = ~order_idle & assign_open;
+    has_b = has_a & ((order_assign_q + 5'd1) != order_write_q);
+    class_a = order_class_q[index_a];
+    class_b = order_class_q[index_b];
+    quads_a = order_quads_q[index_a];
+    quads_b = order_quads_q[index_b];
+    remain_a = quads_a - assigned_q;
+    room = 3'd4 - 3'(lane_q);
+
+    count_a = 3'd0;
+    done_a = 1'b0;
+    if (has_a) begin
+      count_a = (remain_a <= 9'(room)) ? 3'(remain_a) : room;
+      done_a = remain_a <= 9'(room);
+    end
+    count_b = 3'd0;
+    done_b = 1'b0;
+    if (done_a & has_b) begin
+      count_b = (quads_b <= 9'(room - count_a)) ? 3'(quads_b) : (room - count_a);
+      done_b = quads_b <= 9'(room - count_a);
+    end
+    take_count = count_a + count_b;
+    entries_done = 2'(done_a) + 2'(done_b);
+    if (done_a) begin
+      assigned_n = done_b ? 9'd0 : 9'(count_b);
+    end else begin
+      assigned_n = assigned_q + 9'(count_a);
+    end
+
+    // groups under each class pointer
+    for (int c = 0; c < 3; c++) begin
+      logic [8:0] last_group;
+      last_group = 9'(end_q[c][11:2] - 10'd1);
+      group0[c] = read_ptr_q[c][10:2];
+      group1[c] = (group0[c] == last_group) ? base_q[c][10:2] : group0[c] + 9'd1;
+      advance[c] = 3'd0;
+      if (class_a == 2'(c)) begin
+        advance[c] = advance[c] + count_a;
+      end
+      if (class_b == 2'(c)) begin
+        advance[c] = advance[c] + count_b;
+      end
+    end
+
+    // lanes of the open group
+    for (int l = 0; l < 4; l++) begin
+      logic [2:0] j;
+      logic       in_a;
+      logic [2:0] offset;
+      logic [8:0] entry_offset;
+      logic [2:0] sum;
+      logic [1:0] c;
+      j = 3'(l) - 3'(lane_q);
+      take[l] = (l >= lane_q) & (j < take_count);
+      in_a = j < count_a;
+      c = in_a ? class_a : class_b;
+      if (in_a | (class_b == class_a)) begin
+        offset = j;
+      end else begin
+        offset = j - count_a;
+      end
+      entry_offset = in_a ? (assigned_q + 9'(j)) : 9'(j - count_a);
+      sum = {1'b0, read_ptr_q[c][1:0]} + offset;
+      take_class[l] = c;
+      take_group[l] = sum[2] ? group1[c] : group0[c];
+      take_seq[l] = read_seq_q[c] + 4'(offset);
+      take_first[l] = entry_offset == 9'd0;
+      take_last[l] = in_a ? (entry_offset == quads_a - 9'd1) : (entry_offset == quads_b - 9'd1);
+      take_dwend[l] = in_a ? order_dwend_q[index_a] : order_dwend_q[index_b];
+    end
+  end
+
+  // pick the oldest position of each slice whose macro has no planned write
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [POSITIONS-1:0] candidate;
+      logic [GROUPS-1:0]    ranked;
+      logic [2:0]           rank;
+      logic [2:0]           group;
+      logic [3:0]           lanes;
+
+      for (int p = 0; p < POSITIONS; p++) begin
+        logic [4:0] slot;
+        logic       unwritten;
+        slot = 5'(8 * pos_class_q[p] + pos_seq_q[p][2:0]);
+        unwritten = slot_pending[slot] & (slot_lap[slot] == pos_seq_q[p][3]);
+        candidate[p] = (state_q[p] == 2'd1) & (pos_seq_q[p][1:0] == 2'(s)) & ~unwritten & ~write_plan[4 * pos_group_q[p][0] + s];
+      end
+
+      // oldest group first, then lowest lane
+      for (int r = 0; r < GROUPS; r++) begin
+        ranked[r] = |candidate[4 * group_add(head_q, 4'(r)) +: 4];
+      end
+      rank = 3'd0;
+      for (int r = GROUPS - 1; r >= 0; r--) begin
+        if (ranked[r]) begin
+          rank = 3'(r);
+        end
+      end
+      group = group_add(head_q, 4'(rank));
+      lanes = candidate[4 * group +: 4];
+      pick_lane[s] = 2'd0;
+      for (int l = 3; l >= 0; l--) begin
+        if (lanes[l]) begin
+          pick_lane[s] = 2'(l);
+        end
+      end
+      pick_valid[s] = |ranked;
+      pick_pos[s] = 5'(4 * group + pick_lane[s]);
+      read_request[s] = pick_valid[s];
+      read_bank[s] = pos_group_q[pick_pos[s]][0];
+      read_row[8*s +: 8] = pos_group_q[pick_pos[s]][8:1];
+    end
+  end
+
+  // header register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_valid_q <= 1'b0;
+      hdr_type_q <= '0;
+    end else begin
+      hdr_valid_q <= issue_valid;
+      hdr_type_q <= issue_valid ? issue_class : 2'd0;
+    end
+    hdr_q <= (issue_valid & ~rst) ? issue_hdr : 128'd0;
+  end
+
+  // data order FIFO
+  always_ff @(posedge clk) begin
+    if (issue_valid & (issue_quads != 9'd0)) begin
+      order_class_q[order_write_q[3:0]] <= issue_class;
+      order_quads_q[order_write_q[3:0]] <= issue_quads;
+      order_dwend_q[order_write_q[3:0]] <= issue_hdr[97:96] - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [4:0] ahead_n;
+    ahead_n = ahead_q + 5'(issue_valid & (issue_quads != 9'd0));
+    if (emit) begin
+      for (int l = 0; l < 4; l++) begin
+        ahead_n = ahead_n - 5'(head_valid[l] & pos_last_q[4 * head_q + l]);
+      end
+    end
+    if (rst) begin
+      order_write_q <= '0;
+      order_assign_q <= '0;
+      assigned_q <= '0;
+      ahead_q <= '0;
+      room_q <= 1'b0;
+    end else begin
+      order_write_q <= order_write_q + 5'(issue_valid & (issue_quads != 9'd0));
+      order_assign_q <= order_assign_q + 5'(entries_done);
+      assigned_q <= assigned_n;
+      ahead_q <= ahead_n;
+      room_q <= ahead_n < 5'd16;
+    end
+  end
+
+  // class read pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_q <= '0;
+      size_q <= '0;
+      end_q <= '0;
+      read_ptr_q <= '0;
+      read_seq_q <= '0;
+    end else if (region_load) begin
+      for (int c = 0; c < 3; c++) begin
+        base_q[c] <= region_base[11*c +: 11];
+        size_q[c] <= region_size[12*c +: 12];
+        end_q[c] <= {1'b0, region_base[11*c +: 11]} + region_size[12*c +: 12];
+        read_ptr_q[c] <= region_base[11*c +: 11];
+      end
+      read_seq_q <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        logic [11:0] sum;
+        sum = {1'b0, read_ptr_q[c]} + 12'(advance[c]);
+        read_ptr_q[c] <= (sum >= end_q[c]) ? 11'(sum - size_q[c]) : sum[10:0];
+        read_seq_q[c] <= read_seq_q[c] + 4'(advance[c]);
+      end
+    end
+  end
+
+  // window control
+  always_ff @(posedge clk) begin
+    logic [3:0] closed_n;
+    closed_n = closed_q;
+    if (emit & ~emit_partial) begin
+      closed_n = closed_n - 4'd1;
+    end
+    if (assign_open & (4'(lane_q) + 4'(take_count) == 4'd4)) begin
+      closed_n = closed_n + 4'd1;
+    end
+    if (rst) begin
+      head_q <= '0;
+      closed_q <= '0;
+      lane_q <= '0;
+    end else begin
+      if (emit) begin
+        head_q <= group_add(head_q, 4'd1);
+      end
+      closed_q <= closed_n;
+      lane_q <= emit_partial ? 2'd0 : lane_q + 2'(take_count);
+    end
+  end
+
+  // position state
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      logic       in_head;
+      logic       in_open;
+      logic [1:0] l;
+      l = 2'(p % 4);
+      in_head = (p / 4) == int'(head_q);
+      in_open = (p / 4) == int'(assign_group);
+      if (rst) begin
+        state_q[p] <= 2'd0;
+      end else if (in_open & take[l]) begin
+        state_q[p] <= 2'd1;
+      end else if (emit & in_head) begin
+        state_q[p] <= 2'd0;
+      end else if (arrive[p]) begin
+        state_q[p] <= 2'd3;
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          if (read_grant[s] & (pick_pos[s] == 5'(p))) begin
+            state_q[p] <= 2'd2;
+          end
+        end
+      end
+      if (in_open & take[l]) begin
+        pos_class_q[p] <= take_class[l];
+        pos_group_q[p] <= take_group[l];
+        pos_seq_q[p] <= take_seq[l];
+        pos_first_q[p] <= take_first[l];
+        pos_last_q[p] <= take_last[l];
+        pos_dwend_q[p] <= take_dwend[l];
+      end
+      if (arrive[p]) begin
+        entry_q[p] <= arrive_data[p];
+      end
+    end
+  end
+
+  // reads in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight1_q <= '0;
+      flight2_q <= '0;
+    end else begin
+      flight1_q <= read_grant;
+      flight2_q <= flight1_q;
+    end
+    flight1_pos_q <= pick_pos;
+    flight2_pos_q <= flight1_pos_q;
+  end
+
+  // payload output registers, data gated by the valid lanes
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      data_q[l] <= (emit & head_valid[l] & ~rst) ? emit_data[l] : 128'd0;
+    end
+    if (rst) begin
+      qvalid_q <= '0;
+      qstart_q <= '0;
+      qend_q <= '0;
+      dwend_q <= '0;
+      free_q <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        logic       lane_valid;
+        logic [4:0] p;
+        p = 5'(4 * head_q + l);
+        lane_valid = emit & head_valid[l];
+        qvalid_q[l] <= lane_valid;
+        qstart_q[l] <= lane_valid & pos_first_q[p];
+        qend_q[l] <= lane_valid & pos_last_q[p];
+        dwend_q[l] <= (lane_valid & pos_last_q[p]) ? pos_dwend_q[p] : 2'd0;
+      end
+      for (int c = 0; c < 3; c++) begin
+        logic [2:0] count;
+        count = 3'd0;
+        for (int l = 0; l < 4; l++) begin
+          count = count + {2'd0, emit & head_valid[l] & (pos_class_q[4 * head_q + l] == 2'(c))};
+        end
+        free_q[c] <= count;
+      end
+    end
+  end
+
+  // outputs
+  always_comb begin
+    issue_room = room_q;
+    fab_hdr_valid = hdr_valid_q;
+    fab_hdr = hdr_q;
+    fab_hdr_type = hdr_type_q;
+    for (int l = 0; l < 4; l++) begin
+      fab_data[128*l +: 128] = data_q[l];
+      fab_data_dwend[2*l +: 2] = dwend_q[l];
+    end
+    fab_data_qvalid = qvalid_q;
+    fab_data_qstart = qstart_q;
+    fab_data_qend = qend_q;
+    for (int c = 0; c < 3; c++) begin
+      free_data_quads[3*c +: 3] = free_q[c];
+    end
+  end
+
+endmodule
