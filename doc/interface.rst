@@ -139,7 +139,8 @@ measured at the pins. A beat is sent only while ``cr_ready`` is high (beats
 that arrive while ``cr_ready`` is low are dropped).
 
 A dword with ``mark[4d]`` low is a gap. Its other mark bits and its data are
-ignored. Framing and LCRC dwords of the link are passed as gaps. Parity is
+ignored. Framing and LCRC dwords of the link are passed as gaps, so at least two gap
+dwords separate consecutive TLPs. Parity is
 even: ``mark[4d+3]`` equals the XOR of the 32 data bits.
 
 A TLP is a run of valid dwords from a dword marked start to a dword marked
