@@ -1,0 +1,2350 @@
+// RXTL top-level testbench
+
+`timescale 1ns/1ps
+
+module rxtl_tb;
+  import rxtl_tb_pkg::*;
+
+  // limits of the bench
+  localparam real   LANE_PERIOD    = 1.0;
+  localparam real   HCLK_PERIOD    = 4.0;
+  localparam int    LAT_LIMIT      = 12;
+  localparam int    SURE_QUEUED    = 16;
+  localparam int    AHEAD_SLACK    = 12;
+  localparam real   RESTART_MARGIN = 8.0;
+  localparam string REF_CASES      = "tests/cases/ref_tlps.hex";
+
+  // run selection
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period = 0.94117;
+  bit          started;
+  bit          trace;
+  bit          failed;
+
+  // clocks and resets
+  logic       core_clk = 0;
+  logic       hclk = 0;
+  logic       ref_clk = 0;
+  logic       fclk[4];
+  real        lane_offset[4];
+  real        hclk_offset;
+  logic       core_rst_n = 0;
+  logic       hresetn = 0;
+  logic       rx_rst_n[4];
+
+  // lane pins
+  logic [127:0] lane_data[4];
+  logic [15:0]  lane_mark[4];
+  logic         lane_valid[4];
+
+  // credit pins
+  logic [8:0] cr_ph, cr_nph, cr_cplh;
+  logic [9:0] cr_pd, cr_npd, cr_cpld;
+  logic       cr_ready;
+
+  // fabric pins
+  logic         fab_hdr_valid;
+  logic [127:0] fab_hdr;
+  logic [1:0]   fab_hdr_type;
+  logic [511:0] fab_data;
+  logic [3:0]   fab_data_qvalid;
+  logic [3:0]   fab_data_qstart;
+  logic [3:0]   fab_data_qend;
+  logic [7:0]   fab_data_dwend;
+  logic         fab_ready[3];
+
+  // register port pins
+  logic        ahb_hsel = 0;
+  logic [11:0] ahb_haddr = 0;
+  logic [1:0]  ahb_htrans = 0;
+  logic        ahb_hwrite = 0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 0;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hready;
+  logic [15:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  rxtl dut (
+    .rx_fclk0(fclk[0]), .rx_rst0_n(rx_rst_n[0]), .rx_lane0_data(lane_data[0]),
+    .rx_lane0_mark(lane_mark[0]), .rx_lane0_valid(lane_valid[0]),
+    .rx_fclk1(fclk[1]), .rx_rst1_n(rx_rst_n[1]), .rx_lane1_data(lane_data[1]),
+    .rx_lane1_mark(lane_mark[1]), .rx_lane1_valid(lane_valid[1]),
+    .rx_fclk2(fclk[2]), .rx_rst2_n(rx_rst_n[2]), .rx_lane2_data(lane_data[2]),
+    .rx_lane2_mark(lane_mark[2]), .rx_lane2_valid(lane_valid[2]),
+    .rx_fclk3(fclk[3]), .rx_rst3_n(rx_rst_n[3]), .rx_lane3_data(lane_data[3]),
+    .rx_lane3_mark(lane_mark[3]), .rx_lane3_valid(lane_valid[3]),
+    .cr_ph(cr_ph), .cr_nph(cr_nph), .cr_cplh(cr_cplh),
+    .cr_pd(cr_pd), .cr_npd(cr_npd), .cr_cpld(cr_cpld), .cr_ready(cr_ready),
+    .fab_hdr_valid(fab_hdr_valid), .fab_hdr(fab_hdr), .fab_hdr_type(fab_hdr_type),
+    .fab_data(fab_data), .fab_data_qvalid(fab_data_qvalid), .fab_data_qstart(fab_data_qstart),
+    .fab_data_qend(fab_data_qend), .fab_data_dwend(fab_data_dwend),
+    .fab_ready_p(fab_ready[0]), .fab_ready_np(fab_ready[1]), .fab_ready_cpl(fab_ready[2]),
+    .hclk(hclk), .hresetn(hresetn), .ahb_hsel(ahb_hsel), .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite), .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata), .ahb_hready(ahb_hready), .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp), .ahb_hrdata(ahb_hrdata),
+    .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .scan_clk(1'b0), .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0), .scan_out(scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // reporting
+
+  function automatic void fail(string msg);
+    if (!failed) $display("BENCH FAIL: %s (time %0.3f ns, core edge %0d)", msg, $realtime, edge_no);
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic void note(string msg);
+    if (!failed) $display("[%0.1f ns] %s", $realtime, msg);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  longint edge_no;
+
+  initial begin
+    wait (started);
+    forever begin
+      #(core_period / 2.0) core_clk = 1'b1;
+      #(core_period / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) edge_no <= edge_no + 1;
+
+  initial begin
+    wait (started);
+    #(hclk_offset);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+      #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    wait (started);
+    forever begin
+      ref_clk = 1'b1;
+      #(LANE_PERIOD / 2.0) ref_clk = 1'b0;
+      #(LANE_PERIOD / 2.0);
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_fclk
+    initial begin
+      fclk[n] = 1'b0;
+      rx_rst_n[n] = 1'b0;
+      lane_valid[n] = 1'b0;
+      lane_data[n] = '0;
+      lane_mark[n] = '0;
+      wait (started);
+      #(lane_offset[n]);
+      forever begin
+        fclk[n] = 1'b1;
+        #(LANE_PERIOD / 2.0) fclk[n] = 1'b0;
+        #(LANE_PERIOD / 2.0);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // lane drivers
+
+  lane_fifo   lane_q[4];
+  int         lane_hold[4];
+  lane_word_t on_pins[4];
+  int         beat_caps[int];
+  longint     beat_cap_edge[int];
+
+  function automatic lane_word_t idle_word();
+    lane_word_t w;
+    w.data  = {rnd32(), rnd32(), rnd32(), rnd32()};
+    w.mark  = 16'(rnd32());
+    w.valid = 1'b0;
+    w.beat  = -1;
+    return w;
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    always @(posedge fclk[n]) begin
+      lane_word_t w;
+      if (on_pins[n].valid && on_pins[n].beat >= 0) capture(on_pins[n].beat);
+      if (lane_hold[n] > 0) begin
+        lane_hold[n]--;
+        w = idle_word();
+      end else if (lane_q[n].size() > 0) begin
+        w = lane_q[n].pop();
+      end else begin
+        w = idle_word();
+      end
+      on_pins[n] = w;
+      #0.2;
+      lane_data[n]  = w.data;
+      lane_mark[n]  = w.mark;
+      lane_valid[n] = w.valid;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // scoreboard state
+
+  tlp_list pend[3];
+  tlp_c   await_c0[$];
+  tlp_c   log_cands[$];
+  int     exp_min[4];
+  int     exp_max[4];
+  longint freed_h[3];
+  longint freed_q[3];
+  bit     credit_exact = 1;
+  int     left_count[3];
+  int     drop_count;
+  int     seq_next;
+  longint window_tlps;
+  longint window_dwords;
+  int     max_latency = -1;
+  bit     measure_latency;
+  bit     window_open;
+  bit     restart_allowed;
+  int     restarts_seen;
+  bit     core_in_reset;
+
+  typedef struct {
+    bit [127:0] data;
+    bit         first;
+    bit         last;
+    bit [1:0]   dwend;
+    int         cls;
+  } quad_t;
+
+  quad_t  pq[$];
+  int     ahead_unstarted;
+  int     ahead_incomplete;
+
+  // capture of a beat on one lane; cycle 0 once all four have it
+  function automatic void capture(int beat);
+    longint c0;
+    if (!beat_caps.exists(beat)) begin
+      beat_caps[beat] = 0;
+      beat_cap_edge[beat] = 0;
+    end
+    beat_caps[beat]++;
+    if (edge_no > beat_cap_edge[beat]) beat_cap_edge[beat] = edge_no;
+    if (beat_caps[beat] < 4) return;
+    c0 = beat_cap_edge[beat] + 3;
+    beat_caps.delete(beat);
+    beat_cap_edge.delete(beat);
+    while (await_c0.size() > 0 && await_c0[0].last_beat <= beat) begin
+      tlp_c t = await_c0.pop_front();
+      if (t.last_beat == beat) begin
+        t.cycle0 = c0;
+        t.sure_edge = c0 + SURE_QUEUED;
+      end
+    end
+  endfunction
+
+  function automatic int err_index(int err);
+    case (err)
+      ERR_MALF: return 0;
+      ERR_ECRC: return 1;
+      ERR_PAR:  return 2;
+      default:  return 3;
+    endcase
+  endfunction
+
+  // a TLP whose last dword went into a beat
+  function automatic void register_tlp(tlp_c t, int beat);
+    t.seq = seq_next++;
+    t.last_beat = beat;
+    t.sent_time = $realtime;
+    t.optional = window_open;
+    if (trace) note($sformatf("sent: %s in beat %0d%s", t.describe(), beat, t.optional ? ", optional" : ""));
+    if (measuring) begin
+      window_tlps++;
+      window_dwords += t.dw.size();
+    end
+    if (t.optional) credit_exact = 0;
+    if (t.err == ERR_NONE) begin
+      pend[t.cls].push(t);
+      await_c0.push_back(t);
+    end else begin
+      int k = err_index(t.err);
+      exp_max[k]++;
+      if (!t.optional) exp_min[k]++;
+      freed_h[t.cls] += 1;
+      freed_q[t.cls] += t.dcred;
+      log_cands.push_back(t);
+      drop_count++;
+    end
+  endfunction
+
+  // every TLP sent shortly before a restart may be lost or may still leave
+  function automatic void mark_recent_optional(real margin);
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < pend[c].size(); i++)
+        if (pend[c].at(i).sent_time > $realtime - margin && !pend[c].at(i).optional) begin
+          pend[c].at(i).optional = 1;
+          credit_exact = 0;
+        end
+    foreach (log_cands[i])
+      if (log_cands[i].sent_time > $realtime - margin && !log_cands[i].optional) begin
+        log_cands[i].optional = 1;
+        exp_min[err_index(log_cands[i].err)]--;
+      end
+  endfunction
+
+  function automatic int pending_required();
+    int n = 0;
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < pend[c].size(); i++) if (!pend[c].at(i).optional) n++;
+    return n;
+  endfunction
+
+  function automatic void flush_scoreboard();
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < pend[c].size(); i++) pend[c].at(i).state = ST_LOST;
+      pend[c].clear();
+    end
+    pq.delete();
+    ahead_unstarted = 0;
+    ahead_incomplete = 0;
+    await_c0.delete();
+    for (int k = 0; k < 4; k++) begin
+      exp_min[k] = 0;
+      exp_max[k] = 0;
+    end
+    log_cands.delete();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // fabric readiness
+
+  int ready_mode[3];
+  int ready_pct = 80;
+
+  always @(posedge core_clk) begin
+    #0.1;
+    for (int c = 0; c < 3; c++) begin
+      case (ready_mode[c])
+        0: fab_ready[c] = 1'b0;
+        1: fab_ready[c] = 1'b1;
+        default: if (chance(20)) fab_ready[c] = chance(ready_pct);
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // fabric monitor
+
+  bit [15:0] ready_hist[3];
+  int        no_hdr_streak;
+  longint    core_fall_edge = -1;
+
+  function automatic bit blocks(tlp_c p, tlp_c t);
+    if (p.seq > t.seq) return 0;
+    if (t.cls == CLS_CPL && t.ro) return 0;
+    if (t.ido && id_hash(p.id) != id_hash(t.id)) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit may_leave(tlp_c t);
+    if (t.cls == CLS_P) return 1;
+    for (int i = 0; i < pend[CLS_P].size(); i++) begin
+      if (pend[CLS_P].at(i).seq > t.seq) break;
+      if (blocks(pend[CLS_P].at(i), t)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void header_seen();
+    int   c = int'(fab_hdr_type);
+    tlp_c t;
+    bit   allowed = 0;
+    if (fab_hdr_type == 2'd3) fail($sformatf("header class 3, header %032h", fab_hdr));
+    for (int k = 1; k <= 4; k++) if (ready_hist[c][k]) allowed = 1;
+    if (!allowed) fail($sformatf("class %0d header four or more cycles after ready fell", c));
+
+    // find it, oldest first
+    while (1) begin
+      if (pend[c].size() == 0) begin
+        string why = "no TLP of this class expected";
+        for (int o = 0; o < 3; o++)
+          for (int i = 0; i < pend[o].size(); i++) if (pend[o].at(i).hdr == fab_hdr) why = $sformatf("wrong class, expected %0d", o);
+        fail($sformatf("unexpected header %032h class %0d (%s)", fab_hdr, c, why));
+      end
+      t = pend[c].at(0);
+      if (t.hdr == fab_hdr) break;
+      if (!t.optional) begin
+        string why = "";
+        for (int i = 0; i < pend[c].size(); i++) if (pend[c].at(i).hdr == fab_hdr) why = $sformatf(", it is #%0d, out of order", pend[c].at(i).seq);
+        fail($sformatf("header %032h class %0d, expected %s%s", fab_hdr, c, t.describe(), why));
+      end
+      t.state = ST_LOST;
+      void'(pend[c].pop());
+    end
+    void'(pend[c].pop());
+
+    // rules 2 and 3
+    if (c != CLS_P) begin
+      for (int i = 0; i < pend[CLS_P].size(); i++) begin
+        tlp_c p = pend[CLS_P].at(i);
+        if (p.seq > t.seq) break;
+        if (!blocks(p, t)) continue;
+        if (!p.optional)
+          fail($sformatf("%s left before earlier P %s", t.describe(), p.describe()));
+        p.state = ST_LOST;
+        pend[CLS_P].remove(i);
+        i--;
+      end
+    end
+
+    t.state = ST_LEFT;
+    t.left_edge = edge_no;
+    if (trace) note($sformatf("left: %s", t.describe()));
+    left_count[c]++;
+    freed_h[c]++;
+    if (measure_latency && t.cycle0 >= 0) begin
+      int lat = int'(edge_no - t.cycle0);
+      note($sformatf("latency %0d cycles for %s", lat, kind_name(t.kind)));
+      if (lat > max_latency) max_latency = lat;
+      if (lat > LAT_LIMIT) fail($sformatf("header latency %0d cycles above %0d for %s", lat, LAT_LIMIT, t.describe()));
+    end
+    if (t.payload.size() > 0) begin
+      int nq = (t.payload.size() + 3) / 4;
+      for (int q = 0; q < nq; q++) begin
+        quad_t e;
+        e.data = '0;
+        for (int d = 0; d < 4; d++)
+          if (4*q + d < t.payload.size()) e.data[32*d +: 32] = t.payload[4*q + d];
+        e.first = (q == 0);
+        e.last  = (q == nq - 1);
+        e.dwend = e.last ? 2'((t.payload.size() - 1) % 4) : 2'd0;
+        e.cls   = c;
+        pq.push_back(e);
+      end
+      ahead_unstarted++;
+      ahead_incomplete++;
+    end
+  endfunction
+
+  function automatic void payload_seen();
+    int valid_quads = 0;
+    for (int q = 0; q < 4; q++) if (fab_data_qvalid[q]) valid_quads = q + 1;
+    for (int q = 0; q < 4; q++) begin
+      bit [127:0] d  = fab_data[128*q +: 128];
+      bit         s  = fab_data_qstart[q];
+      bit         e  = fab_data_qend[q];
+      bit [1:0]   de = fab_data_dwend[2*q +: 2];
+      if (q >= valid_quads) begin
+        if (d != 0 || s || e || de != 0)
+          fail($sformatf("quad %0d not valid but data %032h start %0d end %0d dwend %0d", q, d, s, e, de));
+        continue;
+      end
+      if (!fab_data_qvalid[q]) fail($sformatf("valid quads not a prefix: %04b", fab_data_qvalid));
+      if (pq.size() == 0) fail($sformatf("payload quad %0d with no header ahead of it: %032h", q, d));
+      begin
+        quad_t x = pq.pop_front();
+        if (d != x.data)
+          fail($sformatf("payload quad %0d is %032h, expected %032h", q, d, x.data));
+        if (s != x.first || e != x.last || de != x.dwend)
+          fail($sformatf("quad %0d flags start %0d end %0d dwend %0d, expected %0d %0d %0d",
+                         q, s, e, de, x.first, x.last, x.dwend));
+        freed_q[x.cls]++;
+        if (x.first) ahead_unstarted--;
+        if (x.last) ahead_incomplete--;
+      end
+    end
+  endfunction
+
+  // rule 5: no three idle header cycles while something may leave
+  function automatic void check_progress();
+    bit waiting = 0;
+    if (ahead_incomplete >= AHEAD_SLACK) begin
+      no_hdr_streak = 0;
+      return;
+    end
+    for (int c = 0; c < 3; c++) begin
+      tlp_c h;
+      if (pend[c].size() == 0) continue;
+      h = pend[c].at(0);
+      if (h.optional || h.sure_edge < 0 || edge_no < h.sure_edge) continue;
+      if (ready_hist[c][2:0] != 3'b111) continue;
+      if (!may_leave(h)) continue;
+      waiting = 1;
+    end
+    if (waiting && !fab_hdr_valid) begin
+      no_hdr_streak++;
+      if (no_hdr_streak >= 3) begin
+        for (int c = 0; c < 3; c++)
+          if (pend[c].size() > 0)
+            note($sformatf("class %0d head %s cycle0 %0d ready %016b", c, pend[c].at(0).describe(),
+                           pend[c].at(0).cycle0, ready_hist[c]));
+        note($sformatf("%0d headers ahead of the payload stream, %0d not started, %0d quads due",
+                       ahead_incomplete, ahead_unstarted, pq.size()));
+        fail("three cycles without a header while a queued TLP may leave");
+      end
+    end else begin
+      no_hdr_streak = 0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (started && !failed) begin
+      for (int c = 0; c < 3; c++) ready_hist[c] = {ready_hist[c][14:0], fab_ready[c]};
+
+      if (fab_hdr_valid) header_seen();
+      else if (fab_hdr != 0 || fab_hdr_type != 0)
+        fail($sformatf("header outputs not zero while not valid: %032h type %0d", fab_hdr, fab_hdr_type));
+
+      payload_seen();
+      if (ahead_unstarted > 16) fail($sformatf("%0d headers ahead of the payload stream", ahead_unstarted));
+      check_progress();
+
+      // core reset: outputs idle and everything lost from the third edge
+      if (core_fall_edge >= 0) begin
+        if (edge_no == core_fall_edge + 2) begin
+          flush_scoreboard();
+          note("core reset: scoreboard flushed");
+        end
+        if (edge_no > core_fall_edge + 3 && !core_rst_n && cr_ready) fail("cr_ready high during core reset");
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) if (started) core_fall_edge = edge_no;
+
+  // the load before cr_ready rises sets every counter to its limit
+  always @(posedge cr_ready) begin
+    for (int c = 0; c < 3; c++) begin
+      freed_h[c] = 0;
+      freed_q[c] = 0;
+    end
+    credit_exact = 1;
+  end
+
+  // an unplanned restart shows as cr_ready falling
+  always @(negedge cr_ready) begin
+    if (started && !failed && !restart_allowed && !core_in_reset) fail("cr_ready fell with no restart expected");
+    restarts_seen++;
+  end
+
+  // ------------------------------------------------------------------
+  // link layer model
+
+  tlp_c   send_q[$];
+  sdw_t   stream[$];
+  tlp_c   stream_owner[$];
+  int     cc_h[3];
+  int     cc_d[3];
+  bit     link_up;
+  int     beat_no;
+  int     link_pause_pct;
+  int     link_pause;
+  int     link_gap_policy;
+  bit     measuring;
+  longint stall_cycles;
+  longint link_cycles;
+  longint beats_sent;
+  int     hdr_limit_loaded[3] = '{256, 256, 256};
+  int     region_loaded[3] = '{1024, 64, 960};
+
+  function automatic bit [8:0] cr_h_of(int c);
+    case (c)
+      CLS_P:   return gray_to_bin9(cr_ph);
+      CLS_NP:  return gray_to_bin9(cr_nph);
+      default: return gray_to_bin9(cr_cplh);
+    endcase
+  endfunction
+
+  function automatic bit [9:0] cr_d_of(int c);
+    case (c)
+      CLS_P:   return gray_to_bin10(cr_pd);
+      CLS_NP:  return gray_to_bin10(cr_npd);
+      default: return gray_to_bin10(cr_cpld);
+    endcase
+  endfunction
+
+  function automatic bit credit_ok(tlp_c t);
+    int c = class_of(t.dw[0]);
+    int need = data_credits_of(t.dw[0]);
+    int lim_h = int'(cr_h_of(c));
+    int lim_d = 4 * int'(cr_d_of(c));
+    if (t.kind == K_COUNT && t.dw.size() == 0) return 1;
+    if (((lim_h - (cc_h[c] + 1)) & 511) > 256) return 0;
+    if (need > 0 && ((lim_d - (cc_d[c] + need)) & 4095) > 2048) return 0;
+    return 1;
+  endfunction
+
+  function automatic sdw_t gap_dword();
+    sdw_t g;
+    g.data  = rnd32();
+    g.par   = rnd32() & 1;
+    g.stop  = rnd32() & 1;
+    g.start = rnd32() & 1;
+    g.valid = 1'b0;
+    return g;
+  endfunction
+
+  // put a TLP's dwords, with its framing gaps, into the stream
+  function automatic void commit(tlp_c t);
+    int lead;
+    int trail;
+    if (t.dw.size() == 0) begin
+      // a stray end: one valid dword with no TLP open
+      sdw_t s;
+      s.data = rnd32();
+      s.par = ^s.data;
+      s.start = 0;
+      s.stop = 1;
+      s.valid = 1;
+      stream.push_back(gap_dword());
+      stream_owner.push_back(null);
+      stream.push_back(s);
+      stream_owner.push_back(null);
+      stream.push_back(gap_dword());
+      stream_owner.push_back(null);
+      return;
+    end
+    // two framing gaps per TLP, or one before it for tight packing
+    case (link_gap_policy)
+      0: lead = rnd(0, 2);
+      1: lead = 2;
+      2: lead = 0;
+      default: lead = 1;
+    endcase
+    trail = (link_gap_policy == 3) ? 0 : 2 - lead;
+    for (int i = 0; i < lead; i++) begin
+      stream.push_back(gap_dword());
+      stream_owner.push_back(null);
+    end
+    for (int i = 0; i < t.dw.size(); i++) begin
+      sdw_t s;
+      s.data  = t.dw[i];
+      s.par   = (^t.dw[i]) ^ t.bad_par[i];
+      s.start = (i == 0);
+      s.stop  = (i == t.dw.size() - 1) && !t.no_end;
+      s.valid = 1'b1;
+      stream.push_back(s);
+      stream_owner.push_back((i == t.dw.size() - 1) ? t : null);
+      if (i == t.gap_after) begin
+        stream.push_back(gap_dword());
+        stream_owner.push_back(null);
+      end
+    end
+    for (int i = 0; i < trail; i++) begin
+      stream.push_back(gap_dword());
+      stream_owner.push_back(null);
+    end
+  endfunction
+
+  function automatic void push_idle();
+    for (int n = 0; n < 4; n++) lane_q[n].push(idle_word());
+  endfunction
+
+  function automatic void push_beat(sdw_t b[16], int number);
+    for (int n = 0; n < 4; n++) begin
+      lane_word_t w;
+      for (int d = 0; d < 4; d++) begin
+        sdw_t s = b[4*n + d];
+        w.data[32*d +: 32] = s.data;
+        w.mark[4*d +: 4]   = {s.par, s.stop, s.start, s.valid};
+      end
+      w.valid = 1'b1;
+      w.beat = number;
+      lane_q[n].push(w);
+    end
+  endfunction
+
+  // drop everything in flight when cr_ready falls
+  function automatic void link_down();
+    link_up = 0;
+    for (int c = 0; c < 3; c++) begin
+      cc_h[c] = 0;
+      cc_d[c] = 0;
+    end
+    stream.delete();
+    stream_owner.delete();
+    for (int n = 0; n < 4; n++) begin
+      lane_q[n].clear();
+      lane_hold[n] = 0;
+    end
+    foreach (await_c0[i]) await_c0[i].optional = 1;
+    await_c0.delete();
+    beat_caps.delete();
+    beat_cap_edge.delete();
+    credit_exact = 0;
+  endfunction
+
+  always @(posedge ref_clk) begin
+    if (started && !failed) link_step();
+  end
+
+  task automatic link_step();
+    bit   blocked = 0;
+    sdw_t beat[16];
+    int   starts = 0;
+    int   fill = 0;
+
+    if (!cr_ready) begin
+      if (link_up) link_down();
+      push_idle();
+      return;
+    end
+    if (!link_up) begin
+      link_up = 1;
+      if (window_open) begin
+        window_open = 0;
+        restart_allowed = 0;
+      end
+    end
+    link_cycles++;
+
+    // pull credited TLPs into the stream
+    while (stream.size() < 16 && send_q.size() > 0) begin
+      tlp_c t = send_q[0];
+      if (!credit_ok(t)) begin
+        blocked = 1;
+        break;
+      end
+      if (t.dw.size() > 0) begin
+        int c = class_of(t.dw[0]);
+        cc_h[c] = (cc_h[c] + 1) & 511;
+        cc_d[c] = (cc_d[c] + data_credits_of(t.dw[0])) & 4095;
+      end
+      commit(t);
+      void'(send_q.pop_front());
+    end
+    if (blocked && measuring) stall_cycles++;
+
+    if (stream.size() == 0 || (link_pause_pct > 0 && chance(link_pause_pct))) begin
+      push_idle();
+      return;
+    end
+
+    // one beat, four starts at most
+    for (int d = 0; d < 16; d++) begin
+      if (stream.size() == 0 || (stream[0].valid && stream[0].start && starts == 4)) begin
+        beat[d] = gap_dword();
+        continue;
+      end
+      beat[d] = stream.pop_front();
+      if (beat[d].valid && beat[d].start) starts++;
+      begin
+        tlp_c owner = stream_owner.pop_front();
+        if (owner != null) register_tlp(owner, beat_no);
+      end
+    end
+    push_beat(beat, beat_no);
+    beat_no++;
+    beats_sent++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // credit counter sampling
+
+  bit     cr_tracking;
+  int     cr_init[6];
+  int     cr_prev[6];
+  longint cr_total[6];
+  realtime cr_prev_time;
+
+  function automatic int cr_value(int i);
+    case (i)
+      0: return int'(gray_to_bin9(cr_ph));
+      1: return int'(gray_to_bin9(cr_nph));
+      2: return int'(gray_to_bin9(cr_cplh));
+      3: return int'(gray_to_bin10(cr_pd));
+      4: return int'(gray_to_bin10(cr_npd));
+      default: return int'(gray_to_bin10(cr_cpld));
+    endcase
+  endfunction
+
+  function automatic void cr_sample();
+    realtime now = $realtime;
+    if (!cr_ready || core_in_reset) begin
+      cr_tracking = 0;
+      return;
+    end
+    if (!cr_tracking) begin
+      // first look after a restart: every counter at its limit
+      for (int i = 0; i < 6; i++) begin
+        int lim = (i < 3) ? (hdr_limit_loaded[i] & 511) : ((region_loaded[i-3] / 4) & 1023);
+        int v = cr_value(i);
+        if (v != lim)
+          fail($sformatf("credit counter %0d is %0d after restart, expected %0d", i, v, lim));
+        cr_init[i] = v;
+        cr_prev[i] = v;
+        cr_total[i] = 0;
+      end
+      cr_tracking = 1;
+      cr_prev_time = now;
+      return;
+    end
+    for (int i = 0; i < 6; i++) begin
+      int modulus = (i < 3) ? 512 : 1024;
+      int v = cr_value(i);
+      int delta = (v - cr_prev[i] + modulus) % modulus;
+      int steps = int'((now - cr_prev_time) / core_period) + 1;
+      if (delta > steps)
+        fail($sformatf("credit counter %0d moved %0d codes in %0d cycles (%0d to %0d)",
+                       i, delta, steps, cr_prev[i], v));
+      cr_total[i] += delta;
+      cr_prev[i] = v;
+      // frees on the outputs now are counted at the next edge, and the counter may already show them
+      if (i < 3 && cr_total[i] > freed_h[i] + (fab_hdr_valid && fab_hdr_type == 2'(i)))
+        fail($sformatf("header counter %0d returned %0d credits, only %0d freed", i, cr_total[i], freed_h[i]));
+      if (i >= 3 && 4 * cr_total[i] > freed_q[i-3] + $countones(fab_data_qvalid))
+        fail($sformatf("data counter %0d returned %0d quads, only %0d freed", i - 3, 4 * cr_total[i], freed_q[i-3]));
+    end
+    cr_prev_time = now;
+  endfunction
+
+  initial begin
+    wait (started);
+    forever begin
+      #(0.05 + 0.001 * rnd(0, 1200));
+      if (!failed) cr_sample();
+    end
+  end
+
+  // every freed credit has come back once the block is idle
+  function automatic bit credits_settled();
+    for (int c = 0; c < 3; c++)
+      if (cr_total[c] != freed_h[c] || cr_total[c+3] != freed_q[c] / 4) return 0;
+    return 1;
+  endfunction
+
+  task automatic check_credits_returned();
+    int waited = 0;
+    repeat (20) @(posedge core_clk);
+    #0.3;
+    cr_sample();
+    // the counters step once a cycle, so a backlog of freed credits takes a while
+    while (cr_tracking && credit_exact && !credits_settled() && waited < 600) begin
+      repeat (5) @(posedge core_clk);
+      #0.3;
+      cr_sample();
+      waited++;
+    end
+    if (!cr_tracking) fail("credit counters not valid at the end of the test");
+    if (!credit_exact) return;
+    for (int c = 0; c < 3; c++) begin
+      if (cr_total[c] != freed_h[c])
+        fail($sformatf("class %0d header credits returned %0d, freed %0d", c, cr_total[c], freed_h[c]));
+      if (cr_total[c+3] != freed_q[c] / 4)
+        fail($sformatf("class %0d data credits returned %0d units, freed %0d quads", c, cr_total[c+3], freed_q[c]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+
+  localparam bit [1:0] HT_IDLE = 2'd0, HT_BUSY = 2'd1, HT_NONSEQ = 2'd2, HT_SEQ = 2'd3;
+
+  localparam bit [11:0] A_ID = 12'h000, A_STATUS = 12'h004;
+  localparam bit [11:0] A_HLIM_P = 12'h010, A_HLIM_NP = 12'h014, A_HLIM_CPL = 12'h018;
+  localparam bit [11:0] A_REG_P = 12'h020, A_REG_NP = 12'h024, A_REG_CPL = 12'h028;
+  localparam bit [11:0] A_ERR_MALF = 12'h100, A_ERR_ECRC = 12'h104, A_ERR_PAR = 12'h108;
+  localparam bit [11:0] A_ERR_POIS = 12'h10C, A_ERR_OVF = 12'h110;
+  localparam bit [11:0] A_LOG_ST = 12'h120, A_LOG_HDR0 = 12'h124;
+
+  bit     ahb_dphase;
+  bit     ahb_dread;
+  bit     ahb_check;
+  int     ahb_out_of_reset;
+  int     ahb_waits;
+  bit     ahb_abandoned;
+  int     prog_hlim[3] = '{256, 256, 256};
+  int     prog_region[2] = '{1024, 64};
+
+  // hrdata is zero unless read data is returned
+  always @(posedge hclk) begin
+    if (started && !failed) begin
+      // the slave's own reset synchronizer may hold it for two cycles after hresetn rises
+      if (ahb_check && hresetn && ahb_out_of_reset >= 3) begin
+        automatic bit returning = ahb_dphase && ahb_dread && ahb_hreadyout && !ahb_hresp;
+        if (!returning && ahb_hrdata != 0) fail($sformatf("hrdata %08h with no read data returned", ahb_hrdata));
+        if (!ahb_dphase && (!ahb_hreadyout || ahb_hresp))
+          fail($sformatf("hreadyout %0d hresp %0d with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
+      end
+      if (!hresetn) begin
+        ahb_dphase = 0;
+        ahb_check = 0;
+        ahb_out_of_reset = 0;
+      end else begin
+        if (ahb_hreadyout || !ahb_dphase) begin
+          ahb_dphase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+          ahb_dread = !ahb_hwrite;
+        end
+        ahb_check = 1;
+        if (ahb_out_of_reset < 3) ahb_out_of_reset++;
+      end
+    end
+  end
+
+  // one single transfer; returns at the edge that ends it
+  task automatic ahb_xfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                          output bit [31:0] rdata, output bit err,
+                          input bit [2:0] size = 3'd2, input bit [1:0] trans = HT_NONSEQ,
+                          input bit early = 0);
+    err = 0;
+    rdata = 0;
+    ahb_abandoned = 0;
+    if (!early) begin
+      @(posedge hclk);
+      #0.3;
+    end
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = addr;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    @(posedge hclk);
+    if (!ahb_hreadyout && hresetn) fail($sformatf("address phase of %03h with hready low", addr));
+    #0.3;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HT_IDLE;
+    ahb_haddr  = 12'(rnd32());
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : rnd32();
+    ahb_waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        ahb_abandoned = 1;
+        break;
+      end
+      if (ahb_hreadyout) begin
+        if (ahb_hresp) fail($sformatf("one-cycle ERROR response at %03h", addr));
+        rdata = ahb_hrdata;
+        break;
+      end
+      if (ahb_hresp) begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          ahb_abandoned = 1;
+          break;
+        end
+        if (!(ahb_hreadyout && ahb_hresp)) fail($sformatf("ERROR response at %03h not two cycles", addr));
+        err = 1;
+        break;
+      end
+      ahb_waits++;
+      if (ahb_waits > 400) fail($sformatf("AHB access to %03h never ends", addr));
+    end
+    #0.3;
+    ahb_hwdata = 32'h0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] value, input bit want_err = 0);
+    bit err;
+    ahb_xfer(0, addr, 0, value, err);
+    if (err != want_err)
+      fail($sformatf("read of %03h got %s", addr, err ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] value, input bit want_err = 0);
+    bit [31:0] unused;
+    bit err;
+    ahb_xfer(1, addr, value, unused, err);
+    if (err != want_err)
+      fail($sformatf("write of %08h to %03h got %s", value, addr, err ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] got;
+    reg_read(addr, got);
+    if (got != value) fail($sformatf("%s (%03h) reads %08h, expected %08h", what, addr, got, value));
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets and restarts
+
+  task automatic pulse_core_reset(real len = 20.0);
+    core_in_reset = 1;
+    restart_allowed = 1;
+    window_open = 1;
+    core_rst_n = 0;
+    #(len);
+    core_rst_n = 1;
+    hdr_limit_loaded = prog_hlim;
+    region_loaded[0] = prog_region[0];
+    region_loaded[1] = prog_region[1];
+    region_loaded[2] = 2048 - prog_region[0] - prog_region[1];
+    core_in_reset = 0;
+  endtask
+
+  task automatic pulse_lane_reset(int n, real len = 10.0);
+    expect_restart();
+    rx_rst_n[n] = 0;
+    #(len);
+    rx_rst_n[n] = 1;
+  endtask
+
+  task automatic pulse_hreset(real len = 20.0);
+    hresetn = 0;
+    #(len);
+    hresetn = 1;
+    prog_hlim = '{256, 256, 256};
+    prog_region = '{1024, 64};
+  endtask
+
+  function automatic void expect_restart();
+    restart_allowed = 1;
+    window_open = 1;
+    mark_recent_optional(RESTART_MARGIN);
+    hdr_limit_loaded = prog_hlim;
+    region_loaded[0] = prog_region[0];
+    region_loaded[1] = prog_region[1];
+    region_loaded[2] = 2048 - prog_region[0] - prog_region[1];
+  endfunction
+
+  task automatic wait_ready(real limit_ns = 3000.0);
+    realtime t0 = $realtime;
+    while (!(cr_ready && link_up && !window_open)) begin
+      @(posedge ref_clk);
+      if ($realtime - t0 > limit_ns) fail("cr_ready did not come back");
+    end
+  endtask
+
+  task automatic wait_restart(real limit_ns = 3000.0);
+    realtime t0 = $realtime;
+    while (cr_ready) begin
+      @(posedge core_clk);
+      if ($realtime - t0 > limit_ns) fail("cr_ready did not fall for the restart");
+    end
+    wait_ready(limit_ns);
+  endtask
+
+  // ------------------------------------------------------------------
+  // traffic helpers
+
+  int gen_mode;
+  bit gen_on;
+  int gen_state;
+  int gen_err_pct;
+  int gen_classes = 7;
+
+  function automatic void send(tlp_c t);
+    send_q.push_back(t);
+  endfunction
+
+  task automatic wait_sent(real limit_ns = 20000.0);
+    realtime t0 = $realtime;
+    while (send_q.size() > 0 || stream.size() > 0) begin
+      @(posedge ref_clk);
+      if ($realtime - t0 > limit_ns) fail($sformatf("link could not send %0d TLPs", send_q.size()));
+    end
+  endtask
+
+  // every expected TLP out and every payload quad seen
+  task automatic drain(real limit_ns = 20000.0);
+    realtime t0 = $realtime;
+    for (int c = 0; c < 3; c++) ready_mode[c] = 1;
+    wait_sent(limit_ns);
+    repeat (8) @(posedge ref_clk);
+    while (pending_required() > 0 || pq.size() > 0) begin
+      @(posedge core_clk);
+      if ($realtime - t0 > limit_ns) begin
+        for (int c = 0; c < 3; c++) if (pend[c].size() > 0) note($sformatf("still waiting for %s", pend[c].at(0).describe()));
+        fail($sformatf("%0d TLPs and %0d payload quads never left", pending_required(), pq.size()));
+      end
+    end
+    repeat (30) @(posedge core_clk);
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < pend[c].size(); i++) pend[c].at(i).state = ST_LOST;
+      pend[c].clear();
+    end
+    if (pq.size() > 0) fail("payload left over after the drain");
+  endtask
+
+  task automatic check_errors(string where);
+    bit [31:0] v;
+    bit [11:0] addr[4] = '{A_ERR_MALF, A_ERR_ECRC, A_ERR_PAR, A_ERR_POIS};
+    string     names[4] = '{"malformed", "ecrc", "parity", "poisoned"};
+    for (int k = 0; k < 4; k++) begin
+      int lo = exp_min[k] > 16'hFFFF ? 16'hFFFF : exp_min[k];
+      int hi = exp_max[k] > 16'hFFFF ? 16'hFFFF : exp_max[k];
+      reg_read(addr[k], v);
+      if (int'(v) < lo || int'(v) > hi)
+        fail($sformatf("%s: ERR_%s is %0d, expected %0d to %0d", where, names[k], v, lo, hi));
+    end
+    check_log(where);
+  endtask
+
+  task automatic check_log(string where);
+    bit [31:0] st;
+    bit [31:0] h[4];
+    bit        match = 0;
+    reg_read(A_LOG_ST, st);
+    if (log_cands.size() == 0) begin
+      if (st[0]) fail($sformatf("%s: log valid with no dropped TLP", where));
+      return;
+    end
+    if (!st[0]) begin
+      foreach (log_cands[i]) if (!log_cands[i].optional) fail($sformatf("%s: log not valid after a drop", where));
+      return;
+    end
+    for (int i = 0; i < 4; i++) reg_read(A_LOG_HDR0 + 12'(4*i), h[i]);
+    foreach (log_cands[i]) begin
+      tlp_c t = log_cands[i];
+      bit ok = (st[7:4] == 4'(t.err));
+      for (int k = 0; k < 4; k++) begin
+        bit [31:0] want = (k < t.dw.size()) ? t.dw[k] : 32'h0;
+        if (k == 3 && !t.dw[0][29] && h[3] == 0) continue;
+        if (h[k] != want) ok = 0;
+      end
+      if (ok) begin
+        match = 1;
+        break;
+      end
+      if (!t.optional) break;
+    end
+    if (!match)
+      fail($sformatf("%s: log holds class %04b header %08h %08h %08h %08h, expected %s",
+                     where, st[7:4], h[0], h[1], h[2], h[3], log_cands[0].describe()));
+  endtask
+
+  task automatic clear_errors();
+    bit [11:0] addr[5] = '{A_ERR_MALF, A_ERR_ECRC, A_ERR_PAR, A_ERR_POIS, A_ERR_OVF};
+    foreach (addr[k]) reg_write(addr[k], rnd32());
+    reg_write(A_LOG_ST, 32'h1);
+    for (int k = 0; k < 4; k++) begin
+      exp_min[k] = 0;
+      exp_max[k] = 0;
+    end
+    log_cands.delete();
+  endtask
+
+  // background traffic
+  function automatic tlp_c gen_next();
+    tlp_c t;
+    int   r;
+    case (gen_mode)
+      // workload: mixed classes, long writes and completions
+      0: begin
+        r = rnd(0, 99);
+        if (r < 40)      t = make_tlp(chance(50) ? K_MWR3 : K_MWR4, rnd(12, 64));
+        else if (r < 60) t = make_tlp(K_CPLD, rnd(12, 64));
+        else if (r < 80) t = make_tlp(chance(50) ? K_MRD3 : K_MRD4);
+        else             t = make_tlp(random_kind(), rnd(1, 16));
+      end
+      // mix a: 3DW reads and 4DW writes of 32 dwords
+      1: begin
+        gen_state++;
+        t = (gen_state % 2) ? make_tlp(K_MRD3) : make_tlp(K_MWR4, 32);
+      end
+      // mix b: writes of 20 dwords
+      2: t = make_tlp(chance(50) ? K_MWR3 : K_MWR4, 20);
+      // mix c: 64-byte payloads with a few reads
+      3: begin
+        gen_state++;
+        case (gen_state % 5)
+          0, 1: t = make_tlp(K_MWR4, 16);
+          2, 3: t = make_tlp(K_CPLD, 16);
+          default: t = make_tlp(K_MRD4);
+        endcase
+      end
+      // mix d: one 512-byte write then seven reads
+      4: begin
+        gen_state++;
+        t = (gen_state % 8 == 1) ? make_tlp(K_MWR3, 128) : make_tlp(K_MRD3);
+      end
+      // mix e: posted writes and completions of 17 dwords
+      5: begin
+        gen_state++;
+        t = (gen_state % 2) ? make_tlp(K_MWR3, 17) : make_tlp(K_CPLD, 17);
+      end
+      // random classes, sizes and errors
+      default: begin
+        kind_e k;
+        do k = random_kind(); while (!gen_classes[class_of_kind(k)]);
+        t = make_tlp(k, has_data(k) && chance(60) ? rnd(1, 24) : -1);
+        if (chance(gen_err_pct)) inject_random_error(t);
+      end
+    endcase
+    return t;
+  endfunction
+
+  function automatic int class_of_kind(kind_e k);
+    tlp_c t = make_tlp(k, 1, 0);
+    return t.cls;
+  endfunction
+
+  initial begin
+    wait (started);
+    forever begin
+      @(posedge ref_clk);
+      while (gen_on && send_q.size() < 6) send_error(gen_next());
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // error injection
+
+  typedef enum int {
+    E_PARITY, E_BAD_TYPE, E_BAD_LEN, E_SHORT, E_LONG, E_GAP, E_CUT, E_ECRC, E_POISON, E_COUNT
+  } err_kind_e;
+
+  // malformed Fmt and Type pairs
+  function automatic bit [7:0] bad_fmt_type();
+    bit [7:0] pairs[10] = '{
+      {3'b000, 5'b00001}, {3'b010, 5'b01011}, {3'b001, 5'b00010}, {3'b011, 5'b00100},
+      {3'b000, 5'b10000}, {3'b100, 5'b00000}, {3'b001, 5'b01010}, {3'b010, 5'b10011},
+      {3'b000, 5'b11011}, {3'b011, 5'b00101}};
+    return pairs[rnd(0, 9)];
+  endfunction
+
+  // turn t into a dropped TLP of the given kind
+  function automatic void make_error(tlp_c t, err_kind_e e);
+    int verdict = ERR_MALF;
+    int size = t.dw.size();
+    int td = t.dw[0][15];
+    case (e)
+      E_PARITY: begin
+        t.finish(ERR_PAR);
+        t.bad_par[rnd(0, t.dw.size() - 1)] = 1;
+        return;
+      end
+      E_BAD_TYPE: begin
+        bit [7:0] ft = bad_fmt_type();
+        t.dw[0][31:24] = ft;
+        // keep the size honest so that only the type is wrong
+        if (td) void'(t.dw.pop_back());
+        while (t.dw.size() > (ft[5] ? 4 : 3) + (ft[6] ? t.dw[0][9:0] : 0)) void'(t.dw.pop_back());
+        if (ft[6] && t.dw[0][9:0] == 0) t.dw[0][9:0] = 1;
+        while (t.dw.size() < (ft[5] ? 4 : 3) + (ft[6] ? int'(t.dw[0][9:0]) : 0)) t.dw.push_back(rnd32());
+        if (td) begin
+          t.dw[0][15] = 0;
+          t.add_ecrc();
+        end
+      end
+      E_BAD_LEN: begin
+        // a payload length out of range, with a size that matches it
+        bit [31:0] h[$];
+        int hd;
+        int len;
+        case (rnd(0, 3))
+          0: begin t.dw[0][31:24] = 8'b010_00000; len = rnd(129, 200); end
+          1: begin t.dw[0][31:24] = {3'b010, 5'b00010}; len = chance(50) ? rnd(2, 8) : 0; end
+          2: begin t.dw[0][31:24] = {3'b010, 5'b01010}; len = chance(50) ? rnd(129, 180) : 0; end
+          default: begin t.dw[0][31:24] = {3'b010, 5'b00100}; len = rnd(2, 40); end
+        endcase
+        hd = 3;
+        t.dw[0][15] = 0;
+        t.dw[0][9:0] = 10'(len);
+        for (int i = 0; i < hd; i++) h.push_back(t.dw[i]);
+        for (int i = 0; i < ((len == 0) ? 1024 : len); i++) h.push_back(rnd32());
+        t.dw = h;
+        if (td) t.add_ecrc();
+      end
+      E_SHORT: begin
+        int cut = rnd(1, size - 1);
+        while (t.dw.size() > cut) void'(t.dw.pop_back());
+      end
+      E_LONG: begin
+        int extra = rnd(1, 5);
+        for (int i = 0; i < extra; i++) t.dw.push_back(rnd32());
+      end
+      E_GAP: t.gap_after = rnd(0, size - 2);
+      E_CUT: begin
+        int cut = rnd(1, size);
+        while (t.dw.size() > cut) void'(t.dw.pop_back());
+        t.no_end = 1;
+      end
+      E_ECRC: begin
+        int last;
+        if (!td) t.add_ecrc();
+        last = t.dw.size() - 1;
+        t.dw[last] = t.dw[last] ^ (32'(1) << rnd(0, 31));
+        verdict = ERR_ECRC;
+      end
+      default: begin
+        t.dw[0][14] = 1;
+        if (td) begin
+          void'(t.dw.pop_back());
+          t.add_ecrc();
+        end
+        verdict = ERR_POIS;
+      end
+    endcase
+    t.finish(verdict);
+  endfunction
+
+  // data credits that the NP region can never give are left out
+  function automatic bit sendable(tlp_c t);
+    int c;
+    if (t.dw.size() == 0) return 1;
+    c = class_of(t.dw[0]);
+    return data_credits_of(t.dw[0]) <= region_loaded[c] && data_credits_of(t.dw[0]) <= 2048;
+  endfunction
+
+  function automatic void inject_random_error(tlp_c t);
+    tlp_c keep = make_raw(t.dw, t.err);
+    do begin
+      t.dw = keep.dw;
+      t.bad_par.delete();
+      t.gap_after = -1;
+      t.no_end = 0;
+      t.finish(ERR_NONE);
+      make_error(t, err_kind_e'(rnd(0, int'(E_COUNT) - 1)));
+    end while (!sendable(t));
+  endfunction
+
+  // a start while the TLP is open needs a TLP behind it
+  function automatic void send_error(tlp_c t);
+    send(t);
+    if (t.no_end) send(make_tlp(random_kind(), -1, 0));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // tests
+
+  task automatic bring_up();
+    core_in_reset = 1;
+    restart_allowed = 1;
+    window_open = 1;
+    core_rst_n = 0;
+    hresetn = 0;
+    for (int n = 0; n < 4; n++) rx_rst_n[n] = 0;
+    #30;
+    for (int n = 0; n < 4; n++) rx_rst_n[n] = 1;
+    hresetn = 1;
+    core_rst_n = 1;
+    core_in_reset = 0;
+    wait_ready();
+    note("cr_ready up");
+  endtask
+
+  task automatic settle(int cycles = 20);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // one measured stretch of background traffic
+  task automatic line_rate(int mode, string name, real warm_ns, real window_ns, bit need_no_stall);
+    longint beats0, cycles0;
+    gen_mode = mode;
+    gen_state = 0;
+    gen_on = 1;
+    #(warm_ns);
+    stall_cycles = 0;
+    window_tlps = 0;
+    window_dwords = 0;
+    beats0 = beats_sent;
+    cycles0 = link_cycles;
+    measuring = 1;
+    #(window_ns);
+    measuring = 0;
+    gen_on = 0;
+    note($sformatf("%s: %0d beats in %0d link cycles, %0d TLPs of %0.1f dwords on average, %0d credit stall cycles",
+                   name, beats_sent - beats0, link_cycles - cycles0, window_tlps,
+                   real'(window_dwords) / real'(window_tlps), stall_cycles));
+    if (window_dwords < 16 * window_tlps) fail($sformatf("%s: TLPs average below 16 dwords", name));
+    if (beats_sent - beats0 < link_cycles - cycles0 - stall_cycles - 2)
+      fail($sformatf("%s: the link did not send at line rate", name));
+    if (need_no_stall && stall_cycles != 0)
+      fail($sformatf("%s: %0d credit stall cycles at line rate", name, stall_cycles));
+    drain();
+    check_credits_returned();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    bring_up();
+    link_gap_policy = 0;
+    line_rate(0, "workload", 300.0, 4500.0, 0);
+    check_errors("workload");
+    $display("FIGURE credit_stall_cycles %0d", stall_cycles);
+    $display("FIGURE cycles %0d", edge_no);
+  endtask
+
+  task automatic test_latency();
+    bring_up();
+    measure_latency = 1;
+    for (int k = 0; k < int'(K_COUNT); k++) begin
+      for (int td = 0; td < 2; td++) begin
+        for (int rep = 0; rep < 2; rep++) begin
+          kind_e kind = kind_e'(k);
+          tlp_c t = make_tlp(kind, has_data(kind) && kind != K_IOWR && kind != K_CFGWR0 && kind != K_CFGWR1
+                                   ? (rep ? 128 : rnd(1, 12)) : -1, td);
+          link_gap_policy = rnd(0, 2);
+          send(t);
+          drain();
+          if (t.state != ST_LEFT) fail($sformatf("%s never left", t.describe()));
+          settle(rnd(3, 9));
+        end
+      end
+    end
+    measure_latency = 0;
+    if (max_latency < 0) fail("no latency measured");
+    $display("FIGURE hdr_latency_cycles %0d", max_latency);
+    check_credits_returned();
+    check_errors("latency");
+  endtask
+
+  task automatic test_mixes();
+    bring_up();
+    link_gap_policy = 0;
+    line_rate(1, "mix a", 150.0, 1000.0, 1);
+    line_rate(2, "mix b", 150.0, 1000.0, 1);
+    line_rate(3, "mix c", 150.0, 1000.0, 1);
+    line_rate(4, "mix d", 150.0, 1200.0, 1);
+
+    // P pointer at quad 0, Cpl pointer at quad 1026
+    reg_write(A_REG_P, 992);
+    reg_write(A_REG_NP, 32);
+    prog_region = '{992, 32};
+    pulse_core_reset();
+    wait_ready();
+    send(make_tlp(K_CPLD, rnd(5, 8)));
+    drain();
+    line_rate(5, "mix e", 150.0, 1200.0, 1);
+    check_errors("mixes");
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_errors();
+    string names[9] = '{"parity", "bad type", "bad length", "short", "long", "gap", "start while open",
+                        "ecrc", "poisoned"};
+    bring_up();
+
+    // each class alone between good TLPs
+    for (int e = 0; e < int'(E_COUNT); e++) begin
+      for (int rep = 0; rep < 4; rep++) begin
+        tlp_c t;
+        link_gap_policy = rnd(0, 2);
+        send(make_tlp(random_kind()));
+        do begin
+          t = make_tlp(random_kind(), -1, rep % 2);
+          make_error(t, err_kind_e'(e));
+        end while (!sendable(t));
+        send_error(t);
+        send(make_tlp(random_kind()));
+      end
+      drain();
+      check_errors({"alone: ", names[e]});
+      check_credits_returned();
+      clear_errors();
+    end
+
+    // a stray end
+    begin
+      tlp_c s = new();
+      send(make_tlp(K_MRD3));
+      send(s);
+      send(make_tlp(K_MWR3, 4));
+      drain();
+      check_errors("stray end");
+    end
+
+    // priority between classes
+    for (int rep = 0; rep < 3; rep++) begin
+      tlp_c t;
+
+      t = make_tlp(K_MWR3, rnd(4, 20), 1);
+      make_error(t, E_SHORT);
+      t.bad_par[rnd(0, t.dw.size() - 1)] = 1;
+      t.err = ERR_PAR;
+      send(t);
+
+      t = make_tlp(K_CPLD, rnd(4, 20), 1);
+      t.flip_last(32'h10);
+      t.gap_after = 1;
+      t.finish(ERR_MALF);
+      send(t);
+
+      t = make_tlp(K_MRD4, -1, 1);
+      t.dw[0][14] = 1;
+      t.flip_last(32'h8000_0000);
+      t.finish(ERR_ECRC);
+      send(t);
+
+      t = make_tlp(K_MSGD, rnd(1, 9), 0);
+      t.dw[0][14] = 1;
+      t.dw.push_back(rnd32());
+      t.finish(ERR_MALF);
+      send(t);
+
+      t = make_tlp(K_IOWR, 1, 1);
+      t.dw[0][14] = 1;
+      t.flip_last(32'h1);
+      t.bad_par[2] = 1;
+      t.finish(ERR_PAR);
+      send(t);
+
+      // EP set after the ECRC: EP counts as 1, so only poisoned
+      t = make_tlp(K_MWR4, rnd(1, 9), 1);
+      t.dw[0][14] = 1;
+      t.finish(ERR_POIS);
+      send(t);
+
+      // Type[0] counts as 1 as well
+      t = make_tlp(K_CFGRD1, -1, 1);
+      send(t);
+    end
+    drain();
+    check_errors("priority");
+    clear_errors();
+
+    // a failing TLP sharing a beat with passing ones
+    link_gap_policy = 1;
+    for (int rep = 0; rep < 8; rep++) begin
+      tlp_c t = make_tlp(K_MRD3, -1, 0);
+      send(make_tlp(K_CPL, -1, 0));
+      make_error(t, rep % 2 ? E_PARITY : E_POISON);
+      send(t);
+      send(make_tlp(K_IORD, -1, 0));
+    end
+    drain();
+    check_errors("shared beat");
+    check_credits_returned();
+    clear_errors();
+
+    // mixed with good traffic at line rate
+    link_gap_policy = 0;
+    gen_err_pct = 25;
+    gen_classes = 7;
+    gen_mode = 6;
+    gen_on = 1;
+    #1500;
+    gen_on = 0;
+    drain();
+    check_errors("mixed");
+    check_credits_returned();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic hold_check(int c, real ns);
+    int count_before;
+    ready_mode[c] = 0;
+    settle(4);
+    count_before = left_count[c];
+    #(ns);
+    if (left_count[c] != count_before) fail($sformatf("class %0d headers left while its ready was low", c));
+    ready_mode[c] = 1;
+  endtask
+
+  task automatic test_ordering();
+    bit [15:0] id_a, id_b, id_c;
+    bring_up();
+    link_gap_policy = 0;
+    gen_err_pct = 0;
+    gen_classes = 7;
+    gen_mode = 6;
+
+    // each ready held low in turn
+    gen_on = 1;
+    for (int c = 0; c < 3; c++) begin
+      hold_check(c, 250.0);
+      #100;
+    end
+    ready_mode = '{2, 2, 2};
+    ready_pct = 60;
+    #800;
+    ready_mode = '{1, 1, 1};
+    gen_on = 0;
+    drain();
+
+    // relaxed ordering completions pass held writes
+    ready_mode[CLS_P] = 0;
+    for (int i = 0; i < 6; i++) send(make_tlp(K_MWR3, rnd(1, 8)));
+    for (int i = 0; i < 6; i++) send(make_tlp(chance(50) ? K_CPL : K_CPLD, rnd(1, 8), -1, 0, 1));
+    for (int i = 0; i < 3; i++) send(make_tlp(K_CPLD, rnd(1, 8), -1, 0, 0));
+    wait_sent();
+    #150;
+    if (pend[CLS_CPL].size() != 3 || pend[CLS_P].size() != 6)
+      fail($sformatf("RO completions: %0d Cpl and %0d P still queued", pend[CLS_CPL].size(), pend[CLS_P].size()));
+    drain();
+
+    // ID-based ordering: N1 from B must wait for P2 from B
+    id_a = 16'h1200;
+    id_b = 16'h3400;
+    id_c = 16'h0081;
+    ready_mode[CLS_P] = 0;
+    send(make_tlp(K_MWR3, 4, -1, 0, 0, id_a));
+    send(make_tlp(K_MWR3, 4, -1, 0, 0, id_b));
+    send(make_tlp(K_MRD4, -1, -1, 1, 0, id_c));
+    send(make_tlp(K_MRD3, -1, -1, 1, 0, id_b));
+    send(make_tlp(K_CPL, -1, -1, 1, 0, id_c));
+    send(make_tlp(K_CPLD, 2, -1, 1, 0, id_a));
+    wait_sent();
+    #150;
+    if (pend[CLS_NP].size() != 1 || pend[CLS_CPL].size() != 1)
+      fail("IDO: TLPs with another ID did not pass, or same-ID ones did");
+    drain();
+
+    // a colliding hash only delays
+    ready_mode[CLS_P] = 0;
+    send(make_tlp(K_MWR4, 3, -1, 0, 0, 16'h1234));
+    send(make_tlp(K_IORD, -1, -1, 1, 0, 16'h4000));
+    send(make_tlp(K_CPL, -1, -1, 1, 0, 16'h0400));
+    wait_sent();
+    #100;
+    if (pend[CLS_NP].size() != 1 || pend[CLS_CPL].size() != 1) fail("hash collision: a TLP passed");
+    drain();
+
+    // more than 256 posted TLPs pass held non-posted ones
+    ready_mode[CLS_NP] = 0;
+    ready_mode[CLS_CPL] = 0;
+    for (int i = 0; i < 8; i++) send(make_tlp(kind_of_class(CLS_NP)));
+    for (int i = 0; i < 4; i++) send(make_tlp(kind_of_class(CLS_CPL), 4, -1, 0, 0));
+    begin
+      int p0 = left_count[CLS_P];
+      for (int i = 0; i < 300; i++) send(make_tlp(chance(80) ? K_MWR3 : K_MSG, rnd(1, 8), 0));
+      wait_sent();
+      for (int i = 0; i < 2000 && left_count[CLS_P] - p0 < 300; i++) @(posedge core_clk);
+      settle(10);
+      if (left_count[CLS_P] - p0 != 300) fail($sformatf("only %0d of 300 posted TLPs passed", left_count[CLS_P] - p0));
+      if (pend[CLS_NP].size() != 8) fail("non-posted TLPs left with ready low");
+    end
+    drain();
+    check_errors("ordering");
+    check_credits_returned();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic set_regions(int p, int np);
+    reg_write(A_REG_P, p);
+    reg_write(A_REG_NP, np);
+    prog_region = '{p, np};
+    reg_expect(A_REG_CPL, 2048 - p - np, "REGION_CPL");
+    pulse_core_reset();
+    wait_ready();
+  endtask
+
+  // payload that goes round every region at least once
+  task automatic wrap_regions(string name);
+    longint sent_q[3] = '{0, 0, 0};
+    int rounds = 0;
+    while (sent_q[0] < 2 * region_loaded[0] || sent_q[1] < 2 * region_loaded[1] ||
+           sent_q[2] < region_loaded[2] + 40) begin
+      tlp_c t;
+      case (rnd(0, 3))
+        0: t = make_tlp(chance(50) ? K_MWR3 : K_MSGD, rnd(1, 128));
+        1: t = make_tlp(chance(50) ? K_IOWR : K_CFGWR1, 1);
+        2: t = make_tlp(K_CPLD, rnd(60, 128));
+        default: t = make_tlp(random_kind(), rnd(1, 20));
+      endcase
+      if (!sendable(t)) continue;
+      sent_q[t.cls] += t.dcred;
+      send(t);
+      if (send_q.size() > 16) wait_sent();
+      rounds++;
+    end
+    drain();
+    note($sformatf("%s: %0d TLPs, %0d/%0d/%0d payload quads", name, rounds, sent_q[0], sent_q[1], sent_q[2]));
+    check_credits_returned();
+  endtask
+
+  task automatic test_regions();
+    bring_up();
+    link_gap_policy = 0;
+
+    set_regions(92, 36);
+    wrap_regions("regions 92/36/1920");
+    set_regions(1500, 480);
+    wrap_regions("regions 1500/480/68");
+
+    // three one-quad payloads ending in one beat, tails equal in Q[2:0]
+    set_regions(64, 32);
+    for (int tail = 0; tail < 8; tail += 3) begin
+      int have[3];
+      kind_e order[3];
+      for (int c = 0; c < 3; c++) have[c] = int'(freed_q[c] % 8);
+      drain();
+      for (int c = 0; c < 3; c++) begin
+        int need = (tail - int'(freed_q[c] % 8) + 8) % 8;
+        for (int i = 0; i < need; i++)
+          send(c == CLS_P ? make_tlp(K_MWR3, 4, 0) : c == CLS_NP ? make_tlp(K_IOWR, 1, 0) : make_tlp(K_CPLD, 3, 0));
+      end
+      drain();
+      for (int c = 0; c < 3; c++)
+        if (freed_q[c] % 8 != tail) fail($sformatf("region tail set-up: class %0d at %0d", c, freed_q[c] % 8));
+      order = '{K_MWR3, K_IOWR, K_CPLD};
+      for (int i = 0; i < 3; i++) begin
+        int j = rnd(i, 2);
+        kind_e x = order[i];
+        order[i] = order[j];
+        order[j] = x;
+      end
+      link_gap_policy = 3;
+      foreach (order[i]) send(make_tlp(order[i], 1, 0));
+      drain();
+      link_gap_policy = 0;
+      note($sformatf("three payloads with tails at %0d passed", tail));
+    end
+    check_errors("regions");
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic traffic_after(string name, real ns = 250.0);
+    gen_mode = 6;
+    gen_err_pct = 10;
+    gen_on = 1;
+    #(ns);
+    gen_on = 0;
+    drain();
+    check_credits_returned();
+    note({name, ": traffic after the reset checked"});
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] v;
+    bring_up();
+    link_gap_policy = 0;
+    gen_mode = 6;
+    gen_err_pct = 10;
+
+    // core reset in mid-traffic, a beat ready for the first cycle of cr_ready
+    gen_on = 1;
+    #(150 + rnd(0, 200));
+    gen_on = 0;
+    pulse_core_reset();
+    send_q.delete();
+    send(make_tlp(K_MWR3, 8));
+    wait_ready();
+    traffic_after("core reset");
+    check_errors("core reset");
+
+    // each lane reset alone; accepted TLPs still leave
+    for (int n = 0; n < 4; n++) begin
+      gen_on = 1;
+      #(100 + rnd(0, 150));
+      gen_on = 0;
+      pulse_lane_reset(n);
+      wait_restart();
+      traffic_after($sformatf("lane %0d reset", n));
+    end
+    check_errors("lane resets");
+
+    // hresetn alone: defaults back, the core keeps its limits
+    reg_write(A_HLIM_P, 40);
+    prog_hlim[CLS_P] = 40;
+    pulse_core_reset();
+    wait_ready();
+    gen_on = 1;
+    #(100 + rnd(0, 100));
+    @(posedge hclk);
+    #0.3;
+    pulse_hreset();
+    // the first access may start in the first cycle after the release
+    reg_expect_early(A_HLIM_P, 256);
+    if (!cr_ready) fail("hresetn alone dropped cr_ready");
+    #100;
+    gen_on = 0;
+    drain();
+    check_credits_returned();
+    pulse_lane_reset(2);
+    wait_restart();
+    traffic_after("hresetn then lane reset");
+
+    // all together at their minimum lengths
+    gen_on = 1;
+    #(100 + rnd(0, 100));
+    gen_on = 0;
+    fork
+      pulse_core_reset(20.0);
+      for (int n = 0; n < 4; n++) begin
+        automatic int m = n;
+        fork pulse_lane_reset_raw(m, 10.0); join_none
+      end
+      pulse_hreset(20.0);
+    join
+    wait_ready();
+    traffic_after("all resets");
+    check_errors("all resets");
+
+    // a long core reset: status, refused core accesses, nothing accepted
+    fork
+      pulse_core_reset(400.0);
+      begin
+        #40;
+        reg_expect_mask(A_STATUS, 32'h3, 32'h2, "STATUS in core reset");
+        reg_read(A_ERR_PAR, v, 1);
+        ahb_write_expect(A_ERR_MALF, 0, 1);
+        reg_read(A_LOG_HDR0, v, 1);
+        force_beat(make_tlp(K_MWR3, 6, 0));
+        force_beat(make_tlp(K_CPL, -1, 0));
+      end
+    join
+    wait_ready();
+    reg_expect_mask(A_STATUS, 32'h3F, 32'h1, "STATUS after core reset");
+    traffic_after("long core reset");
+
+    // a long lane reset shows in STATUS
+    fork
+      pulse_lane_reset(1, 200.0);
+      begin
+        #60;
+        reg_expect_mask(A_STATUS, 32'h3F, 32'h8, "STATUS in lane 1 reset");
+      end
+    join
+    wait_restart();
+
+    // AHB transfers during hresetn are not taken
+    fork
+      pulse_hreset(60.0);
+      begin
+        #25;
+        ahb_blind_write(A_HLIM_NP, 7);
+      end
+    join
+    reg_expect_early(A_HLIM_NP, 256);
+
+    // restart waits for the queues: ready_p held across a lane reset
+    ready_mode[CLS_P] = 0;
+    for (int i = 0; i < 5; i++) send(make_tlp(K_MWR4, rnd(1, 30), 0));
+    wait_sent();
+    #60;
+    pulse_lane_reset(3);
+    #300;
+    if (cr_ready) fail("restart finished with accepted TLPs still queued");
+    ready_mode[CLS_P] = 1;
+    wait_ready();
+    if (pending_required() != 0) fail("cr_ready rose before the queues emptied");
+    traffic_after("restart with held queue", 120.0);
+
+    // sweep a reset over the crossing of one beat
+    for (int s = 0; s < 10; s++) begin
+      tlp_c t = make_tlp(random_kind(), -1, 0);
+      int launched = beats_sent;
+      send(t);
+      while (beats_sent == launched) @(posedge ref_clk);
+      #(0.45 * s);
+      if (s % 3 == 2) pulse_core_reset();
+      else pulse_lane_reset(s % 4);
+      if (s % 3 != 2) wait_restart();
+      else wait_ready();
+      traffic_after($sformatf("reset %0d over a beat crossing", s), 60.0);
+    end
+    check_errors("beat sweep");
+
+    // sweep a core reset over a core-register read and write
+    for (int s = 0; s < 12; s++) begin
+      bit [31:0] got;
+      bit err;
+      int count_before;
+      make_drops(3);
+      count_before = exp_min[err_index(ERR_PAR)];
+      fork
+        begin
+          if (s % 2) ahb_xfer(0, A_ERR_PAR, 0, got, err);
+          else ahb_xfer(1, A_ERR_PAR, 0, got, err);
+        end
+        begin
+          @(posedge hclk);
+          #(0.3 + 1.9 * s);
+          pulse_core_reset();
+        end
+      join
+      if (s % 2 && !err && got != count_before && got != 0)
+        fail($sformatf("read at a core reset returned %0d", got));
+      wait_ready();
+      reg_expect(A_ERR_PAR, 0, "ERR_PARITY after core reset");
+    end
+
+    // hresetn over a pending core-register write: abandoned
+    for (int s = 0; s < 6; s++) begin
+      bit [31:0] got;
+      bit err;
+      make_drops(2);
+      fork
+        ahb_xfer(1, A_ERR_PAR, 0, got, err);
+        begin
+          @(posedge hclk);
+          #(0.3 + 4.0 * (s % 3));
+          if (s >= 3) #2.0;
+          pulse_hreset();
+        end
+      join
+      if (!ahb_abandoned && !err && s < 3) note("write finished before hresetn");
+      reg_read(A_ERR_PAR, got);
+      if (got != exp_min[err_index(ERR_PAR)] && got != 0)
+        fail($sformatf("ERR_PARITY %0d after an abandoned clear", got));
+      clear_errors();
+    end
+    traffic_after("resets done", 100.0);
+  endtask
+
+  task automatic pulse_lane_reset_raw(int n, real len);
+    rx_rst_n[n] = 0;
+    #(len);
+    rx_rst_n[n] = 1;
+  endtask
+
+  task automatic make_drops(int count);
+    for (int i = 0; i < count; i++) begin
+      tlp_c t = make_tlp(K_MRD3, -1, 0);
+      make_error(t, E_PARITY);
+      send(t);
+    end
+    drain();
+  endtask
+
+  task automatic reg_expect_mask(bit [11:0] addr, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] got;
+    reg_read(addr, got);
+    if ((got & mask) != value) fail($sformatf("%s reads %08h, expected %08h under mask %08h", what, got, value, mask));
+  endtask
+
+  // an access whose address phase is the first edge after hresetn rose
+  task automatic reg_expect_early(bit [11:0] addr, bit [31:0] value);
+    bit [31:0] got;
+    bit err;
+    ahb_xfer(0, addr, 0, got, err, 3'd2, HT_NONSEQ, 1);
+    if (err || got != value) fail($sformatf("first read after hresetn of %03h: %08h err %0d, expected %08h", addr, got, err, value));
+  endtask
+
+  task automatic ahb_write_expect(bit [11:0] addr, bit [31:0] value, bit want_err);
+    reg_write(addr, value, want_err);
+  endtask
+
+  // drive a write while hresetn is low, ignoring the response
+  task automatic ahb_blind_write(bit [11:0] addr, bit [31:0] value);
+    @(posedge hclk);
+    #0.3;
+    ahb_hsel = 1;
+    ahb_haddr = addr;
+    ahb_htrans = HT_NONSEQ;
+    ahb_hwrite = 1;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #0.3;
+    ahb_hsel = 0;
+    ahb_htrans = HT_IDLE;
+    ahb_hwrite = 0;
+    ahb_hwdata = value;
+    @(posedge hclk);
+    #0.3;
+    ahb_hwdata = 0;
+  endtask
+
+  // a whole TLP pushed onto the lanes with no credit or cr_ready check; it must not leave
+  task automatic force_beat(tlp_c t);
+    sdw_t b[16];
+    for (int d = 0; d < 16; d++) b[d] = gap_dword();
+    foreach (t.dw[i]) begin
+      if (i >= 15) break;
+      b[i+1].data = t.dw[i];
+      b[i+1].par = ^t.dw[i];
+      b[i+1].valid = 1;
+      b[i+1].start = (i == 0);
+      b[i+1].stop = (i == t.dw.size() - 1);
+    end
+    @(posedge ref_clk);
+    push_beat(b, -1);
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_lanes();
+    bit [31:0] v;
+    bring_up();
+    link_gap_policy = 0;
+
+    // line rate with the lanes 1.0 ns apart
+    line_rate(0, "lanes 1.0 ns apart", 150.0, 1500.0, 0);
+    check_errors("lane phase");
+
+    // one lane far ahead: a word is overwritten before it is read
+    gen_mode = 0;
+    gen_on = 1;
+    #200;
+    expect_restart();
+    for (int n = 1; n < 4; n++) lane_hold[n] = 10;
+    wait_restart();
+    gen_on = 0;
+    drain();
+    reg_read(A_ERR_OVF, v);
+    if (v == 0) fail("ERR_OVERFLOW did not count the overflow");
+    note($sformatf("ERR_OVERFLOW %0d", v));
+    reg_write(A_ERR_OVF, 0);
+    reg_expect(A_ERR_OVF, 0, "ERR_OVERFLOW after clear");
+    traffic_after("overflow");
+
+    // a lane reset at every FIFO pointer value
+    for (int p = 0; p < 12; p++) begin
+      for (int i = 0; i < p; i++) begin
+        send(make_tlp(K_MRD3, -1, 0));
+        wait_sent();
+        @(posedge ref_clk);
+      end
+      drain();
+      pulse_lane_reset(p % 4, 10.0 + 0.1 * rnd(0, 30));
+      wait_restart();
+      traffic_after($sformatf("lane reset after %0d beats", p), 80.0);
+    end
+    check_errors("lanes");
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic expect_waits(bit hclk_reg, string what, int hclk_waits = 0);
+    if (hclk_reg && ahb_waits != hclk_waits) fail($sformatf("%s: %0d wait states on an hclk register, %0d expected", what, ahb_waits, hclk_waits));
+    if (!hclk_reg && ahb_waits == 0) fail($sformatf("%s: core register answered with no wait state", what));
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] v;
+    bit err;
+    bit [11:0] unmapped[10] = '{12'h008, 12'h00C, 12'h01C, 12'h02C, 12'h040, 12'h114,
+                                12'h11C, 12'h134, 12'h200, 12'hFFC};
+    bit [11:0] ro_addr[5] = '{A_ID, A_STATUS, A_REG_CPL, A_LOG_HDR0, A_LOG_HDR0 + 12'hC};
+    bit [2:0]  sizes[3] = '{3'd0, 3'd1, 3'd3};
+    bring_up();
+
+    // reset values
+    reg_expect(A_ID, 32'h5258_0001, "ID");
+    expect_waits(1, "ID");
+    reg_expect(A_STATUS, 32'h1, "STATUS");
+    reg_expect(A_HLIM_P, 256, "HDR_LIMIT_P");
+    reg_expect(A_HLIM_NP, 256, "HDR_LIMIT_NP");
+    reg_expect(A_HLIM_CPL, 256, "HDR_LIMIT_CPL");
+    reg_expect(A_REG_P, 1024, "REGION_P");
+    reg_expect(A_REG_NP, 64, "REGION_NP");
+    reg_expect(A_REG_CPL, 960, "REGION_CPL");
+    expect_waits(1, "REGION_CPL");
+    reg_expect(A_ERR_MALF, 0, "ERR_MALFORMED");
+    expect_waits(0, "ERR_MALFORMED");
+    reg_expect(A_ERR_ECRC, 0, "ERR_ECRC");
+    reg_expect(A_ERR_PAR, 0, "ERR_PARITY");
+    reg_expect(A_ERR_POIS, 0, "ERR_POISONED");
+    reg_expect(A_ERR_OVF, 0, "ERR_OVERFLOW");
+    reg_expect(A_LOG_ST, 0, "LOG_STATUS");
+    for (int i = 0; i < 4; i++) reg_expect(A_LOG_HDR0 + 12'(4*i), 0, "LOG_HDR");
+    note("reset values checked");
+
+    // header limits
+    for (int c = 0; c < 3; c++) begin
+      bit [11:0] a = A_HLIM_P + 12'(4*c);
+      int ok_values[3];
+      int bad_values[4];
+      ok_values[0] = 1;
+      ok_values[1] = 256;
+      ok_values[2] = rnd(2, 255);
+      bad_values = '{0, 257, -1, 32'h8000_0001};
+      foreach (bad_values[i]) begin
+        reg_write(a, bad_values[i], 1);
+        reg_expect(a, 256, "refused limit write");
+      end
+      foreach (ok_values[i]) begin
+        reg_write(a, ok_values[i]);
+        expect_waits(1, "HDR_LIMIT write", 1);
+        reg_expect(a, ok_values[i], "HDR_LIMIT");
+      end
+      reg_write(a, 256);
+    end
+
+    // regions and their refusals
+    reg_write(A_REG_P, 32'h67);
+    reg_expect(A_REG_P, 32'h64, "REGION_P low bits");
+    reg_expect(A_REG_CPL, 2048 - 100 - 64, "REGION_CPL");
+    reg_write(A_REG_P, 28, 1);
+    reg_write(A_REG_P, 31, 1);
+    reg_write(A_REG_P, 1984, 1);
+    reg_expect(A_REG_P, 100, "REGION_P after refusals");
+    reg_write(A_REG_P, 1952);
+    reg_expect(A_REG_CPL, 32, "REGION_CPL at its minimum");
+    reg_write(A_REG_NP, 68, 1);
+    reg_write(A_REG_NP, 32'h1F, 1);
+    reg_write(A_REG_P, 1000);
+    reg_write(A_REG_NP, 32'h23);
+    reg_expect(A_REG_NP, 32, "REGION_NP at its minimum");
+    reg_write(A_REG_NP, 16, 1);
+    reg_expect(A_REG_CPL, 2048 - 1000 - 32, "REGION_CPL");
+    reg_write(A_REG_P, 1024);
+    reg_write(A_REG_NP, 64);
+    reg_expect(A_REG_CPL, 960, "REGION_CPL back");
+
+    // read-only registers keep their value
+    foreach (ro_addr[i]) begin
+      bit [31:0] old_value;
+      reg_read(ro_addr[i], old_value);
+      ahb_xfer(1, ro_addr[i], ~old_value, v, err);
+      reg_expect(ro_addr[i], old_value, "read-only register after a write");
+    end
+
+    // unmapped addresses and wrong sizes
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], v, 1);
+      reg_write(unmapped[i], rnd32(), 1);
+    end
+    foreach (sizes[i]) begin
+      ahb_xfer(1, A_HLIM_NP, 5, v, err, sizes[i]);
+      if (!err) fail($sformatf("size %0d write got OKAY", sizes[i]));
+      ahb_xfer(0, A_ID, 0, v, err, sizes[i]);
+      if (!err) fail($sformatf("size %0d read got OKAY", sizes[i]));
+      ahb_xfer(0, A_ERR_MALF, 0, v, err, sizes[i]);
+      if (!err) fail($sformatf("size %0d core read got OKAY", sizes[i]));
+    end
+    reg_expect(A_HLIM_NP, 256, "HDR_LIMIT_NP after wrong sizes");
+
+    // IDLE and BUSY have no effect; SEQ works as NONSEQ
+    ahb_xfer(1, A_HLIM_CPL, 9, v, err, 3'd2, HT_IDLE);
+    if (err || ahb_waits != 0) fail("IDLE transfer not answered OKAY at once");
+    ahb_xfer(1, A_HLIM_CPL, 9, v, err, 3'd2, HT_BUSY);
+    if (err || ahb_waits != 0) fail("BUSY transfer not answered OKAY at once");
+    reg_expect(A_HLIM_CPL, 256, "HDR_LIMIT_CPL after IDLE and BUSY");
+    ahb_xfer(1, A_HLIM_CPL, 77, v, err, 3'd2, HT_SEQ);
+    reg_expect(A_HLIM_CPL, 77, "HDR_LIMIT_CPL after a SEQ write");
+
+    // not selected
+    @(posedge hclk);
+    #0.3;
+    ahb_hsel = 0;
+    ahb_haddr = A_HLIM_CPL;
+    ahb_htrans = HT_NONSEQ;
+    ahb_hwrite = 1;
+    @(posedge hclk);
+    #0.3;
+    ahb_htrans = HT_IDLE;
+    ahb_hwrite = 0;
+    ahb_hwdata = 5;
+    @(posedge hclk);
+    reg_expect(A_HLIM_CPL, 77, "HDR_LIMIT_CPL after an unselected write");
+
+    // pipelined write then read
+    ahb_pipelined(A_HLIM_NP, 123);
+    reg_write(A_HLIM_NP, 256);
+    reg_write(A_HLIM_CPL, 256);
+
+    // counters: count, clear under traffic, log re-arm
+    make_drops(5);
+    reg_expect(A_ERR_PAR, 5, "ERR_PARITY");
+    check_log("regs");
+    reg_write(A_LOG_ST, 32'h0);
+    reg_expect_mask(A_LOG_ST, 32'h1, 32'h1, "LOG_STATUS after writing 0");
+    reg_write(A_LOG_ST, 32'h1);
+    reg_expect_mask(A_LOG_ST, 32'h1, 32'h0, "LOG_STATUS after clear");
+    log_cands.delete();
+    begin
+      tlp_c t = make_tlp(K_CPLD, 5, 1);
+      make_error(t, E_ECRC);
+      send(t);
+      make_drops(2);
+      exp_min[err_index(ERR_PAR)] = 7;
+      exp_max[err_index(ERR_PAR)] = 7;
+      check_errors("re-armed log");
+    end
+    reg_write(A_ERR_ECRC, 32'hFFFF_FFFF);
+    reg_expect(A_ERR_ECRC, 0, "ERR_ECRC after clear");
+    clear_errors();
+    check_credits_returned();
+    saturate();
+  endtask
+
+  task automatic ahb_pipelined(bit [11:0] addr, bit [31:0] value);
+    @(posedge hclk);
+    #0.3;
+    ahb_hsel = 1;
+    ahb_haddr = addr;
+    ahb_htrans = HT_NONSEQ;
+    ahb_hwrite = 1;
+    @(posedge hclk);
+    #0.3;
+    ahb_hwdata = value;
+    ahb_hwrite = 0;
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) fail("pipelined write not answered at once");
+    #0.3;
+    ahb_hsel = 0;
+    ahb_htrans = HT_IDLE;
+    ahb_hwdata = 0;
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != value)
+      fail($sformatf("pipelined read returned %08h, expected %08h", ahb_hrdata, value));
+  endtask
+
+  // ERR_PARITY to 0xFFFF and beyond, one-dword TLPs of every class
+  task automatic saturate();
+    int total = 65535 + 40;
+    int sent = 0;
+    bit [31:0] v;
+    bit [31:0] heads[3] = '{32'h3000_0000, 32'h0000_0000, 32'h0A00_0000};
+    link_gap_policy = 2;
+    note("saturating ERR_PARITY");
+    while (sent < total) begin
+      if (send_q.size() < 32) begin
+        bit [31:0] dws[$];
+        tlp_c t;
+        dws.push_back(heads[sent % 3] | (rnd32() & 32'h00FF_BDFF));
+        t = make_raw(dws, ERR_PAR);
+        t.bad_par[0] = 1;
+        send(t);
+        sent++;
+        if (sent == 30000) begin
+          reg_expect_range(A_ERR_PAR, 29000, 30000, "ERR_PARITY half way");
+        end
+      end else begin
+        @(posedge ref_clk);
+      end
+    end
+    drain(200000.0);
+    reg_expect(A_ERR_PAR, 32'hFFFF, "ERR_PARITY saturated");
+    reg_expect(A_ERR_MALF, 0, "ERR_MALFORMED while ERR_PARITY saturates");
+    make_drops(2);
+    reg_expect(A_ERR_PAR, 32'hFFFF, "ERR_PARITY stays saturated");
+    reg_write(A_ERR_PAR, 1);
+    reg_expect(A_ERR_PAR, 0, "ERR_PARITY cleared");
+    check_credits_returned();
+  endtask
+
+  task automatic reg_expect_range(bit [11:0] addr, int lo, int hi, string what);
+    bit [31:0] got;
+    reg_read(addr, got);
+    if (int'(got) < lo || int'(got) > hi) fail($sformatf("%s reads %0d, expected %0d to %0d", what, got, lo, hi));
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_random();
+    string ready = "high";
+    void'($value$plusargs("ready=%s", ready));
+    bring_up();
+    link_gap_policy = 0;
+    link_pause_pct = 10;
+    gen_mode = 6;
+    gen_err_pct = 12;
+    gen_on = 1;
+    for (int phase = 0; phase < 6; phase++) begin
+      if (ready == "random") begin
+        ready_pct = rnd(30, 90);
+        ready_mode = '{2, 2, 2};
+      end
+      link_gap_policy = rnd(0, 2);
+      link_pause_pct = rnd(0, 30);
+      #(300 + rnd(0, 200));
+      if (phase == 3) begin
+        gen_on = 0;
+        #(rnd(0, 40));
+        pulse_lane_reset(rnd(0, 3), 10.0 + 0.1 * rnd(0, 50));
+        wait_restart();
+        gen_on = 1;
+      end
+    end
+    gen_on = 0;
+    link_pause_pct = 0;
+    drain();
+    check_errors("random");
+    check_credits_returned();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  bit [31:0] ref_words[0:65535];
+
+  task automatic test_refcases();
+    int i = 0;
+    int cases = 0;
+    int drops = 0;
+    for (int k = 0; k < 65536; k++) ref_words[k] = 32'hDEAD_0BAD;
+    $readmemh(REF_CASES, ref_words);
+    if (ref_words[0] == 32'hDEAD_0BAD) fail({"cannot read ", REF_CASES});
+    bring_up();
+    link_gap_policy = 0;
+
+    // some cases declare 1024 dwords, more than the default NP region gives
+    set_regions(512, 512);
+    while (ref_words[i] != 0) begin
+      bit [31:0] ctrl = ref_words[i];
+      int        n = int'(ctrl[15:0]);
+      bit [31:0] dws[$];
+      tlp_c      t;
+      if (ctrl == 32'hDEAD_0BAD || n == 0 || i + n >= 65535) fail($sformatf("%s: bad control word %08h at %0d", REF_CASES, ctrl, i));
+      for (int k = 1; k <= n; k++) dws.push_back(ref_words[i + k]);
+      t = make_raw(dws, int'(ctrl[19:16]));
+      if (ctrl[20]) foreach (t.bad_par[k]) t.bad_par[k] = 1;
+      if (!sendable(t)) fail($sformatf("%s: case %0d needs more data credits than its region", REF_CASES, cases));
+      send(t);
+      if (ctrl[19:16] != 0) drops++;
+      cases++;
+      i += n + 1;
+      if (send_q.size() > 16) wait_sent();
+    end
+    note($sformatf("%0d reference cases, %0d dropped", cases, drops));
+    if (cases == 0) fail("no reference cases");
+    drain();
+    check_errors("reference cases");
+    check_credits_returned();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "mixes":    test_mixes();
+      "errors":   test_errors();
+      "ordering": test_ordering();
+      "regions":  test_regions();
+      "resets":   test_resets();
+      "lanes":    test_lanes();
+      "regs":     test_regs();
+      "random":   test_random();
+      "refcases": test_refcases();
+      default:    fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // run control
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace = $test$plusargs("trace");
+    if (core_period < 0.5 || core_period > 2.0) begin
+      $display("BENCH FAIL: period_ns %f out of range", core_period);
+      $finish;
+    end
+    rng_seed(seed ^ test_hash(test_name));
+    for (int c = 0; c < 3; c++) pend[c] = new();
+    for (int n = 0; n < 4; n++) lane_q[n] = new();
+    for (int n = 0; n < 4; n++) lane_offset[n] = 0.05 + 0.001 * rnd(0, 1000);
+    if (test_name == "lanes") begin
+      lane_offset = '{0.05, 0.55, 0.8, 1.05};
+    end
+    hclk_offset = 0.001 * rnd(0, 3999);
+    ready_mode = '{1, 1, 1};
+    for (int c = 0; c < 3; c++) fab_ready[c] = 1'b1;
+    $display("rxtl_tb: test %s seed %0d core period %0.5f ns lanes at %0.3f %0.3f %0.3f %0.3f ns",
+             test_name, seed, core_period, lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3]);
+    started = 1;
+    run_test();
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+  function automatic int unsigned test_hash(string s);
+    int unsigned h = 5381;
+    for (int i = 0; i < s.len(); i++) h = h * 33 + s[i];
+    return h;
+  endfunction
+
+  // watchdog
+  initial begin
+    real limit = 60000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    wait (started);
+    #(limit);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
+  end
+
+endmodule
