@@ -57,8 +57,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": null
+      "period_ns": 10.0,
+      "target_ns": 10.0
     }
   ],
   "reset": {

@@ -565,8 +565,10 @@ Error counting and the log:
   TLPs are dropped in one cycle. A counter stays at 0xFFFF once there.
 * A lane FIFO overflow adds one to ``ERR_OVERFLOW`` and starts a restart.
   An overflow is a lane word that is overwritten before it is read.
-* The log holds the first dropped TLP after it was last cleared: its header
-  dwords (dwords not received read 0) and its class. When several TLPs are
+* The log holds the first dropped TLP after it was last cleared: its class
+  and its first dword slots from the start, up to the header size that
+  Fmt[0] gives (3 or 4). A gap dword inside the TLP, a dword not received
+  and dword 3 of a 3-dword header read 0. When several TLPs are
   dropped in one cycle, the oldest is logged.
 * A write that clears a counter in the same cycle as an increment leaves the
   counter at the increment. A write to a core register takes effect after the

@@ -8,6 +8,7 @@ module rxtl_tb;
   // limits of the bench
   localparam real   LANE_PERIOD    = 1.0;
   localparam real   HCLK_PERIOD    = 4.0;
+  localparam real   SCAN_PERIOD    = 10.0;
   localparam int    LAT_LIMIT      = 12;
   localparam int    SURE_QUEUED    = 16;
   localparam int    AHEAD_SLACK    = 12;
@@ -25,6 +26,7 @@ module rxtl_tb;
   // clocks and resets
   logic       core_clk = 0;
   logic       hclk = 0;
+  logic       scan_clk = 0;
   logic       ref_clk = 0;
   logic       fclk[4];
   real        lane_offset[4];
@@ -89,7 +91,7 @@ module rxtl_tb;
     .ahb_hwdata(ahb_hwdata), .ahb_hready(ahb_hready), .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp), .ahb_hrdata(ahb_hrdata),
     .core_clk(core_clk), .core_rst_n(core_rst_n),
-    .scan_clk(1'b0), .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0), .scan_out(scan_out)
+    .scan_clk(scan_clk), .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0), .scan_out(scan_out)
   );
 
   // ------------------------------------------------------------------
@@ -127,6 +129,16 @@ module rxtl_tb;
       hclk = 1'b1;
       #(HCLK_PERIOD / 2.0) hclk = 1'b0;
       #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  // The scan clock runs at its shift period but is never selected, because
+  // test_mode stays low in every run.
+  initial begin
+    wait (started);
+    forever begin
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
     end
   end
 
@@ -355,13 +367,20 @@ module rxtl_tb;
     return 1;
   endfunction
 
+  // Eligible as rule 5 defines it: every older P has left, or a Cpl with RO,
+  // or IDO with no queued P of the same hash, older or younger.
   function automatic bit may_leave(tlp_c t);
+    bit older_p = 0;
+    bit same_hash = 0;
     if (t.cls == CLS_P) return 1;
+    if (t.cls == CLS_CPL && t.ro) return 1;
     for (int i = 0; i < pend[CLS_P].size(); i++) begin
-      if (pend[CLS_P].at(i).seq > t.seq) break;
-      if (blocks(pend[CLS_P].at(i), t)) return 0;
+      if (pend[CLS_P].at(i).seq < t.seq) older_p = 1;
+      if (id_hash(pend[CLS_P].at(i).id) == id_hash(t.id)) same_hash = 1;
     end
-    return 1;
+    if (!older_p) return 1;
+    if (t.ido && !same_hash) return 1;
+    return 0;
   endfunction
 
   function automatic void header_seen();
@@ -1097,8 +1116,15 @@ module rxtl_tb;
     foreach (log_cands[i]) begin
       tlp_c t = log_cands[i];
       bit ok = (st[7:4] == 4'(t.err));
+      bit [31:0] slot[$];
+
+      // count dword slots from the start, a gap reading 0
+      foreach (t.dw[d]) begin
+        slot.push_back(t.dw[d]);
+        if (d == t.gap_after) slot.push_back(32'h0);
+      end
       for (int k = 0; k < 4; k++) begin
-        bit [31:0] want = (k < t.dw.size()) ? t.dw[k] : 32'h0;
+        bit [31:0] want = (k < slot.size()) ? slot[k] : 32'h0;
         if (k == 3 && !t.dw[0][29] && h[3] == 0) continue;
         if (h[k] != want) ok = 0;
       end
@@ -2158,7 +2184,11 @@ module rxtl_tb;
     ahb_hwdata = value;
     ahb_hwrite = 0;
     @(posedge hclk);
-    if (!ahb_hreadyout || ahb_hresp) fail("pipelined write not answered at once");
+    if (ahb_hresp) fail("pipelined write answered with ERROR");
+
+    // allow the one wait state of an hclk register write
+    if (!ahb_hreadyout) @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) fail("pipelined write not answered after one wait state");
     #0.3;
     ahb_hsel = 0;
     ahb_htrans = HT_IDLE;

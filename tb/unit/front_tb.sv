@@ -84,6 +84,7 @@ module front_tb;
   int           pk_terms;
   bit           pk_open;
   int           idle_pct = 6;
+  bit           five_ends = 0;
 
   // coverage
   int cov_four_starts;
@@ -171,7 +172,7 @@ module front_tb;
     if (pk_pos == 16) begin
       emit_beat();
     end
-    if (d.v && d.st && (pk_starts == 4 || pk_terms + int'(pk_open) + 1 > 4)) begin
+    if (d.v && d.st && (pk_starts == 4 || (!five_ends && pk_terms + int'(pk_open) + 1 > 4))) begin
       finish_beat();
     end
     pk_data[32 * pk_pos +: 32] = d.data;
@@ -783,6 +784,34 @@ module front_tb;
     finish_beat();
   endtask
 
+  // A carried TLP ends, then four TLPs start and end in the same beat:
+  // three one-dword malformed TLPs and a well-formed MRd3.
+  task automatic section_five_ends();
+    fault_t f;
+    dw_t    d;
+    f = '{default: 0};
+    five_ends = 1;
+    for (int round = 0; round < 20; round++) begin
+      pad_to(4);
+      build_tlp(K_MWR3, 12, 0, 0, f);
+      put_tlp();
+      for (int i = 0; i < 3; i++) begin
+        put_gap();
+        d.data = $urandom();
+        d.v = 1;
+        d.st = 1;
+        d.en = 1;
+        d.bad = 0;
+        put_dword(d);
+      end
+      put_gap();
+      build_tlp(K_MRD3, 1, 0, 0, f);
+      put_tlp();
+      finish_beat();
+    end
+    five_ends = 0;
+  endtask
+
   task automatic section_random(int tlps);
     for (int i = 0; i < tlps; i++) begin
       if ($urandom_range(99) < 4) begin
@@ -1063,6 +1092,10 @@ module front_tb;
     if (only == "" || only == "flush") begin
       section_flush();
       drive_all("flush inside a TLP");
+    end
+    if (only == "" || only == "five") begin
+      section_five_ends();
+      drive_all("a carried end and four starts in one beat");
     end
     if (only == "" || only == "random") begin
       idle_pct = 6;

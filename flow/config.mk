@@ -1,0 +1,78 @@
+# rxtl ORFS configuration
+
+RXTL_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = rxtl
+export DESIGN_NICKNAME = rxtl
+export PLATFORM        = asap7
+
+# Sources
+ifneq ($(wildcard design.json),)
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+export SDC_FILE = constraints/rxtl_func.sdc
+export RXTL_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Corners
+# Synthesis maps at SS. Repair sees both corners, so hold is fixed at FF.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so flops, clock buffers, ties and fill are LVT. SLVT is
+# left to critical logic gates (RXTL_DONT_USE in flow.mk bars the rest).
+export ASAP7_USE_VT          = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 0
+export SYNTH_ARGS            = -noabc
+export ABC_AREA              = 0
+export ADDER_MAP_FILE        =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+# The header and write queues are register arrays of up to 4,608 bits, meant
+# as flops.
+export SYNTH_MEMORY_MAX_BITS = 8192
+export POST_SYNTH_TCL        = $(RXTL_FLOW_DIR)/scan_enable.tcl
+
+# Floorplan
+# Repair before placement sees no wires. On 2,000 endpoints it ran past ten
+# minutes without closing them, so only the mapper's buffers are removed
+# here, as timing-driven placement does anyway.
+export REMOVE_ABC_BUFFERS  = 1
+# The outline follows from the netlist, so outline.tcl sets DIE_AREA and
+# CORE_AREA itself before the floorplan is initialised.
+export RXTL_UTILIZATION    = 0.53
+export RXTL_ASPECT         = 1.4
+export PRE_FLOORPLAN_TCL   = $(RXTL_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(RXTL_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RXTL_FLOW_DIR)/macros.tcl
+export RXTL_CHANNEL        = 14.0
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(RXTL_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.55
+export PRE_IO_PLACEMENT_TCL  = $(RXTL_FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(RXTL_FLOW_DIR)/scan_stitch.tcl
+export RXTL_SCAN_CHAINS      = 16
+export RXTL_CORE_CHAINS      = 11
+
+# Clock tree
+# Port budgets count from the built tree, so timing repair waits for
+# post_cts.tcl, which reads the SDC again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RXTL_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,99 @@
+# rxtl physical flow
+
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= python3
+RXTL_CONFIG ?= flow/config.mk
+RXTL_WORK   ?= build/rxtl
+RXTL_RESULTS = $(RXTL_WORK)/results/asap7/rxtl/base
+RXTL_STAMPS  = $(RXTL_WORK)/stamps
+rxtl_comma := ,
+
+# Sources
+RXTL_RTL ?= $(if $(wildcard design.json),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# DFFHQx4 has no scan twin, so it must stay out of synthesis. SLVT buffers,
+# inverters and sequential cells are barred to keep SLVT to critical logic,
+# well under a quarter of the cells, and out of hold repair. The platform
+# assigns DONT_USE_CELLS with '=', which only make's command line overrides.
+RXTL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+  BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+
+RXTL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(RXTL_CONFIG) WORK_HOME=$(RXTL_WORK) \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(RXTL_RTL)' DONT_USE_CELLS='$(RXTL_DONT_USE)'
+
+# Stage inputs
+# A stage is named by the hash of its inputs' contents and of the stage before
+# it, so an edit reruns it and everything after it, and a touch reruns nothing.
+# Each stage reads its own section of config.mk, which is arranged by stage.
+rxtl_hash = $(shell { echo '$(1)'; sed -n '$(2)' $(RXTL_CONFIG); sha1sum $(3); } | sha1sum | cut -c1-16)
+
+RXTL_SYNTH_IN = $(RXTL_RTL) constraints/rxtl_func.sdc constraints/rxtl_common.tcl flow/scan_enable.tcl
+RXTL_FLOOR_IN = flow/outline.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/macros.tcl flow/pdn.tcl
+RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
+RXTL_CTS_IN   = flow/post_cts.tcl flow/scan_enable.tcl constraints/rxtl_func.sdc constraints/rxtl_common.tcl
+RXTL_ROUTE_IN = $(RXTL_CONFIG)
+
+RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
+RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
+RXTL_PLACE_ID = $(call rxtl_hash,$(RXTL_FLOOR_ID),/^# Placement$$/$(rxtl_comma)/^# Clock tree$$/p,$(RXTL_PLACE_IN))
+RXTL_CTS_ID   = $(call rxtl_hash,$(RXTL_PLACE_ID),/^# Clock tree$$/$(rxtl_comma)/^# Routing$$/p,$(RXTL_CTS_IN))
+RXTL_ROUTE_ID = $(call rxtl_hash,$(RXTL_CTS_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
+RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_ROUTE_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
+
+# Reruns a stage whose database has gone, whatever its stamp says.
+rxtl_missing = $(if $(wildcard $(RXTL_RESULTS)/$(1)),,rxtl-force)
+
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad rxtl-force
+rxtl-force:
+
+synth: $(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID)
+floorplan: $(RXTL_STAMPS)/floorplan-$(RXTL_FLOOR_ID)
+place: $(RXTL_STAMPS)/place-$(RXTL_PLACE_ID)
+cts: $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID)
+route: $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID)
+final: $(RXTL_STAMPS)/final-$(RXTL_FINAL_ID)
+
+# Stages
+$(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID): $(call rxtl_missing,1_synth.odb)
+	@test -n "$(RXTL_RTL)" || { echo "no RTL: give RXTL_RTL or design.json"; exit 1; }
+	rm -f $(RXTL_STAMPS)/synth-*
+	$(RXTL_ORFS) clean_synth
+	$(RXTL_ORFS) synth
+	@mkdir -p $(@D) && sha1sum $(RXTL_SYNTH_IN) > $@
+
+$(RXTL_STAMPS)/floorplan-$(RXTL_FLOOR_ID): $(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID) $(call rxtl_missing,2_floorplan.odb)
+	rm -f $(RXTL_STAMPS)/floorplan-*
+	$(RXTL_ORFS) do-floorplan
+	@sha1sum $(RXTL_FLOOR_IN) > $@
+
+$(RXTL_STAMPS)/place-$(RXTL_PLACE_ID): $(RXTL_STAMPS)/floorplan-$(RXTL_FLOOR_ID) $(call rxtl_missing,3_place.odb)
+	rm -f $(RXTL_STAMPS)/place-*
+	$(RXTL_ORFS) do-place
+	@sha1sum $(RXTL_PLACE_IN) > $@
+
+$(RXTL_STAMPS)/cts-$(RXTL_CTS_ID): $(RXTL_STAMPS)/place-$(RXTL_PLACE_ID) $(call rxtl_missing,4_cts.odb)
+	rm -f $(RXTL_STAMPS)/cts-*
+	$(RXTL_ORFS) do-cts
+	@sha1sum $(RXTL_CTS_IN) > $@
+
+$(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID): $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) $(call rxtl_missing,5_route.odb)
+	rm -f $(RXTL_STAMPS)/route-*
+	$(RXTL_ORFS) do-route
+	@sha1sum $(RXTL_ROUTE_IN) > $@
+
+$(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call rxtl_missing,6_final.odb)
+	rm -f $(RXTL_STAMPS)/final-*
+	$(RXTL_ORFS) do-finish
+	@sha1sum $(RXTL_ROUTE_IN) > $@
+
+# Floorplan and scan check
+check-floorplan: place
+	$(PYTHON_EXE) scripts/check_floorplan.py --results $(RXTL_RESULTS) --config $(RXTL_CONFIG)
+
+# The check must fail on deliberately bad settings, and fail as a check (1),
+# not as a crash (2).
+check-floorplan-bad: place
+	status=0; $(PYTHON_EXE) scripts/check_floorplan.py --results $(RXTL_RESULTS) \
+	  --config tests/cases/check_floorplan_bad.mk || status=$$?; test $$status -eq 1

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are ``core_clk`` setup at
+the slow corner unless the row says otherwise. Figures that rest on the SRAM
+macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 44,454 (197,383 cells)
+     - r01_first_synthesis.rst
+   * - r02
+     - detailed placement
+     - -740.66
+     - -3,258
+     - +0.83 (slow corner, ideal clocks)
+     - 
+     - 
+     - 48,040 at 54%
+     - r02_first_placement.rst
+   * - r03
+     - bench on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r03_first_bench.rst
