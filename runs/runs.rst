@@ -44,3 +44,12 @@ macros' typical-only views are estimates.
      - 
      - 
      - r03_first_bench.rst
+   * - r04
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core 246.83 x 345.60 at 52.99%
+     - r04_floorplan_check.rst
