@@ -56,7 +56,7 @@ the dwords without the gap. The specification now gives the log by dword slot,
 and the bench follows it.
 
 The lost TLP in ``test=resets`` is an RTL fault of the receive path, listed in
-tb/pending. Five TLPs can end in one beat (a carried malformed TLP and four
+signoff/pending. Five TLPs can end in one beat (a carried malformed TLP and four
 starts, two of them 1-dword malformed TLPs with their gaps), and the aligner
 has four result slots, so the fifth result and its payload are dropped. The
 fix is a fifth slot through the decoders, the header queues, the credit unit
