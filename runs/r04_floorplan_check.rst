@@ -40,3 +40,19 @@ It exited with status 1, as it must.
 Not done here: the placement of the rebuilt floorplan was still running when
 this record was written, so its timing is not given. The placed items of the
 check above were read from the r02 placement.
+
+The check also fails on the bad settings of tests/cases/check_floorplan_bad.mk
+(20 um channels asked for, signals allowed up to M9), run on the stand-in
+placement used while the flow scripts were written::
+
+     FAIL pin channels: face-to-face channels at least 20.0 um; 7 short
+     FAIL keep-outs: macros abut or stand 20.0 um apart; 7 slivers
+     FAIL layer settings: MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M9
+   check_floorplan: 21 passed, 3 failed
+
+A rerun of placement on the real netlist with the new outline gave 56%
+utilization after placement and a worst setup slack of -778 ps after detailed
+placement (-766 ps at global placement), with the failing endpoints in the
+payload store, the header queues, the SRAM pins, the east output and the
+arbiter. One clock tree run, on the stand-in only, stopped in hold repair on
+the buffer limit (RSZ-0060), so the tree stage does not work yet.
