@@ -370,6 +370,9 @@ module rxtl #(
   logic [8:0] free_data_quads;
   logic payload_empty;
   logic queues_empty;
+  logic region_load;
+  logic [32:0] region_base;
+  logic [35:0] region_size;
 
   rxtl_payload_store u_payload (
     .clk(core_clock),
@@ -431,9 +434,6 @@ module rxtl #(
   logic lim_ack;
   logic [26:0] lim_hdr;
   logic [23:0] lim_region;
-  logic region_load;
-  logic [32:0] region_base;
-  logic [35:0] region_size;
 
   rxtl_credit u_credit (
     .core_clk(core_clock),

@@ -7,17 +7,13 @@ module rxtl_clock_gate (
   output logic gclk
 );
 
-  // The gate is a latch and an AND rather than the kit's ICG cell, so that the
-  // RTL simulates without cell models. The latch holds the enable while the
-  // clock is high.
-  logic enable_latched;
-
-  always_latch begin
-    if (!clk) begin
-      enable_latched = enable | scan_en;
-    end
-  end
-
-  assign gclk = clk & enable_latched;
+  // The kit's gate latches ENA while CLK is low, and SE passes the clock
+  // during shift.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
 
 endmodule
