@@ -8,7 +8,7 @@ JOBS       ?= 8
 
 include flow/flow.mk
 
-.PHONY: all lint bench mutants coverage functional reference model ci early signoff views clean
+.PHONY: all lint bench mutants coverage functional reference model ci ci-functional ci-layout early signoff views clean
 
 all: place
 
@@ -40,14 +40,24 @@ model:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RXTL_RESULTS)/3_place.odb --out build/signoff/early
 
-# Continuous integration: reference model, bench, flow through placement,
-# floorplan check and early sign-off. Mutants join once every bench run
-# passes (make functional).
-ci: reference bench check-floorplan early
+# Continuous integration
+# The functional checks and the layout checks run side by side. The layout
+# side places with wirelength alone (flow/config_ci.mk) in a folder of its own.
+RXTL_CI_WORK = build/rxtl-ci
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-functional ci-layout
+
+ci-functional: reference bench
+
+ci-layout:
+	$(MAKE) --no-print-directory place RXTL_WORK=$(RXTL_CI_WORK) RXTL_CONFIG=flow/config_ci.mk
+	$(PYTHON_EXE) scripts/check_floorplan.py --results $(RXTL_CI_WORK)/results/asap7/rxtl/base --config flow/config.mk
+	$(SIGNOFF) run $(CONFIG) --early $(RXTL_CI_WORK)/results/asap7/rxtl/base/3_place.odb --out build/signoff/early-ci
 
 # Full sign-off from a clean checkout
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 clean:
-	rm -rf build/rxtl build/signoff
+	rm -rf build/rxtl build/rxtl-ci build/signoff

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by
-reviewers who had no part in it, and again later from the requirements and
-the plan alone. Each row is a case that broke the plan as it then stood, the
-fix that the plan took, and the test or run that covers it. Test names are
+The plan was reviewed against the requirements before design work, and
+again later from the requirements and the plan alone. Each row is a case
+that broke the plan as it then stood, the fix that the plan took, and the
+test or run that covers it. Test names are
 bench runs (``+test=NAME``) in tb/rxtl_tb.sv, models in model/, and flow
 checks in scripts/.
 

@@ -70,10 +70,21 @@ All are registers. ``beat_valid`` is low whenever the core is in reset.
 Receive path results
 --------------------
 
-``rxtl_rx_front`` (aligner, four header decoders, ECRC) gives one result per
-TLP, registered, at most five cycles after the edge at which the TLP's last
-beat is read. Up to four results per cycle, in slots 0 to 3, slot 0 the
-oldest, valid slots always a prefix.
+``rxtl_rx_front`` (aligner, five header decoders, ECRC) gives one result per
+TLP, registered, in the order in which the TLPs end. Up to four results leave
+per cycle, in slots 0 to 3, slot 0 the oldest, and the valid slots are always
+a prefix.
+
+A result normally leaves five cycles after the edge at which the TLP's last
+beat is read. A beat can end five TLPs (one carried in from earlier beats and
+four that start in it). The front then holds the fifth result for one cycle
+and sends it in slot 0 ahead of the results of the next cycle, so the bound
+is six cycles. A cycle that leaves a result held carries no TLP out, so the
+next beat has at most four results and no more than one result is ever held.
+The payload of a held result is committed five cycles after its last beat,
+one cycle before the result leaves. This is the only case in which a commit
+and its result are in different cycles. A flush leaves a held result alone,
+and a core reset drops it.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +148,8 @@ Each cycle, per class and in this order: a rollback sets the write pointer to
 the committed pointer, ``pay_count`` quads are appended at the write
 pointer, and a commit sets the committed pointer to the write pointer as it
 was after the rollback plus ``pay_commit_count``. A commit covers exactly the
-quads of the accepted TLPs whose results are in the same cycle. Quads of a
+quads of the accepted TLPs that end in that cycle, whose results are in the
+same cycle except for a held result, which follows one cycle later. Quads of a
 dropped TLP are never committed.
 
 Queue side

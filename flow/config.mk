@@ -68,11 +68,22 @@ export RXTL_CORE_CHAINS      = 11
 # Clock tree
 # Port budgets count from the built tree, so timing repair waits for
 # post_cts.tcl, which reads the SDC again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(RXTL_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+export SKIP_CTS_REPAIR_TIMING   = 1
+export PRE_CTS_TCL              = $(RXTL_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL             = $(RXTL_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN        = 15
+export SETUP_SLACK_MARGIN       = 0
+export RXTL_CTS_SETUP_REPAIR   ?= 1
+export RXTL_HOLD_BUFFER_PERCENT = 20
+export RXTL_HOLD_ARGS          ?=
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR ?= 0
+
+# Finish
+# The kit's SRAMs have no layout, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY      = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(RXTL_FLOW_DIR)/final_rc.tcl

@@ -21,17 +21,17 @@ module rxtl_aligner (
   input  logic          crc_carried_ok,
 
   // header decoders
-  output logic [511:0]  slot_hdr,
-  output logic [31:0]   slot_count,
-  output logic [3:0]    slot_gap,
-  output logic [3:0]    slot_parity,
-  output logic [3:0]    slot_cut,
-  output logic [3:0]    slot_flush,
-  output logic [3:0]    slot_ecrc_ok,
-  input  logic [7:0]    dec_class,
-  input  logic [3:0]    dec_drop,
-  input  logic [15:0]   dec_err,
-  input  logic [35:0]   dec_quads,
+  output logic [639:0]  slot_hdr,
+  output logic [39:0]   slot_count,
+  output logic [4:0]    slot_gap,
+  output logic [4:0]    slot_parity,
+  output logic [4:0]    slot_cut,
+  output logic [4:0]    slot_flush,
+  output logic [4:0]    slot_ecrc_ok,
+  input  logic [9:0]    dec_class,
+  input  logic [4:0]    dec_drop,
+  input  logic [19:0]   dec_err,
+  input  logic [44:0]   dec_quads,
 
   // results
   output logic [3:0]    res_valid,
@@ -51,9 +51,8 @@ module rxtl_aligner (
 
   // Pieces of a beat: piece 0 is the TLP carried in from earlier beats,
   // pieces 1 to 4 are the TLPs started by the first four start marks.
-  // Results take pieces in order, so slot r holds piece r, or piece r+1
-  // when nothing is carried in. A beat in which five TLPs end has no slot
-  // for the fifth.
+  // Decoder slot k checks piece k. Five pieces can end in one beat, and the
+  // output stage packs them into four result slots.
 
   function automatic logic [1:0] class_of(logic fmt1, logic [4:0] kind);
     if (kind[4:1] == 4'b0101) begin
@@ -616,7 +615,6 @@ module rxtl_aligner (
   logic         shift_valid [19];
   logic [31:0]  shift_data  [19];
   logic [4:0]   shift_dist  [19];
-  logic         base;
 
   // cut the header windows
   // Gaps and dwords past the end of a piece read as zero, and so does
@@ -717,20 +715,16 @@ module rxtl_aligner (
     end
   end
 
-  // map pieces to result slots
-  assign base = !carried2;
-
   logic          valid3;
-  logic          base3;
-  logic [31:0]   slot_window3 [4][4];
-  logic [3:0]    slot_valid3;
-  logic [7:0]    slot_count3  [4];
-  logic [3:0]    slot_gap3;
-  logic [3:0]    slot_parity3;
-  logic [3:0]    slot_cut3;
-  logic [3:0]    slot_flush3;
-  logic [3:0]    slot_first3;
-  logic [15:0]   slot_end3    [4];
+  logic          carried3;
+  logic [31:0]   slot_window3 [5][4];
+  logic [4:0]    slot_valid3;
+  logic [7:0]    slot_count3  [5];
+  logic [4:0]    slot_gap3;
+  logic [4:0]    slot_parity3;
+  logic [4:0]    slot_cut3;
+  logic          slot_flush3;
+  logic [15:0]   slot_end3    [5];
   logic          shift_valid3 [19];
   logic [31:0]   shift_data3  [19];
   logic [3:0]    shift_dist3  [19];
@@ -750,28 +744,15 @@ module rxtl_aligner (
   end
 
   always_ff @(posedge clk) begin
-    base3 <= base;
-    for (int r = 0; r < 4; r++) begin
-      if (base) begin
-        slot_window3[r] <= window[r + 1];
-        slot_valid3[r] <= term2[r + 1];
-        slot_count3[r] <= count2[r + 1];
-        slot_gap3[r] <= gap2[r + 1];
-        slot_parity3[r] <= parity2[r + 1];
-        slot_cut3[r] <= cut2[r + 1];
-        slot_end3[r] <= end_at2[r + 1];
-      end else begin
-        slot_window3[r] <= window[r];
-        slot_valid3[r] <= term2[r];
-        slot_count3[r] <= count2[r];
-        slot_gap3[r] <= gap2[r];
-        slot_parity3[r] <= parity2[r];
-        slot_cut3[r] <= cut2[r];
-        slot_end3[r] <= end_at2[r];
-      end
-      slot_flush3[r] <= r == 0 && !base && flush2;
-      slot_first3[r] <= r == 0 && !base;
-    end
+    carried3 <= carried2;
+    slot_window3 <= window;
+    slot_valid3 <= term2;
+    slot_count3 <= count2;
+    slot_gap3 <= gap2;
+    slot_parity3 <= parity2;
+    slot_cut3 <= cut2;
+    slot_flush3 <= flush2;
+    slot_end3 <= end_at2;
     for (int i = 0; i < 19; i++) begin
       shift_valid3[i] <= shift_valid[i];
       shift_data3[i] <= shift_data[i];
@@ -815,7 +796,7 @@ module rxtl_aligner (
     end
     for (int i = 0; i < 20; i++) begin
       merged[i] = i < 19 ? stage_data[4][i % 19] : 32'd0;
-      if (i < 3 && !base3) begin
+      if (i < 3 && carried3) begin
         merged[i] = merged[i] | carry[i % 3];
       end
     end
@@ -837,13 +818,13 @@ module rxtl_aligner (
 
   // header decoder inputs
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      slot_hdr[128 * r +: 128] = {slot_window3[r][0], slot_window3[r][1], slot_window3[r][2], slot_window3[r][3]};
-      slot_count[8 * r +: 8] = slot_count3[r];
-      if (slot_first3[r]) begin
-        slot_ecrc_ok[r] = crc_carried_ok;
+    for (int k = 0; k < 5; k++) begin
+      slot_hdr[128 * k +: 128] = {slot_window3[k][0], slot_window3[k][1], slot_window3[k][2], slot_window3[k][3]};
+      slot_count[8 * k +: 8] = slot_count3[k];
+      if (k == 0) begin
+        slot_ecrc_ok[k] = crc_carried_ok;
       end else begin
-        slot_ecrc_ok[r] = |(crc_pos_ok & slot_end3[r]);
+        slot_ecrc_ok[k] = |(crc_pos_ok & slot_end3[k]);
       end
     end
   end
@@ -851,26 +832,17 @@ module rxtl_aligner (
   assign slot_gap = slot_gap3;
   assign slot_parity = slot_parity3;
   assign slot_cut = slot_cut3;
-  assign slot_flush = slot_flush3;
+  assign slot_flush = {4'b0000, slot_flush3};
 
-  // take the verdict of each piece from its slot
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      if (base3) begin
-        accept[k] = k >= 1 ? slot_valid3[(k + 3) % 4] && !dec_drop[(k + 3) % 4] : 1'b0;
-      end else begin
-        accept[k] = k < 4 ? slot_valid3[k % 4] && !dec_drop[k % 4] : 1'b0;
-      end
-    end
-  end
+  assign accept = slot_valid3 & ~dec_drop;
 
   logic          valid4;
-  logic [3:0]    res_valid4;
-  logic [511:0]  res_hdr4;
-  logic [7:0]    res_class4;
-  logic [3:0]    res_drop4;
-  logic [15:0]   res_err4;
-  logic [35:0]   res_quads4;
+  logic [4:0]    res_valid4;
+  logic [639:0]  res_hdr4;
+  logic [9:0]    res_class4;
+  logic [4:0]    res_drop4;
+  logic [19:0]   res_err4;
+  logic [44:0]   res_quads4;
   logic [127:0]  quad4    [5];
   logic          carried4;
   logic [4:0]    term4;
@@ -902,7 +874,7 @@ module rxtl_aligner (
       res_valid4 <= '0;
     end else begin
       valid4 <= valid3;
-      res_valid4 <= valid3 ? slot_valid3 : 4'b0000;
+      res_valid4 <= valid3 ? slot_valid3 : 5'b00000;
     end
   end
 
@@ -915,7 +887,7 @@ module rxtl_aligner (
     for (int j = 0; j < 5; j++) begin
       quad4[j] <= {merged[4 * j + 3], merged[4 * j + 2], merged[4 * j + 1], merged[4 * j]};
     end
-    carried4 <= !base3;
+    carried4 <= carried3;
     term4 <= term3;
     accept4 <= accept;
     cls4 <= cls3;
@@ -969,15 +941,36 @@ module rxtl_aligner (
     end
   end
 
+  // pack five results into four slots
+  // Only a cycle with five results leaves one held, and such a cycle ends
+  // every piece, so the next cycle has no piece 0. The held result then
+  // takes slot 0, at most one result is held again, and one entry is enough.
+  // Its payload is committed one cycle ahead of it.
+  logic         lead;
+  logic         held_valid;
+  logic [143:0] held;
+  logic [143:0] result4 [5];
+  logic [143:0] result  [4];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      result4[k] = {res_hdr4[128 * k +: 128], res_class4[2 * k +: 2], res_drop4[k], res_err4[4 * k +: 4], res_quads4[9 * k +: 9]};
+    end
+  end
+
+  assign lead = held_valid || res_valid4[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= '0;
+      held_valid <= 1'b0;
       pay_rollback <= '0;
       pay_commit <= '0;
       pay_count <= '0;
       pay_commit_count <= '0;
     end else begin
-      res_valid <= res_valid4;
+      res_valid <= lead ? {res_valid4[3:1], 1'b1} : res_valid4[4:1];
+      held_valid <= lead && res_valid4[4];
       pay_rollback <= rollback;
       pay_commit <= commit;
       for (int c = 0; c < 3; c++) begin
@@ -988,12 +981,22 @@ module rxtl_aligner (
   end
 
   always_ff @(posedge clk) begin
-    res_hdr <= res_hdr4;
-    res_class <= res_class4;
-    res_drop <= res_drop4;
-    res_err <= res_err4;
-    res_quads <= res_quads4;
+    if (held_valid) begin
+      result[0] <= held;
+    end else begin
+      result[0] <= res_valid4[0] ? result4[0] : result4[1];
+    end
+    for (int r = 1; r < 4; r++) begin
+      result[r] <= lead ? result4[r] : result4[r + 1];
+    end
+    held <= result4[4];
     pay_quad <= lane_out;
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      {res_hdr[128 * r +: 128], res_class[2 * r +: 2], res_drop[r], res_err[4 * r +: 4], res_quads[9 * r +: 9]} = result[r];
+    end
   end
 
   // quads 5 to 7 of each class never fill

@@ -34,17 +34,17 @@ module rxtl_rx_front (
   logic [15:0]  crc_end0_1;
   logic [15:0]  crc_pos_ok;
   logic         crc_carried_ok;
-  logic [511:0] slot_hdr;
-  logic [31:0]  slot_count;
-  logic [3:0]   slot_gap;
-  logic [3:0]   slot_parity;
-  logic [3:0]   slot_cut;
-  logic [3:0]   slot_flush;
-  logic [3:0]   slot_ecrc_ok;
-  logic [7:0]   dec_class;
-  logic [3:0]   dec_drop;
-  logic [15:0]  dec_err;
-  logic [35:0]  dec_quads;
+  logic [639:0] slot_hdr;
+  logic [39:0]  slot_count;
+  logic [4:0]   slot_gap;
+  logic [4:0]   slot_parity;
+  logic [4:0]   slot_cut;
+  logic [4:0]   slot_flush;
+  logic [4:0]   slot_ecrc_ok;
+  logic [9:0]   dec_class;
+  logic [4:0]   dec_drop;
+  logic [19:0]  dec_err;
+  logic [44:0]  dec_quads;
 
   rxtl_aligner u_aligner (
     .clk              (clk),
@@ -99,7 +99,8 @@ module rxtl_rx_front (
     .carried_ok (crc_carried_ok)
   );
 
-  for (genvar r = 0; r < 4; r++) begin : g_dec
+  // one decoder per piece, piece 0 carried in
+  for (genvar r = 0; r < 5; r++) begin : g_dec
     rxtl_hdr_decoder u_dec (
       .dword0    (slot_hdr[128 * r + 96 +: 32]),
       .count     (slot_count[8 * r +: 8]),

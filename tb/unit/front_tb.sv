@@ -100,6 +100,9 @@ module front_tb;
   int cov_max_count[3];
   int cov_mixed;
   int cov_commit_after_drop;
+  int cov_five_ends;
+  int cov_held;
+  int cov_held_run;
 
   task automatic emit_idle(int n);
     item_t it;
@@ -408,6 +411,7 @@ module front_tb;
 
   typedef struct {
     int           edge_due;
+    int           commit_edge;
     logic [127:0] hdr;
     logic [1:0]   cls;
     bit           drop;
@@ -416,7 +420,14 @@ module front_tb;
     int           committed;
   } result_t;
 
+  typedef struct {
+    int at_edge;
+    int cls;
+    int quads;
+  } commit_t;
+
   result_t      expected[$];
+  commit_t      commits[$];
   // Keep one queue per class, because arrays of queues lose entries in
   // the simulator release in use.
   logic [127:0] expected_p[$];
@@ -530,7 +541,8 @@ module front_tb;
       r.err = 4'b0000;
     end
     r.drop = flush || r.err != 0;
-    r.edge_due = t + LATENCY;
+    r.commit_edge = t + LATENCY;
+    r.edge_due = r.commit_edge;
     r.committed = 0;
     if (!r.drop && fmt[1]) begin
       for (int q = 0; q < (int'(length) + 3) / 4; q++) begin
@@ -557,6 +569,11 @@ module front_tb;
       end
     end
     if (!r.drop) begin
+      commit_t c;
+      c.at_edge = r.commit_edge;
+      c.cls = int'(r.cls);
+      c.quads = r.committed;
+      commits.push_back(c);
       cov_accept++;
     end
     expected.push_back(r);
@@ -566,12 +583,14 @@ module front_tb;
 
   task automatic ref_parse(int t, item_t it);
     int starts;
+    int ends_before;
     if (it.flush && ref_open) begin
       ref_finish(t, 0, 1);
     end
     if (!it.valid) begin
       return;
     end
+    ends_before = tlp_count;
     starts = 0;
     for (int p = 0; p < 16; p++) begin
       logic [31:0] d;
@@ -607,6 +626,49 @@ module front_tb;
           ref_finish(t, 0, 0);
         end
       end
+    end
+    if (tlp_count - ends_before == 5) begin
+      cov_five_ends++;
+    end
+  endtask
+
+  // Place the results in order, four per edge at most, each on its commit
+  // edge or later. The front holds one result, so none may slip by two.
+  task automatic schedule_results();
+    int last_edge;
+    int used;
+    int held_edge;
+    int held_run;
+    last_edge = -1000;
+    used = 0;
+    held_edge = -1000;
+    held_run = 0;
+    foreach (expected[i]) begin
+      int due;
+      due = expected[i].commit_edge;
+      if (due < last_edge) begin
+        due = last_edge;
+      end
+      if (due == last_edge && used == 4) begin
+        due++;
+      end
+      if (due != last_edge) begin
+        used = 0;
+      end
+      used++;
+      last_edge = due;
+      if (due > expected[i].commit_edge) begin
+        held_run = held_edge == due - 1 ? held_run + 1 : 1;
+        held_edge = due;
+        cov_held++;
+        if (held_run > cov_held_run) begin
+          cov_held_run = held_run;
+        end
+      end
+      if (due > expected[i].commit_edge + 1) begin
+        fail($sformatf("stimulus needs a result %0d edges late at edge %0d", due - expected[i].commit_edge, due));
+      end
+      expected[i].edge_due = due;
     end
   endtask
 
@@ -812,6 +874,233 @@ module front_tb;
     five_ends = 0;
   endtask
 
+  // Put a well-formed TLP that starts here and ends on dword last of the
+  // next beat, or of the one after when it would be too short.
+  task automatic put_carried(int kind, int last, bit td, fault_t f);
+    int size;
+    int hdr;
+    if (pk_pos == 16) begin
+      emit_beat();
+    end
+    hdr = kind == K_MWR4 ? 4 : 3;
+    size = 16 - pk_pos + last + 1;
+    if (size < hdr + 1 + int'(td)) begin
+      size += 16;
+    end
+    build_tlp(kind, size - hdr - int'(td), td, 0, f);
+    put_tlp();
+  endtask
+
+  // Put a TLP of one or two dwords, malformed because it is too short.
+  task automatic put_stub(int dwords);
+    dw_t d;
+    d.v = 1;
+    d.bad = 0;
+    for (int i = 0; i < dwords; i++) begin
+      d.data = $urandom();
+      d.st = i == 0;
+      d.en = i == dwords - 1;
+      put_dword(d);
+    end
+  endtask
+
+  // Put a short TLP that fits after a carried end: 0 a one-dword stub,
+  // 1 a two-dword stub, 2 an MRd3, 3 an MWr3 with one or two dwords of
+  // payload, 4 a CplD with one dword, 5 an MWr3 with bad parity.
+  task automatic put_short(int what);
+    fault_t f;
+    int     kind;
+    int     len;
+    f = '{default: 0};
+    if (what < 2) begin
+      put_stub(what + 1);
+    end else begin
+      kind = what == 2 ? K_MRD3 : (what == 4 ? K_CPLD : K_MWR3);
+      len = what == 3 ? $urandom_range(2, 1) : 1;
+      f.parity = what == 5;
+      build_tlp(kind, len, 0, 0, f);
+      put_tlp();
+    end
+  endtask
+
+  function automatic int short_size(int what);
+    case (what)
+      0: return 1;
+      1: return 2;
+      2: return 3;
+      3: return 5;
+      4: return 4;
+      default: return 4;
+    endcase
+  endfunction
+
+  // Put a beat in which the carried TLP ends on dword last and four more
+  // TLPs start and end, with gaps between them where there is room.
+  // The short TLPs come from queues walked by foreach, because the simulator
+  // unrolls fixed loops and copies the TLP builder into each step, which
+  // makes the bench very slow to compile.
+  task automatic put_five_ends(int last, int what[$]);
+    int room;
+    room = 15 - last;
+    foreach (what[i]) begin
+      room -= short_size(what[i]);
+    end
+    foreach (what[i]) begin
+      if (room > 0 && $urandom_range(1) == 1) begin
+        put_gap();
+        room--;
+      end
+      put_short(what[i]);
+    end
+  endtask
+
+  // Put a beat of four TLPs that start and end in it, or three that end
+  // and a fourth that ends on dword last of the next beat.
+  task automatic put_four_ends(bit spill, int last);
+    fault_t f;
+    int     what[$];
+    int     used;
+    f = '{default: 0};
+    used = 0;
+    while (what.size() < (spill ? 3 : 4)) begin
+      what.push_back($urandom_range(5));
+      if (used + short_size(what[$]) > (what.size() < 4 ? 12 : 16)) begin
+        what[$] = 0;
+      end
+      used += short_size(what[$]);
+    end
+    pad_to(0);
+    foreach (what[i]) begin
+      put_short(what[i]);
+    end
+    if (spill) begin
+      put_carried($urandom_range(1) == 1 ? K_CPLD : K_MWR3, last, 1'($urandom_range(1)), f);
+    end
+  endtask
+
+  // Put a beat of three short TLPs and a fourth that is still open at its
+  // end, then a flush.
+  task automatic put_cut_by_flush();
+    fault_t f;
+    int     what[$];
+    f = '{default: 0};
+    what = '{0, 1, 2};
+    what.shuffle();
+    pad_to(0);
+    foreach (what[i]) begin
+      put_short(what[i]);
+    end
+    build_tlp(K_MWR3, 20, 0, 0, f);
+    while (pk_pos < 16) begin
+      put_dword(tq.pop_front());
+    end
+    put_flush();
+  endtask
+
+  // More patterns around a beat with five ends: 0 four stubs after the
+  // carried TLP, 1 three one-dword stubs and a last TLP with payload,
+  // 2 a dropped carried TLP and mixed short TLPs.
+  task automatic section_five_patterns();
+    fault_t f;
+    int     what[$];
+    int     kind;
+    int     last;
+    bit     td;
+    five_ends = 1;
+    for (int round = 0; round < 72; round++) begin
+      f = '{default: 0};
+      what.delete();
+      case (round / 24)
+        0: begin
+          pad_to(round % 12);
+          last = round % 4;
+          kind = round % 3 == 0 ? K_CPLD : K_MWR3;
+          td = round % 2 == 1;
+          repeat (4) begin
+            what.push_back($urandom_range(1));
+          end
+        end
+        1: begin
+          pad_to(round % 10);
+          last = round % 3;
+          kind = round % 2 == 0 ? K_MWR4 : K_MWR3;
+          td = round % 3 == 0;
+          what = '{0, 0, 0, 3};
+          if (round % 4 == 3) begin
+            what[3] = 4;
+          end
+        end
+        default: begin
+          f.bad_ecrc = 1;
+          pad_to(round % 8);
+          last = round % 2;
+          kind = K_MWR3;
+          td = 1;
+          repeat (4) begin
+            what.push_back(what.size() == 2 ? 0 : $urandom_range(5));
+          end
+          if (short_size(what[0]) + short_size(what[1]) + short_size(what[2]) + short_size(what[3]) > 15 - last) begin
+            what[0] = 0;
+            what[1] = 2;
+          end
+        end
+      endcase
+      put_carried(kind, last, td, f);
+      put_five_ends(last, what);
+      finish_beat();
+    end
+    five_ends = 0;
+  endtask
+
+  // Beats back to back without idle cycles: a beat with five ends, up to
+  // three beats with four ends that keep one result held, a beat that
+  // carries a TLP out, and the next beat with five ends again.
+  task automatic section_five_run();
+    int what[$];
+    int plan[$];
+
+    // plan the beats: 0 five ends, 1 four ends, 2 four ends and a carried
+    // TLP, 3 a flush, 4 a TLP cut by a flush
+    plan.push_back(2);
+    for (int round = 0; round < 40; round++) begin
+      plan.push_back(0);
+      repeat (round % 4) begin
+        plan.push_back(1);
+      end
+      if (round % 5 == 1) begin
+        plan.push_back(3);
+      end else if (round % 5 == 2) begin
+        plan.push_back(4);
+      end
+      plan.push_back(2);
+    end
+
+    five_ends = 1;
+    pad_to(0);
+    foreach (plan[i]) begin
+      case (plan[i])
+        0: begin
+          what = '{0, 0, 2, 0};
+          what[1] = $urandom_range(1);
+          what[2] = i % 2 == 0 ? 3 : 2;
+          what[3] = i % 3 == 0 ? 3 : 0;
+          put_five_ends(0, what);
+          finish_beat();
+        end
+        1, 2: begin
+          put_four_ends(plan[i] == 2, 0);
+          if (plan[i] == 1) begin
+            finish_beat();
+          end
+        end
+        3: put_flush();
+        default: put_cut_by_flush();
+      endcase
+    end
+    finish_beat();
+    five_ends = 0;
+  endtask
+
   task automatic section_random(int tlps);
     for (int i = 0; i < tlps; i++) begin
       if ($urandom_range(99) < 4) begin
@@ -916,12 +1205,19 @@ module front_tb;
             if (res_class[2 * r +: 2] !== e.cls || res_drop[r] !== e.drop || res_err[4 * r +: 4] !== e.err || res_quads[9 * r +: 9] !== e.quads) begin
               fail($sformatf("slot %0d class %0d drop %0d err %b quads %0d, expected %0d %0d %b %0d (header %h)", r, res_class[2 * r +: 2], res_drop[r], res_err[4 * r +: 4], res_quads[9 * r +: 9], e.cls, e.drop, e.err, e.quads, e.hdr));
             end
-            if (!e.drop) begin
-              due_commit[e.cls] += e.committed;
-              due_flag[e.cls] = 1;
-            end
           end
         end
+      end
+      // Commits follow the end of the TLP, not its result, which can be
+      // held for one edge.
+      while (commits.size() > 0 && commits[0].at_edge <= now) begin
+        if (commits[0].at_edge < now) begin
+          fail($sformatf("class %0d commit due at edge %0d was not checked", commits[0].cls, commits[0].at_edge));
+        end else begin
+          due_commit[commits[0].cls] += commits[0].quads;
+          due_flag[commits[0].cls] = 1;
+        end
+        void'(commits.pop_front());
       end
       if (slots > cov_max_slots) begin
         cov_max_slots = slots;
@@ -995,11 +1291,14 @@ module front_tb;
 
   task automatic drive_all(string name);
     int first;
+    int first_checked;
     int done;
     first = tlp_count;
+    first_checked = checked;
     for (int i = 0; i < items.size(); i++) begin
       ref_parse(i, items[i]);
     end
+    schedule_results();
     $display("front_tb: %s, %0d cycles, %0d TLPs", name, items.size(), tlp_count - first);
     drive_index = 0;
     driving = 1;
@@ -1011,6 +1310,13 @@ module front_tb;
       fail($sformatf("%0d results never came", expected.size()));
       expected.delete();
     end
+    if (commits.size() != 0) begin
+      fail($sformatf("%0d commits never checked", commits.size()));
+      commits.delete();
+    end
+    if (checked - first_checked != tlp_count - first) begin
+      fail($sformatf("%0d results for %0d TLPs", checked - first_checked, tlp_count - first));
+    end
     for (int c = 0; c < 3; c++) begin
       if (quads_left(c) != 0) begin
         fail($sformatf("class %0d: %0d payload quads never committed", c, quads_left(c)));
@@ -1019,6 +1325,77 @@ module front_tb;
     done = checked;
     $display("front_tb: %s done, %0d results checked so far, %0d errors", name, done, errors);
     items.delete();
+  endtask
+
+  // Run a beat with five ends twice. Without a reset the fifth result
+  // leaves one edge after the other four. With a reset asserted at that
+  // edge nothing leaves, because the reset drops the held result.
+  task automatic check_reset_held();
+    fault_t  f;
+    int      what[$];
+    f = '{default: 0};
+    what = '{0, 0, 0, 2};
+    idle_pct = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      int  edges;
+      bit  seen;
+      five_ends = 1;
+      pad_to(4);
+      put_carried(K_MWR3, 0, 0, f);
+      put_five_ends(0, what);
+      finish_beat();
+      five_ends = 0;
+      if (pass == 0) begin
+        $display("front_tb: held result without a reset");
+      end else begin
+        $display("front_tb: held result with a core reset at its edge");
+      end
+      for (int i = 0; i < items.size(); i++) begin
+        @(posedge clk);
+        beat_valid <= items[i].valid;
+        beat_flush <= items[i].flush;
+        beat_data <= items[i].data;
+        beat_mark <= items[i].mark;
+      end
+      @(posedge clk);
+      beat_valid <= 0;
+      beat_flush <= 0;
+      items.delete();
+      seen = 0;
+      edges = 0;
+      while (!seen && edges < 12) begin
+        @(negedge clk);
+        edges++;
+        if (res_valid == 4'b1111) begin
+          seen = 1;
+        end else if (res_valid != 4'b0000) begin
+          fail($sformatf("reset check: slots %b before the four results", res_valid));
+        end
+      end
+      if (!seen) begin
+        fail("reset check: the four results never came");
+      end
+      if (pass == 1) begin
+        rst = 1;
+      end
+      @(negedge clk);
+      if (pass == 0 && res_valid !== 4'b0001) begin
+        fail($sformatf("reset check: slots %b where the held result is due", res_valid));
+      end
+      if (pass == 1 && res_valid !== 4'b0000) begin
+        fail($sformatf("reset check: slots %b after the core reset", res_valid));
+      end
+      @(negedge clk);
+      rst = 0;
+      repeat (8) begin
+        @(negedge clk);
+        if (res_valid !== 4'b0000) begin
+          fail($sformatf("reset check: slots %b with no beats", res_valid));
+        end
+      end
+    end
+    idle_pct = 6;
+    $display("front_tb: held result checks done, %0d errors", errors);
   endtask
 
   task automatic check_crc_reference();
@@ -1096,6 +1473,12 @@ module front_tb;
     if (only == "" || only == "five") begin
       section_five_ends();
       drive_all("a carried end and four starts in one beat");
+      section_five_patterns();
+      idle_pct = 0;
+      section_five_run();
+      idle_pct = 6;
+      drive_all("five ends in one beat, more patterns and back to back");
+      check_reset_held();
     end
     if (only == "" || only == "random") begin
       idle_pct = 6;
@@ -1111,7 +1494,8 @@ module front_tb;
     $display("front_tb: accepted %0d, ECRC passed %0d, flushed %0d", cov_accept, cov_ecrc_pass, cov_flush_drop);
     $display("front_tb: errors malformed %0d, ecrc %0d, parity %0d, poisoned %0d", cov_err[0], cov_err[1], cov_err[2], cov_err[3]);
     $display("front_tb: rollbacks %0d (%0d with a commit), most slots %0d, most quads per class %p, cycles with two classes %0d", cov_rollback, cov_commit_after_drop, cov_max_slots, cov_max_count, cov_mixed);
-    $display("front_tb: latency %0d cycles for all %0d results", LATENCY, checked);
+    $display("front_tb: beats with five ends %0d, held results %0d, most edges in a row with a held result %0d", cov_five_ends, cov_held, cov_held_run);
+    $display("front_tb: latency %0d cycles for %0d results, %0d for the %0d held ones", LATENCY, checked - cov_held, LATENCY + 1, cov_held);
     if (errors == 0 && checked > 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,0 +1,200 @@
+Gate-level tests
+================
+
+Two scripts simulate the netlist that the flow builds: a scan shift in
+``shift`` mode (``scripts/scan_shift.py``) and a four-state reset in ``func``
+mode (``scripts/four_state.py``). Both take a database (``.odb``) or a
+structural netlist (``.v``) as their argument, and by default read the final
+database ``build/rxtl/results/asap7/rxtl/base/6_final.odb``. A database is
+first written out as Verilog by OpenROAD, without its tap, filler and decap
+cells.
+
+The kit cells are simulated from models that Yosys writes from the ASAP7
+Liberty files at run time (``read_liberty`` without ``-lib``, so that each
+cell keeps its function, then ``write_verilog``). The Liberty files describe
+the clock gates by a statetable, which ``read_liberty`` skips, so
+``ICGx1_ASAP7_75t_R`` comes from ``tb/models``, as do the two SRAM macros.
+A netlist cell that has no model stops the run.
+
+Each script prints its progress and ends with one line that starts with
+``scan_shift:`` or ``four_state:`` and holds ``PASS`` or ``FAIL``. The exit
+status is 0 on a pass, 1 when the netlist fails the check, and 2 when the
+check cannot run: a missing file or tool, a netlist construct that the reader
+does not know, a build error, a time-out or a simulation that stops before
+its summary. Builds and logs go to the folder given by ``--work``.
+
+Scan shift
+----------
+
+Run the test on the final database, or name another one::
+
+   python3 scripts/scan_shift.py
+   python3 scripts/scan_shift.py build/rxtl/results/asap7/rxtl/base/3_place.odb --work build/scan_shift
+
+The script first traces each of the 16 chains through the netlist. From
+``scan_in[i]`` it follows the net through buffers and inverters (cells whose
+model is ``Y = A`` or ``Y = ~A``) and through ``assign`` statements to the
+next scan load, which must be exactly one SI pin of a scan flop or the port
+``scan_out[i]``. From a scan flop it goes on from the net on its output pin.
+Every net on a chain must have exactly one driver, a chain must not loop, and
+every scan flop of the netlist must be on a chain. The length of a chain is
+its number of flops, and its parity counts the inverting steps: each ``QN``
+output of an ``SDFHx*`` flop and each inverter.
+
+The netlist is then built with Verilator (``--binary --timing``) and
+shifted. ``test_mode`` and ``scan_en`` are 1 from the start, so every clock
+mux selects ``scan_clk`` (10 ns) and every clock gate passes it. The resets
+are low for the first four ``scan_clk`` cycles and then held high, and the
+functional clocks and inputs stay at 0. Each chain receives its own
+pseudo-random stream of (longest chain + 16) bits. A ``scan_out`` bit is
+compared with the bit that entered its chain as many cycles before as the
+chain is long, inverted when the parity is odd, from the first cycle at
+which that bit can have arrived. The test passes when no bit differs, no
+compared bit is unknown, and the bench compared exactly the number of bits
+that the chain lengths give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Use
+   * - ``--work``
+     - ``build/scan_shift``
+     - build folder, kept between runs
+   * - ``--simulator``
+     - ``verilator``
+     - ``icarus`` runs the same bench four-state
+   * - ``--seed``
+     - 7
+     - seed of the random start state under Verilator
+   * - ``--inject``
+     - none
+     - ``break`` ties the SI pin of the middle flop of one chain low,
+       ``se-low`` ties its SE pin low
+   * - ``--chain``
+     - 5
+     - chain that ``--inject`` damages
+   * - ``--timeout``
+     - 7200 s
+     - limit for the build and for the run, each
+
+The Verilator build is reused while the netlist, the models, the bench and
+the options stay the same.
+
+The test does not check the following:
+
+* Capture. ``scan_en`` never falls, so the path from D through the scan mux
+  is not exercised.
+* Timing. The simulation has zero delay, so shift hold and the clock skew
+  between chains are left to static timing in the ``shift`` mode.
+* Unknown values under Verilator, which is two-state. Flops start at random
+  values instead (``--seed``), so a chain that depends on its start state
+  shows as a mismatch. The trace stops on an undriven or multiply driven
+  net on a chain. ``--simulator icarus`` compares the same streams
+  four-state, and fails on any unknown compared bit, at a much longer run
+  time.
+* Chain order and balance. Two flops swapped within a chain, or flops moved
+  between chains, leave the ports' behaviour unchanged, and the lengths are
+  reported but not compared with the stitch plan.
+
+Four-state reset
+----------------
+
+Run the test on the final database, or name another one::
+
+   python3 scripts/four_state.py
+   python3 scripts/four_state.py build/rxtl/results/asap7/rxtl/base/3_place.odb --work build/four_state
+
+The netlist is simulated by Icarus Verilog (``-g2012``), which is
+four-state. Every flop, latch and SRAM word starts unknown (X), because
+nothing in the cell models or the SRAM models initializes it. ``test_mode``
+and ``scan_en`` are 0. All clocks run from time 0 and each reset is held low
+from time 0 for exactly its minimum length from :doc:`interface`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Low for
+     - Clocks running
+   * - ``core_rst_n``
+     - 20 ns
+     - all
+   * - ``rx_rst0_n`` to ``rx_rst3_n``
+     - 10 ns
+     - all
+   * - ``hresetn``
+     - 20 ns
+     - all
+
+After the last release the bench samples the outputs on each falling edge of
+``core_clk`` for 400 cycles (``--cycles``) while the AHB port is idle
+(``ahb_hsel`` and ``ahb_htrans`` 0, ``ahb_hready`` 1), no lane is valid and
+every ``fab_ready_*`` input is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+     - Reason
+   * - ``fab_hdr_valid``, ``fab_data_qvalid``
+     - every sample
+     - qualify the fabric channels, and must be low once the core is in
+       reset
+   * - ``cr_ready``
+     - every sample, and must rise
+     - tells the link layer whether credits are valid
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - every sample
+     - the AHB response, where an unknown value can stall or fail a
+       bus access
+   * - ``cr_ph``, ``cr_nph``, ``cr_cplh``, ``cr_pd``, ``cr_npd``,
+       ``cr_cpld``
+     - every sample with ``cr_ready`` high
+     - the link layer reads the counters only while ``cr_ready`` is high, and
+       they keep their value through a core reset until the restart loads
+       them
+
+The data outputs are not checked: ``fab_hdr``, ``fab_hdr_type``,
+``fab_data``, ``fab_data_qstart``, ``fab_data_qend`` and ``fab_data_dwend``
+mean something only in a cycle whose valid bit is high, ``ahb_hrdata`` only
+in the data phase of a read, and ``scan_out`` only in shift mode. The bench
+prints how many of their bits are unknown at the end, for information.
+
+The test passes when no checked output is unknown in any sample and
+``cr_ready`` has risen, so that the credit counters were checked at all.
+When it fails, the script helps you find the cause. The bench dumps every
+net of the netlist at the first sample in which a checked output is unknown,
+and the script walks back from that output through the unknown nets to list
+the registers it meets, nearest first and grouped by their RTL names. These
+usually point to state that has no reset.
+
+The ``--inject hold`` option takes the reset away from the flop that drives
+one output (``--port``, default ``cr_ready``): its D pin is fed from its own
+output, so it keeps its start value.
+
+The test does not check the following:
+
+* Outputs during reset. Sampling starts at the last release.
+* Resets applied one at a time, resets applied again while running, or
+  reset with any traffic.
+* Two-state behaviour. A state that is unknown in simulation but settles
+  from any start value in silicon (a toggle handshake, for instance) fails
+  this test even though the silicon works.
+* Pessimism. The cell models resolve a gate whose known inputs decide its
+  output (an AND with a 0 input is 0), but logic that reconverges can stay
+  unknown in simulation where the silicon is known.
+
+Self-test
+---------
+
+``tests/cases/gate_tiny.v`` is a small stand-in for the netlist, with the
+ports of ``rxtl``, 16 chains of one to three ``SDFHx1`` flops with buffers
+and inverters, and reset synchronizers that drive the checked outputs. Both
+scripts pass on it in seconds, and fail with status 1 when a fault is
+injected::
+
+   python3 scripts/scan_shift.py tests/cases/gate_tiny.v --inject se-low
+   python3 scripts/four_state.py tests/cases/gate_tiny.v --inject hold

@@ -1,0 +1,115 @@
+# Figure session setup
+
+# One corner per session: with several corners loaded, generated-clock
+# latencies mix corners.
+foreach var {RXTL_ODB RXTL_CORNER RXTL_LIBS RXTL_SDC RXTL_SET_RC} {
+  if {![info exists ::env($var)] || $::env($var) eq ""} {
+    puts "$figure_name: FAIL, $var is not set"
+    exit 2
+  }
+}
+set corner $::env(RXTL_CORNER)
+foreach file [concat $::env(RXTL_LIBS) [list $::env(RXTL_ODB) $::env(RXTL_SDC) $::env(RXTL_SET_RC)]] {
+  if {![file readable $file]} {
+    puts "$figure_name: FAIL, cannot read $file"
+    exit 2
+  }
+}
+
+# Read the corner and the database
+suppress_message STA 1212
+suppress_message STA 1171
+suppress_message ODB 227
+foreach lib $::env(RXTL_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RXTL_ODB)
+set block [ord::get_db_block]
+puts "$figure_name: database $::env(RXTL_ODB), corner $corner"
+
+# Find the clock tree and the routing
+set tree_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr tree_buffers
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tree_built [expr {$tree_buffers > 0}]
+
+# Load parasitics
+# A routed database is extracted once and the SPEF is shared by the later
+# sessions, because extraction of the full block takes minutes.
+set spef [expr {[info exists ::env(RXTL_SPEF)] ? $::env(RXTL_SPEF) : ""}]
+if {$routed && $spef ne "" && [file readable $spef]} {
+  read_spef $spef
+  set parasitics "SPEF $spef extracted from the routed wires"
+} elseif {$routed} {
+  set rules [expr {[info exists ::env(RXTL_RCX_RULES)] ? $::env(RXTL_RCX_RULES) : ""}]
+  if {$rules eq "" || ![file readable $rules]} {
+    puts "$figure_name: FAIL, routed database but no RCX rules to extract it"
+    exit 2
+  }
+  if {$spef eq ""} {
+    puts "$figure_name: FAIL, routed database but RXTL_SPEF names no file to extract into"
+    exit 2
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef.part
+  file rename -force $spef.part $spef
+  read_spef $spef
+  set parasitics "extraction with [file tail $rules], SPEF $spef"
+} else {
+  source $::env(RXTL_SET_RC)
+  estimate_parasitics -placement
+  set parasitics "estimate_parasitics -placement with [file tail $::env(RXTL_SET_RC)]"
+}
+puts "$figure_name: parasitics from $parasitics"
+
+# Read the mode's constraints
+# Port budgets that use at_mean_arrival need the built tree, as in the flow.
+set ::clock_tree_built $tree_built
+read_sdc $::env(RXTL_SDC)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+  set clocking "propagated clocks, $tree_buffers clock tree buffers"
+} else {
+  set clocking "ideal clocks, no clock tree in the database"
+}
+puts "$figure_name: $clocking"
+
+# Print one item and keep the count
+set passed 0
+set failed 0
+proc item {ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "  PASS $text"
+  } else {
+    incr ::failed
+    puts "  FAIL $text"
+  }
+}
+
+proc finish {} {
+  puts "$::figure_name $::corner: $::passed passed, $::failed failed"
+  exit [expr {$::failed ? 1 : 0}]
+}
+
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+proc limit {var default} {
+  if {[info exists ::env($var)] && $::env($var) ne ""} {
+    return $::env($var)
+  }
+  return $default
+}
