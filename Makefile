@@ -8,7 +8,7 @@ JOBS       ?= 8
 
 include flow/flow.mk
 
-.PHONY: all lint bench mutants coverage functional reference model ci ci-functional ci-layout early signoff views clean
+.PHONY: all lint bench mutants coverage functional reference model ci ci-functional ci-layout early scan-shift four-state gate-tests-bad figures figures-bad signoff views clean
 
 all: place
 
@@ -42,7 +42,8 @@ early: place
 
 # Continuous integration
 # The functional checks and the layout checks run side by side. The layout
-# side places with wirelength alone (flow/config_ci.mk) in a folder of its own.
+# side stops after global placement, driven by wirelength alone
+# (flow/config_ci.mk), in a folder of its own.
 RXTL_CI_WORK = build/rxtl-ci
 
 ci:
@@ -51,9 +52,31 @@ ci:
 ci-functional: reference bench
 
 ci-layout:
-	$(MAKE) --no-print-directory place RXTL_WORK=$(RXTL_CI_WORK) RXTL_CONFIG=flow/config_ci.mk
-	$(PYTHON_EXE) scripts/check_floorplan.py --results $(RXTL_CI_WORK)/results/asap7/rxtl/base --config flow/config.mk
-	$(SIGNOFF) run $(CONFIG) --early $(RXTL_CI_WORK)/results/asap7/rxtl/base/3_place.odb --out build/signoff/early-ci
+	$(MAKE) --no-print-directory gplace RXTL_WORK=$(RXTL_CI_WORK) RXTL_CONFIG=flow/config_ci.mk
+	$(PYTHON_EXE) scripts/check_floorplan.py --results $(RXTL_CI_WORK)/results/asap7/rxtl/base \
+	  --config flow/config.mk --placed 3_3_place_gp.odb
+	$(SIGNOFF) run $(CONFIG) --early $(RXTL_CI_WORK)/results/asap7/rxtl/base/3_3_place_gp.odb --out build/signoff/early-ci
+
+# Gate-level scan shift and four-state reset on the final database
+scan-shift: final
+	$(PYTHON_EXE) scripts/scan_shift.py $(RXTL_RESULTS)/6_final.odb --work build/scan_shift
+
+four-state: final
+	$(PYTHON_EXE) scripts/four_state.py $(RXTL_RESULTS)/6_final.odb --work build/four_state
+
+# Both must fail as a check (1), not a crash (2), on a damaged netlist
+gate-tests-bad:
+	status=0; $(PYTHON_EXE) scripts/scan_shift.py tests/cases/gate_tiny.v --inject se-low --work build/scan_shift_bad || status=$$?; test $$status -eq 1
+	status=0; $(PYTHON_EXE) scripts/four_state.py tests/cases/gate_tiny.v --inject hold --work build/four_state_bad || status=$$?; test $$status -eq 1
+
+# Hand-off figures on the latest database
+figures:
+	$(PYTHON_EXE) scripts/figures.py --out build/figures
+
+# The Vt check must fail on forced SLVT cells and pass at the limit
+figures-bad:
+	status=0; $(PYTHON_EXE) scripts/vt_mix.py --netlist tests/cases/vt_mix_slvt.v || status=$$?; test $$status -eq 1
+	$(PYTHON_EXE) scripts/vt_mix.py --netlist tests/cases/vt_mix_edge.v
 
 # Full sign-off from a clean checkout
 signoff: final

@@ -94,6 +94,9 @@ The test does not check the following:
   net on a chain. ``--simulator icarus`` compares the same streams
   four-state, and fails on any unknown compared bit, at a much longer run
   time.
+* Long patterns on the longest chains. Only 17 or 18 bits beyond the chain
+  length come out of them, although each of those bits has passed every
+  flop of its chain.
 * Chain order and balance. Two flops swapped within a chain, or flops moved
   between chains, leave the ports' behaviour unchanged, and the lengths are
   reported but not compared with the stitch plan.
@@ -186,6 +189,84 @@ The test does not check the following:
 * Pessimism. The cell models resolve a gate whose known inputs decide its
   output (an AND with a 0 input is 0), but logic that reconverges can stay
   unknown in simulation where the silicon is known.
+
+Results on the placed database
+------------------------------
+
+Both tests were run on ``3_place.odb`` (198,739 cells after the tap, filler
+and decap cells are dropped, 26,580 flops, 14 macros), two threads at most.
+The trace found every one of the 26,534 scan flops on a chain, with the
+lengths that the stitch reports. Each chain carries one to four buffers and
+no inverter, so it inverts when its length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Flops each
+     - Inverting
+   * - 0 to 3
+     - ``rx_fclk0`` to ``rx_fclk3``
+     - 877
+     - yes
+   * - 4
+     - ``hclk``
+     - 165
+     - yes
+   * - 5 to 15
+     - ``core_clk``
+     - 2,078 (chains 8, 12 and 15: 2,079)
+     - only the 2,079-flop chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Build
+     - Simulation
+   * - scan shift, Verilator
+     - PASS, 7,002 bits compared, 0 mismatches
+     - 270 s
+     - under 1 s
+   * - scan shift, ``--simulator icarus``
+     - PASS, 7,002 bits compared, 0 mismatches, 0 unknown
+     - 135 s
+     - 895 s
+   * - scan shift, ``--inject se-low`` (chain 5)
+     - FAIL, 12 of 18 bits of chain 5 differ
+     - 302 s
+     - under 1 s
+   * - scan shift, ``--inject break`` (chain 5)
+     - FAIL in the trace, chain 5 stops after 1,039 flops
+     - none
+     - none
+   * - four-state reset
+     - FAIL, see below
+     - 116 s
+     - 38 s
+   * - four-state reset, ``--inject hold --port ahb_hreadyout``
+     - FAIL, ``ahb_hreadyout`` also unknown in all 400 samples
+     - 196 s
+     - 37 s
+
+The four-state test fails on the current design in two ways. The
+synthesized and floorplan netlists fail in the same way, at the same times.
+
+* ``cr_ready`` turns unknown at 30.1 ns and never rises, so the credit
+  counters are never checked. The restart waits for the limit handshake,
+  whose toggles (``lim_req`` in ``rxtl_credit``, ``lim_ack`` in
+  ``rxtl_ahb_regs``) have no reset on purpose. From an unknown start they
+  stay unknown, so in simulation the restart never completes. In silicon the
+  handshake settles from any start value.
+* ``fab_data_qvalid`` turns unknown at 23.5 ns, three core cycles after the
+  release. At that sample the registers behind it are the position state of
+  ``rxtl_fab_out`` (``state_q``, ``head_q``), which is reset, and fields that
+  are not: ``pos_seq_q``, ``pos_class_q``, ``pos_group_q``, the order FIFO
+  ``order_class_q`` and ``slot_lap_q`` of ``rxtl_payload_store``. Whether the
+  netlist is only pessimistic here, or the outputs really depend on the
+  power-up contents of those fields, has not been decided.
 
 Self-test
 ---------

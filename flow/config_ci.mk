@@ -8,3 +8,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # checks. Timing is judged on the full flow only.
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Reports
+# Timing reports after each stage take minutes at this size and judge nothing
+# here.
+export SKIP_REPORT_METRICS = 1

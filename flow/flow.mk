@@ -45,7 +45,7 @@ RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_ROUTE_ID),/^# Routing$$/$(rxtl_comma)$$p
 # Reruns a stage whose database has gone, whatever its stamp says.
 rxtl_missing = $(if $(wildcard $(RXTL_RESULTS)/$(1)),,rxtl-force)
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad rxtl-force
+.PHONY: synth floorplan gplace place cts route final check-floorplan check-floorplan-bad rxtl-force
 rxtl-force:
 
 synth: $(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID)
@@ -72,6 +72,10 @@ $(RXTL_STAMPS)/place-$(RXTL_PLACE_ID): $(RXTL_STAMPS)/floorplan-$(RXTL_FLOOR_ID)
 	rm -f $(RXTL_STAMPS)/place-*
 	$(RXTL_ORFS) do-place
 	@sha1sum $(RXTL_PLACE_IN) > $@
+
+# Global placement alone, with scan stitched, for continuous integration
+gplace: $(RXTL_STAMPS)/floorplan-$(RXTL_FLOOR_ID)
+	$(RXTL_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID): $(RXTL_STAMPS)/place-$(RXTL_PLACE_ID) $(call rxtl_missing,4_cts.odb)
 	rm -f $(RXTL_STAMPS)/cts-*

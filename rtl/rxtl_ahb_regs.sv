@@ -266,13 +266,16 @@ module rxtl_ahb_regs (
     end
   end
 
-  // Answer a limit fetch with a held copy. A reset leaves the copy and the
-  // toggle alone, because the core may be loading from them.
+  // Answer a limit fetch with a held copy. A reset clears the toggle but
+  // leaves the copy, because the core may be loading from it. A request
+  // that is still open after the reset is answered again.
   logic [9:0] lim_p;
   logic [9:0] lim_np;
 
   always_ff @(posedge hclk) begin
-    if (!h_rst && lim_req_h != lim_ack) begin
+    if (h_rst) begin
+      lim_ack <= 1'b0;
+    end else if (lim_req_h != lim_ack) begin
       lim_ack <= lim_req_h;
       lim_hdr <= hdr_limit;
       lim_p <= region_p;

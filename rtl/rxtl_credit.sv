@@ -147,11 +147,14 @@ module rxtl_credit (
     end
   end
 
-  // The request toggle is kept through a core reset. A fetch that a reset
-  // cuts short is still answered, and DRAIN waits for that answer before it
-  // asks again, so the limits never change while they are being loaded.
+  // A core reset clears the request toggle. A fetch that the reset cuts
+  // short leaves the toggles unequal, the register side answers once more,
+  // and DRAIN waits for that answer before it asks again, so the limits never
+  // change while they are being loaded.
   always_ff @(posedge core_clk) begin
-    if (!core_rst && fetch_start) begin
+    if (core_rst) begin
+      lim_req <= 1'b0;
+    end else if (fetch_start) begin
       lim_req <= !lim_req;
     end
   end

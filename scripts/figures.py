@@ -89,6 +89,8 @@ class Session:
         self.status = None
         self.figures = {}
         self.tables = []
+        self.clocking = None
+        self.parasitics = None
         self.timed_out = False
 
     def run(self, command, env, timeout):
@@ -115,6 +117,12 @@ class Session:
         figure = re.match(r"^FIGURE (\S+) (\S+)$", line)
         table = re.match(r"^TABLE (.*)$", line)
         summary = re.match(r"^\S+ \S+: (\d+) passed, (\d+) failed$", line)
+        clocking = re.match(r"^\w+: ((?:propagated|ideal) clocks.*)$", line)
+        parasitics = re.match(r"^\w+: parasitics from (.*)$", line)
+        if clocking:
+            self.clocking = clocking.group(1)
+        if parasitics:
+            self.parasitics = parasitics.group(1)
         if figure:
             self.figures[figure.group(1)] = figure.group(2)
         elif table:
@@ -163,6 +171,9 @@ def write_tables(path, database, sessions, corners):
     figures = {}
     capture = {}
     credit = {}
+    settings = sorted({f"{s.clocking}, parasitics from {s.parasitics}" for s in sessions if s.clocking})
+    if settings:
+        database += ", " + "; ".join(settings)
     for session in sessions:
         for key, value in session.figures.items():
             figures[(session.corner, key)] = value
@@ -279,6 +290,7 @@ def main():
     write_tables(os.path.join(out, "tables.rst"), name, sessions, args.corners)
     record = {"database": source, "sha1": digest, "limits": extra,
               "sessions": [{"script": s.name, "corner": s.corner, "verdict": s.verdict(), "summary": s.summary,
+                            "clocking": s.clocking, "parasitics": s.parasitics,
                             "figures": s.figures, "tables": s.tables} for s in sessions]}
     with open(os.path.join(out, "figures.json"), "w") as out_file:
         json.dump(record, out_file, indent=1)

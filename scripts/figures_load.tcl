@@ -47,25 +47,21 @@ set tree_built [expr {$tree_buffers > 0}]
 # A routed database is extracted once and the SPEF is shared by the later
 # sessions, because extraction of the full block takes minutes.
 set spef [expr {[info exists ::env(RXTL_SPEF)] ? $::env(RXTL_SPEF) : ""}]
-if {$routed && $spef ne "" && [file readable $spef]} {
-  read_spef $spef
-  set parasitics "SPEF $spef extracted from the routed wires"
-} elseif {$routed} {
-  set rules [expr {[info exists ::env(RXTL_RCX_RULES)] ? $::env(RXTL_RCX_RULES) : ""}]
-  if {$rules eq "" || ![file readable $rules]} {
-    puts "$figure_name: FAIL, routed database but no RCX rules to extract it"
+set rules [expr {[info exists ::env(RXTL_RCX_RULES)] ? $::env(RXTL_RCX_RULES) : ""}]
+if {$routed} {
+  if {$rules eq "" || ![file readable $rules] || $spef eq ""} {
+    puts "$figure_name: FAIL, a routed database needs RXTL_RCX_RULES and RXTL_SPEF"
     exit 2
   }
-  if {$spef eq ""} {
-    puts "$figure_name: FAIL, routed database but RXTL_SPEF names no file to extract into"
-    exit 2
+  if {![file readable $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef.part
+    file rename -force $spef.part $spef
+    puts "$figure_name: SPEF $spef written"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef.part
-  file rename -force $spef.part $spef
   read_spef $spef
-  set parasitics "extraction with [file tail $rules], SPEF $spef"
+  set parasitics "OpenRCX extraction with [file tail $rules]"
 } else {
   source $::env(RXTL_SET_RC)
   estimate_parasitics -placement

@@ -116,6 +116,11 @@ def explain(netlist, pins, values, port):
             table = pins[driver.cell]
             unknown = [name for name, bits in driver.pins.items()
                        if table.get(name) == "input" and len(bits) == 1 and values.get(bits[0], "x") in "xz"]
+
+            # A scan flop with SE known reads only one of D and SI
+            if "SE" in driver.pins and "SE" not in unknown:
+                enable = values.get(driver.pins["SE"][0]) if driver.pins["SE"] else None
+                unknown = [name for name in unknown if name != {"0": "SI", "1": "D"}.get(enable)]
             if "CLK" in table:
                 name = re.sub(r"(\[\d+\])?\$_\w+$", "", driver.name.strip().lstrip("\\"))
                 key = f"{name} ({'clock' if 'CLK' in unknown else 'data'} unknown)"

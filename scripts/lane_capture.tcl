@@ -57,6 +57,8 @@ foreach lane $lanes {
     set endpoint($side) [short [$worst pin]]
     set capture_clock [sta::get_name [$worst target_clk]]
     item [expr {$strays == 0}] "lane $lane $side: $endpoints endpoints, $strays outside *$marker*"
+    item [expr {$endpoints == [llength $inputs]}] \
+      "lane $lane $side: one endpoint for each input port ($endpoints for [llength $inputs])"
     item [expr {$capture_clock eq [format $clock_pattern $lane]}] \
       "lane $lane $side: worst path captured by $capture_clock"
   }

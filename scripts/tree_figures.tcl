@@ -37,6 +37,14 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# Count the SRAMs in the database, which need not show up as registers
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+
 proc spread {times} {
   set sorted [lsort -real [dict values $times]]
   set sum 0.0
@@ -61,17 +69,22 @@ if {![dict exists $latency $core_clock]} {
 }
 set core [dict get $latency $core_clock]
 lassign [spread $core] core_min core_max core_mean core_sinks
-puts "$core_clock at $corner: $core_sinks sinks, latency [ps $core_min] to [ps $core_max] ps, mean [ps $core_mean] ps"
-puts "  earliest [extreme $core $core_min]"
-puts "  latest   [extreme $core $core_max]"
+
+# Print latencies only from a built tree, because an ideal clock's arrivals
+# at the sinks mean nothing
+puts "$core_clock at $corner: $core_sinks sinks"
+if {$tree_built} {
+  puts "  latency [ps $core_min] to [ps $core_max] ps, mean [ps $core_mean] ps"
+  puts "  earliest [extreme $core $core_min]"
+  puts "  latest   [extreme $core $core_max]"
+}
 set core_macros 0
 foreach name $macro_pins {
   if {[dict exists $core $name]} {
     incr core_macros
   }
 }
-item [expr {$core_macros == [llength $macro_pins]}] \
-  "$core_clock reaches $core_macros of [llength $macro_pins] SRAM clock pins"
+item [expr {$core_macros == $macros}] "$core_clock reaches $core_macros of $macros SRAM clock pins"
 set core_skew [format %.1f [expr {[ps $core_max] - [ps $core_min]}]]
 puts "FIGURE ${core_clock}_sinks $core_sinks"
 if {$tree_built} {
@@ -94,7 +107,7 @@ foreach clock $lane_clocks {
   }
   set sinks [dict get $latency $clock]
   lassign [spread $sinks] lane_min lane_max lane_mean lane_sinks
-  puts "$clock at $corner: $lane_sinks sinks, latency [ps $lane_min] to [ps $lane_max] ps"
+  puts "$clock at $corner: $lane_sinks sinks"
   puts "FIGURE ${clock}_sinks $lane_sinks"
 
   # Pick the capture flops by name
@@ -118,12 +131,13 @@ foreach clock $lane_clocks {
   }
   lassign [spread $capture] capture_min capture_max capture_mean capture_count
   set capture_skew [format %.1f [expr {[ps $capture_max] - [ps $capture_min]}]]
-  puts "  $capture_count capture flops, latency [ps $capture_min] to [ps $capture_max] ps"
+  puts "  $capture_count capture flops"
   puts "FIGURE ${clock}_capture_flops $capture_count"
   if {!$tree_built} {
     item 0 "$clock insertion and skew at $corner: not measured, the database has no clock tree"
     continue
   }
+  puts "  latency [ps $lane_min] to [ps $lane_max] ps, capture flops [ps $capture_min] to [ps $capture_max] ps"
   item [expr {[ps $lane_max] <= $lane_insertion_limit}] \
     "$clock insertion [ps $lane_max] ps (limit $lane_insertion_limit ps)"
   item [expr {$capture_skew <= $lane_skew_limit}] \

@@ -1,4 +1,4 @@
-// Small rxtl stand-in for the gate-level scripts
+// Small rxtl stand-in for the gate-level scripts, written by tests/cases/gate_tiny.py
 
 module rxtl (rx_fclk0,
     rx_rst0_n,
