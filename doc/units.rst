@@ -196,6 +196,89 @@ They take from the credit unit the payload regions, loaded at each restart:
      - 3 x 12
      - quads in each region, a multiple of four, 32 to 2048
 
+Payload store
+-------------
+
+``rxtl_payload_store`` keeps the payload of each class in its region of the
+eight macros. Quad Q is in slice Q[1:0], bank Q[2], word Q[10:3], so the three
+low address bits name its macro. Each class has a write queue of eight slots,
+one per macro, and slot k holds the latest quad of the class whose address is
+k modulo 8. In each cycle the quads of a class are rotated onto their slices by
+the low bits of the write pointer and loaded into the slots of their banks.
+
+The store uses quads 0 to 4 of each class. The receive path never fills quads
+5 to 7 and sends at most five quads per cycle over all classes, and the store
+relies on both. When a region holds an odd number of groups of four, the group
+before its end and the group at its base are in the same bank. Quads 0 and 4
+of one cycle can then meet in one slot. The slot keeps quad 4 and quad 0 goes
+to a single spill slot, which writes like a ninth queue entry of its macro.
+
+Each macro performs one access per cycle. Bank b writes when the phase bit
+equals b, and reads are served on the other bank. A slot that the next five
+quads of its class would reload, or the spill slot, must be written now and
+its macro is then closed to reads in either phase. Among the slots of one
+macro the store writes first a slot that is being reloaded in this cycle, then
+the spill slot, then the slot whose reload is nearest. A queued write in the
+read phase goes ahead when no read wants that macro. A rollback drops
+speculative slots without writing them.
+
+Every macro input (``ce``, ``we``, address and write data) is a flop beside
+its macro with no logic after it, and read data is registered beside the
+macros. A write chosen in cycle t reaches its macro at the second edge after
+it, and so does a read requested in cycle t, whose data is on ``slice_data``
+in cycle t + 3. Because reads and writes pass the same input stage, a read
+that is requested after the slot shows written reaches the macro after the
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``read_request``
+     - 4
+     - east output to store: read one quad from slice s in this cycle. Never
+       for a macro that ``write_plan`` closes.
+   * - ``read_bank``, ``read_row``
+     - 4, 4 x 8
+     - bank and word of the read of each slice
+   * - ``write_plan``
+     - 8
+     - store to east output: macro k (bank k / 4, slice k mod 4) may write in
+       this cycle. Derived from registers only.
+   * - ``slot_unwritten``
+     - 3 x 8 x 2
+     - bit 16c + 2k + l: slot k of class c, or the spill slot, holds a quad
+       not yet written whose sequence bit 3 is l. A quad is readable when its
+       bit is 0. A later quad with the same bit only delays the read.
+   * - ``slice_data``
+     - 4 x 128
+     - read data of slice s, three cycles after its request
+
+East output
+-----------
+
+``rxtl_fab_out`` registers each issued header onto ``fab_hdr`` in the next
+cycle and queues its payload in a 16-entry order FIFO. The payload stream is
+built in a window of six groups of four lanes. Quads of the order FIFO are
+assigned to the lanes of the open group in stream order, two TLPs per cycle
+at most, and each lane records its class, macro, word and sequence bits.
+
+For each slice the east output requests the oldest lane, by group from the
+head and then by lane, whose quad is written and whose macro is open. Read
+data lands through two ports per lane, one for even and one for odd groups, so
+at most one quad may land per lane and group parity in a cycle. When two
+slices pick the same lane in groups of the same parity, the older group reads
+and the other slice waits. The head group leaves on ``fab_data`` once every
+assigned lane holds its quad or receives it in that cycle, and a partial
+group leaves when the order FIFO is empty. ``free_data_quads`` counts the
+quads of each class that left.
+
+The window holds six groups because a read takes three cycles from request to
+landing. The unit bench (tb/unit/payload_tb.sv) keeps 3.64 quads per cycle on
+its ``line`` run with six groups and falls to 3.51 with five.
+
 Restart and credits
 -------------------
 

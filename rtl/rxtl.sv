@@ -362,10 +362,8 @@ module rxtl #(
   logic [3:0] read_request;
   logic [3:0] read_bank;
   logic [31:0] read_row;
-  logic [3:0] read_grant;
   logic [7:0] write_plan;
-  logic [23:0] slot_pending;
-  logic [23:0] slot_lap;
+  logic [47:0] slot_unwritten;
   logic [511:0] slice_data;
   logic [8:0] free_data_quads;
   logic payload_empty;
@@ -388,10 +386,8 @@ module rxtl #(
     .read_request(read_request),
     .read_bank(read_bank),
     .read_row(read_row),
-    .read_grant(read_grant),
     .write_plan(write_plan),
-    .slot_pending(slot_pending),
-    .slot_lap(slot_lap),
+    .slot_unwritten(slot_unwritten),
     .slice_data(slice_data),
     .free_data_quads(free_data_quads),
     .payload_empty(payload_empty)
@@ -411,10 +407,8 @@ module rxtl #(
     .read_request(read_request),
     .read_bank(read_bank),
     .read_row(read_row),
-    .read_grant(read_grant),
     .write_plan(write_plan),
-    .slot_pending(slot_pending),
-    .slot_lap(slot_lap),
+    .slot_unwritten(slot_unwritten),
     .slice_data(slice_data),
     .fab_hdr_valid(fab_hdr_valid),
     .fab_hdr(fab_hdr),

@@ -1,7 +1,7 @@
 // East output
 
 module rxtl_fab_out #(
-  parameter int GROUPS = 5
+  parameter int GROUPS = 6
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -22,10 +22,8 @@ module rxtl_fab_out #(
   output logic [3:0]    read_request,
   output logic [3:0]    read_bank,
   output logic [31:0]   read_row,
-  input  logic [3:0]    read_grant,
   input  logic [7:0]    write_plan,
-  input  logic [23:0]   slot_pending,
-  input  logic [23:0]   slot_lap,
+  input  logic [47:0]   slot_unwritten,
   input  logic [511:0]  slice_data,
 
   // fabric header channel
@@ -81,11 +79,14 @@ module rxtl_fab_out #(
   logic [POSITIONS-1:0][1:0]   pos_dwend_q;
   logic [POSITIONS-1:0][127:0] entry_q;
 
-  // reads in flight, by slice
+  // reads in flight by slice, then landing by lane
   logic [3:0]            flight1_q;
   logic [3:0][4:0]       flight1_pos_q;
   logic [3:0]            flight2_q;
   logic [3:0][4:0]       flight2_pos_q;
+  logic [1:0][3:0]       land_q;
+  logic [1:0][3:0][1:0]  land_slice_q;
+  logic [1:0][3:0][2:0]  land_group_q;
 
   // output registers
   logic [3:0][127:0]     data_q;
@@ -119,13 +120,39 @@ module rxtl_fab_out #(
   logic [2:0][2:0]       advance;
 
   // read data landing
-  logic [POSITIONS-1:0]        arrive;
-  logic [POSITIONS-1:0][127:0] arrive_data;
+  logic [POSITIONS-1:0]  arrive;
+  logic [1:0][3:0][127:0] lane_data;
 
   // fetch
-  logic [3:0]            pick_valid;
-  logic [3:0][4:0]       pick_pos;
-  logic [3:0][1:0]       pick_lane;
+  logic [GROUPS-1:0][GROUPS-1:0]   older;
+  logic [POSITIONS-1:0]            ready;
+  logic [3:0]                      pick_valid;
+  logic [3:0][GROUPS-1:0]          pick_group;
+  logic [3:0][3:0]                 pick_lane;
+  logic [3:0][POSITIONS-1:0]       picked;
+  logic [3:0][4:0]                 pick_pos;
+
+  // select a group by a balanced tree
+  function automatic logic [127:0] group_select(input logic [2:0] index, input logic [GROUPS-1:0][127:0] entries);
+    logic [7:0][127:0] level;
+    int                count;
+    level = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      level[g] = entries[g];
+    end
+    count = GROUPS;
+    for (int b = 0; b < 3; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (2 * i + 1 < count) begin
+          level[i] = index[b] ? level[2 * i + 1] : level[2 * i];
+        end else if (2 * i < count) begin
+          level[i] = level[2 * i];
+        end
+      end
+      count = (count + 1) / 2;
+    end
+    return level[0];
+  endfunction
 
   // wrap a group index
   function automatic logic [2:0] group_add(input logic [2:0] a, input logic [3:0] b);
@@ -137,38 +164,34 @@ module rxtl_fab_out #(
     return sum[2:0];
   endfunction
 
-  // read data that lands in each position this cycle
+  // read data landing, one port per lane for even groups and one for odd groups
   always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int l = 0; l < 4; l++) begin
+        lane_data[h][l] = slice_data[128*land_slice_q[h][l] +: 128];
+      end
+    end
     for (int p = 0; p < POSITIONS; p++) begin
-      logic [1:0] slice;
-      slice = pos_seq_q[p][1:0];
-      arrive[p] = flight2_q[slice] & (flight2_pos_q[slice] == 5'(p));
-      arrive_data[p] = slice[1] ? (slice[0] ? slice_data[511:384] : slice_data[383:256]) : (slice[0] ? slice_data[255:128] : slice_data[127:0]);
+      arrive[p] = land_q[(p / 4) % 2][p % 4] & (land_group_q[(p / 4) % 2][p % 4] == 3'(p / 4));
     end
   end
 
   // emit the head group once every assigned lane holds its quad
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      logic [1:0]   state;
-      logic [1:0]   slice;
-      logic         landing;
-      logic [127:0] stored;
-      state = 2'd0;
-      slice = 2'd0;
-      landing = 1'b0;
-      stored = '0;
+      logic [1:0]                state;
+      logic                      landing;
+      logic [127:0]              stored;
+      logic [GROUPS-1:0][127:0]  lane_entries;
+      state = state_q[4*head_q + l];
+      landing = arrive[4*head_q + l];
       for (int g = 0; g < GROUPS; g++) begin
-        if (head_q == 3'(g)) begin
-          state = state_q[4*g + l];
-          slice = pos_seq_q[4*g + l][1:0];
-          landing = arrive[4*g + l];
-          stored = entry_q[4*g + l];
-        end
+        lane_entries[g] = entry_q[4*g + l];
       end
+      stored = group_select(head_q, lane_entries);
       head_valid[l] = state != 2'd0;
       head_ready[l] = (state == 2'd3) | ((state == 2'd2) & landing);
-      emit_data[l] = landing ? (slice[1] ? (slice[0] ? slice_data[511:384] : slice_data[383:256]) : (slice[0] ? slice_data[255:128] : slice_data[127:0])) : stored;
+      emit_data[l] = landing ? lane_data[head_q[0]][l] : stored;
     end
     order_idle = order_assign_q == order_write_q;
     emit = (|head_valid) & (&(~head_valid | head_ready)) & ((closed_q != 4'd0) | order_idle);
@@ -270,46 +293,84 @@ module rxtl_fab_out #(
     end
   end
 
-  // pick the oldest position of each slice whose macro has no planned write
+  // groups ahead of each group, counted from the head
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int h = 0; h < GROUPS; h++) begin
+        logic [2:0] rank_g;
+        logic [2:0] rank_h;
+        rank_g = group_add(3'(g), 4'(GROUPS) - 4'(head_q));
+        rank_h = group_add(3'(h), 4'(GROUPS) - 4'(head_q));
+        older[g][h] = rank_h < rank_g;
+      end
+    end
+  end
+
+  // pick the oldest written position of each slice on a macro with no planned write
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      logic [5:0] slot;
+      slot = {pos_class_q[p], pos_group_q[p][0], pos_seq_q[p][1:0], pos_seq_q[p][3]};
+      ready[p] = (state_q[p] == 2'd1) & ~slot_unwritten[slot] & ~write_plan[{pos_group_q[p][0], pos_seq_q[p][1:0]}];
+    end
+
     for (int s = 0; s < 4; s++) begin
       logic [POSITIONS-1:0] candidate;
-      logic [GROUPS-1:0]    ranked;
-      logic [2:0]           rank;
-      logic [2:0]           group;
+      logic [GROUPS-1:0]    any;
       logic [3:0]           lanes;
 
-      for (int p = 0; p < POSITIONS; p++) begin
-        logic [4:0] slot;
-        logic       unwritten;
-        slot = 5'(8 * pos_class_q[p] + pos_seq_q[p][2:0]);
-        unwritten = slot_pending[slot] & (slot_lap[slot] == pos_seq_q[p][3]);
-        candidate[p] = (state_q[p] == 2'd1) & (pos_seq_q[p][1:0] == 2'(s)) & ~unwritten & ~write_plan[4 * pos_group_q[p][0] + s];
-      end
-
       // oldest group first, then lowest lane
-      for (int r = 0; r < GROUPS; r++) begin
-        ranked[r] = |candidate[4 * group_add(head_q, 4'(r)) +: 4];
+      for (int p = 0; p < POSITIONS; p++) begin
+        candidate[p] = ready[p] & (pos_seq_q[p][1:0] == 2'(s));
       end
-      rank = 3'd0;
-      for (int r = GROUPS - 1; r >= 0; r--) begin
-        if (ranked[r]) begin
-          rank = 3'(r);
-        end
+      for (int g = 0; g < GROUPS; g++) begin
+        any[g] = |candidate[4*g +: 4];
       end
-      group = group_add(head_q, 4'(rank));
-      lanes = candidate[4 * group +: 4];
-      pick_lane[s] = 2'd0;
-      for (int l = 3; l >= 0; l--) begin
-        if (lanes[l]) begin
-          pick_lane[s] = 2'(l);
-        end
+      lanes = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        pick_group[s][g] = any[g] & ~(|(older[g] & any));
+        lanes = lanes | (pick_group[s][g] ? candidate[4*g +: 4] : 4'd0);
       end
-      pick_valid[s] = |ranked;
-      pick_pos[s] = 5'(4 * group + pick_lane[s]);
+      pick_lane[s] = lanes & ~(lanes - 4'd1);
+      pick_valid[s] = |any;
+    end
+
+    // When two slices pick one landing port, the older group reads and the other waits.
+    for (int s = 0; s < 4; s++) begin
+      logic parity_s;
+      parity_s = 1'b0;
+      for (int g = 1; g < GROUPS; g += 2) begin
+        parity_s = parity_s | pick_group[s][g];
+      end
       read_request[s] = pick_valid[s];
-      read_bank[s] = pos_group_q[pick_pos[s]][0];
-      read_row[8*s +: 8] = pos_group_q[pick_pos[s]][8:1];
+      for (int t = 0; t < 4; t++) begin
+        logic parity_t;
+        logic beaten;
+        parity_t = 1'b0;
+        for (int g = 1; g < GROUPS; g += 2) begin
+          parity_t = parity_t | pick_group[t][g];
+        end
+        beaten = 1'b0;
+        for (int g = 0; g < GROUPS; g++) begin
+          beaten = beaten | (pick_group[s][g] & (|(older[g] & pick_group[t])));
+        end
+        if ((t != s) & pick_valid[t] & (pick_lane[t] == pick_lane[s]) & (parity_t == parity_s) & beaten) begin
+          read_request[s] = 1'b0;
+        end
+      end
+    end
+
+    // row, bank and position of each read
+    for (int s = 0; s < 4; s++) begin
+      logic [8:0] group_address;
+      pick_pos[s] = '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        picked[s][p] = pick_group[s][p / 4] & pick_lane[s][p % 4];
+        pick_pos[s] = pick_pos[s] | (picked[s][p] ? 5'(p) : 5'd0);
+      end
+      group_address = pos_group_q[pick_pos[s]];
+      read_bank[s] = group_address[0];
+      read_row[8*s +: 8] = group_address[8:1];
     end
   end
 
@@ -425,7 +486,7 @@ module rxtl_fab_out #(
         state_q[p] <= 2'd3;
       end else begin
         for (int s = 0; s < 4; s++) begin
-          if (read_grant[s] & (pick_pos[s] == 5'(p))) begin
+          if (read_request[s] & picked[s][p]) begin
             state_q[p] <= 2'd2;
           end
         end
@@ -439,22 +500,45 @@ module rxtl_fab_out #(
         pos_dwend_q[p] <= take_dwend[l];
       end
       if (arrive[p]) begin
-        entry_q[p] <= arrive_data[p];
+        entry_q[p] <= lane_data[(p / 4) % 2][p % 4];
       end
     end
   end
 
-  // reads in flight
+  // reads in flight, then the slice that lands in each lane
   always_ff @(posedge clk) begin
     if (rst) begin
       flight1_q <= '0;
       flight2_q <= '0;
+      land_q <= '0;
     end else begin
-      flight1_q <= read_grant;
+      flight1_q <= read_request;
       flight2_q <= flight1_q;
+      for (int h = 0; h < 2; h++) begin
+        for (int l = 0; l < 4; l++) begin
+          logic hit;
+          hit = 1'b0;
+          for (int s = 0; s < 4; s++) begin
+            if (flight2_q[s] & (flight2_pos_q[s][2:0] == {1'(h), 2'(l)})) begin
+              hit = 1'b1;
+            end
+          end
+          land_q[h][l] <= hit;
+        end
+      end
     end
     flight1_pos_q <= pick_pos;
     flight2_pos_q <= flight1_pos_q;
+    for (int h = 0; h < 2; h++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (flight2_q[s] & (flight2_pos_q[s][2:0] == {1'(h), 2'(l)})) begin
+            land_slice_q[h][l] <= 2'(s);
+            land_group_q[h][l] <= 3'(flight2_pos_q[s][4:2]);
+          end
+        end
+      end
+    end
   end
 
   // payload output registers, data gated by the valid lanes

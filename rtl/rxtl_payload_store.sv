@@ -20,10 +20,8 @@ module rxtl_payload_store (
   input  logic [3:0]    read_request,
   input  logic [3:0]    read_bank,
   input  logic [31:0]   read_row,
-  output logic [3:0]    read_grant,
   output logic [7:0]    write_plan,
-  output logic [23:0]   slot_pending,
-  output logic [23:0]   slot_lap,
+  output logic [47:0]   slot_unwritten,
   output logic [511:0]  slice_data,
 
   // held payload
@@ -34,249 +32,300 @@ module rxtl_payload_store (
   // region and pointer state
   logic [2:0][10:0]        base_q;
   logic [2:0][11:0]        size_q;
-  logic [2:0][11:0]        end_q;
   logic [2:0][10:0]        wptr_q;
+  logic [2:0][11:0]        wend_q;
   logic [2:0][11:0]        wseq_q;
   logic [2:0][10:0]        cptr_q;
+  logic [2:0][11:0]        cend_q;
   logic [2:0][11:0]        cseq_q;
   logic [2:0][11:0]        fseq_q;
   logic                    phase_q;
   logic                    empty_q;
 
-  // staging slots, class by sequence mod 8
+  // write queue, one slot per class and macro
   logic [2:0][7:0][127:0]  slot_data_q;
-  logic [2:0][7:0][8:0]    slot_group_q;
-  logic [2:0][7:0]         slot_pending_q;
+  logic [2:0][7:0][7:0]    slot_word_q;
   logic [2:0][7:0]         slot_lap_q;
-  logic [2:0][7:0][1:0]    slot_age_q;
+  logic [2:0][7:0]         slot_spec_q;
+  logic [2:0][7:0]         slot_pending_q;
+
+  // spill slot
+  logic [127:0]            spill_data_q;
+  logic [1:0]              spill_class_q;
+  logic [2:0]              spill_slot_q;
+  logic [7:0]              spill_word_q;
+  logic                    spill_lap_q;
+  logic                    spill_spec_q;
+  logic                    spill_pending_q;
+
+  // macro input registers
+  logic [7:0]              macro_ce_q;
+  logic [7:0]              macro_we_q;
+  logic [7:0][7:0]         macro_addr_q;
+  logic [7:0][127:0]       macro_wdata_q;
+  logic [7:0][127:0]       macro_rdata;
 
   // slice read registers
+  logic [3:0]              read_issue_q;
   logic [3:0]              read_done_q;
+  logic [3:0]              issue_bank_q;
   logic [3:0]              read_bank_q;
   logic [3:0][127:0]       slice_q;
 
   // per-class next state
   logic [2:0][10:0]        wptr_n;
+  logic [2:0][11:0]        wend_n;
   logic [2:0][11:0]        wseq_n;
   logic [2:0][10:0]        cptr_n;
+  logic [2:0][11:0]        cend_n;
   logic [2:0][11:0]        cseq_n;
   logic [2:0][11:0]        fseq_n;
 
-  // slot controls
-  logic [2:0][7:0]         discard;
+  // loads
   logic [2:0][7:0]         load;
-  logic [2:0][7:0]         urgent;
-  logic [2:0][7:0]         written;
-  logic [2:0][7:0]         near;
-  logic [2:0][7:0]         paired;
-  logic [2:0][7:0][2:0]    slot_distance;
   logic [2:0][7:0][127:0]  load_data;
-  logic [2:0][7:0][8:0]    load_group;
+  logic [2:0][7:0][7:0]    load_word;
   logic [2:0][7:0]         load_lap;
+  logic [2:0][7:0]         load_spec;
+  logic [2:0][7:0]         discard;
+  logic [2:0]              collide;
+  logic [2:0][2:0]         collide_slot;
+  logic [2:0][7:0]         collide_word;
+  logic [2:0]              collide_lap;
+  logic [2:0]              collide_spec;
+  logic                    spill_load;
+  logic                    spill_discard;
 
-  // macro ports
-  logic [7:0]              macro_ce;
-  logic [7:0]              macro_we;
-  logic [7:0][7:0]         macro_addr;
-  logic [7:0][127:0]       macro_wdata;
-  logic [7:0][127:0]       macro_rdata;
+  // slots that the next five quads of a class can reach
+  logic [2:0][7:0]         near_q;
+  logic [2:0][7:0][2:0]    distance_q;
+
+  // writes
+  logic [7:0]              read_here;
+  logic [7:0]              has_write;
   logic [7:0]              macro_write;
+  logic [7:0][1:0]         pick;
+  logic [2:0][7:0]         written;
+  logic                    spill_written;
 
-  // input alignment and pointers
+  // place the quads of each class on the slots of their macros
   always_comb begin
+    collide = '0;
+    collide_slot = '0;
+    collide_word = '0;
+    collide_lap = '0;
+    collide_spec = '0;
     for (int c = 0; c < 3; c++) begin
-      logic [10:0]      wptr_a;
-      logic [11:0]      wseq_a;
-      logic [11:0]      spec;
-      logic [3:0]       count;
-      logic [3:0]       commit_count;
-      logic [8:0]       last_group;
-      logic [8:0]       base_group;
-      logic [2:0][8:0]  group;
-      logic [11:0]      sum;
-      logic [7:0][138:0] stage0;
-      logic [7:0][138:0] stage1;
-      logic [7:0][138:0] stage2;
-      logic [7:0][138:0] stage3;
+      logic [10:0]       wptr_a;
+      logic [11:0]       wend_a;
+      logic [11:0]       wseq_a;
+      logic [3:0]        count;
+      logic [3:0]        commit_count;
+      logic [1:0]        first;
+      logic [3:0][127:0] half;
+      logic [3:0][127:0] slice_quad;
+      logic [3:0]        valid;
+      logic [3:0]        post;
+      logic [3:0]        bank;
+      logic [3:0]        lap;
+      logic [3:0]        covered;
+      logic [127:0]      last_quad;
+      logic              last_valid;
+      logic              last_post;
+      logic              last_bank;
+      logic              last_lap;
+      logic              last_covered;
+      logic [3:0]        lap_sum;
 
       count = pay_count[4*c +: 4];
       commit_count = pay_commit_count[4*c +: 4];
-      spec = wseq_q[c] - cseq_q[c];
-
-      // drop speculative slots on rollback
-      for (int k = 0; k < 8; k++) begin
-        logic [2:0] back;
-        back = wseq_q[c][2:0] - 3'd1 - 3'(k);
-        discard[c][k] = pay_rollback[c] & slot_pending_q[c][k] & ((spec > 12'd7) | (back < spec[2:0]));
-      end
-
-      // rewind
       wptr_a = pay_rollback[c] ? cptr_q[c] : wptr_q[c];
+      wend_a = pay_rollback[c] ? cend_q[c] : wend_q[c];
       wseq_a = pay_rollback[c] ? cseq_q[c] : wseq_q[c];
+      first = wptr_a[1:0];
 
-      // groups of four quads that the append can touch
-      last_group = 9'(end_q[c][11:2] - 10'd1);
-      base_group = base_q[c][10:2];
-      group[0] = wptr_a[10:2];
-      group[1] = (group[0] == last_group) ? base_group : group[0] + 9'd1;
-      group[2] = (group[1] == last_group) ? base_group : group[1] + 9'd1;
+      // rotate quads 0 to 3 onto their slices
+      for (int s = 0; s < 4; s++) begin
+        half[s] = first[0] ? pay_data[1024*c + 128*((s + 3) % 4) +: 128] : pay_data[1024*c + 128*s +: 128];
+      end
+      for (int s = 0; s < 4; s++) begin
+        slice_quad[s] = first[1] ? half[(s + 2) % 4] : half[s];
+      end
+      last_quad = pay_data[1024*c + 512 +: 128];
 
-      // tag each input quad
-      for (int i = 0; i < 8; i++) begin
-        logic [3:0] offset;
-        logic [3:0] seq_low;
-        offset = {2'b00, wptr_a[1:0]} + 4'(i);
-        seq_low = wseq_a[3:0] + 4'(i);
-        stage0[i][138] = 4'(i) < count;
-        stage0[i][137] = seq_low[3];
-        stage0[i][136:128] = group[offset[3:2]];
-        stage0[i][127:0] = pay_data[1024*c + 128*i +: 128];
+      // Tag the quad of each slice. Past the region end the bank flips when the region holds an odd
+      // number of groups.
+      for (int s = 0; s < 4; s++) begin
+        logic [1:0] i;
+        i = 2'(s) - first;
+        valid[s] = {2'b00, i} < count;
+        post[s] = (wend_a[11:2] == '0) & (wend_a[1:0] <= i);
+        bank[s] = wptr_a[2] ^ (2'(s) < first) ^ (post[s] & size_q[c][2]);
+        lap_sum = wseq_a[3:0] + 4'(i);
+        lap[s] = lap_sum[3];
+        covered[s] = pay_commit[c] & ({2'b00, i} < commit_count);
+      end
+      last_valid = count > 4'd4;
+      last_post = (wend_a[11:3] == '0) & (wend_a[2:0] <= 3'd4);
+      last_bank = ~wptr_a[2] ^ (last_post & size_q[c][2]);
+      lap_sum = wseq_a[3:0] + 4'd4;
+      last_lap = lap_sum[3];
+      last_covered = pay_commit[c] & (commit_count > 4'd4);
+
+      // each slot takes the quad of its slice and bank. When quads 0 and 4 meet in one slot, the slot keeps
+      // quad 4 and quad 0 spills, so that a slot always holds the latest quad of its addresses.
+      for (int k = 0; k < 8; k++) begin
+        logic own;
+        logic extra;
+        logic [7:0] pre_word;
+        logic [7:0] post_word;
+        own = valid[k % 4] & (bank[k % 4] == 1'(k / 4));
+        extra = last_valid & (first == 2'(k % 4)) & (last_bank == 1'(k / 4));
+        pre_word = wptr_a[10:3] + 8'(3'(k) < wptr_a[2:0]);
+        post_word = base_q[c][10:3] + 8'(base_q[c][2] & (k < 4));
+        load[c][k] = own | extra;
+        load_data[c][k] = extra ? last_quad : slice_quad[k % 4];
+        load_word[c][k] = (extra ? last_post : post[k % 4]) ? post_word : pre_word;
+        load_lap[c][k] = extra ? last_lap : lap[k % 4];
+        load_spec[c][k] = ~(extra ? last_covered : covered[k % 4]);
+        if (own & extra) begin
+          collide[c] = 1'b1;
+          collide_slot[c] = 3'(k);
+          collide_word[c] = pre_word;
+          collide_lap[c] = lap[k % 4];
+          collide_spec[c] = ~covered[k % 4];
+        end
       end
 
-      // rotate quads onto slots by the sequence number
+      // drop speculative quads on rollback
       for (int k = 0; k < 8; k++) begin
-        stage1[k] = wseq_a[0] ? stage0[(k + 7) % 8] : stage0[k];
-      end
-      for (int k = 0; k < 8; k++) begin
-        stage2[k] = wseq_a[1] ? stage1[(k + 6) % 8] : stage1[k];
-      end
-      for (int k = 0; k < 8; k++) begin
-        stage3[k] = wseq_a[2] ? stage2[(k + 4) % 8] : stage2[k];
-      end
-      for (int k = 0; k < 8; k++) begin
-        load[c][k] = stage3[k][138];
-        load_lap[c][k] = stage3[k][137];
-        load_group[c][k] = stage3[k][136:128];
-        load_data[c][k] = stage3[k][127:0];
-        urgent[c][k] = stage3[k][138] & slot_pending_q[c][k] & ~discard[c][k];
+        discard[c][k] = pay_rollback[c] & slot_pending_q[c][k] & slot_spec_q[c][k];
       end
 
       // append
-      sum = {1'b0, wptr_a} + 12'(count);
-      wptr_n[c] = (sum >= end_q[c]) ? 11'(sum - size_q[c]) : sum[10:0];
+      if (12'(count) >= wend_a) begin
+        wptr_n[c] = wptr_a + 11'(count) - size_q[c][10:0];
+        wend_n[c] = wend_a + size_q[c] - 12'(count);
+      end else begin
+        wptr_n[c] = wptr_a + 11'(count);
+        wend_n[c] = wend_a - 12'(count);
+      end
       wseq_n[c] = wseq_a + 12'(count);
 
       // commit
-      sum = {1'b0, wptr_a} + 12'(commit_count);
       cptr_n[c] = cptr_q[c];
+      cend_n[c] = cend_q[c];
       cseq_n[c] = cseq_q[c];
       if (pay_commit[c]) begin
-        cptr_n[c] = (sum >= end_q[c]) ? 11'(sum - size_q[c]) : sum[10:0];
+        if (12'(commit_count) >= wend_a) begin
+          cptr_n[c] = wptr_a + 11'(commit_count) - size_q[c][10:0];
+          cend_n[c] = wend_a + size_q[c] - 12'(commit_count);
+        end else begin
+          cptr_n[c] = wptr_a + 11'(commit_count);
+          cend_n[c] = wend_a - 12'(commit_count);
+        end
         cseq_n[c] = wseq_a + 12'(commit_count);
       end
 
       // count quads that left
       fseq_n[c] = fseq_q[c] + 12'(free_data_quads[3*c +: 3]);
     end
-  end
 
-  // slots that the next five quads of their class would reload
-  always_comb begin
+    // One spill per cycle is enough, because the receive path sends at most five quads.
+    spill_load = |collide;
+    spill_discard = 1'b0;
     for (int c = 0; c < 3; c++) begin
-      for (int k = 0; k < 8; k++) begin
-        logic [2:0] distance;
-        distance = 3'(k) - wseq_q[c][2:0];
-        slot_distance[c][k] = distance;
-        near[c][k] = slot_pending_q[c][k] & (distance < 3'd5);
-      end
-
-      // two slots of one class on one macro (a wrap of a region that is not a multiple of eight)
-      for (int k = 0; k < 8; k++) begin
-        logic sibling_bank;
-        sibling_bank = load[c][k ^ 4] ? load_group[c][k ^ 4][0] : slot_group_q[c][k ^ 4][0];
-        paired[c][k] = slot_pending_q[c][k] & ~discard[c][k] & (load[c][k ^ 4] | (slot_pending_q[c][k ^ 4] & ~discard[c][k ^ 4])) & (sibling_bank == slot_group_q[c][k][0]);
+      if (spill_class_q == 2'(c)) begin
+        spill_discard = pay_rollback[c] & spill_pending_q & spill_spec_q;
       end
     end
   end
 
-  // macro scheduling, bank b writes when the phase equals b
+  // slots the next five quads reload, and how far ahead
+  function automatic logic [31:0] reach(input logic [2:0] wptr, input logic [11:0] wend, input logic odd);
+    logic [7:0]      hit;
+    logic [7:0][2:0] ahead;
+    hit = '0;
+    ahead = '0;
+    for (int i = 0; i < 5; i++) begin
+      logic [2:0] slot;
+      logic       past_end;
+      past_end = (wend[11:3] == '0) & (wend[2:0] <= 3'(i));
+      slot = (wptr + 3'(i)) ^ {past_end & odd, 2'b00};
+      for (int k = 0; k < 8; k++) begin
+        if ((slot == 3'(k)) & ~hit[k]) begin
+          ahead[k] = 3'(i);
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        hit[k] = hit[k] | (slot == 3'(k));
+      end
+    end
+    return {ahead, hit};
+  endfunction
+
+  // Plan the writes from registers only, so that the east output can avoid them. Bank b writes when
+  // the phase equals b.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic queued;
+      logic urgent;
+      logic spilled;
+      queued = 1'b0;
+      urgent = 1'b0;
+      for (int c = 0; c < 3; c++) begin
+        queued = queued | slot_pending_q[c][k];
+        urgent = urgent | (slot_pending_q[c][k] & near_q[c][k]);
+      end
+      spilled = spill_pending_q & (spill_slot_q == 3'(k));
+      write_plan[k] = urgent | spilled | ((phase_q == 1'(k / 4)) & queued);
+    end
+  end
+
+  // pick one write per macro
   always_comb begin
     written = '0;
-    for (int m = 0; m < 8; m++) begin
-      logic       bank;
-      logic [5:0] candidate;
-      logic [5:0] planned;
-      logic [5:0] forced;
-      logic [5:0] aged;
-      logic [5:0] risky;
-      logic [5:0] risky_planned;
-      logic [5:0] soonest;
-      logic [5:0] double;
-      logic [5:0][2:0] distance;
-      logic [5:0] choice;
-      logic [1:0] pick_class;
-      logic       pick_half;
-      logic       read_here;
-      logic [2:0][127:0] half_data;
-      logic [2:0][8:0]   half_group;
-      int         s;
+    spill_written = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] candidate;
+      logic [2:0] forced;
+      logic [2:0] soon;
+      logic       spilled;
+      logic [2:0] best;
 
-      s = m % 4;
-      bank = 1'(m / 4);
-
-      // candidates: three classes, two slots each
-      for (int j = 0; j < 6; j++) begin
-        int c;
-        int k;
-        c = j / 2;
-        k = s + 4 * (j % 2);
-        planned[j] = slot_pending_q[c][k] & (slot_group_q[c][k][0] == bank);
-        candidate[j] = planned[j] & ~discard[c][k];
-        forced[j] = urgent[c][k] & (slot_group_q[c][k][0] == bank);
-        aged[j] = candidate[j] & slot_age_q[c][k][1];
-        risky_planned[j] = planned[j] & near[c][k];
-        risky[j] = candidate[j] & near[c][k];
-        distance[j] = slot_distance[c][k];
-        double[j] = candidate[j] & paired[c][k];
-      end
-
-      // a slot about to be reloaded must go now, even in a read phase
-      read_here = read_request[s] & (read_bank[s] == bank);
-      write_plan[m] = ((phase_q == bank) & (|planned)) | (|risky_planned);
-      macro_write[m] = (|forced) | (|double) | (|risky) | ((phase_q == bank) & (|candidate)) | ((|candidate) & ~read_here);
-
-      // forced, then paired, then near reuse, then aged; the slot that its class reaches first
-      choice = (|forced) ? forced : ((|double) ? double : ((|risky) ? risky : ((|aged) ? aged : candidate)));
-      for (int j = 0; j < 6; j++) begin
-        soonest[j] = choice[j];
-        for (int i = 0; i < 6; i++) begin
-          if ((i != j) & choice[i] & (distance[i] < distance[j])) begin
-            soonest[j] = 1'b0;
-          end
-        end
-      end
-      pick_class = 2'd0;
-      pick_half = 1'b0;
-      for (int j = 5; j >= 0; j--) begin
-        if (soonest[j]) begin
-          pick_class = 2'(j / 2);
-          pick_half = 1'(j % 2);
-        end
-      end
-      if (macro_write[m]) begin
-        written[pick_class][s + 4 * pick_half] = 1'b1;
-      end
-
-      // write data
       for (int c = 0; c < 3; c++) begin
-        half_data[c] = pick_half ? slot_data_q[c][s + 4] : slot_data_q[c][s];
-        half_group[c] = pick_half ? slot_group_q[c][s + 4] : slot_group_q[c][s];
+        candidate[c] = slot_pending_q[c][k] & ~discard[c][k];
+        forced[c] = candidate[c] & load[c][k];
+        soon[c] = candidate[c] & near_q[c][k];
       end
-      macro_wdata[m] = (pick_class == 2'd0) ? half_data[0] : ((pick_class == 2'd1) ? half_data[1] : half_data[2]);
+      spilled = spill_pending_q & ~spill_discard & (spill_slot_q == 3'(k));
 
-      // port controls
-      macro_we[m] = macro_write[m];
-      macro_ce[m] = macro_write[m] | read_here;
-      if (macro_write[m]) begin
-        macro_addr[m] = (pick_class == 2'd0) ? half_group[0][8:1] : ((pick_class == 2'd1) ? half_group[1][8:1] : half_group[2][8:1]);
-      end else begin
-        macro_addr[m] = read_row[8*s +: 8];
+      best = 3'd7;
+      pick[k] = 2'd3;
+      for (int c = 2; c >= 0; c--) begin
+        if (soon[c] & (distance_q[c][k] <= best)) begin
+          best = distance_q[c][k];
+          pick[k] = 2'(c);
+        end
       end
-    end
+      if (|forced) begin
+        pick[k] = forced[0] ? 2'd0 : (forced[1] ? 2'd1 : 2'd2);
+      end else if (spilled) begin
+        pick[k] = 2'd3;
+      end else if (~(|soon)) begin
+        pick[k] = candidate[0] ? 2'd0 : (candidate[1] ? 2'd1 : 2'd2);
+      end
 
-    // grant reads on macros that do not write
-    for (int s = 0; s < 4; s++) begin
-      read_grant[s] = read_request[s] & ~macro_write[4 * read_bank[s] + s];
+      read_here[k] = read_request[k % 4] & (read_bank[k % 4] == 1'(k / 4));
+      has_write[k] = (|candidate) | spilled;
+      macro_write[k] = has_write[k] & ~read_here[k];
+      if (macro_write[k]) begin
+        if (pick[k] == 2'd3) begin
+          spill_written = 1'b1;
+        end else begin
+          written[pick[k]][k] = 1'b1;
+        end
+      end
     end
   end
 
@@ -286,19 +335,53 @@ module rxtl_payload_store (
       for (int k = 0; k < 8; k++) begin
         if (load[c][k]) begin
           slot_data_q[c][k] <= load_data[c][k];
-          slot_group_q[c][k] <= load_group[c][k];
+          slot_word_q[c][k] <= load_word[c][k];
           slot_lap_q[c][k] <= load_lap[c][k];
         end
         if (rst | region_load) begin
           slot_pending_q[c][k] <= 1'b0;
-          slot_age_q[c][k] <= 2'd0;
+          slot_spec_q[c][k] <= 1'b0;
         end else if (load[c][k]) begin
           slot_pending_q[c][k] <= 1'b1;
-          slot_age_q[c][k] <= 2'd0;
-        end else if (written[c][k] | discard[c][k]) begin
-          slot_pending_q[c][k] <= 1'b0;
-        end else if (slot_pending_q[c][k] & (slot_age_q[c][k] != 2'd3)) begin
-          slot_age_q[c][k] <= slot_age_q[c][k] + 2'd1;
+          slot_spec_q[c][k] <= load_spec[c][k];
+        end else begin
+          if (written[c][k] | discard[c][k]) begin
+            slot_pending_q[c][k] <= 1'b0;
+          end
+          if (pay_commit[c]) begin
+            slot_spec_q[c][k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // spill slot
+  always_ff @(posedge clk) begin
+    if (spill_load) begin
+      for (int c = 2; c >= 0; c--) begin
+        if (collide[c]) begin
+          spill_data_q <= pay_data[1024*c +: 128];
+          spill_class_q <= 2'(c);
+          spill_slot_q <= collide_slot[c];
+          spill_word_q <= collide_word[c];
+          spill_lap_q <= collide_lap[c];
+        end
+      end
+    end
+    if (rst | region_load) begin
+      spill_pending_q <= 1'b0;
+      spill_spec_q <= 1'b0;
+    end else if (spill_load) begin
+      spill_pending_q <= 1'b1;
+      spill_spec_q <= collide[0] ? collide_spec[0] : (collide[1] ? collide_spec[1] : collide_spec[2]);
+    end else begin
+      if (spill_written | spill_discard) begin
+        spill_pending_q <= 1'b0;
+      end
+      for (int c = 0; c < 3; c++) begin
+        if (pay_commit[c] & (spill_class_q == 2'(c))) begin
+          spill_spec_q <= 1'b0;
         end
       end
     end
@@ -311,21 +394,26 @@ module rxtl_payload_store (
       empty_q <= 1'b1;
       base_q <= '0;
       size_q <= '0;
-      end_q <= '0;
       wptr_q <= '0;
+      wend_q <= '0;
       wseq_q <= '0;
       cptr_q <= '0;
+      cend_q <= '0;
       cseq_q <= '0;
       fseq_q <= '0;
+      near_q <= '0;
+      distance_q <= '0;
     end else if (region_load) begin
       phase_q <= ~phase_q;
       empty_q <= 1'b1;
       for (int c = 0; c < 3; c++) begin
         base_q[c] <= region_base[11*c +: 11];
         size_q[c] <= region_size[12*c +: 12];
-        end_q[c] <= {1'b0, region_base[11*c +: 11]} + region_size[12*c +: 12];
         wptr_q[c] <= region_base[11*c +: 11];
+        wend_q[c] <= region_size[12*c +: 12];
         cptr_q[c] <= region_base[11*c +: 11];
+        cend_q[c] <= region_size[12*c +: 12];
+        {distance_q[c], near_q[c]} <= reach(region_base[11*c +: 3], region_size[12*c +: 12], region_size[12*c + 2]);
       end
       wseq_q <= '0;
       cseq_q <= '0;
@@ -334,94 +422,125 @@ module rxtl_payload_store (
       phase_q <= ~phase_q;
       empty_q <= (cseq_n[0] == fseq_n[0]) & (cseq_n[1] == fseq_n[1]) & (cseq_n[2] == fseq_n[2]);
       wptr_q <= wptr_n;
+      wend_q <= wend_n;
       wseq_q <= wseq_n;
       cptr_q <= cptr_n;
+      cend_q <= cend_n;
       cseq_q <= cseq_n;
       fseq_q <= fseq_n;
+      for (int c = 0; c < 3; c++) begin
+        {distance_q[c], near_q[c]} <= reach(wptr_n[c][2:0], wend_n[c], size_q[c][2]);
+      end
+    end
+  end
+
+  // Register every macro input next to its macro with no logic after the flop. Write data loads
+  // whenever a write is queued, read or not, to keep the read request off its enable.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (rst) begin
+        macro_ce_q[k] <= 1'b0;
+        macro_we_q[k] <= 1'b0;
+      end else begin
+        macro_ce_q[k] <= has_write[k] | read_here[k];
+        macro_we_q[k] <= macro_write[k];
+      end
+      if (read_here[k]) begin
+        macro_addr_q[k] <= read_row[8*(k % 4) +: 8];
+      end else begin
+        macro_addr_q[k] <= pick[k][1] ? (pick[k][0] ? spill_word_q : slot_word_q[2][k]) : (pick[k][0] ? slot_word_q[1][k] : slot_word_q[0][k]);
+      end
+      if (has_write[k]) begin
+        macro_wdata_q[k] <= pick[k][1] ? (pick[k][0] ? spill_data_q : slot_data_q[2][k]) : (pick[k][0] ? slot_data_q[1][k] : slot_data_q[0][k]);
+      end
     end
   end
 
   // macros, bank b slice s
   rxtl_sram_256x128 u_ram_b0_s0 (
     .clk   (clk),
-    .ce    (macro_ce[0]),
-    .we    (macro_we[0]),
-    .addr  (macro_addr[0]),
-    .wdata (macro_wdata[0]),
+    .ce    (macro_ce_q[0]),
+    .we    (macro_we_q[0]),
+    .addr  (macro_addr_q[0]),
+    .wdata (macro_wdata_q[0]),
     .rdata (macro_rdata[0])
   );
 
   rxtl_sram_256x128 u_ram_b0_s1 (
     .clk   (clk),
-    .ce    (macro_ce[1]),
-    .we    (macro_we[1]),
-    .addr  (macro_addr[1]),
-    .wdata (macro_wdata[1]),
+    .ce    (macro_ce_q[1]),
+    .we    (macro_we_q[1]),
+    .addr  (macro_addr_q[1]),
+    .wdata (macro_wdata_q[1]),
     .rdata (macro_rdata[1])
   );
 
   rxtl_sram_256x128 u_ram_b0_s2 (
     .clk   (clk),
-    .ce    (macro_ce[2]),
-    .we    (macro_we[2]),
-    .addr  (macro_addr[2]),
-    .wdata (macro_wdata[2]),
+    .ce    (macro_ce_q[2]),
+    .we    (macro_we_q[2]),
+    .addr  (macro_addr_q[2]),
+    .wdata (macro_wdata_q[2]),
     .rdata (macro_rdata[2])
   );
 
   rxtl_sram_256x128 u_ram_b0_s3 (
     .clk   (clk),
-    .ce    (macro_ce[3]),
-    .we    (macro_we[3]),
-    .addr  (macro_addr[3]),
-    .wdata (macro_wdata[3]),
+    .ce    (macro_ce_q[3]),
+    .we    (macro_we_q[3]),
+    .addr  (macro_addr_q[3]),
+    .wdata (macro_wdata_q[3]),
     .rdata (macro_rdata[3])
   );
 
   rxtl_sram_256x128 u_ram_b1_s0 (
     .clk   (clk),
-    .ce    (macro_ce[4]),
-    .we    (macro_we[4]),
-    .addr  (macro_addr[4]),
-    .wdata (macro_wdata[4]),
+    .ce    (macro_ce_q[4]),
+    .we    (macro_we_q[4]),
+    .addr  (macro_addr_q[4]),
+    .wdata (macro_wdata_q[4]),
     .rdata (macro_rdata[4])
   );
 
   rxtl_sram_256x128 u_ram_b1_s1 (
     .clk   (clk),
-    .ce    (macro_ce[5]),
-    .we    (macro_we[5]),
-    .addr  (macro_addr[5]),
-    .wdata (macro_wdata[5]),
+    .ce    (macro_ce_q[5]),
+    .we    (macro_we_q[5]),
+    .addr  (macro_addr_q[5]),
+    .wdata (macro_wdata_q[5]),
     .rdata (macro_rdata[5])
   );
 
   rxtl_sram_256x128 u_ram_b1_s2 (
     .clk   (clk),
-    .ce    (macro_ce[6]),
-    .we    (macro_we[6]),
-    .addr  (macro_addr[6]),
-    .wdata (macro_wdata[6]),
+    .ce    (macro_ce_q[6]),
+    .we    (macro_we_q[6]),
+    .addr  (macro_addr_q[6]),
+    .wdata (macro_wdata_q[6]),
     .rdata (macro_rdata[6])
   );
 
   rxtl_sram_256x128 u_ram_b1_s3 (
     .clk   (clk),
-    .ce    (macro_ce[7]),
-    .we    (macro_we[7]),
-    .addr  (macro_addr[7]),
-    .wdata (macro_wdata[7]),
+    .ce    (macro_ce_q[7]),
+    .we    (macro_we_q[7]),
+    .addr  (macro_addr_q[7]),
+    .wdata (macro_wdata_q[7]),
     .rdata (macro_rdata[7])
   );
 
   // register read data beside the macros
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_issue_q <= '0;
       read_done_q <= '0;
+      issue_bank_q <= '0;
       read_bank_q <= '0;
     end else begin
-      read_done_q <= read_grant;
-      read_bank_q <= read_bank;
+      read_issue_q <= read_request;
+      read_done_q <= read_issue_q;
+      issue_bank_q <= read_bank;
+      read_bank_q <= issue_bank_q;
     end
   end
 
@@ -436,8 +555,12 @@ module rxtl_payload_store (
   // outputs
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      slot_pending[8*c +: 8] = slot_pending_q[c];
-      slot_lap[8*c +: 8] = slot_lap_q[c];
+      for (int k = 0; k < 8; k++) begin
+        for (int l = 0; l < 2; l++) begin
+          slot_unwritten[16*c + 2*k + l] = (slot_pending_q[c][k] & (slot_lap_q[c][k] == 1'(l))) |
+                                           (spill_pending_q & (spill_class_q == 2'(c)) & (spill_slot_q == 3'(k)) & (spill_lap_q == 1'(l)));
+        end
+      end
     end
     for (int s = 0; s < 4; s++) begin
       slice_data[128*s +: 128] = slice_q[s];

@@ -30,10 +30,8 @@ module payload_tb;
   logic [3:0]    read_request;
   logic [3:0]    read_bank;
   logic [31:0]   read_row;
-  logic [3:0]    read_grant;
   logic [7:0]    write_plan;
-  logic [23:0]   slot_pending;
-  logic [23:0]   slot_lap;
+  logic [47:0]   slot_unwritten;
   logic [511:0]  slice_data;
   logic [8:0]    free_data_quads;
   logic          payload_empty;
@@ -60,10 +58,8 @@ module payload_tb;
     .read_request     (read_request),
     .read_bank        (read_bank),
     .read_row         (read_row),
-    .read_grant       (read_grant),
     .write_plan       (write_plan),
-    .slot_pending     (slot_pending),
-    .slot_lap         (slot_lap),
+    .slot_unwritten   (slot_unwritten),
     .slice_data       (slice_data),
     .free_data_quads  (free_data_quads),
     .payload_empty    (payload_empty)
@@ -83,10 +79,8 @@ module payload_tb;
     .read_request     (read_request),
     .read_bank        (read_bank),
     .read_row         (read_row),
-    .read_grant       (read_grant),
     .write_plan       (write_plan),
-    .slot_pending     (slot_pending),
-    .slot_lap         (slot_lap),
+    .slot_unwritten   (slot_unwritten),
     .slice_data       (slice_data),
     .fab_hdr_valid    (fab_hdr_valid),
     .fab_hdr          (fab_hdr),
@@ -717,6 +711,18 @@ module payload_tb;
       add_random(3000);
       run_all(200000);
       report("burst", 0);
+    end else if (test == "oddwrap") begin
+      // P and NP regions of 9 and 11 groups, one class at a time, so that bursts of five quads cross
+      // the region end. Headers leave in the cycle of their commit, so reads follow writes closely.
+      load_regions(36, 44);
+      drop_percent = 10;
+      stall_percent = 40;
+      header_delay = 0;
+      for (int i = 0; i < 3000; i++) begin
+        add_tlp((i / 40) % 2, $urandom_range(64, 1), 3, ($urandom_range(99) < drop_percent) ? 1 : 0, 2);
+      end
+      run_all(200000);
+      report("oddwrap", 0);
     end else begin
       // random mixes in three region layouts, reloaded when empty
       drop_percent = 10;
