@@ -31,3 +31,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "rxtl_ahb_regs"
+text = ["default: state_next = IDLE;"]
+reason = "the state register has six of eight codes, resets to IDLE and only ever loads a named state, so the default item is never selected"
+
+[[coverage.exclude]]
+module = "rxtl_credit"
+text = ["default: state_next = DRAIN;"]
+reason = "the restart state register has six of eight codes, resets to DRAIN and only ever loads a named state, so the default item is never selected"

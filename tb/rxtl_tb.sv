@@ -241,6 +241,12 @@ module rxtl_tb;
   int     ahead_unstarted;
   int     ahead_incomplete;
 
+  // ordering groups of NP and Cpl
+  localparam int GROUP_LIMIT = 16;
+  tlp_group youngest[3];
+  int       live_groups[3];
+  int       last_p_seq = -1;
+
   // capture of a beat on one lane; cycle 0 once all four have it
   function automatic void capture(int beat);
     longint c0;
@@ -287,6 +293,8 @@ module rxtl_tb;
     if (t.err == ERR_NONE) begin
       pend[t.cls].push(t);
       await_c0.push_back(t);
+      if (t.cls == CLS_P) last_p_seq = int'(t.seq);
+      else join_group(t);
     end else begin
       int k = err_index(t.err);
       exp_max[k]++;
@@ -295,6 +303,46 @@ module rxtl_tb;
       freed_q[t.cls] += t.dcred;
       log_cands.push_back(t);
       drop_count++;
+    end
+  endfunction
+
+  // A group counts as queued here from the time its TLPs are sent, so the
+  // bench sees at least as many groups as the block and merges no later.
+  function automatic void join_group(tlp_c t);
+    tlp_group g = youngest[t.cls];
+    bit       live = (g != null) && (g.members > 0);
+    if (live && last_p_seq < g.last_seq) begin
+      g.members++;
+      g.last_seq = int'(t.seq);
+    end else if (live && live_groups[t.cls] >= GROUP_LIMIT) begin
+      g.members++;
+      g.last_seq = int'(t.seq);
+      g.barrier = int'(t.seq);
+    end else begin
+      g = new();
+      g.members = 1;
+      g.last_seq = int'(t.seq);
+      g.barrier = int'(t.seq);
+      live_groups[t.cls]++;
+      youngest[t.cls] = g;
+    end
+    t.grp = g;
+  endfunction
+
+  function automatic void leave_group(tlp_c t);
+    if (t.grp == null) return;
+    t.grp.members--;
+    if (t.grp.members == 0) live_groups[t.cls]--;
+    t.grp = null;
+  endfunction
+
+  function automatic void forget_pending();
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < pend[c].size(); i++) begin
+        pend[c].at(i).state = ST_LOST;
+        leave_group(pend[c].at(i));
+      end
+      pend[c].clear();
     end
   endfunction
 
@@ -321,10 +369,7 @@ module rxtl_tb;
   endfunction
 
   function automatic void flush_scoreboard();
-    for (int c = 0; c < 3; c++) begin
-      for (int i = 0; i < pend[c].size(); i++) pend[c].at(i).state = ST_LOST;
-      pend[c].clear();
-    end
+    forget_pending();
     pq.delete();
     ahead_unstarted = 0;
     ahead_incomplete = 0;
@@ -358,7 +403,8 @@ module rxtl_tb;
 
   bit [15:0] ready_hist[3];
   int        no_hdr_streak;
-  longint    core_fall_edge = -1;
+  realtime   core_fall_time = -1;
+  int        edges_since_fall;
 
   function automatic bit blocks(tlp_c p, tlp_c t);
     if (p.seq > t.seq) return 0;
@@ -367,15 +413,18 @@ module rxtl_tb;
     return 1;
   endfunction
 
-  // Eligible as rule 5 defines it: every older P has left, or a Cpl with RO,
-  // or IDO with no queued P of the same hash, older or younger.
+  // Eligible as rule 5 defines it: every P older than its group's barrier
+  // has left, or a Cpl with RO, or IDO with no queued P of the same hash,
+  // older or younger.
   function automatic bit may_leave(tlp_c t);
     bit older_p = 0;
     bit same_hash = 0;
+    int barrier;
     if (t.cls == CLS_P) return 1;
     if (t.cls == CLS_CPL && t.ro) return 1;
+    barrier = (t.grp != null) ? t.grp.barrier : int'(t.seq);
     for (int i = 0; i < pend[CLS_P].size(); i++) begin
-      if (pend[CLS_P].at(i).seq < t.seq) older_p = 1;
+      if (int'(pend[CLS_P].at(i).seq) < barrier) older_p = 1;
       if (id_hash(pend[CLS_P].at(i).id) == id_hash(t.id)) same_hash = 1;
     end
     if (!older_p) return 1;
@@ -407,9 +456,11 @@ module rxtl_tb;
         fail($sformatf("header %032h class %0d, expected %s%s", fab_hdr, c, t.describe(), why));
       end
       t.state = ST_LOST;
+      leave_group(t);
       void'(pend[c].pop());
     end
     void'(pend[c].pop());
+    leave_group(t);
 
     // rules 2 and 3
     if (c != CLS_P) begin
@@ -528,17 +579,24 @@ module rxtl_tb;
       check_progress();
 
       // core reset: outputs idle and everything lost from the third edge
-      if (core_fall_edge >= 0) begin
-        if (edge_no == core_fall_edge + 2) begin
+      if (core_fall_time >= 0) begin
+        if ($realtime > core_fall_time) edges_since_fall++;
+        if (edges_since_fall == 3) begin
           flush_scoreboard();
           note("core reset: scoreboard flushed");
         end
-        if (edge_no > core_fall_edge + 3 && !core_rst_n && cr_ready) fail("cr_ready high during core reset");
+        if (edges_since_fall > 4 && !core_rst_n && cr_ready) fail("cr_ready high during core reset");
       end
     end
   end
 
-  always @(negedge core_rst_n) if (started) core_fall_edge = edge_no;
+  // Record the fall before driving it. A fall in the same time step as a
+  // core_clk edge then never counts that edge, whatever the process order.
+  function automatic void core_reset_falls();
+    core_fall_time = $realtime;
+    edges_since_fall = 0;
+    core_rst_n = 0;
+  endfunction
 
   // the load before cr_ready rises sets every counter to its limit
   always @(posedge cr_ready) begin
@@ -881,6 +939,8 @@ module rxtl_tb;
   int     ahb_out_of_reset;
   int     ahb_waits;
   bit     ahb_abandoned;
+  realtime hresetn_rise_time = -1000.0;
+
   int     prog_hlim[3] = '{256, 256, 256};
   int     prog_region[2] = '{1024, 64};
 
@@ -927,7 +987,13 @@ module rxtl_tb;
     ahb_hwrite = write;
     ahb_hsize  = size;
     @(posedge hclk);
-    if (!ahb_hreadyout && hresetn) fail($sformatf("address phase of %03h with hready low", addr));
+
+    // hold the address phase while the slave leaves its reset
+    while (!ahb_hreadyout && hresetn) begin
+      if ($realtime - hresetn_rise_time > 3 * HCLK_PERIOD)
+        fail($sformatf("address phase of %03h with hready low", addr));
+      @(posedge hclk);
+    end
     #0.3;
     ahb_hsel   = 1'b0;
     ahb_htrans = HT_IDLE;
@@ -988,10 +1054,11 @@ module rxtl_tb;
   // resets and restarts
 
   task automatic pulse_core_reset(real len = 20.0);
+    if (trace) note($sformatf("core reset for %0.1f ns", len));
     core_in_reset = 1;
     restart_allowed = 1;
     window_open = 1;
-    core_rst_n = 0;
+    core_reset_falls();
     #(len);
     core_rst_n = 1;
     hdr_limit_loaded = prog_hlim;
@@ -1012,6 +1079,7 @@ module rxtl_tb;
     hresetn = 0;
     #(len);
     hresetn = 1;
+    hresetn_rise_time = $realtime;
     prog_hlim = '{256, 256, 256};
     prog_region = '{1024, 64};
   endtask
@@ -1078,10 +1146,7 @@ module rxtl_tb;
       end
     end
     repeat (30) @(posedge core_clk);
-    for (int c = 0; c < 3; c++) begin
-      for (int i = 0; i < pend[c].size(); i++) pend[c].at(i).state = ST_LOST;
-      pend[c].clear();
-    end
+    forget_pending();
     if (pq.size() > 0) fail("payload left over after the drain");
   endtask
 
@@ -1124,8 +1189,8 @@ module rxtl_tb;
         if (d == t.gap_after) slot.push_back(32'h0);
       end
       for (int k = 0; k < 4; k++) begin
-        bit [31:0] want = (k < slot.size()) ? slot[k] : 32'h0;
-        if (k == 3 && !t.dw[0][29] && h[3] == 0) continue;
+        int        size = t.dw[0][29] ? 4 : 3;
+        bit [31:0] want = (k < slot.size() && k < size) ? slot[k] : 32'h0;
         if (h[k] != want) ok = 0;
       end
       if (ok) begin
@@ -1188,6 +1253,27 @@ module rxtl_tb;
       5: begin
         gen_state++;
         t = (gen_state % 2) ? make_tlp(K_MWR3, 17) : make_tlp(K_CPLD, 17);
+      end
+      // payload in every class
+      7: begin
+        case (rnd(0, 4))
+          0: t = make_tlp(chance(50) ? K_MWR3 : K_MWR4, rnd(1, 64));
+          1: t = make_tlp(K_MSGD, rnd(1, 16));
+          2: t = make_tlp(chance(50) ? K_IOWR : (chance(50) ? K_CFGWR0 : K_CFGWR1), 1);
+          3: t = make_tlp(K_CPLD, rnd(1, 64));
+          default: t = make_tlp(random_kind(), rnd(1, 8));
+        endcase
+        if (chance(gen_err_pct)) inject_random_error(t);
+      end
+      // mix f: completions of 16 dwords
+      8: t = make_tlp(K_CPLD, 13);
+      // one-quad payloads of every class, packed
+      9: begin
+        case (rnd(0, 2))
+          0: t = make_tlp(chance(50) ? K_MWR3 : K_MWR4, rnd(1, 4), 0);
+          1: t = make_tlp(chance(50) ? K_IOWR : K_CFGWR1, 1, 0);
+          default: t = make_tlp(K_CPLD, rnd(1, 4), 0);
+        endcase
       end
       // random classes, sizes and errors
       default: begin
@@ -1338,12 +1424,13 @@ module rxtl_tb;
     core_in_reset = 1;
     restart_allowed = 1;
     window_open = 1;
-    core_rst_n = 0;
+    core_reset_falls();
     hresetn = 0;
     for (int n = 0; n < 4; n++) rx_rst_n[n] = 0;
     #30;
     for (int n = 0; n < 4; n++) rx_rst_n[n] = 1;
     hresetn = 1;
+    hresetn_rise_time = $realtime;
     core_rst_n = 1;
     core_in_reset = 0;
     wait_ready();
@@ -1434,6 +1521,7 @@ module rxtl_tb;
     send(make_tlp(K_CPLD, rnd(5, 8)));
     drain();
     line_rate(5, "mix e", 150.0, 1200.0, 1);
+    line_rate(8, "mix f", 150.0, 1200.0, 1);
     check_errors("mixes");
   endtask
 
@@ -1547,6 +1635,25 @@ module rxtl_tb;
     drain();
     check_errors("mixed");
     check_credits_returned();
+
+    // long payloads dropped while the fabric holds
+    clear_errors();
+    gen_err_pct = 30;
+    held_traffic("drops behind a held fabric", 1500.0);
+    check_errors("held");
+  endtask
+
+  // payload of every class while the ready inputs fall and rise at random
+  task automatic held_traffic(string name, real ns);
+    ready_pct = 50;
+    ready_mode = '{2, 2, 2};
+    gen_mode = 7;
+    gen_on = 1;
+    #(ns);
+    gen_on = 0;
+    drain();
+    check_credits_returned();
+    note({name, ": checked"});
   endtask
 
   // ------------------------------------------------------------------
@@ -1635,8 +1742,104 @@ module rxtl_tb;
       if (pend[CLS_NP].size() != 8) fail("non-posted TLPs left with ready low");
     end
     drain();
+
+    split_beat_groups();
+    ido_every_hash();
+    backlogs();
+    many_groups();
     check_errors("ordering");
     check_credits_returned();
+  endtask
+
+  // a P inside one beat splits the NP or Cpl TLPs around it into two groups
+  task automatic split_beat_groups();
+    link_gap_policy = 2;
+    for (int c = CLS_NP; c <= CLS_CPL; c++) begin
+      kind_e k = (c == CLS_NP) ? K_MRD3 : K_CPL;
+      tlp_c  first = make_tlp(k, -1, 0, 0, 0);
+      tlp_c  wall = make_tlp(K_MWR3, 1, 0);
+      tlp_c  second = make_tlp(k, -1, 0, 0, 0);
+      ready_mode[CLS_P] = 0;
+      send(first);
+      send(wall);
+      send(second);
+      wait_sent();
+      if (first.last_beat != second.last_beat)
+        fail($sformatf("split beat set-up: beats %0d and %0d", first.last_beat, second.last_beat));
+      #80;
+      if (pend[c].size() != 1 || first.state != ST_LEFT)
+        fail($sformatf("split beat: class %0d has %0d queued, the first group must leave", c, pend[c].size()));
+      drain();
+      note($sformatf("class %0d groups split inside one beat", c));
+    end
+    link_gap_policy = 0;
+  endtask
+
+  // IDO TLPs pass a held P of another hash and wait for one of their own
+  task automatic ido_every_hash();
+    for (int h = 0; h < 16; h++) begin
+      bit [15:0] id_p = 16'(h << 12);
+      bit [15:0] id_same = 16'(((h ^ 5) << 8) | 16'h0050);
+      ready_mode[CLS_P] = 0;
+      send(make_tlp(K_MWR3, rnd(1, 4), 0, 0, 0, id_p));
+      for (int b = 0; b < 4; b++) begin
+        bit [15:0] id_other = 16'((h ^ (1 << b)) << 4);
+        send(make_tlp(b % 2 ? K_MRD4 : K_CFGRD0, -1, 0, 1, 0, id_other));
+        send(make_tlp(b % 2 ? K_CPLD : K_CPL, 2, 0, 1, 0, id_other));
+      end
+
+      // last, because each class leaves in order
+      send(make_tlp(K_MRD3, -1, 0, 1, 0, id_same));
+      send(make_tlp(K_CPL, -1, 0, 1, 0, id_same));
+      wait_sent();
+      #60;
+      if (pend[CLS_NP].size() != 1 || pend[CLS_CPL].size() != 1)
+        fail($sformatf("IDO with P hash %0d held: %0d NP and %0d Cpl queued, expected 1 and 1",
+                       h, pend[CLS_NP].size(), pend[CLS_CPL].size()));
+      drain();
+    end
+    note("IDO checked against all 16 hash values");
+  endtask
+
+  // a deep queue of one class leaves at the full header rate
+  task automatic backlogs();
+    kind_e kinds[3] = '{K_MSG, K_MRD3, K_CPL};
+    for (int c = 0; c < 3; c++) begin
+      ready_mode[c] = 0;
+      for (int i = 0; i < 160; i++) send(make_tlp(kinds[c], -1, 0, 0, 0));
+      wait_sent();
+      settle(40);
+      if (pend[c].size() != 160) fail($sformatf("backlog: class %0d left with its ready low", c));
+      ready_mode[c] = 1;
+      drain();
+      note($sformatf("class %0d backlog of 160 drained", c));
+    end
+  endtask
+
+  // beyond 16 groups the newcomers join the youngest group
+  task automatic many_groups();
+    ready_mode[CLS_P] = 0;
+    for (int i = 0; i < 24; i++) begin
+      send(make_tlp(K_MWR3, rnd(1, 4), 0));
+      send(make_tlp(kind_of_class(CLS_NP), -1, 0, 0, 0));
+      send(make_tlp(K_CPL, -1, 0, 0, 0));
+    end
+    wait_sent();
+    #80;
+    if (pend[CLS_NP].size() != 24 || pend[CLS_CPL].size() != 24)
+      fail($sformatf("groups: %0d NP and %0d Cpl queued behind held P, expected 24 each",
+                     pend[CLS_NP].size(), pend[CLS_CPL].size()));
+
+    // release the P TLPs a few at a time
+    for (int i = 0; i < 20 && pend[CLS_P].size() > 0; i++) begin
+      ready_mode[CLS_P] = 1;
+      settle(1);
+      ready_mode[CLS_P] = 0;
+      #50;
+      if (trace) note($sformatf("groups: %0d P, %0d NP, %0d Cpl queued", pend[CLS_P].size(), pend[CLS_NP].size(), pend[CLS_CPL].size()));
+    end
+    drain();
+    note("24 groups per class queued and released");
   endtask
 
   // ------------------------------------------------------------------
@@ -1705,13 +1908,154 @@ module rxtl_tb;
         order[i] = order[j];
         order[j] = x;
       end
-      link_gap_policy = 3;
-      foreach (order[i]) send(make_tlp(order[i], 1, 0));
-      drain();
-      link_gap_policy = 0;
+      same_beat('{order[0], order[1], order[2]}, '{1, 1, 1});
       note($sformatf("three payloads with tails at %0d passed", tail));
     end
+
+    // new limits take effect at the next restart only
+    reg_write(A_REG_P, 160);
+    reg_write(A_REG_NP, 40);
+    reg_write(A_HLIM_P, 24);
+    reg_write(A_HLIM_NP, 12);
+    reg_write(A_HLIM_CPL, 200);
+    prog_region = '{160, 40};
+    prog_hlim = '{24, 12, 200};
+    wrap_regions("regions 160/40 programmed, 64/32 loaded");
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    wrap_regions("regions 160/40/1848 after a lane restart");
+    reg_write(A_HLIM_P, 256);
+    reg_write(A_HLIM_NP, 256);
+    reg_write(A_HLIM_CPL, 256);
+    prog_hlim = '{256, 256, 256};
+
+    // odd region sizes with the fabric holding at random
+    set_regions(100, 44);
+    gen_err_pct = 0;
+    held_traffic("regions 100/44/1904 with random ready", 2500.0);
+    macro_collisions();
+    gen_mode = 9;
+    link_gap_policy = 2;
+    gen_on = 1;
+    #800;
+    gen_on = 0;
+    drain();
+    link_gap_policy = 0;
+    check_credits_returned();
+    note("packed one-quad payloads checked");
     check_errors("regions");
+  endtask
+
+  // short payloads of the given kinds and lengths, all ending in one beat
+  task automatic same_beat(kind_e kinds[$], int lens[$]);
+    tlp_c sent[$];
+    link_gap_policy = 2;
+    foreach (kinds[i]) begin
+      sent.push_back(make_tlp(kinds[i], lens[i], 0));
+      send(sent[i]);
+    end
+    wait_sent();
+    foreach (sent[i])
+      if (sent[i].last_beat != sent[0].last_beat) fail("same-beat set-up: the TLPs ended in different beats");
+    drain();
+    link_gap_policy = 0;
+  endtask
+
+  function automatic int region_base(int c);
+    return (c == CLS_P) ? 0 : (c == CLS_NP) ? region_loaded[0] : region_loaded[0] + region_loaded[1];
+  endfunction
+
+  // quad seq of class c: its macro (quad address mod 8) and its half (seq bit 2)
+  function automatic bit lands(int c, longint seq, int m, int half);
+    int addr = region_base(c) + int'(seq % region_loaded[c]);
+    if (addr % 8 != m) return 0;
+    return half < 0 || int'((seq / 4) % 2) == half;
+  endfunction
+
+  // move the payload pointer of class c on by n quads
+  task automatic advance(int c, int n);
+    while (n > 0) begin
+      int q = (c == CLS_NP) ? 1 : (n > 32 ? 32 : n);
+      case (c)
+        CLS_P:   send(make_tlp(K_MWR3, 4 * q, 0));
+        CLS_NP:  send(make_tlp(K_IOWR, 1, 0));
+        default: send(make_tlp(K_CPLD, 4 * q, 0));
+      endcase
+      n -= q;
+      if (send_q.size() > 16) wait_sent();
+    end
+  endtask
+
+  // Put the next quad of some classes on one macro and send their payloads
+  // in one beat. Three classes take one quad each, on both halves where the
+  // region allows. Two classes take one and two quads, so that their slots
+  // on that macro are at different distances from reuse.
+  task automatic macro_collisions();
+    kind_e one_quad[3] = '{K_MWR3, K_IOWR, K_CPLD};
+    for (int trial = 0; trial < 64; trial++) begin
+      int    m = trial % 8;
+      int    shape = trial / 8;
+      int    classes[$];
+      int    halves[3] = '{-1, -1, -1};
+      kind_e kinds[$];
+      int    lens[$];
+
+      // choose the classes and the payloads
+      case (shape)
+        0, 1, 2, 3: begin
+          classes = '{0, 1, 2};
+          halves[0] = shape & 1;
+          halves[1] = (shape >> 1) & 1;
+        end
+        4: classes = '{0, 2};
+        5: classes = '{2, 0};
+        6: classes = '{0, 1};
+        default: classes = '{2, 1};
+      endcase
+      if (shape >= 4) begin
+        halves[classes[0]] = m / 4;
+        halves[classes[1]] = m / 4;
+      end
+
+      // move each class on to the macro
+      foreach (classes[i]) begin
+        int c = classes[i];
+        int n = 0;
+        while (n < 2 * region_loaded[c] && !lands(c, freed_q[c] + n, m, halves[c])) n++;
+        if (n == 2 * region_loaded[c]) begin
+          n = 0;
+          while (!lands(c, freed_q[c] + n, m, -1)) n++;
+        end
+        advance(c, n);
+      end
+      drain();
+      foreach (classes[i])
+        if (!lands(classes[i], freed_q[classes[i]], m, -1))
+          fail($sformatf("collision set-up: class %0d not at macro %0d", classes[i], m));
+
+      // one quad each, or one and two
+      if (shape < 4) begin
+        int first = trial % 3;
+        for (int i = 0; i < 3; i++) begin
+          kinds.push_back(one_quad[(first + i) % 3]);
+          lens.push_back(1);
+        end
+      end else begin
+        kinds.push_back(one_quad[classes[0]]);
+        lens.push_back(1);
+        if (classes[1] == CLS_NP) begin
+          kinds.push_back(K_IOWR);
+          kinds.push_back(K_CFGWR0);
+          lens.push_back(1);
+          lens.push_back(1);
+        end else begin
+          kinds.push_back(one_quad[classes[1]]);
+          lens.push_back(5);
+        end
+      end
+      same_beat(kinds, lens);
+    end
+    note("payloads of two and three classes collided on every macro");
   endtask
 
   // ------------------------------------------------------------------
@@ -1798,7 +2142,7 @@ module rxtl_tb;
       pulse_core_reset(400.0);
       begin
         #40;
-        reg_expect_mask(A_STATUS, 32'h3, 32'h2, "STATUS in core reset");
+        reg_expect_mask(A_STATUS, 32'h3F, 32'h3E, "STATUS in core reset");
         reg_read(A_ERR_PAR, v, 1);
         ahb_write_expect(A_ERR_MALF, 0, 1);
         reg_read(A_LOG_HDR0, v, 1);
@@ -1807,18 +2151,23 @@ module rxtl_tb;
       end
     join
     wait_ready();
+
+    // let cr_ready cross into hclk before STATUS is read
+    repeat (4) @(posedge hclk);
     reg_expect_mask(A_STATUS, 32'h3F, 32'h1, "STATUS after core reset");
     traffic_after("long core reset");
 
     // a long lane reset shows in STATUS
-    fork
-      pulse_lane_reset(1, 200.0);
-      begin
-        #60;
-        reg_expect_mask(A_STATUS, 32'h3F, 32'h8, "STATUS in lane 1 reset");
-      end
-    join
-    wait_restart();
+    for (int n = 0; n < 4; n++) begin
+      fork
+        pulse_lane_reset(n, 120.0);
+        begin
+          #60;
+          reg_expect_mask(A_STATUS, 32'h3F, 32'(4 << n), $sformatf("STATUS in lane %0d reset", n));
+        end
+      join
+      wait_restart();
+    end
 
     // AHB transfers during hresetn are not taken
     fork
@@ -1880,6 +2229,26 @@ module rxtl_tb;
         fail($sformatf("read at a core reset returned %0d", got));
       wait_ready();
       reg_expect(A_ERR_PAR, 0, "ERR_PARITY after core reset");
+    end
+
+    // a core-register read that starts just after a core reset falls gets ERROR
+    for (int s = 0; s < 8; s++) begin
+      bit [31:0] got;
+      bit err;
+      fork
+        begin
+          @(posedge hclk);
+          #(0.3 + 1.5 * s);
+          ahb_xfer(0, A_ERR_PAR, 0, got, err);
+        end
+        begin
+          @(posedge hclk);
+          #0.3;
+          pulse_core_reset();
+        end
+      join
+      if (!err) fail($sformatf("read %0.1f ns after a core reset fell got OKAY", 1.5 * s));
+      wait_ready();
     end
 
     // hresetn over a pending core-register write: abandoned
