@@ -157,7 +157,75 @@ Queue side
 
 The queues (``rxtl_hdr_queue`` x3, ``rxtl_payload_store``,
 ``rxtl_order_arb``, ``rxtl_fab_out``) take the results and payload streams
-and drive the ``fab_`` ports. They give the credit unit:
+and drive the ``fab_`` ports.
+
+The arbiter registers the results once and sorts them by class. Both the
+header queues and the arbiter's ordering state take that registered copy, so
+they see each arrival in the same cycle. A queue passes its first arrival of a
+cycle straight to its head ring when nothing older waits in staging or in
+the macros, and otherwise moves entries through staging and its two header
+macros. The arbiter picks one head per cycle from
+registered head fields, and its pop only moves the read index and the head
+fields of the queue. With the queues empty, a header is in the issue
+registers three edges after its result is registered by the receive path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Width
+     - Meaning
+   * - ``push``
+     - arbiter to queue
+     - 4 per class
+     - registered arrivals of the class, slot k in bit k
+   * - ``push_count``
+     - arbiter to queue
+     - 3 per class
+     - number of bits set in ``push``
+   * - ``push_hdr``
+     - arbiter to queues
+     - 4 x 128
+     - registered ``res_hdr``, shared by the three queues
+   * - ``push_hash``
+     - arbiter to queues
+     - 4 x 4
+     - ID hash of each slot of ``push_hdr``
+   * - ``pop``
+     - arbiter to queue
+     - 1 per class
+     - the head leaves at this edge. Never while ``head_valid`` is low.
+   * - ``head_valid``
+     - queue to arbiter
+     - 1 per class
+     - the head fields and ``head_hdr`` hold the oldest entry
+   * - ``head_hash``
+     - queue to arbiter
+     - 16 per class
+     - ID hash of the head, one-hot
+   * - ``head_ido``, ``head_ro``
+     - queue to arbiter
+     - 1 per class
+     - IDO and RO bits of the head
+   * - ``head_hdr``
+     - queue to arbiter
+     - 128 per class
+     - the head header, selected from the ring by the read index
+   * - ``head_ptr``, ``tail_ptr``
+     - queue to arbiter
+     - 9 per class
+     - queue indices of the head and of the next arrival, with a wrap bit
+
+``head_valid``, ``head_hash``, ``head_ido`` and ``head_ro`` are flops, and
+every macro input of a queue (``ce``, ``we``, ``addr``, ``wdata``) comes
+straight from a flop. A macro command therefore reaches the macro one cycle
+after it is decided, and read data is in the head ring three edges after the
+read is decided. The ring holds five entries so that reads stay ahead of a
+pop in every cycle. You should keep these flops next to their macros and the
+head fields next to the arbiter when you place the block.
+
+The queue side gives the credit unit:
 
 .. list-table::
    :header-rows: 1

@@ -282,9 +282,15 @@ module rxtl #(
 
   // header queues and order arbiter
   logic [11:0] hdr_push;
+  logic [8:0] hdr_push_count;
+  logic [511:0] hdr_push_data;
+  logic [15:0] hdr_push_hash;
   logic [2:0] hdr_pop;
   logic [2:0] head_valid;
   logic [383:0] head_hdr;
+  logic [47:0] head_hash;
+  logic [2:0] head_ido;
+  logic [2:0] head_ro;
   logic [26:0] head_ptr;
   logic [26:0] tail_ptr;
   logic issue_room;
@@ -300,10 +306,15 @@ module rxtl #(
     .clk(core_clock),
     .rst(core_rst),
     .push(hdr_push[3:0]),
-    .push_hdr(res_hdr),
+    .push_count(hdr_push_count[2:0]),
+    .push_hdr(hdr_push_data),
+    .push_hash(hdr_push_hash),
     .pop(hdr_pop[0]),
     .head_valid(head_valid[0]),
     .head_hdr(head_hdr[127:0]),
+    .head_hash(head_hash[15:0]),
+    .head_ido(head_ido[0]),
+    .head_ro(head_ro[0]),
     .head_ptr(head_ptr[8:0]),
     .tail_ptr(tail_ptr[8:0])
   );
@@ -312,10 +323,15 @@ module rxtl #(
     .clk(core_clock),
     .rst(core_rst),
     .push(hdr_push[7:4]),
-    .push_hdr(res_hdr),
+    .push_count(hdr_push_count[5:3]),
+    .push_hdr(hdr_push_data),
+    .push_hash(hdr_push_hash),
     .pop(hdr_pop[1]),
     .head_valid(head_valid[1]),
     .head_hdr(head_hdr[255:128]),
+    .head_hash(head_hash[31:16]),
+    .head_ido(head_ido[1]),
+    .head_ro(head_ro[1]),
     .head_ptr(head_ptr[17:9]),
     .tail_ptr(tail_ptr[17:9])
   );
@@ -324,10 +340,15 @@ module rxtl #(
     .clk(core_clock),
     .rst(core_rst),
     .push(hdr_push[11:8]),
-    .push_hdr(res_hdr),
+    .push_count(hdr_push_count[8:6]),
+    .push_hdr(hdr_push_data),
+    .push_hash(hdr_push_hash),
     .pop(hdr_pop[2]),
     .head_valid(head_valid[2]),
     .head_hdr(head_hdr[383:256]),
+    .head_hash(head_hash[47:32]),
+    .head_ido(head_ido[2]),
+    .head_ro(head_ro[2]),
     .head_ptr(head_ptr[26:18]),
     .tail_ptr(tail_ptr[26:18])
   );
@@ -344,9 +365,15 @@ module rxtl #(
     .fab_ready_cpl(fab_ready_cpl),
     .issue_room(issue_room),
     .push(hdr_push),
+    .push_count(hdr_push_count),
+    .push_hdr(hdr_push_data),
+    .push_hash(hdr_push_hash),
     .pop(hdr_pop),
     .head_valid(head_valid),
     .head_hdr(head_hdr),
+    .head_hash(head_hash),
+    .head_ido(head_ido),
+    .head_ro(head_ro),
     .head_ptr(head_ptr),
     .tail_ptr(tail_ptr),
     .issue_valid(issue_valid),

@@ -18,9 +18,15 @@ module rxtl_order_arb (
 
   // header queues, class c in field c
   output logic [11:0]  push,
+  output logic [8:0]   push_count,
+  output logic [511:0] push_hdr,
+  output logic [15:0]  push_hash,
   output logic [2:0]   pop,
   input  logic [2:0]   head_valid,
   input  logic [383:0] head_hdr,
+  input  logic [47:0]  head_hash,
+  input  logic [2:0]   head_ido,
+  input  logic [2:0]   head_ro,
   input  logic [26:0]  head_ptr,
   input  logic [26:0]  tail_ptr,
 
@@ -57,12 +63,56 @@ module rxtl_order_arb (
     end
   end
 
-  // sort the results by class
+  // sort and register the results
+  // The queues and the ordering state both take the registered copy, so
+  // they see each arrival in the same cycle. The counts per class and the
+  // P entries ahead of each slot are registered with it.
+  logic [11:0] sorted;
+  logic [2:0]  sorted_ahead [5];
+  logic [2:0]  sorted_count [3];
+  logic [2:0]  p_ahead [4];
+  logic [3:0]  lane_hash [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      push_hash[4*k +: 4] = lane_hash[k];
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 3; c++) begin
+      sorted_count[c] = 3'd0;
       for (int k = 0; k < 4; k++) begin
-        push[4*c+k] = res_valid[k] && !res_drop[k] && (res_class[2*k +: 2] == 2'(c));
+        sorted[4*c+k] = res_valid[k] && !res_drop[k] && (res_class[2*k +: 2] == 2'(c));
+        sorted_count[c] = sorted_count[c] + 3'(sorted[4*c+k]);
       end
+    end
+    sorted_ahead[0] = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      sorted_ahead[k+1] = sorted_ahead[k] + 3'(sorted[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push <= 12'd0;
+      push_count <= 9'd0;
+      for (int k = 0; k < 4; k++) begin
+        p_ahead[k] <= 3'd0;
+      end
+    end else begin
+      push <= sorted;
+      push_count <= {sorted_count[2], sorted_count[1], sorted_count[0]};
+      for (int k = 0; k < 4; k++) begin
+        p_ahead[k] <= sorted_ahead[k+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_hdr <= res_hdr;
+    for (int k = 0; k < 4; k++) begin
+      lane_hash[k] <= id_hash(res_hdr[128*k +: 128]);
     end
   end
 
@@ -75,7 +125,7 @@ module rxtl_order_arb (
   always_comb begin
     p_before[0] = 3'd0;
     for (int k = 0; k < 4; k++) begin
-      p_before[k+1] = p_before[k] + 3'(push[k]);
+      p_before[k+1] = p_ahead[k];
     end
     p_head = head_ptr[8:0];
     p_tail = tail_ptr[8:0];
@@ -83,27 +133,33 @@ module rxtl_order_arb (
 
   // Queued P entries, so that the window test needs no subtraction of
   // pointers in the pick.
+  logic [8:0] p_count_stay;
+  logic [8:0] p_count_pop;
+
+  always_comb begin
+    p_count_stay = p_count + 9'(p_before[4]);
+    p_count_pop = p_count_stay - 9'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       p_count <= 9'd0;
     end else begin
-      p_count <= p_count + 9'(p_before[4]) - 9'(pop[0]);
+      p_count <= pop[0] ? p_count_pop : p_count_stay;
     end
   end
 
   // count queued P entries per ID hash
-  logic [3:0] p_head_hash;
   logic [2:0] hash_add [16];
   logic [8:0] hash_sum [16];
   logic [8:0] hash_count [16];
   logic       hash_zero [16];
 
   always_comb begin
-    p_head_hash = id_hash(head_hdr[127:0]);
     for (int i = 0; i < 16; i++) begin
       hash_add[i] = 3'd0;
       for (int k = 0; k < 4; k++) begin
-        if (push[k] && (id_hash(res_hdr[128*k +: 128]) == 4'(i))) begin
+        if (push[k] && (lane_hash[k] == 4'(i))) begin
           hash_add[i] = hash_add[i] + 3'd1;
         end
       end
@@ -116,7 +172,7 @@ module rxtl_order_arb (
       if (rst) begin
         hash_count[i] <= 9'd0;
         hash_zero[i] <= 1'b1;
-      end else if (pop[0] && (p_head_hash == 4'(i))) begin
+      end else if (pop[0] && head_hash[i]) begin
         hash_count[i] <= hash_sum[i] - 9'd1;
         hash_zero[i] <= hash_sum[i] == 9'd1;
       end else begin
@@ -136,8 +192,16 @@ module rxtl_order_arb (
   // [p_head, p_tail), that is when (barrier - 1 - p_head) mod 512 >= p_count.
   localparam int RUNS = 16;
 
-  logic [8:0] gap [2];
-  logic       known [2];
+  logic       head_pass [2];
+  logic [8:0] p_mark [5];
+
+  // Barriers that the arrivals of this cycle can set, p_tail plus the P
+  // entries ahead of a slot.
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      p_mark[j] = p_tail + 9'(j);
+    end
+  end
 
   for (genvar x = 0; x < 2; x++) begin : g_order
     localparam int C = x + 1;
@@ -163,6 +227,7 @@ module rxtl_order_arb (
     logic [8:0] mark_a;
     logic [8:0] mark_last;
     logic [7:0] tail;
+    logic [7:0] tail_plus [4];
     logic [7:0] end_a;
     logic [7:0] end_all;
 
@@ -195,11 +260,14 @@ module rxtl_order_arb (
       any = arrive != 4'd0;
       split = count_b != 3'd0;
       quiet = p_before[4] == last_p;
-      mark_a = p_tail + 9'(first_p);
-      mark_last = p_tail + 9'(last_p);
+      mark_a = p_mark[first_p];
+      mark_last = p_mark[last_p];
       tail = tail_ptr[9*C +: 8];
-      end_a = tail + 8'(count_a) - 8'd1;
-      end_all = tail + 8'(count_a) + 8'(count_b) - 8'd1;
+      for (int k = 0; k < 4; k++) begin
+        tail_plus[k] = tail + 8'(k);
+      end
+      end_a = tail_plus[2'(count_a - 3'd1)];
+      end_all = tail_plus[2'(push_count[3*C +: 3] - 3'd1)];
     end
 
     // place the groups
@@ -214,6 +282,7 @@ module rxtl_order_arb (
     logic       open_first;
     logic       open_second;
     logic [8:0] open_mark;
+    logic [2:0] open_ahead;
     logic [7:0] open_end;
     logic       grow;
     logic [7:0] grow_end;
@@ -228,6 +297,7 @@ module rxtl_order_arb (
       open_first = 1'b0;
       open_second = 1'b0;
       open_mark = mark_a;
+      open_ahead = first_p;
       open_end = end_a;
       grow = 1'b0;
       grow_end = end_all;
@@ -237,6 +307,7 @@ module rxtl_order_arb (
         if (split && room_one) begin
           open_first = 1'b1;
           open_mark = mark_last;
+          open_ahead = last_p;
           open_end = end_all;
           grow_end = end_a;
         end else if (split) begin
@@ -249,6 +320,7 @@ module rxtl_order_arb (
         end else if (split && !room_two) begin
           open_first = 1'b1;
           open_mark = mark_last;
+          open_ahead = last_p;
           open_end = end_all;
         end else begin
           open_first = 1'b1;
@@ -349,54 +421,68 @@ module rxtl_order_arb (
     end
 
     // Precompute the head test for the next cycle, selected late by the
-    // pick: gap is barrier - 1 - p_head of the run that will be first.
-    logic [8:0] mark_head;
-    logic [8:0] mark_next;
+    // pops. The run that will be first passes when it is satisfied or when
+    // P entry barrier - 1 has left the window, with p_head and p_count as
+    // they will be after the edge. An arrival can reach the head one edge
+    // after it opens its run, so a run that opens as the first one is
+    // tested here already. Its barrier is p_tail plus open_ahead, and
+    // p_count equals p_tail - p_head, so it passes exactly when no P entry
+    // is queued or ahead of it after the edge.
+    logic [8:0] gap_head;
+    logic [8:0] gap_next;
     logic       sat_head;
     logic       sat_next;
+    logic       open_stay;
+    logic       open_pop;
+    logic       pass_stay;
+    logic       pass_p;
+    logic       pass_retire;
 
     always_comb begin
-      mark_head = run_barrier[first_run];
-      mark_next = run_barrier[second_run];
+      gap_head = run_barrier[first_run] + ~p_head;
+      gap_next = run_barrier[second_run] + ~p_head;
       sat_head = run_sat[first_run] || (advance && (check_run == first_run));
       sat_next = run_valid[second_run] && (run_sat[second_run] || (advance && (check_run == second_run)));
-    end
-
-    always_ff @(posedge clk) begin
-      if (pop[C] && retire) begin
-        gap[x] <= mark_next + ~p_head;
-      end else if (pop[0]) begin
-        gap[x] <= mark_head + ~p_head - 9'd1;
-      end else begin
-        gap[x] <= mark_head + ~p_head;
-      end
+      open_stay = (p_count == 9'd0) && (open_ahead == 3'd0);
+      open_pop = (p_count == 9'd1) && (open_ahead == 3'd0);
+      pass_stay = sat_head || (run_valid[first_run] ? (gap_head >= p_count_stay) : open_stay);
+      pass_p = sat_head || (run_valid[first_run] ? ((gap_head - 9'd1) >= p_count_pop) : open_pop);
+      pass_retire = sat_next || (run_valid[second_run] ? (gap_next >= p_count_stay) : open_stay);
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        known[x] <= 1'b0;
+        head_pass[x] <= 1'b0;
+      end else if (pop[C] && retire) begin
+        head_pass[x] <= pass_retire;
+      end else if (pop[0]) begin
+        head_pass[x] <= pass_p;
       end else begin
-        known[x] <= (pop[C] && retire) ? sat_next : sat_head;
+        head_pass[x] <= pass_stay;
       end
     end
   end
 
   // test the heads
+  // The head fields come from registers in the queues, with the ID hash
+  // one-hot, so the pick starts from flops.
   logic [127:0] hdr [3];
+  logic [15:0]  clear;
   logic [2:0]   allowed;
   logic [2:0]   want;
-  logic         fresh [2];
+  logic         hash_free [3];
 
   always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      clear[i] = hash_zero[i];
+    end
     for (int c = 0; c < 3; c++) begin
       hdr[c] = head_hdr[128*c +: 128];
-    end
-    for (int x = 0; x < 2; x++) begin
-      fresh[x] = gap[x] >= p_count;
+      hash_free[c] = (head_hash[16*c +: 16] & clear) != 16'd0;
     end
     allowed[0] = 1'b1;
-    allowed[1] = known[0] || fresh[0] || (hdr[1][114] && hash_zero[id_hash(hdr[1])]);
-    allowed[2] = known[1] || fresh[1] || hdr[2][109] || (hdr[2][114] && hash_zero[id_hash(hdr[2])]);
+    allowed[1] = head_pass[0] || (head_ido[1] && hash_free[1]);
+    allowed[2] = head_pass[1] || head_ro[2] || (head_ido[2] && hash_free[2]);
     want = head_valid & ready & allowed & {3{issue_room && !rst}};
   end
 
@@ -435,6 +521,6 @@ module rxtl_order_arb (
 
   assign free_hdr_valid = issue_valid;
   assign free_hdr_class = issue_class;
-  assign hdr_empty = (head_ptr == tail_ptr) && !issue_valid;
+  assign hdr_empty = (head_ptr == tail_ptr) && !issue_valid && (push == 12'd0);
 
 endmodule

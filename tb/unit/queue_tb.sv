@@ -26,9 +26,15 @@ module queue_tb;
   logic         fab_ready_cpl = 1'b1;
   logic         issue_room = 1'b1;
   logic [11:0]  push;
+  logic [8:0]   push_count;
+  logic [511:0] push_hdr;
+  logic [15:0]  push_hash;
   logic [2:0]   pop;
   logic [2:0]   head_valid;
   logic [383:0] head_hdr;
+  logic [47:0]  head_hash;
+  logic [2:0]   head_ido;
+  logic [2:0]   head_ro;
   logic [26:0]  head_ptr;
   logic [26:0]  tail_ptr;
   logic         issue_valid;
@@ -43,10 +49,15 @@ module queue_tb;
     .clk        (clk),
     .rst        (rst),
     .push       (push[3:0]),
-    .push_hdr   (res_hdr),
+    .push_count (push_count[2:0]),
+    .push_hdr   (push_hdr),
+    .push_hash  (push_hash),
     .pop        (pop[0]),
     .head_valid (head_valid[0]),
     .head_hdr   (head_hdr[127:0]),
+    .head_hash  (head_hash[15:0]),
+    .head_ido   (head_ido[0]),
+    .head_ro    (head_ro[0]),
     .head_ptr   (head_ptr[8:0]),
     .tail_ptr   (tail_ptr[8:0])
   );
@@ -55,10 +66,15 @@ module queue_tb;
     .clk        (clk),
     .rst        (rst),
     .push       (push[7:4]),
-    .push_hdr   (res_hdr),
+    .push_count (push_count[5:3]),
+    .push_hdr   (push_hdr),
+    .push_hash  (push_hash),
     .pop        (pop[1]),
     .head_valid (head_valid[1]),
     .head_hdr   (head_hdr[255:128]),
+    .head_hash  (head_hash[31:16]),
+    .head_ido   (head_ido[1]),
+    .head_ro    (head_ro[1]),
     .head_ptr   (head_ptr[17:9]),
     .tail_ptr   (tail_ptr[17:9])
   );
@@ -67,10 +83,15 @@ module queue_tb;
     .clk        (clk),
     .rst        (rst),
     .push       (push[11:8]),
-    .push_hdr   (res_hdr),
+    .push_count (push_count[8:6]),
+    .push_hdr   (push_hdr),
+    .push_hash  (push_hash),
     .pop        (pop[2]),
     .head_valid (head_valid[2]),
     .head_hdr   (head_hdr[383:256]),
+    .head_hash  (head_hash[47:32]),
+    .head_ido   (head_ido[2]),
+    .head_ro    (head_ro[2]),
     .head_ptr   (head_ptr[26:18]),
     .tail_ptr   (tail_ptr[26:18])
   );
@@ -87,9 +108,15 @@ module queue_tb;
     .fab_ready_cpl  (fab_ready_cpl),
     .issue_room     (issue_room),
     .push           (push),
+    .push_count     (push_count),
+    .push_hdr       (push_hdr),
+    .push_hash      (push_hash),
     .pop            (pop),
     .head_valid     (head_valid),
     .head_hdr       (head_hdr),
+    .head_hash      (head_hash),
+    .head_ido       (head_ido),
+    .head_ro        (head_ro),
     .head_ptr       (head_ptr),
     .tail_ptr       (tail_ptr),
     .issue_valid    (issue_valid),
@@ -264,10 +291,11 @@ module queue_tb;
     end
   endfunction
 
-  // Results sampled at edge m are entered before the issue of edge m,
+  // The block registers the results once, so results sampled at edge m - 1
+  // reach the runs at edge m. They are entered before the issue of edge m,
   // because the block counts its runs at the start of the cycle.
   function automatic void model_arrivals(input int m);
-    while (modeled < tlps.size() && tlps[modeled].arrived <= m - 1) begin
+    while (modeled < tlps.size() && tlps[modeled].arrived <= m - 2) begin
       if (!tlps[modeled].dropped) begin
         case (tlps[modeled].cls)
           P: begin
@@ -400,6 +428,31 @@ module queue_tb;
       if (hdr_empty !== (held == 0 && !issue_valid)) begin
         fail($sformatf("hdr_empty %b with %0d headers held", hdr_empty, held));
       end
+    end
+  end
+
+  // check the bookkeeping inside each queue
+  // The flag and the counts that the queue keeps as flops must agree with
+  // its pointers and its read pipeline.
+  function automatic void check_books(input string name, input logic [8:0] tail, input logic [8:0] write, input logic [8:0] fetch, input logic [3:0] stage_count, input logic from_macro, input logic [2:0] hold_count, input logic [2:0] committed, input logic ask, input logic ask_odd, input logic land, input logic land_odd);
+    int flight;
+    flight = (ask ? (ask_odd ? 1 : 2) : 0) + (land ? (land_odd ? 1 : 2) : 0);
+    if (from_macro !== (fetch != write)) begin
+      fail($sformatf("%s: from_macro %b with fetch %0d and write %0d", name, from_macro, fetch, write));
+    end
+    if (int'(stage_count) != int'(9'(tail - write)) || stage_count > 4'd8) begin
+      fail($sformatf("%s: stage_count %0d with tail %0d and write %0d", name, stage_count, tail, write));
+    end
+    if (int'(committed) != int'(hold_count) + flight || committed > 3'd5) begin
+      fail($sformatf("%s: committed %0d with %0d held and %0d in flight", name, committed, hold_count, flight));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      check_books("P queue", u_hdrq_p.tail, u_hdrq_p.write, u_hdrq_p.fetch, u_hdrq_p.stage_count, u_hdrq_p.from_macro, u_hdrq_p.hold_count, u_hdrq_p.committed, u_hdrq_p.ask, u_hdrq_p.ask_odd, u_hdrq_p.land, u_hdrq_p.land_odd);
+      check_books("NP queue", u_hdrq_np.tail, u_hdrq_np.write, u_hdrq_np.fetch, u_hdrq_np.stage_count, u_hdrq_np.from_macro, u_hdrq_np.hold_count, u_hdrq_np.committed, u_hdrq_np.ask, u_hdrq_np.ask_odd, u_hdrq_np.land, u_hdrq_np.land_odd);
+      check_books("Cpl queue", u_hdrq_cpl.tail, u_hdrq_cpl.write, u_hdrq_cpl.fetch, u_hdrq_cpl.stage_count, u_hdrq_cpl.from_macro, u_hdrq_cpl.hold_count, u_hdrq_cpl.committed, u_hdrq_cpl.ask, u_hdrq_cpl.ask_odd, u_hdrq_cpl.land, u_hdrq_cpl.land_odd);
     end
   end
 
@@ -680,6 +733,27 @@ module queue_tb;
     expect_left(s[3], 0, "RO Cpl behind a Cpl that waits");
     set_ready(1, 1, 1);
     drain(100);
+
+    // A run that opens as the first one while the last P ahead of it
+    // leaves must pass the window test at once, and not while a P is still
+    // queued.
+    $display("open run: NP and Cpl one cycle behind 1 to 3 P entries, every ready high");
+    for (int c = NP; c <= CPL; c++) begin
+      for (int ahead = 1; ahead <= 3; ahead++) begin
+        set_ready(1, 1, 1);
+        idle_for(6);
+        for (int i = 0; i < ahead; i++) begin
+          add(P, 16'h0001, 0, 0, 0, s[i]);
+        end
+        tick();
+        add(c, 16'h0001, 0, 0, 0, seq);
+        drain(100);
+        $display("open run: class %0d behind %0d P left %0d cycles after the last P", c, ahead, tlps[seq].left - tlps[s[ahead-1]].left);
+        if (tlps[seq].left != tlps[s[ahead-1]].left + 1) begin
+          fail("TLP did not follow the last P ahead of it back to back");
+        end
+      end
+    end
 
     // barriers older than 256 P issues
     $display("stale barrier: four NP wait while over 1000 P entries pass");
