@@ -27,7 +27,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
 functional:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/functional
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/functional
 
 # Reference model and protocol models
 reference:
@@ -49,7 +49,7 @@ RXTL_CI_WORK = build/rxtl-ci
 ci:
 	$(MAKE) --no-print-directory -j2 ci-functional ci-layout
 
-ci-functional: reference bench
+ci-functional: reference functional gate-tests-bad figures-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory gplace RXTL_WORK=$(RXTL_CI_WORK) RXTL_CONFIG=flow/config_ci.mk

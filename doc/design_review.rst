@@ -150,3 +150,14 @@ checks in scripts/.
      - Every entry stores the write pointer's lap bit, which must match the
        read pointer's on every read. A mismatch is an overflow.
      - ``lanes``: a lane launched beyond the allowed phase
+   * - 16
+     - A beat can end a TLP carried in from earlier beats and four TLPs that
+       start in it, for example after 1-dword malformed TLPs. With four
+       result slots the fifth lost its result, its payload commit and its
+       credits.
+     - serious
+     - Each of the five pieces of a beat has its own decoder. The result
+       output packs five results into four slots in order, and holds a fifth
+       for one cycle. A beat with five ends carries nothing out, so one held
+       entry is enough.
+     - ``resets`` at the planted beat, tb/unit/front_tb.sv ``+only=five``

@@ -63,6 +63,15 @@ shrinks the first run and retires it when it is empty. The design stores
 the queue index of the last entry of a run instead of its size, which gives
 the same retire test.
 
+The design now registers arrivals once in the arbiter before they reach the
+queues and the runs, and it tests a run that opens as the first run in the
+same cycle by a closed form (the P count is 0, or 1 with a P pop, and no P
+arrives ahead of it), so a head can be picked on the edge after its run
+opens. ``pick.m`` has not been updated or rerun for these two changes. The
+order of pick, check and pop within a cycle, the satisfied pointers and the
+retire rule are unchanged. The queue unit bench (tb/unit/queue_tb.sv) and
+the ``ordering`` bench run cover them in simulation only.
+
 Eligibility is as in the design. P needs a valid entry and ``ready_p``. NP
 needs ``ready_np`` and a satisfied first run, or IDO with a hash count of 0.
 Cpl also accepts RO.

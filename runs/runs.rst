@@ -53,3 +53,12 @@ macros' typical-only views are estimates.
      - 
      - core 246.83 x 345.60 at 52.99%
      - r04_floorplan_check.rst
+   * - r05
+     - clock tree, global route started
+     - -789.14 placed, -1,006.31 after the tree
+     - -2,793 placed
+     - -4.44 after hold repair (flow, both corners)
+     - not finished
+     - 
+     - 47,931 at 56% placed
+     - r05_first_clock_tree.rst
