@@ -62,3 +62,12 @@ macros' typical-only views are estimates.
      - 
      - 47,931 at 56% placed
      - r05_first_clock_tree.rst
+   * - r06
+     - global placement (CI)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r06_ci_layout.rst
