@@ -71,3 +71,12 @@ macros' typical-only views are estimates.
      - 
      - 
      - r06_ci_layout.rst
+   * - r07
+     - detailed placement
+     - -667.40
+     - -2,579
+     - 
+     - 
+     - 
+     - 48,132 at 56%
+     - r07_payload_registers.rst
