@@ -135,6 +135,27 @@ The lane trees, at about 260 ps, were not broken down by stage. ``cr_ready`` lea
 register clocked 526 ps after the edge through five buffers, so it needs a
 register by its pin.
 
-Not done here: setup repair after the tree, and the global route had not
-finished when this record was written (``GRT-0101`` extra iterations to
-remove overflow were still running after 20 minutes).
+Global route
+------------
+
+The global route ran all 30 extra iterations (2 hours 59 minutes) and
+stopped with overflow, so detailed routing was not started::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             1781781        634866           35.63%             3 /  0 / 1060
+   M6             1434983        312037           21.74%             3 /  1 / 5831
+   M7             1285228         21742            1.69%             1 /  8 / 1290
+   Total         10429379       3983782           38.20%            10 / 21 / 8790
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Usage is 38% over the block, but the 7,003 congested tiles of
+congestion.rpt lie almost all in x 150 to 230 um and y 200 to 350 um, over
+and between the six header macros. Each fakeram7_64x256 has its 256 write
+and 256 read data pins on one 46.8 um edge, and the floorplan faces the two
+macros of each class across a 14 um channel, so about a thousand pins meet
+in each channel and their nets must climb over the macros on M5 to M7. The
+header column needs its pin edges facing the logic on the west, or wider
+channels, before the next route.
+
+Not done here: setup repair after the tree, detailed routing and
+everything after it.

@@ -54,11 +54,11 @@ macros' typical-only views are estimates.
      - core 246.83 x 345.60 at 52.99%
      - r04_floorplan_check.rst
    * - r05
-     - clock tree, global route started
+     - global route (failed)
      - -789.14 placed, -1,006.31 after the tree
      - -2,793 placed
      - -4.44 after hold repair (flow, both corners)
-     - not finished
+     - 8,790 (GRT-0116)
      - 
      - 47,931 at 56% placed
      - r05_first_clock_tree.rst
@@ -80,3 +80,12 @@ macros' typical-only views are estimates.
      - 
      - 48,132 at 56%
      - r07_payload_registers.rst
+   * - r08
+     - detailed placement
+     - -437.87
+     - -1,588
+     - 
+     - 
+     - 
+     - 49,761 at 56%
+     - r08_pick_from_flops.rst
