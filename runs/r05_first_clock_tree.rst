@@ -1,5 +1,5 @@
 Run r05: placement with the ICG netlist, first clock tree and global route
-=========================================================================
+==========================================================================
 
 The netlist of commit 28e30ed (clock gates mapped to ``ICGx1_ASAP7_75t_R``,
 RTL otherwise as in r01) went through ``make place`` on 8 threads, and then

@@ -1,5 +1,5 @@
 Run r07: registered payload macro inputs (timing attempt 1)
-==========================================================
+===========================================================
 
 Commit dbd46a7 registers every payload macro input next to the pins, cuts
 the payload store's write queue to one slot per class and macro, and gives
