@@ -235,6 +235,7 @@ module rxtl_tb;
     bit         last;
     bit [1:0]   dwend;
     int         cls;
+    tlp_c       owner;
   } quad_t;
 
   quad_t  pq[$];
@@ -244,6 +245,7 @@ module rxtl_tb;
   // ordering groups of NP and Cpl
   localparam int GROUP_LIMIT = 16;
   tlp_group youngest[3];
+  tlp_group youngest_run[3];
   int       live_groups[3];
   int       last_p_seq = -1;
 
@@ -306,34 +308,50 @@ module rxtl_tb;
     end
   endfunction
 
-  // A group counts as queued here from the time its TLPs are sent, so the
-  // bench sees at least as many groups as the block and merges no later.
+  // A run is a stretch of TLPs with no P between them. Runs are counted
+  // from the time they are sent until their last header is seen, so
+  // live_groups never falls below the group count in the block. Whenever
+  // that count may have reached 16, a new run also joins the youngest
+  // barrier group and raises its barrier, as a merge in the block would.
+  // Every TLP then waits for the latest barrier that the block may use.
   function automatic void join_group(tlp_c t);
     tlp_group g = youngest[t.cls];
-    bit       live = (g != null) && (g.members > 0);
-    if (live && last_p_seq < g.last_seq) begin
+    tlp_group r = youngest_run[t.cls];
+    if (r != null && r.members > 0 && last_p_seq < r.last_seq) begin
+      r.members++;
+      r.last_seq = int'(t.seq);
       g.members++;
       g.last_seq = int'(t.seq);
-    end else if (live && live_groups[t.cls] >= GROUP_LIMIT) begin
-      g.members++;
-      g.last_seq = int'(t.seq);
-      g.barrier = int'(t.seq);
     end else begin
-      g = new();
-      g.members = 1;
-      g.last_seq = int'(t.seq);
-      g.barrier = int'(t.seq);
+      r = new();
+      r.members = 1;
+      r.last_seq = int'(t.seq);
+      r.barrier = int'(t.seq);
+      youngest_run[t.cls] = r;
+      if (g != null && g.members > 0 && live_groups[t.cls] >= GROUP_LIMIT) begin
+        g.members++;
+        g.last_seq = int'(t.seq);
+        g.barrier = int'(t.seq);
+      end else begin
+        g = new();
+        g.members = 1;
+        g.last_seq = int'(t.seq);
+        g.barrier = int'(t.seq);
+        youngest[t.cls] = g;
+      end
       live_groups[t.cls]++;
-      youngest[t.cls] = g;
     end
     t.grp = g;
+    t.run = r;
   endfunction
 
   function automatic void leave_group(tlp_c t);
     if (t.grp == null) return;
     t.grp.members--;
-    if (t.grp.members == 0) live_groups[t.cls]--;
+    t.run.members--;
+    if (t.run.members == 0) live_groups[t.cls]--;
     t.grp = null;
+    t.run = null;
   endfunction
 
   function automatic void forget_pending();
@@ -498,6 +516,7 @@ module rxtl_tb;
         e.last  = (q == nq - 1);
         e.dwend = e.last ? 2'((t.payload.size() - 1) % 4) : 2'd0;
         e.cls   = c;
+        e.owner = t;
         pq.push_back(e);
       end
       ahead_unstarted++;
@@ -523,10 +542,10 @@ module rxtl_tb;
       begin
         quad_t x = pq.pop_front();
         if (d != x.data)
-          fail($sformatf("payload quad %0d is %032h, expected %032h", q, d, x.data));
+          fail($sformatf("payload quad %0d is %032h, expected %032h of %s", q, d, x.data, x.owner.describe()));
         if (s != x.first || e != x.last || de != x.dwend)
-          fail($sformatf("quad %0d flags start %0d end %0d dwend %0d, expected %0d %0d %0d",
-                         q, s, e, de, x.first, x.last, x.dwend));
+          fail($sformatf("quad %0d flags start %0d end %0d dwend %0d, expected %0d %0d %0d of %s",
+                         q, s, e, de, x.first, x.last, x.dwend, x.owner.describe()));
         freed_q[x.cls]++;
         if (x.first) ahead_unstarted--;
         if (x.last) ahead_incomplete--;
@@ -1391,12 +1410,14 @@ module rxtl_tb;
     t.finish(verdict);
   endfunction
 
-  // data credits that the NP region can never give are left out
+  // Leave out TLPs that need more data credits than an idle region is sure
+  // to offer. Up to three freed quads can wait below one counter step, so an
+  // idle region may show only its size less three.
   function automatic bit sendable(tlp_c t);
     int c;
     if (t.dw.size() == 0) return 1;
     c = class_of(t.dw[0]);
-    return data_credits_of(t.dw[0]) <= region_loaded[c] && data_credits_of(t.dw[0]) <= 2048;
+    return data_credits_of(t.dw[0]) <= region_loaded[c] - 3;
   endfunction
 
   function automatic void inject_random_error(tlp_c t);
@@ -1624,6 +1645,11 @@ module rxtl_tb;
     check_credits_returned();
     clear_errors();
 
+    five_ends();
+    check_errors("five ends in one beat");
+    check_credits_returned();
+    clear_errors();
+
     // mixed with good traffic at line rate
     link_gap_policy = 0;
     gen_err_pct = 25;
@@ -1656,12 +1682,49 @@ module rxtl_tb;
     note({name, ": checked"});
   endtask
 
+  // Five TLPs end in one beat: one carried in from the beat before, three
+  // malformed 1-dword TLPs and one whole 3-dword TLP. With two gaps after
+  // each TLP, a 17-dword TLP sent alone ends in dword 0 of the second beat.
+  // The 1-dword TLPs declare payload, so their data credits come back from
+  // every result slot.
+  task automatic five_ends();
+    bit [31:0] heads[3] = '{32'h4000_0000, 32'h4400_0000, 32'h4A00_0000};
+    link_gap_policy = 2;
+    for (int rep = 0; rep < 6; rep++) begin
+      tlp_c ends[$];
+      ends.push_back(make_tlp(rep % 2 ? K_CPLD : K_MWR3, 14, 0));
+      for (int i = 0; i < 3; i++) begin
+        bit [31:0] dws[$];
+        dws.push_back(heads[(rep + i) % 3] | (rnd32() & 32'h00FF_3C00) | 32'(rnd(1, 12)));
+        ends.push_back(make_raw(dws, ERR_MALF));
+      end
+      ends.push_back(make_tlp(rep % 3 == 0 ? K_MRD3 : rep % 3 == 1 ? K_CPL : K_CFGRD0, -1, 0));
+      foreach (ends[i]) send(ends[i]);
+      wait_sent();
+      foreach (ends[i])
+        if (ends[i].last_beat != ends[0].last_beat)
+          fail($sformatf("five ends set-up: TLP %0d ended in beat %0d, not %0d", i, ends[i].last_beat, ends[0].last_beat));
+      drain();
+      if (ends[0].state != ST_LEFT) fail($sformatf("five ends: %s carried into the beat never left", ends[0].describe()));
+      if (ends[4].state != ST_LEFT) fail($sformatf("five ends: %s, the fifth end, never left", ends[4].describe()));
+    end
+    link_gap_policy = 0;
+    note("five TLP ends in one beat checked");
+  endtask
+
   // ------------------------------------------------------------------
 
   task automatic hold_check(int c, real ns);
     int count_before;
     ready_mode[c] = 0;
-    settle(4);
+
+    // Start counting once ready has been sampled low at four edges in a row.
+    // A header seen at the fourth of them is still within the three allowed
+    // cycles, and the monitor counts it at that edge, so look 0.2 ns later.
+    do begin
+      @(posedge core_clk);
+      #0.2;
+    end while (ready_hist[c][3:0] != 4'b0000);
     count_before = left_count[c];
     #(ns);
     if (left_count[c] != count_before) fail($sformatf("class %0d headers left while its ready was low", c));

@@ -144,7 +144,7 @@ package rxtl_tb_pkg;
     return k inside {K_MWR3, K_MWR4, K_IOWR, K_CFGWR0, K_CFGWR1, K_MSGD, K_CPLD};
   endfunction
 
-  // NP or Cpl TLPs that arrived with no P between them
+  // a run or a barrier group of NP or Cpl TLPs
   class tlp_group;
     int barrier;
     int members;
@@ -154,6 +154,7 @@ package rxtl_tb_pkg;
   class tlp_c;
     int unsigned seq;
     tlp_group    grp;
+    tlp_group    run;
     kind_e       kind = K_COUNT;
     bit [31:0]   dw[$];
     bit          bad_par[$];
