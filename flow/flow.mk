@@ -19,7 +19,10 @@ RXTL_RTL ?= $(if $(wildcard design.json),$(shell $(PYTHON_EXE) -c 'import json; 
 RXTL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
   BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
-RXTL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make runs alone. Its synthesis rule names two targets for one
+# recipe, and under a parallel make (make ci runs two sides at once) it ran
+# synthesis twice, the second over the first's results.
+RXTL_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(RXTL_CONFIG) WORK_HOME=$(RXTL_WORK) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(RXTL_RTL)' DONT_USE_CELLS='$(RXTL_DONT_USE)'
 
