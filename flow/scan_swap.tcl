@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
 puts "scan swap: [expr {[llength $swaps] / 2}] flops to swap, $kept synchronizer first stages kept"
 
 # Replace each flop by its scan twin
+# The scan enables are gathered on a net of their own and merged into scan_en
+# at the end, because each connection made straight to scan_en takes time in
+# proportion to its fanout.
+set enables [odb::dbNet_create $block rxtl_scan_swap_se]
 foreach {inst master} $swaps {
   set name [$inst getName]
   set pins {}
@@ -35,6 +39,7 @@ foreach {inst master} $swaps {
   foreach {pin net} $pins {
     [$twin findITerm $pin] connect $net
   }
-  [$twin findITerm SE] connect $scan_en
+  [$twin findITerm SE] connect $enables
 }
+$scan_en mergeNet $enables
 puts "scan swap: done"
