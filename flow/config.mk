@@ -54,6 +54,7 @@ export PRE_FLOORPLAN_TCL   = $(RXTL_FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(RXTL_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RXTL_FLOW_DIR)/macros.tcl
 export RXTL_CHANNEL        = 14.0
+export RXTL_HEADER_GAP     = 20.0
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(RXTL_FLOW_DIR)/pdn.tcl

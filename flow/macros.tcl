@@ -54,21 +54,33 @@ foreach slice {0 1 2 3} {
   set x [expr {$x + [place_pair $payload($slice,0) $payload($slice,1) $x $core_ly $channel]}]
 }
 
-# Header column along the east side
-# P sits at the north edge, then NP and Cpl below it. The column is lowered
-# onto the M4 pitch, which keeps the SRAM pins on track.
+# Header macros in two staggered columns
+# Every header macro is in R0, so its pins face west onto open core. Pairs
+# facing each other across one channel left about 1,000 pins to each channel
+# and overflowed global routing on M6 over the macros (r05). The east column
+# (P0, P1, NP0 from the north) stands off the east strip, the west column
+# (NP1, Cpl0, Cpl1) stands one gap further west and one channel above the
+# payload row, so that no header pin edge faces another macro closer than a
+# gap.
 lassign [macro_size $header(p,0)] header_width header_height
+set gap $::env(RXTL_HEADER_GAP)
 set m4_pitch 0.048
-set x [expr {$core_ux - $east_strip - 2 * $header_width - $channel}]
+set x [expr {$core_ux - $east_strip - $header_width}]
 set y [expr {floor(($core_uy - $header_height) / $m4_pitch) * $m4_pitch}]
-foreach queue {p np cpl} {
-  place_pair $header($queue,0) $header($queue,1) $x $y $channel
+foreach key {p,0 p,1 np,0} {
+  place_macro -macro_name [$header($key) getName] -location [list $x $y] -orientation R0 -exact
   set y [expr {$y - $header_height}]
+}
+set x [expr {$x - $gap - $header_width}]
+set y [expr {ceil(($core_ly + $payload_height + $channel) / $m4_pitch) * $m4_pitch}]
+foreach key {cpl,1 cpl,0 np,1} {
+  place_macro -macro_name [$header($key) getName] -location [list $x $y] -orientation R0 -exact
+  set y [expr {$y + $header_height}]
 }
 
 # Fix the SRAMs
 foreach {key inst} [concat [array get payload] [array get header]] {
   $inst setPlacementStatus FIRM
 }
-puts [format "macros: payload row %.2f x %.2f um, header column %.2f x %.2f um" \
-  $row_width $payload_height [expr {2 * $header_width + $channel}] [expr {3 * $header_height}]]
+puts [format "macros: payload row %.2f x %.2f um, header columns %.2f um wide, west column %.2f to %.2f um" \
+  $row_width $payload_height [expr {2 * $header_width + $gap}] [expr {$y - 3 * $header_height}] $y]

@@ -347,17 +347,20 @@ def check_macros(block, config, report):
 
     # Orientation and pin sides
     wrong = []
-    for (group, bank), inst in list(payload.items()) + list(header.items()):
-        want = "MY" if bank == 0 else "R0"
+    planned = [(inst, "MY" if bank == 0 else "R0") for (slice_, bank), inst in payload.items()]
+    planned += [(inst, "R0") for inst in header.values()]
+    for inst, want in planned:
         sides = macro_pin_side(block, inst)
         face = {"MY": {"east"}, "R0": {"west"}}[want]
         if inst.getOrient() != want or sides != face:
             wrong.append(f"{inst.getName()} {inst.getOrient()} pins {sorted(sides)}")
-    report.item("orientation", not wrong, f"bank 0 MY with pins east, bank 1 R0 with pins west; {len(wrong)} wrong {wrong[:2]}")
+    report.item("orientation", not wrong,
+                f"payload bank 0 MY with pins east, payload bank 1 and every header macro R0 with pins west; "
+                f"{len(wrong)} wrong {wrong[:2]}")
 
-    # Face-to-face channels
+    # Face-to-face payload channels
     narrow = []
-    for pairs in (payload, header):
+    for pairs in (payload,):
         for key in {k[0] for k in pairs}:
             left, right = box(block, pairs[(key, 0)].getBBox()), box(block, pairs[(key, 1)].getBBox())
             gap = right[0] - left[2]
@@ -388,12 +391,29 @@ def check_macros(block, config, report):
     # Payload row on the south edge, header column on the east side
     south = [name for name, b in boxes if name.startswith("u_payload") and abs(b[1] - core[1]) > 1e-3]
     report.item("payload row", not south, f"flush with the south edge; {len(south)} off {south[:2]}")
-    column = {queue: box(block, header[(queue, 0)].getBBox()) for queue in ("p", "np", "cpl")}
-    stacked = column["p"][1] >= column["np"][3] - 1e-3 and column["np"][1] >= column["cpl"][3] - 1e-3
-    above = min(b[1] for b in column.values()) >= max(box(block, i.getBBox())[3] for i in payload.values()) - 1e-3
+    gap = float(config["RXTL_HEADER_GAP"])
+    east = [box(block, header[key].getBBox()) for key in (("p", 0), ("p", 1), ("np", 0))]
+    west = [box(block, header[key].getBBox()) for key in (("np", 1), ("cpl", 0), ("cpl", 1))]
+    stacked = all(abs(a[1] - b[3]) < 1e-3 and abs(a[0] - b[0]) < 1e-3 for column in (east, west)
+                  for a, b in zip(column, column[1:]))
+    above = min(b[1] for b in east + west) >= max(box(block, i.getBBox())[3] for i in payload.values()) - 1e-3
     strip = core[2] - max(box(block, i.getBBox())[2] for i in header.values())
-    report.item("header column", stacked and above and strip >= 17.0,
-                f"P over NP over Cpl {stacked}, above the payload row {above}, east strip {strip:.2f} um")
+    report.item("header columns", stacked and above and strip >= 17.0,
+                f"P0, P1, NP0 and NP1, Cpl0, Cpl1 stacked {stacked}, above the payload row {above}, "
+                f"east strip {strip:.2f} um")
+
+    # Open core west of each header pin edge
+    blocked = []
+    for key, inst in header.items():
+        pins = box(block, inst.getBBox())
+        for name, other in boxes:
+            if name == inst.getName():
+                continue
+            rows = min(pins[3], other[3]) - max(pins[1], other[1])
+            if rows > 1e-3 and other[2] <= pins[0] + 1e-3 and pins[0] - other[2] < gap - 1e-3:
+                blocked.append(f"{inst.getName()} faces {name} at {pins[0] - other[2]:.2f} um")
+    report.item("header pin edges", not blocked,
+                f"no macro within {gap} um west of a header pin edge; {len(blocked)} blocked {blocked[:2]}")
 
 
 def pin_centre(block, bterm):
@@ -564,7 +584,7 @@ def inner(args):
     except OSError as error:
         print(f"check_floorplan: FAIL, cannot read {args.config}: {error}")
         return 2
-    missing = [key for key in ("RXTL_UTILIZATION", "RXTL_ASPECT", "RXTL_CHANNEL", "RXTL_SCAN_CHAINS",
+    missing = [key for key in ("RXTL_UTILIZATION", "RXTL_ASPECT", "RXTL_CHANNEL", "RXTL_HEADER_GAP", "RXTL_SCAN_CHAINS",
                                "RXTL_CORE_CHAINS", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER") if key not in config]
     if missing:
         print(f"check_floorplan: FAIL, {args.config} does not set {missing}")
