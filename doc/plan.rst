@@ -243,8 +243,13 @@ area after the scan swap plus the macro area, over 0.53.
      - 55,990, about 200 x 280 um
 
 All macro pins are on one vertical edge, on M4, so macros are placed only in
-R0, MX, MY or R180 and are paired face to face across one shared channel of
-at least 14 um. A narrower channel would get no well taps.
+R0, MX, MY or R180. The payload macros are paired face to face across one
+shared channel of at least 14 um. A narrower channel would get no well taps.
+The header macros are not paired. Each has 520 signal pins on its 46.8 um
+edge, and a face-to-face pair sends about 1,040 wires across the western
+macro on M6, which has about 730 tracks over that height. The first global
+route (r05) overflowed there, so every header macro faces west onto open core
+with no other macro within 20 um (``RXTL_HEADER_GAP``).
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +261,13 @@ at least 14 um. A narrower channel would get no well taps.
        the left, bank 1 in R0 on the right), 4 x (2 x 16.72 + 14) = 189.8 um
        wide and 84 um tall. Each slice's write queue and read register sit in
        its channel.
-   * - header column
-     - three face-to-face pairs (P, NP, Cpl from the north) on the east side
-       above the payload row, 2 x 33.25 + 14 = 80.5 um wide and
-       3 x 46.8 = 140.4 um tall
+   * - header columns
+     - all six in R0. The east column (P bank 0, P bank 1 and NP bank 0 from
+       the north edge down) stands against the east strip, 140.4 um tall. The
+       west column (NP bank 1, Cpl bank 0 and Cpl bank 1 from the top down)
+       stands 20 um further west and starts 14 um above the payload row. The
+       two columns overlap by about 33 um in height, where the east column's
+       pins face the 20 um gap.
    * - east strip
      - about 18 um wide above the payload row, output registers and the
        ``fab_`` pins
@@ -268,7 +276,7 @@ at least 14 um. A narrower channel would get no well taps.
        48 um, lane 0 at the north. Capture flops within a few um of their
        pins, FIFOs next to them. ``cr_`` pins on the west edge below lane 3.
    * - datapath
-     - between the lane strip and the header column: beat merge, aligner,
+     - between the lane strip and the header columns: beat merge, aligner,
        decoders and ECRC, running east
    * - north edge
      - AHB pins, ``hclk`` and ``hresetn`` in the west half with the register
