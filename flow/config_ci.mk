@@ -2,10 +2,15 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Synthesis
+# The area script maps in a fraction of the speed script's time. The netlist
+# serves the constraint, supply, macro and scan checks; timing is judged on
+# the full flow only.
+export ABC_AREA = 1
+
 # Placement
 # Wirelength-driven global placement is several times faster than the
-# timing-driven run and serves the constraint, supply, macro and scan
-# checks. Timing is judged on the full flow only.
+# timing-driven run and serves the same checks.
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
