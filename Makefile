@@ -8,7 +8,7 @@ JOBS       ?= 8
 
 include flow/flow.mk
 
-.PHONY: all lint bench mutants coverage functional reference model ci ci-functional ci-layout early scan-shift four-state gate-tests-bad figures figures-bad signoff views clean
+.PHONY: all lint bench mutants coverage functional reference model ci ci-functional ci-layout ci-gplace ci-check ci-early early scan-shift four-state gate-tests-bad figures figures-bad signoff views clean
 
 all: place
 
@@ -47,15 +47,22 @@ early: place
 RXTL_CI_WORK = build/rxtl-ci
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-functional ci-layout
+	$(MAKE) --no-print-directory -j4 ci-functional ci-layout
 
 ci-functional: reference functional gate-tests-bad figures-bad
 
-ci-layout:
+ci-layout: ci-check ci-early
+
+ci-gplace:
 	$(MAKE) --no-print-directory gplace RXTL_WORK=$(RXTL_CI_WORK) RXTL_CONFIG=flow/config_ci.mk
+
+ci-check: ci-gplace
 	$(PYTHON_EXE) scripts/check_floorplan.py --results $(RXTL_CI_WORK)/results/asap7/rxtl/base \
 	  --config flow/config.mk --placed 3_3_place_gp.odb
-	$(SIGNOFF) run $(CONFIG) --early $(RXTL_CI_WORK)/results/asap7/rxtl/base/3_3_place_gp.odb --out build/signoff/early-ci
+
+ci-early: ci-gplace
+	$(SIGNOFF) run $(CONFIG) --early $(RXTL_CI_WORK)/results/asap7/rxtl/base/3_3_place_gp.odb -j 4 \
+	  --out build/signoff/early-ci
 
 # Gate-level scan shift and four-state reset on the final database
 scan-shift: final
