@@ -86,8 +86,17 @@ figures-bad:
 	$(PYTHON_EXE) scripts/vt_mix.py --netlist tests/cases/vt_mix_edge.v
 
 # Full sign-off from a clean checkout
+# The sign-off command judges the final database, then the own scripts run
+# on it: scan shift, four-state reset, and the clock tree, lane capture,
+# credit bus and Vt figures. Every part runs even after a failure, and the
+# target fails if any part did.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(PYTHON_EXE) scripts/scan_shift.py $(RXTL_RESULTS)/6_final.odb --work build/scan_shift || status=1; \
+	$(PYTHON_EXE) scripts/four_state.py $(RXTL_RESULTS)/6_final.odb --work build/four_state || status=1; \
+	$(PYTHON_EXE) scripts/figures.py --odb $(RXTL_RESULTS)/6_final.odb --out build/figures || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/rxtl build/rxtl-ci build/signoff
