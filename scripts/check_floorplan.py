@@ -14,7 +14,7 @@ ASYNC_PORTS = ("core_rst_n", "hresetn", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "
 LANE_TREES = ("rx_fclk0", "rx_fclk1", "rx_fclk2", "rx_fclk3")
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 UTILIZATION_TOLERANCE = 1.0
-INJECTIONS = ("macro-orientation", "channel", "pin-side", "lane-order", "chain-cross", "top-layer")
+INJECTIONS = ("macro-orientation", "channel", "header-gap", "pin-side", "lane-order", "chain-cross", "top-layer")
 
 
 def parse_args():
@@ -257,6 +257,11 @@ def inject(kind, block, config):
         inst.setPlacementStatus("PLACED")
         x, y = inst.getLocation()
         inst.setLocation(x - 5 * block.getDbUnitsPerMicron(), y)
+    elif kind == "header-gap":
+        inst = block.findInst("u_hdrq_np.u_bank1.u_macro")
+        inst.setPlacementStatus("PLACED")
+        x, y = inst.getLocation()
+        inst.setLocation(x + 5 * block.getDbUnitsPerMicron(), y)
     elif kind == "pin-side":
         bterm = block.findBTerm("fab_hdr[5]")
         die = block.getDieArea()
