@@ -58,6 +58,8 @@ module rxtl_fab_out #(
   logic [8:0]            assigned_q;
   logic [4:0]            ahead_q;
   logic                  room_q;
+  logic                  spare_q;
+  logic                  issue_payload;
 
   // read pointers per class
   logic [2:0][10:0]      base_q;
@@ -387,8 +389,10 @@ module rxtl_fab_out #(
   end
 
   // data order FIFO
+  assign issue_payload = issue_valid & (issue_quads != 9'd0);
+
   always_ff @(posedge clk) begin
-    if (issue_valid & (issue_quads != 9'd0)) begin
+    if (issue_payload) begin
       order_class_q[order_write_q[3:0]] <= issue_class;
       order_quads_q[order_write_q[3:0]] <= issue_quads;
       order_dwend_q[order_write_q[3:0]] <= issue_hdr[97:96] - 2'd1;
@@ -397,7 +401,7 @@ module rxtl_fab_out #(
 
   always_ff @(posedge clk) begin
     logic [4:0] ahead_n;
-    ahead_n = ahead_q + 5'(issue_valid & (issue_quads != 9'd0));
+    ahead_n = ahead_q + 5'(issue_payload);
     if (emit) begin
       for (int l = 0; l < 4; l++) begin
         ahead_n = ahead_n - 5'(head_valid[l] & pos_last_q[4 * head_q + l]);
@@ -409,12 +413,14 @@ module rxtl_fab_out #(
       assigned_q <= '0;
       ahead_q <= '0;
       room_q <= 1'b0;
+      spare_q <= 1'b0;
     end else begin
-      order_write_q <= order_write_q + 5'(issue_valid & (issue_quads != 9'd0));
+      order_write_q <= order_write_q + 5'(issue_payload);
       order_assign_q <= order_assign_q + 5'(entries_done);
       assigned_q <= assigned_n;
       ahead_q <= ahead_n;
       room_q <= ahead_n < 5'd16;
+      spare_q <= ahead_n < 5'd15;
     end
   end
 
@@ -576,7 +582,9 @@ module rxtl_fab_out #(
 
   // outputs
   always_comb begin
-    issue_room = room_q;
+    // A TLP with payload in issue is not yet in ahead_q, so it takes the last place of the order FIFO.
+    // Without this term a grant in the next cycle makes 17.
+    issue_room = room_q & (spare_q | ~issue_payload);
     fab_hdr_valid = hdr_valid_q;
     fab_hdr = hdr_q;
     fab_hdr_type = hdr_type_q;
