@@ -12,17 +12,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-# M6 and M8 both run east-west, so every M6 strap has an M8 strap of its own
-# net right above it, joined by stacked vias along its length. Unjoined M6
-# straps would be left as channels that pdngen refuses.
+# M7 straps join M6 to M8 only where they cross. Joining the parallel M6
+# and M8 straps along their whole length put a V6 and V7 stack every 78 nm
+# on every M6 strap, which cut every M7 track each 5.4 um and left M7 unused
+# by signals (r09: 0.25% usage, 69 of 98 global route overflows).
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.656
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The stock via arrays break the deck's cut spacing from V6 up.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
