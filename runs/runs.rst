@@ -89,3 +89,30 @@ macros' typical-only views are estimates.
      - 
      - 49,761 at 56%
      - r08_pick_from_flops.rst
+   * - r09
+     - global route (failed)
+     - -1,965.31 placed (not timing-driven)
+     - -6,220 placed
+     - 
+     - 98 (GRT-0116), 69 of them on M7
+     - 
+     - 51,587 at 58% placed
+     - r09_staggered_headers.rst
+   * - r10
+     - global route
+     - -2,352.44 (flow, no setup repair)
+     - -7,732
+     - -47.47 (flow)
+     - 0
+     - 
+     - 53,947 with macros
+     - r10_m7_straps.rst
+   * - r11
+     - CI on a clean clone (pass, 38:53)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11_ci_time.rst
