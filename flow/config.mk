@@ -76,6 +76,10 @@ export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN        = 15
 export SETUP_SLACK_MARGIN       = 0
 export RXTL_CTS_SETUP_REPAIR   ?= 1
+# Setup repair works on the worst 5% of the failing endpoints. With thousands
+# of endpoints failing by hundreds of ps, a full pass over all of them costs
+# hours and gains little that an RTL change does not.
+export TNS_END_PERCENT          = 5
 export RXTL_HOLD_BUFFER_PERCENT = 20
 export RXTL_HOLD_ARGS          ?=
 

@@ -116,3 +116,12 @@ macros' typical-only views are estimates.
      - 
      - 
      - r11_ci_time.rst
+   * - r12
+     - clock tree trials on the r05 placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r12_clock_tree_trials.rst
