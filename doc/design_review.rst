@@ -111,7 +111,9 @@ checks in scripts/.
      - serious
      - Headers and payloads leave on separate channels, one header per cycle,
        payloads in header order.
-     - ``mixes``: that group at line rate, ``credit_stall_cycles`` 0
+     - ``mixes``, mix d: that group without ECRC at two gap dwords per TLP.
+       Over 1,200 ns the east ports must stay within 40 TLPs of the link,
+       which fails when the east side is held to 80% of the need
    * - 12
      - P and Cpl writes of 17 payload dwords alternate with the P pointer at
        quad 0 and the Cpl pointer at quad 1026. Every east beat then needs two
@@ -121,7 +123,8 @@ checks in scripts/.
      - Each class reads ahead in its own region, eight consecutive quads
        from eight different macros, into a buffer of its own, and east beats
        are assembled from those buffers.
-     - ``mixes``: that alternation at line rate
+     - ``mixes``, mix e: the pointers are checked at quads 0 and 1026
+       before the alternation starts, with the same window check
    * - 13
      - A lane reset alone loses the credits of TLPs dropped before the link
        layer sees ``cr_ready`` low, and the link layer cannot tell a lane
@@ -131,8 +134,11 @@ checks in scripts/.
      - Every reset starts a restart: ``cr_ready`` stays low until the queues
        are empty, then every counter is set to its limit. The link layer
        clears its consumed counts whenever ``cr_ready`` falls.
-     - ``resets``: each lane reset alone with full queues, credits checked
-       after the restart
+     - ``resets``: lanes reset one at a time, lane 2 first, while reads
+       stream past held writes, until more than 256 reads are lost in
+       flight. All 256 NP header credits must then be usable, also after a
+       core reset. At every rise of ``cr_ready`` each counter is at its
+       limit and no payload is owed
    * - 14
      - A credit-limit write has no safe time to act: at once it can hand queued
        payload to another class, and waiting for a core reset clears the
@@ -140,16 +146,25 @@ checks in scripts/.
      - serious
      - The limits live in ``hclk`` registers that a core reset does not
        clear, and are loaded only at a restart, before ``cr_ready`` rises.
-     - ``regions``: limits written with traffic queued, applied by a reset
+     - ``regions``: limits and regions written while payload of every class
+       is queued. The counters must not move and the data leave unchanged.
+       The limit registers are read back after a core reset, and the new
+       limits are loaded before ``cr_ready`` rises, after a lane restart
+       and after a core restart
    * - 15
-     - With depth 5 and one lane 2 ns ahead of another, an entry is
+     - With depth 5 and one lane far enough ahead of another, an entry is
        overwritten before it is read while the synchronized write pointer
        still shows only three words, so no overflow is flagged and beats mix
-       words of different times with correct parity.
+       words of different times with correct parity. The case named 2 ns,
+       with a word waiting up to 3.84 ns. Here the core reads a word within
+       2.82 ns of the last lane's write, so the overwrite starts between 2.0
+       and 2.5 ns.
      - serious
      - Every entry stores the write pointer's lap bit, which must match the
        read pointer's on every read. A mismatch is an overflow.
-     - ``lanes``: a lane launched beyond the allowed phase
+     - ``lanes``: one lane held back 2.0, 2.5 and 3.0 ns behind lane 0. An
+       overflow must be counted exactly when a word was overwritten (2.5
+       and 3.0 ns), and never at 2.0 ns or at the allowed 1.0 ns
    * - 16
      - A beat can end a TLP carried in from earlier beats and four TLPs that
        start in it, for example after 1-dword malformed TLPs. With four

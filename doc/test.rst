@@ -1,5 +1,206 @@
+Tests
+=====
+
+The block is verified at two levels. The top-level testbench (tb/rxtl_tb.sv
+and tb/rxtl_tb_pkg.sv) drives the RTL through its ports only, and is written
+from :doc:`interface`. Two scripts then simulate the netlist that the flow
+builds. Unit benches in tb/unit/ are not described here.
+
+Top-level testbench
+-------------------
+
+The bench models the link layer on the four lanes, the fabric on the east
+ports and an AHB-Lite master. Every TLP that the link layer sends is kept on
+a scoreboard with the verdict that :doc:`interface` gives it, and every
+output is compared with it cycle by cycle. The twelve runs of design.json
+make up the sign-off::
+
+   signoff run signoff/rxtl.toml --only lock,design,bench
+
+Each run prints its progress and ends with ``BENCH PASS`` or with one
+``BENCH FAIL:`` line that gives the first mismatch, the time and the
+``core_clk`` edge. A watchdog stops a run after 60 us of simulated time
+(``+watchdog_ns``). The twelve runs together take 15.5 s in the sign-off.
+
+To run another seed, build the bench with Verilator as the sign-off does and
+give the run's plusargs, for example ``+test=ordering +seed=4``.
+``+trace`` prints every TLP sent and every header that leaves.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Stimulus
+   * - ``workload``
+     - mixed classes at line rate, ``FIGURE credit_stall_cycles``
+   * - ``latency``
+     - every TLP kind alone, ``FIGURE hdr_latency_cycles`` (bound 12)
+   * - ``mixes``
+     - seven fixed mixes at line rate (a to g), each measured over a window
+   * - ``errors``
+     - every drop class alone, in priority pairs, in shared beats, five TLP
+       ends in one beat, mixed with good traffic and behind a held fabric
+   * - ``ordering``
+     - each ready input held, relaxed and ID-based ordering, 16 groups,
+       backlogs, long completions with posted payloads behind them, read
+       conflicts between released queues
+   * - ``regions``
+     - unequal regions with wraps, aligned tails, macro collisions, limit
+       writes over queued payload, dense payloads, payload backlogs
+   * - ``resets``
+     - core, lane and ``hresetn`` resets alone and together, held lane
+       resets, a reset swept over a beat crossing, over register accesses
+       and over the limit fetch
+   * - ``lanes``
+     - lanes 1.0 ns apart at line rate, lanes held back by whole words, a
+       forced overflow, a lane reset at every FIFO pointer value
+   * - ``regs``
+     - register map, refusals, wait states, counter saturation
+   * - ``random``
+     - random traffic with errors, pauses and a lane reset (seed 1), and with
+       random ready inputs (seed 2)
+   * - ``refcases``
+     - the TLPs of tests/cases/ref_tlps.hex with the reference model's
+       verdicts
+
+Checks
+~~~~~~
+
+These checks run in every cycle of every run:
+
+* Headers leave in an order that rules 1 to 4 allow, with the expected class,
+  and never four or more cycles after their ready input was sampled low.
+* Rule 5: no three cycles in a row without a header while a queued TLP is
+  eligible and its ready input is high.
+* Payload quads, ``qstart``, ``qend`` and ``dwend`` match the payloads of the
+  headers already seen, in header order, and every output is zero when it is
+  not valid.
+* At most 16 headers are ahead of the payload stream. A header counts as
+  ahead from the cycle it appears until the last quad of its payload has
+  left.
+* The credit counters are sampled at random times in each ``rx_fclk``
+  period. Each must move by at most one code per cycle and must never have
+  returned more credits than have been freed.
+* When ``cr_ready`` rises, no payload quad is still owed and every counter
+  equals its loaded limit. A TLP sent before ``cr_ready`` fell must not leave
+  after it rises.
+
+The link-layer model clears its consumed credits whenever ``cr_ready``
+falls, even for a fall shorter than a link cycle, and sends only what the
+counters allow. Error counters, the error log and the returned credits are
+checked at the end of each part of a run.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The cases of :doc:`design_review` rows 11 to 15 are checked as follows. The
+results are for the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 50 28
+
+   * - Row
+     - Run
+     - Stimulus and check
+     - Result
+   * - 11
+     - ``mixes``, mix d
+     - one 128-dword write and seven reads, 3-dword headers, no ECRC, two gap
+       dwords per TLP (19.0 and 2.0 on average are checked), 11.16 core
+       cycles of link time per group. Over the 1200 ns window the east ports
+       must deliver what the link sent to within 40 TLPs and 320 quads, with
+       no credit stall.
+     - pass, backlog -3 TLPs
+   * - 12
+     - ``mixes``, mix e
+     - 17-dword posted writes and completions in turn, 22 link dwords each,
+       P pointer at quad 0 and Cpl pointer at quad 1026 (checked before the
+       mix starts), same window check
+     - pass, backlog 0 TLPs and 44 quads
+   * - 13
+     - ``resets``
+     - a lane reset at a time (lane 2 first) while IDO reads stream past held
+       writes, until the reads lost in flight exceed 256 (14 resets, 275
+       lost in the sign-off run). ``cr_ready`` must stay low while the writes are held. Then 256
+       reads must go out on the NP header credits and the 257th wait, after
+       the lane resets and again after a core reset.
+     - pass
+   * - 14
+     - ``regions``
+     - new header limits and regions written while payload of every class is
+       queued. The counters must not move and the payload must leave
+       unchanged. The limits are read back after a core reset, and load at
+       the next lane restart and core restart, checked as ``cr_ready`` rises.
+     - pass
+   * - 15
+     - ``lanes``
+     - one lane held back by one or two words: 2.0, 2.5 and 3.0 ns behind
+       lane 0 at line rate. A restart must come with ``ERR_OVERFLOW`` set,
+       and no restart with ``ERR_OVERFLOW`` at 0, and every TLP that leaves
+       must match. With the lanes 1.0 ns apart there must be no restart.
+     - pass. At 2.0 ns no word is overwritten and no restart occurs. At 2.5
+       and 3.0 ns the overflow is counted once and the block restarts.
+
+Note that a lane word is read by the third ``core_clk`` edge after the last
+write of its beat, at most 2.82 ns, so 2.0 ns of lane phase still leaves
+0.18 ns before a FIFO of depth 5 overwrites the entry. The bench can see an
+overwrite only through the data, so the 2.0 ns case shows that no beat
+leaves corrupted, not that the lap check works. The 2.5 and 3.0 ns cases and
+the forced overflow of 10 words show the lap and pointer checks.
+
+Self-tests of the bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Some plusargs exist only to show that a check fails on a bad design or a bad
+fabric:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Plusargs
+     - Result
+   * - ``+test=mixes +throttle_pct=43 +throttle_mix=d``
+     - the ready inputs are low 43 cycles in 100, which leaves the east side
+       about 80% of mix d, as a block of 14 beats per group would. FAIL,
+       ``mix d: the east ports fell behind the link by 176 TLPs`` with no
+       credit stall
+   * - ``+test=mixes +throttle_pct=50 +throttle_mix=e``
+     - FAIL, behind by 323 TLPs with no credit stall
+   * - ``+test=ordering +part=long_cpl``
+     - runs only the long-completion part
+   * - ``+ahead_limit=N``
+     - raises the bound of headers ahead, to see what a design that breaks
+       it does next
+
+With the east output of commit ac21f5f, whose room flag let a 17th TLP with
+payload issue, ``+test=ordering +part=long_cpl`` fails at 218.1 ns with
+``17 headers ahead of the payload stream (16 with no quad out yet)``. With
+``+ahead_limit=100`` the same part fails at 1419.1 ns on the flags of the
+last quad of a 31-quad completion.
+
+Limits of the bench
+~~~~~~~~~~~~~~~~~~~
+
+* The lanes differ in phase only by their clock offsets (up to 1.05 ns) and
+  by whole words of hold. A skew between 1.0 and 2.0 ns other than the
+  offsets, or a skew that changes while a beat is in flight, is not driven.
+* Payload rate is judged only through the window backlog at line rate. A
+  design that is slower by less than about 5% in some corner, or whose write
+  order between classes on one macro changes, is not seen.
+* TLPs sent within 8 ns (14 ns for a lane overflow) before a restart are
+  optional. They may be lost, and are only checked if they leave.
+* The long-completion case reproduces the room flag fault of ac21f5f on its
+  timing. A change of the pick or payload timing can move it off the fault
+  again, so keep the bound check, which is independent of the stimulus.
+
 Gate-level tests
-================
+----------------
 
 Two scripts simulate the netlist that the flow builds: a scan shift in
 ``shift`` mode (``scripts/scan_shift.py``) and a four-state reset in ``func``
@@ -24,7 +225,7 @@ does not know, a build error, a time-out or a simulation that stops before
 its summary. Builds and logs go to the folder given by ``--work``.
 
 Scan shift
-----------
+~~~~~~~~~~
 
 Run the test on the final database, or name another one::
 
@@ -102,7 +303,7 @@ The test does not check the following:
   reported but not compared with the stitch plan.
 
 Four-state reset
-----------------
+~~~~~~~~~~~~~~~~
 
 Run the test on the final database, or name another one::
 
@@ -191,7 +392,7 @@ The test does not check the following:
   unknown in simulation where the silicon is known.
 
 Results on the placed database
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both tests were run on ``3_place.odb`` (198,739 cells after the tap, filler
 and decap cells are dropped, 26,580 flops, 14 macros), two threads at most.
@@ -269,7 +470,7 @@ synthesized and floorplan netlists fail in the same way, at the same times.
   power-up contents of those fields, has not been decided.
 
 Self-test
----------
+~~~~~~~~~
 
 ``tests/cases/gate_tiny.v`` is a small stand-in for the netlist, with the
 ports of ``rxtl``, 16 chains of one to three ``SDFHx1`` flops with buffers

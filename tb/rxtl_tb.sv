@@ -218,10 +218,14 @@ module rxtl_tb;
   longint freed_q[3];
   bit     credit_exact = 1;
   int     left_count[3];
+  int     lost_count[3];
   int     drop_count;
   int     seq_next;
   longint window_tlps;
   longint window_dwords;
+  longint window_quads;
+  longint window_gaps;
+  longint quads_seen;
   int     max_latency = -1;
   bit     measure_latency;
   bit     window_open;
@@ -239,6 +243,8 @@ module rxtl_tb;
   } quad_t;
 
   quad_t  pq[$];
+  int     ahead_limit = 16;
+  int     max_ahead;
   int     ahead_unstarted;
   int     ahead_incomplete;
 
@@ -290,6 +296,7 @@ module rxtl_tb;
     if (measuring) begin
       window_tlps++;
       window_dwords += t.dw.size();
+      window_quads += (t.payload.size() + 3) / 4;
     end
     if (t.optional) credit_exact = 0;
     if (t.err == ERR_NONE) begin
@@ -356,6 +363,7 @@ module rxtl_tb;
 
   function automatic void forget_pending();
     for (int c = 0; c < 3; c++) begin
+      lost_count[c] += pend[c].size();
       for (int i = 0; i < pend[c].size(); i++) begin
         pend[c].at(i).state = ST_LOST;
         leave_group(pend[c].at(i));
@@ -404,6 +412,8 @@ module rxtl_tb;
 
   int ready_mode[3];
   int ready_pct = 80;
+  int throttle_pct;
+  string throttle_mix;
 
   always @(posedge core_clk) begin
     #0.1;
@@ -411,6 +421,7 @@ module rxtl_tb;
       case (ready_mode[c])
         0: fab_ready[c] = 1'b0;
         1: fab_ready[c] = 1'b1;
+        3: fab_ready[c] = (edge_no % 100) >= throttle_pct;
         default: if (chance(20)) fab_ready[c] = chance(ready_pct);
       endcase
     end
@@ -474,11 +485,15 @@ module rxtl_tb;
         fail($sformatf("header %032h class %0d, expected %s%s", fab_hdr, c, t.describe(), why));
       end
       t.state = ST_LOST;
+      lost_count[c]++;
       leave_group(t);
       void'(pend[c].pop());
     end
     void'(pend[c].pop());
     leave_group(t);
+    if (cr_rise_time > cr_fall_time && cr_fall_time >= 0 && t.sent_time < cr_fall_time)
+      fail($sformatf("%s sent before cr_ready fell at %0.1f ns left after it rose at %0.1f ns",
+                     t.describe(), cr_fall_time, cr_rise_time));
 
     // rules 2 and 3
     if (c != CLS_P) begin
@@ -489,6 +504,7 @@ module rxtl_tb;
         if (!p.optional)
           fail($sformatf("%s left before earlier P %s", t.describe(), p.describe()));
         p.state = ST_LOST;
+        lost_count[CLS_P]++;
         pend[CLS_P].remove(i);
         i--;
       end
@@ -547,6 +563,7 @@ module rxtl_tb;
           fail($sformatf("quad %0d flags start %0d end %0d dwend %0d, expected %0d %0d %0d of %s",
                          q, s, e, de, x.first, x.last, x.dwend, x.owner.describe()));
         freed_q[x.cls]++;
+        quads_seen++;
         if (x.first) ahead_unstarted--;
         if (x.last) ahead_incomplete--;
       end
@@ -594,7 +611,11 @@ module rxtl_tb;
         fail($sformatf("header outputs not zero while not valid: %032h type %0d", fab_hdr, fab_hdr_type));
 
       payload_seen();
-      if (ahead_unstarted > 16) fail($sformatf("%0d headers ahead of the payload stream", ahead_unstarted));
+      // A header counts as ahead until the last quad of its payload has left.
+      if (ahead_incomplete > ahead_limit)
+        fail($sformatf("%0d headers ahead of the payload stream (%0d with no quad out yet)",
+                       ahead_incomplete, ahead_unstarted));
+      if (ahead_incomplete > max_ahead) max_ahead = ahead_incomplete;
       check_progress();
 
       // core reset: outputs idle and everything lost from the third edge
@@ -618,7 +639,20 @@ module rxtl_tb;
   endfunction
 
   // the load before cr_ready rises sets every counter to its limit
+  realtime cr_fall_time = -1.0;
+  bit      overflow_possible;
+  localparam real OVERFLOW_MARGIN = 14.0;
+  realtime cr_rise_time = -1.0;
+  bit      link_lost;
+
   always @(posedge cr_ready) begin
+    if (trace) note("cr_ready rose");
+    if (started && !failed) begin
+      if (pq.size() > 0)
+        fail($sformatf("cr_ready rose with %0d payload quads of %s still to leave", pq.size(), pq[0].owner.describe()));
+      check_limits_loaded();
+    end
+    cr_rise_time = $realtime;
     for (int c = 0; c < 3; c++) begin
       freed_h[c] = 0;
       freed_q[c] = 0;
@@ -628,8 +662,16 @@ module rxtl_tb;
 
   // an unplanned restart shows as cr_ready falling
   always @(negedge cr_ready) begin
+    if (overflow_possible && !window_open) begin
+      restart_allowed = 1;
+      window_open = 1;
+      mark_recent_optional(OVERFLOW_MARGIN);
+    end
     if (started && !failed && !restart_allowed && !core_in_reset) fail("cr_ready fell with no restart expected");
     restarts_seen++;
+    cr_fall_time = $realtime;
+    link_lost = 1;
+    if (trace) note("cr_ready fell");
   end
 
   // ------------------------------------------------------------------
@@ -759,6 +801,16 @@ module rxtl_tb;
     end
   endfunction
 
+  // Empty the lane queues. A lane whose clock is a whole period or more
+  // behind the link clock keeps that word of lag only while its queue holds
+  // an extra word, so hold it for one edge to get it back.
+  function automatic void lanes_realign();
+    for (int n = 0; n < 4; n++) begin
+      lane_q[n].clear();
+      lane_hold[n] = (lane_offset[n] >= LANE_PERIOD) ? 1 : 0;
+    end
+  endfunction
+
   // drop everything in flight when cr_ready falls
   function automatic void link_down();
     link_up = 0;
@@ -768,10 +820,7 @@ module rxtl_tb;
     end
     stream.delete();
     stream_owner.delete();
-    for (int n = 0; n < 4; n++) begin
-      lane_q[n].clear();
-      lane_hold[n] = 0;
-    end
+    lanes_realign();
     foreach (await_c0[i]) await_c0[i].optional = 1;
     await_c0.delete();
     beat_caps.delete();
@@ -789,8 +838,12 @@ module rxtl_tb;
     int   starts = 0;
     int   fill = 0;
 
+    // clear the consumed counts on every fall, even one shorter than a link cycle
+    if (link_lost) begin
+      link_lost = 0;
+      link_down();
+    end
     if (!cr_ready) begin
-      if (link_up) link_down();
       push_idle();
       return;
     end
@@ -829,9 +882,11 @@ module rxtl_tb;
     for (int d = 0; d < 16; d++) begin
       if (stream.size() == 0 || (stream[0].valid && stream[0].start && starts == 4)) begin
         beat[d] = gap_dword();
+        if (measuring) window_gaps++;
         continue;
       end
       beat[d] = stream.pop_front();
+      if (measuring && !beat[d].valid) window_gaps++;
       if (beat[d].valid && beat[d].start) starts++;
       begin
         tlp_c owner = stream_owner.pop_front();
@@ -863,6 +918,42 @@ module rxtl_tb;
     endcase
   endfunction
 
+  // limit sets of which a restart may load any one
+  typedef int limit_set_t[5];
+  limit_set_t load_choices[$];
+  int         loaded_choice;
+
+  function automatic void pick_loaded_set();
+    foreach (load_choices[k]) begin
+      bit match = 1;
+      for (int i = 0; i < 6; i++) begin
+        int lim;
+        if (i < 3) lim = load_choices[k][i] & 511;
+        else if (i < 5) lim = (load_choices[k][i] / 4) & 1023;
+        else lim = ((2048 - load_choices[k][3] - load_choices[k][4]) / 4) & 1023;
+        if (cr_value(i) != lim) match = 0;
+      end
+      if (match) begin
+        for (int c = 0; c < 3; c++) hdr_limit_loaded[c] = load_choices[k][c];
+        region_loaded = '{load_choices[k][3], load_choices[k][4], 2048 - load_choices[k][3] - load_choices[k][4]};
+        loaded_choice = k;
+        load_choices.delete();
+        return;
+      end
+    end
+    fail($sformatf("credit counters after restart %0d %0d %0d %0d %0d %0d match no programmed set of limits",
+                   cr_value(0), cr_value(1), cr_value(2), cr_value(3), cr_value(4), cr_value(5)));
+  endfunction
+
+  function automatic void check_limits_loaded();
+    if (load_choices.size() > 0) pick_loaded_set();
+    for (int i = 0; i < 6; i++) begin
+      int lim = (i < 3) ? (hdr_limit_loaded[i] & 511) : ((region_loaded[i-3] / 4) & 1023);
+      if (cr_value(i) != lim)
+        fail($sformatf("credit counter %0d is %0d as cr_ready rises, expected %0d", i, cr_value(i), lim));
+    end
+  endfunction
+
   function automatic void cr_sample();
     realtime now = $realtime;
     if (!cr_ready || core_in_reset) begin
@@ -871,6 +962,7 @@ module rxtl_tb;
     end
     if (!cr_tracking) begin
       // first look after a restart: every counter at its limit
+      if (load_choices.size() > 0) pick_loaded_set();
       for (int i = 0; i < 6; i++) begin
         int lim = (i < 3) ? (hdr_limit_loaded[i] & 511) : ((region_loaded[i-3] / 4) & 1023);
         int v = cr_value(i);
@@ -918,7 +1010,24 @@ module rxtl_tb;
     return 1;
   endfunction
 
+  // served by one process, as the AHB transfers are
+  bit credits_req;
+  bit credits_ack;
+
+  initial begin
+    forever begin
+      wait (credits_req != credits_ack);
+      check_credits_run();
+      credits_ack = credits_req;
+    end
+  end
+
   task automatic check_credits_returned();
+    credits_req = !credits_ack;
+    wait (credits_ack == credits_req);
+  endtask
+
+  task automatic check_credits_run();
     int waited = 0;
     repeat (20) @(posedge core_clk);
     #0.3;
@@ -988,11 +1097,48 @@ module rxtl_tb;
     end
   end
 
+  // Run every transfer in one process. Verilator copies a task with timing
+  // into each caller, and with hundreds of register accesses the bench
+  // would take far longer to compile.
+  bit        xfer_req;
+  bit        xfer_ack;
+  bit        xfer_write;
+  bit [11:0] xfer_addr;
+  bit [31:0] xfer_wdata;
+  bit [31:0] xfer_rdata;
+  bit        xfer_err;
+  bit [2:0]  xfer_size;
+  bit [1:0]  xfer_trans;
+  bit        xfer_early;
+
+  initial begin
+    forever begin
+      wait (xfer_req != xfer_ack);
+      ahb_xfer_run(xfer_write, xfer_addr, xfer_wdata, xfer_rdata, xfer_err, xfer_size, xfer_trans, xfer_early);
+      xfer_ack = xfer_req;
+    end
+  end
+
   // one single transfer; returns at the edge that ends it
   task automatic ahb_xfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata, output bit err,
                           input bit [2:0] size = 3'd2, input bit [1:0] trans = HT_NONSEQ,
                           input bit early = 0);
+    xfer_write = write;
+    xfer_addr = addr;
+    xfer_wdata = wdata;
+    xfer_size = size;
+    xfer_trans = trans;
+    xfer_early = early;
+    xfer_req = !xfer_ack;
+    wait (xfer_ack == xfer_req);
+    rdata = xfer_rdata;
+    err = xfer_err;
+  endtask
+
+  task automatic ahb_xfer_run(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit err,
+                              input bit [2:0] size, input bit [1:0] trans, input bit early);
     err = 0;
     rdata = 0;
     ahb_abandoned = 0;
@@ -1152,7 +1298,25 @@ module rxtl_tb;
   endtask
 
   // every expected TLP out and every payload quad seen
+  bit  drain_req;
+  bit  drain_ack;
+  real drain_limit;
+
+  initial begin
+    forever begin
+      wait (drain_req != drain_ack);
+      drain_run(drain_limit);
+      drain_ack = drain_req;
+    end
+  end
+
   task automatic drain(real limit_ns = 20000.0);
+    drain_limit = limit_ns;
+    drain_req = !drain_ack;
+    wait (drain_ack == drain_req);
+  endtask
+
+  task automatic drain_run(real limit_ns);
     realtime t0 = $realtime;
     for (int c = 0; c < 3; c++) ready_mode[c] = 1;
     wait_sent(limit_ns);
@@ -1263,15 +1427,15 @@ module rxtl_tb;
           default: t = make_tlp(K_MRD4);
         endcase
       end
-      // mix d: one 512-byte write then seven reads
+      // mix d: one 512-byte write then seven reads, 3-dword headers and no ECRC
       4: begin
         gen_state++;
-        t = (gen_state % 8 == 1) ? make_tlp(K_MWR3, 128) : make_tlp(K_MRD3);
+        t = (gen_state % 8 == 1) ? make_tlp(K_MWR3, 128, 0) : make_tlp(K_MRD3, -1, 0);
       end
-      // mix e: posted writes and completions of 17 dwords
+      // mix e: posted writes and completions of 17 dwords, 22 dwords each on the link
       5: begin
         gen_state++;
-        t = (gen_state % 2) ? make_tlp(K_MWR3, 17) : make_tlp(K_CPLD, 17);
+        t = (gen_state % 2) ? make_tlp(K_MWR3, 17, 0) : make_tlp(K_CPLD, 17, 0);
       end
       // payload in every class
       7: begin
@@ -1286,6 +1450,11 @@ module rxtl_tb;
       end
       // mix f: completions of 16 dwords
       8: t = make_tlp(K_CPLD, 13);
+      // mix g: 512-byte writes and completions, the most payload the link can carry
+      12: begin
+        gen_state++;
+        t = (gen_state % 2) ? make_tlp(K_MWR3, 128, 0) : make_tlp(K_CPLD, 128, 0);
+      end
       // one-quad payloads of every class, packed
       9: begin
         case (rnd(0, 2))
@@ -1293,6 +1462,20 @@ module rxtl_tb;
           1: t = make_tlp(chance(50) ? K_IOWR : K_CFGWR1, 1, 0);
           default: t = make_tlp(K_CPLD, rnd(1, 4), 0);
         endcase
+      end
+      // medium posted and completion payloads between one-quad NP payloads
+      10: begin
+        case (rnd(0, 2))
+          0: t = make_tlp(chance(50) ? K_MWR3 : K_MWR4, rnd(12, 48), 0);
+          1: t = make_tlp(chance(50) ? K_IOWR : K_CFGWR0, 1, 0);
+          default: t = make_tlp(K_CPLD, rnd(12, 48), 0);
+        endcase
+      end
+      // IDO reads of ID 0x0012 (hash 3) past held writes of ID 0x2200 (hash 0)
+      11: begin
+        gen_state++;
+        t = (gen_state % 16 == 0) ? make_tlp(K_MWR3, rnd(1, 8), 0, 0, 0, 16'h2200)
+                                  : make_tlp(K_MRD3, -1, 0, 1, 0, 16'h0012);
       end
       // random classes, sizes and errors
       default: begin
@@ -1462,9 +1645,15 @@ module rxtl_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  // one measured stretch of background traffic
+  // One measured stretch of background traffic. The east side must keep up
+  // within the window itself: a block that falls 20% short builds a backlog
+  // of hundreds of TLPs there, long before the link runs out of credits.
+  localparam int BACKLOG_TLPS  = 40;
+  localparam int BACKLOG_QUADS = 320;
+
   task automatic line_rate(int mode, string name, real warm_ns, real window_ns, bit need_no_stall);
-    longint beats0, cycles0;
+    longint beats0, cycles0, left0, quads0, edges0;
+    longint left_now, backlog_tlps, backlog_quads;
     gen_mode = mode;
     gen_state = 0;
     gen_on = 1;
@@ -1472,20 +1661,37 @@ module rxtl_tb;
     stall_cycles = 0;
     window_tlps = 0;
     window_dwords = 0;
+    window_quads = 0;
+    window_gaps = 0;
     beats0 = beats_sent;
     cycles0 = link_cycles;
+    left0 = left_count[0] + left_count[1] + left_count[2];
+    quads0 = quads_seen;
+    edges0 = edge_no;
+    // +throttle_pct holds every ready input low for that share of each 100 cycles, to show that the check below fails
+    if (throttle_pct > 0 && (throttle_mix == "" || {"mix ", throttle_mix} == name)) ready_mode = '{3, 3, 3};
     measuring = 1;
     #(window_ns);
     measuring = 0;
     gen_on = 0;
-    note($sformatf("%s: %0d beats in %0d link cycles, %0d TLPs of %0.1f dwords on average, %0d credit stall cycles",
+    left_now = left_count[0] + left_count[1] + left_count[2];
+    backlog_tlps = window_tlps - (left_now - left0);
+    backlog_quads = window_quads - (quads_seen - quads0);
+    note($sformatf("%s: %0d beats in %0d link cycles, %0d TLPs of %0.2f dwords and %0.2f gap dwords on average, %0d credit stall cycles",
                    name, beats_sent - beats0, link_cycles - cycles0, window_tlps,
-                   real'(window_dwords) / real'(window_tlps), stall_cycles));
+                   real'(window_dwords) / real'(window_tlps), real'(window_gaps) / real'(window_tlps), stall_cycles));
+    note($sformatf("%s: %0.2f core cycles per TLP on the link, %0d headers and %0d quads out against %0d and %0d in, backlog grew by %0d TLPs and %0d quads",
+                   name, real'(edge_no - edges0) / real'(window_tlps), left_now - left0, quads_seen - quads0,
+                   window_tlps, window_quads, backlog_tlps, backlog_quads));
     if (window_dwords < 16 * window_tlps) fail($sformatf("%s: TLPs average below 16 dwords", name));
     if (beats_sent - beats0 < link_cycles - cycles0 - stall_cycles - 2)
       fail($sformatf("%s: the link did not send at line rate", name));
     if (need_no_stall && stall_cycles != 0)
       fail($sformatf("%s: %0d credit stall cycles at line rate", name, stall_cycles));
+    if (need_no_stall && (backlog_tlps > BACKLOG_TLPS || backlog_quads > BACKLOG_QUADS))
+      fail($sformatf("%s: the east ports fell behind the link by %0d TLPs and %0d quads in the window",
+                     name, backlog_tlps, backlog_quads));
+    ready_mode = '{1, 1, 1};
     drain();
     check_credits_returned();
   endtask
@@ -1532,6 +1738,7 @@ module rxtl_tb;
     line_rate(2, "mix b", 150.0, 1000.0, 1);
     line_rate(3, "mix c", 150.0, 1000.0, 1);
     line_rate(4, "mix d", 150.0, 1200.0, 1);
+    mix_shape("mix d", 19.0, 2.0, 168.0 / 16.0 / core_period);
 
     // P pointer at quad 0, Cpl pointer at quad 1026
     reg_write(A_REG_P, 992);
@@ -1541,10 +1748,27 @@ module rxtl_tb;
     wait_ready();
     send(make_tlp(K_CPLD, rnd(5, 8)));
     drain();
+    if (region_loaded[CLS_P] != 992 || region_loaded[CLS_CPL] != 1024 || freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
+      fail($sformatf("mix e set-up: P at quad %0d of %0d, Cpl at quad %0d of %0d", freed_q[CLS_P], region_loaded[CLS_P],
+                     region_base(CLS_CPL) + freed_q[CLS_CPL], region_loaded[CLS_CPL]));
+    note($sformatf("mix e starts with the P pointer at quad 0 and the Cpl pointer at quad %0d",
+                   region_base(CLS_CPL) + freed_q[CLS_CPL]));
     line_rate(5, "mix e", 150.0, 1200.0, 1);
+    mix_shape("mix e", 20.0, 2.0, 2.0 * 22.0 / 16.0 / core_period);
     line_rate(8, "mix f", 150.0, 1200.0, 1);
+    line_rate(12, "mix g", 150.0, 1000.0, 1);
     check_errors("mixes");
   endtask
+
+  // the measured window must hold whole groups of the intended shape
+  function automatic void mix_shape(string name, real dwords, real gaps, real group_cycles);
+    real avg_dw = real'(window_dwords) / real'(window_tlps);
+    real avg_gap = real'(window_gaps) / real'(window_tlps);
+    if (avg_dw < dwords - 0.2 || avg_dw > dwords + 0.2 || avg_gap < gaps - 0.05 || avg_gap > gaps + 0.1)
+      fail($sformatf("%s: window holds TLPs of %0.2f dwords and %0.2f gap dwords, expected %0.1f and %0.1f",
+                     name, avg_dw, avg_gap, dwords, gaps));
+    note($sformatf("%s: a group takes %0.2f core cycles of link time", name, group_cycles));
+  endfunction
 
   // ------------------------------------------------------------------
 
@@ -1810,6 +2034,8 @@ module rxtl_tb;
     ido_every_hash();
     backlogs();
     many_groups();
+    long_cpl_then_posted();
+    read_conflicts();
     check_errors("ordering");
     check_credits_returned();
   endtask
@@ -1877,6 +2103,72 @@ module rxtl_tb;
       drain();
       note($sformatf("class %0d backlog of 160 drained", c));
     end
+  endtask
+
+  // Completion payloads of 30 and 31 quads, each followed in the payload
+  // order by a posted payload, queue behind low ready inputs and leave
+  // together, so that the headers run up to the bound of 16 ahead of the
+  // payload stream while a long completion is being sent. The posted
+  // payloads are six quads long in the first trials and one quad in the
+  // later ones. The completion lengths repeat every three pairs, so the
+  // completion sixteen TLPs behind another is often of another length.
+  task automatic long_cpl_then_posted();
+    for (int trial = 0; trial < 8; trial++) begin
+      ready_mode[CLS_P] = 0;
+      ready_mode[CLS_CPL] = 0;
+      for (int i = 0; i < (trial < 4 ? 12 : 20); i++) begin
+        int cpl_len = ((i + trial) % 3 == 0) ? 124 - trial % 4 : 117 + trial % 4;
+        if (trial < 4) begin
+          send(make_tlp(chance(50) ? K_MWR3 : K_MSGD, 22, 0));
+          send(make_tlp(K_CPLD, cpl_len, 0, 0, 0));
+        end else begin
+          send(make_tlp(K_CPLD, cpl_len, 0, 0, 0));
+          send(make_tlp(chance(50) ? K_MWR3 : K_MSGD, 1 + (i + trial) % 4, 0));
+        end
+      end
+      wait_sent();
+      settle(30);
+      @(posedge core_clk);
+      ready_mode[CLS_P] = 1;
+      ready_mode[CLS_CPL] = 1;
+      drain();
+    end
+    note("long completions with posted payloads behind them checked");
+  endtask
+
+  // Queue payloads of one class, then send a short payload of another class
+  // that leaves at once, and release the queued class a swept number of
+  // cycles after it. The late quad is written while the queued quads stream
+  // past it, so several slices read into the same lane in one cycle.
+  task automatic read_conflicts();
+    for (int trial = 0; trial < 120; trial++) begin
+      int   held = (trial % 2) ? CLS_CPL : CLS_P;
+      int   offset = 2 + (trial / 2) % 14;
+      int   quads = 0;
+      tlp_c late;
+
+      // queue the held class
+      ready_mode[held] = 0;
+      while (quads < 12 + rnd(0, 12)) begin
+        int len = rnd(1, 24);
+        send(held == CLS_P ? make_tlp(K_MWR3, len, 0) : make_tlp(K_CPLD, len, 0, 0, 0));
+        quads += (len + 3) / 4;
+      end
+      wait_sent();
+      settle(20);
+
+      // a relaxed-order completion passes held writes, a write or NP passes completions
+      if (held == CLS_P) late = make_tlp(K_CPLD, rnd(1, 12), 0, 0, 1);
+      else if (chance(50)) late = make_tlp(K_MWR3, rnd(1, 12), 0);
+      else late = make_tlp(chance(50) ? K_IOWR : K_CFGWR0, 1, 0);
+      send(late);
+      wait_sent();
+      while (late.cycle0 < 0) @(posedge core_clk);
+      while (edge_no < late.cycle0 + offset) @(posedge core_clk);
+      ready_mode[held] = 1;
+      drain();
+    end
+    note("late payloads read beside released queues");
   endtask
 
   // beyond 16 groups the newcomers join the youngest group
@@ -1975,18 +2267,17 @@ module rxtl_tb;
       note($sformatf("three payloads with tails at %0d passed", tail));
     end
 
-    // new limits take effect at the next restart only
-    reg_write(A_REG_P, 160);
-    reg_write(A_REG_NP, 40);
-    reg_write(A_HLIM_P, 24);
-    reg_write(A_HLIM_NP, 12);
-    reg_write(A_HLIM_CPL, 200);
-    prog_region = '{160, 40};
-    prog_hlim = '{24, 12, 200};
+    // new limits written over queued payload take effect at the next restart only
+    limits_over_queued('{24, 12, 200}, 160, 40);
     wrap_regions("regions 160/40 programmed, 64/32 loaded");
     pulse_lane_reset(rnd(0, 3));
     wait_restart();
     wrap_regions("regions 160/40/1848 after a lane restart");
+    limits_over_queued('{100, 60, 150}, 96, 48);
+    pulse_core_reset();
+    wait_ready();
+    check_limit_regs("after a core reset");
+    wrap_regions("regions 96/48/1904 after a core reset");
     reg_write(A_HLIM_P, 256);
     reg_write(A_HLIM_NP, 256);
     reg_write(A_HLIM_CPL, 256);
@@ -2006,7 +2297,105 @@ module rxtl_tb;
     link_gap_policy = 0;
     check_credits_returned();
     note("packed one-quad payloads checked");
+    dense_payloads(1880, 36);
+    dense_payloads(92, 36);
+    payload_backlog();
     check_errors("regions");
+  endtask
+
+  // All three classes at line rate with every ready input high, in regions
+  // with an odd number of four-quad groups, so that region wraps, slot
+  // reloads and reads meet on the macros
+  task automatic dense_payloads(int p, int np);
+    set_regions(p, np);
+    gen_mode = 10;
+    link_gap_policy = 2;
+    gen_on = 1;
+    #1500;
+    gen_on = 0;
+    drain();
+    link_gap_policy = 0;
+    check_credits_returned();
+    note($sformatf("dense payloads in regions %0d/%0d/%0d checked", p, np, 2048 - p - np));
+  endtask
+
+  // Release queued payloads, so that headers leave faster than their quads
+  // and the header channel runs into the bound of 16 headers ahead. The
+  // first backlog has payloads of five to seven quads, so that the headers
+  // ahead have not started their payloads yet.
+  task automatic payload_backlog();
+    set_regions(400, 64);
+    for (int rep = 0; rep < 5; rep++) begin
+      ready_mode = '{0, 0, 0};
+      for (int i = 0; i < (rep == 0 ? 64 : 40); i++) begin
+        case (rep)
+          0: send(i % 2 ? make_tlp(K_MWR3, rnd(17, 28), 0) : make_tlp(K_CPLD, rnd(17, 28), 0, 0, 0));
+          1: send(make_tlp(K_CPLD, 128, 0, 0, 0));
+          2: case (i % 3)
+               0: send(make_tlp(K_MWR4, rnd(30, 64), 0));
+               1: send(make_tlp(K_CPLD, rnd(64, 128), 0, 0, 0));
+               default: send(make_tlp(K_IOWR, 1, 0));
+             endcase
+          3: send(i % 2 ? make_tlp(K_MWR3, rnd(1, 4), 0) : make_tlp(K_CPLD, rnd(100, 128), 0, 0, 0));
+          default: send(chance(50) ? make_tlp(K_MSGD, rnd(33, 40), 0) : make_tlp(K_CPLD, rnd(20, 128), 0, 0, 0));
+        endcase
+      end
+      wait_sent();
+      settle(30);
+      if (rep == 4) begin
+        ready_pct = 70;
+        ready_mode = '{2, 2, 2};
+      end else begin
+        ready_mode = '{1, 1, 1};
+      end
+      drain();
+      check_credits_returned();
+      note($sformatf("payload backlog %0d released, at most %0d headers ahead so far", rep, max_ahead));
+    end
+  endtask
+
+  task automatic check_limit_regs(string when);
+    reg_expect(A_HLIM_P, prog_hlim[0], {"HDR_LIMIT_P ", when});
+    reg_expect(A_HLIM_NP, prog_hlim[1], {"HDR_LIMIT_NP ", when});
+    reg_expect(A_HLIM_CPL, prog_hlim[2], {"HDR_LIMIT_CPL ", when});
+    reg_expect(A_REG_P, prog_region[0], {"REGION_P ", when});
+    reg_expect(A_REG_NP, prog_region[1], {"REGION_NP ", when});
+    reg_expect(A_REG_CPL, 2048 - prog_region[0] - prog_region[1], {"REGION_CPL ", when});
+  endtask
+
+  // Queue payload of every class behind low ready inputs, write new limits
+  // whose regions cut through the queued payload, and release it. Nothing
+  // may change before the next restart: the counters hold still and every
+  // quad leaves from its own class.
+  task automatic limits_over_queued(int hlim[3], int p, int np);
+    int held[6];
+    check_credits_returned();
+    ready_mode = '{0, 0, 0};
+    for (int i = 0; i < 5; i++) send(make_tlp(K_MWR3, 32, 0));
+    for (int i = 0; i < 8; i++) send(make_tlp(i % 2 ? K_IOWR : K_CFGWR0, 1, 0));
+    for (int i = 0; i < 10; i++) send(make_tlp(K_CPLD, 64, 0, 0, 0));
+    wait_sent();
+    settle(30);
+    for (int i = 0; i < 6; i++) held[i] = cr_value(i);
+    reg_write(A_REG_P, p);
+    reg_write(A_REG_NP, np);
+    reg_write(A_HLIM_P, hlim[0]);
+    reg_write(A_HLIM_NP, hlim[1]);
+    reg_write(A_HLIM_CPL, hlim[2]);
+    prog_region = '{p, np};
+    prog_hlim = hlim;
+    check_limit_regs("after the write");
+    settle(20);
+    for (int i = 0; i < 6; i++)
+      if (cr_value(i) != held[i])
+        fail($sformatf("credit counter %0d moved from %0d to %0d on a limit write", i, held[i], cr_value(i)));
+    if (pend[CLS_P].size() != 5 || pend[CLS_NP].size() != 8 || pend[CLS_CPL].size() != 10)
+      fail("limit write set-up: payload not queued in every class");
+    ready_mode = '{1, 1, 1};
+    drain();
+    check_credits_returned();
+    note($sformatf("limits %0d/%0d/%0d and regions %0d/%0d written over queued payload, %0d/%0d/%0d still loaded",
+                   hlim[0], hlim[1], hlim[2], p, np, region_loaded[0], region_loaded[1], region_loaded[2]));
   endtask
 
   // short payloads of the given kinds and lengths, all ending in one beat
@@ -2162,6 +2551,11 @@ module rxtl_tb;
       traffic_after($sformatf("lane %0d reset", n));
     end
     check_errors("lane resets");
+    lane_resets_held();
+    fill_np_headers("lane resets");
+    pulse_core_reset();
+    wait_ready();
+    fill_np_headers("a core reset");
 
     // hresetn alone: defaults back, the core keeps its limits
     reg_write(A_HLIM_P, 40);
@@ -2334,7 +2728,101 @@ module rxtl_tb;
         fail($sformatf("ERR_PARITY %0d after an abandoned clear", got));
       clear_errors();
     end
+    hreset_over_fetch();
     traffic_after("resets done", 100.0);
+  endtask
+
+  // Sweep hresetn over the limit fetch of a lane restart. The core must load
+  // the programmed limits or the defaults, never some of each.
+  task automatic hreset_over_fetch();
+    limit_set_t programmed = '{100, 60, 150, 640, 96};
+    limit_set_t defaults = '{256, 256, 256, 1024, 64};
+    int picked[2] = '{0, 0};
+    for (int s = 0; s < 24; s++) begin
+      int seen;
+      reg_write(A_HLIM_P, programmed[0]);
+      reg_write(A_HLIM_NP, programmed[1]);
+      reg_write(A_HLIM_CPL, programmed[2]);
+      reg_write(A_REG_P, programmed[3]);
+      reg_write(A_REG_NP, programmed[4]);
+      prog_hlim = '{programmed[0], programmed[1], programmed[2]};
+      prog_region = '{programmed[3], programmed[4]};
+      load_choices = '{programmed, defaults};
+      seen = restarts_seen;
+      fork
+        pulse_lane_reset(s % 4);
+        begin
+          #(2.0 * s);
+          pulse_hreset();
+        end
+      join
+      wait_ready();
+      if (restarts_seen == seen) fail($sformatf("hresetn %0d ns into a lane restart: cr_ready never fell", 2 * s));
+      picked[loaded_choice]++;
+      traffic_after($sformatf("hresetn %0d ns into a lane restart", 2 * s), 40.0);
+    end
+    note($sformatf("hresetn over the limit fetch: %0d programmed, %0d default loads", picked[0], picked[1]));
+  endtask
+
+  // Reset one lane at a time while reads stream past a held P queue. The reads
+  // in flight are lost at each restart, and the resets go on until they add
+  // up to more than the 256 NP header credits.
+  task automatic lane_resets_held();
+    int lost0 = lost_count[CLS_NP];
+    int resets = 0;
+    while (resets < 8 || lost_count[CLS_NP] - lost0 <= 256) begin
+      int n = (resets + 2) % 4;
+      int queued = 0;
+      int lost_before = lost_count[CLS_NP];
+      if (resets == 40) fail($sformatf("held lane resets: only %0d NP TLPs lost in 40 resets", lost_count[CLS_NP] - lost0));
+      ready_mode[CLS_P] = 0;
+      for (int i = 0; i < 4; i++) send(make_tlp(K_MWR3, rnd(1, 8), 0, 0, 0, 16'h2200));
+      gen_mode = 11;
+      gen_state = 0;
+      gen_on = 1;
+      #(50 + rnd(0, 30));
+
+      // the held writes must be in the queue when the lane resets
+      for (int i = 0; i < pend[CLS_P].size(); i++)
+        if (pend[CLS_P].at(i).sure_edge >= 0 && edge_no >= pend[CLS_P].at(i).sure_edge) queued++;
+      if (queued < 4) fail($sformatf("held lane resets: only %0d P TLPs sure to be queued", queued));
+      pulse_lane_reset(n);
+      gen_on = 0;
+      #100;
+      if (cr_ready) fail($sformatf("lane %0d restart finished with the P queue held", n));
+      ready_mode[CLS_P] = 1;
+      wait_ready();
+      drain();
+      if (trace) note($sformatf("lane %0d reset with %0d P TLPs queued, %0d NP TLPs lost", n, queued, lost_count[CLS_NP] - lost_before));
+      resets++;
+    end
+    note($sformatf("%0d lane resets with held queues lost %0d NP TLPs in flight", resets, lost_count[CLS_NP] - lost0));
+  endtask
+
+  // Every NP header credit must be usable after a restart, and no more: with
+  // the NP queue held, 256 reads go out and the 257th waits for a credit.
+  task automatic fill_np_headers(string after);
+    tlp_c reads[$];
+    realtime t0;
+    ready_mode[CLS_NP] = 0;
+    settle(8);
+    for (int i = 0; i < 257; i++) begin
+      reads.push_back(make_tlp(K_MRD3, -1, 0, 0, 0));
+      send(reads[i]);
+    end
+    t0 = $realtime;
+    while (stream.size() > 0 || send_q.size() > 1) begin
+      @(posedge ref_clk);
+      if ($realtime - t0 > 600.0)
+        fail($sformatf("after %s only %0d of 256 NP header credits could be used", after, 257 - send_q.size()));
+    end
+    #100;
+    if (send_q.size() != 1 || reads[255].last_beat < 0 || reads[256].last_beat >= 0)
+      fail($sformatf("after %s the link sent %0d NP TLPs on 256 header credits", after, 257 - send_q.size()));
+    ready_mode[CLS_NP] = 1;
+    drain();
+    foreach (reads[i]) if (reads[i].state != ST_LEFT) fail($sformatf("after %s read %0d never left", after, i));
+    note($sformatf("after %s exactly 256 NP header credits were usable", after));
   endtask
 
   task automatic pulse_lane_reset_raw(int n, real len);
@@ -2413,9 +2901,20 @@ module rxtl_tb;
     bring_up();
     link_gap_policy = 0;
 
-    // line rate with the lanes 1.0 ns apart
+    // line rate with the lanes 1.0 ns apart, the most that the link layer allows
     line_rate(0, "lanes 1.0 ns apart", 150.0, 1500.0, 0);
     check_errors("lane phase");
+    if (restarts_seen != 0) fail($sformatf("%0d restarts with the lanes 1.0 ns apart", restarts_seen));
+    reg_expect(A_ERR_OVF, 0, "ERR_OVERFLOW with the lanes 1.0 ns apart");
+
+    // Hold one lane back by whole words, beyond the 1.0 ns that the link layer
+    // keeps: lane 3 by one word is 2.0 ns behind lane 0, lane 1 by two words
+    // 2.5 ns and lane 3 by two words 3.0 ns. A word overwritten before it is
+    // read must be counted and start a restart, and every TLP that leaves
+    // must be one that was sent.
+    lane_skew(3, 1);
+    lane_skew(1, 2);
+    lane_skew(3, 2);
 
     // one lane far ahead: a word is overwritten before it is read
     gen_mode = 0;
@@ -2446,6 +2945,43 @@ module rxtl_tb;
       traffic_after($sformatf("lane reset after %0d beats", p), 80.0);
     end
     check_errors("lanes");
+  endtask
+
+  task automatic lane_skew(int lane, int words);
+    int      seen;
+    realtime t0;
+    real     skew = lane_offset[lane] + words - lane_offset[0];
+    bit [31:0] v;
+    string   what = $sformatf("lane %0d %0.2f ns behind lane 0", lane, skew);
+    gen_mode = 0;
+    gen_on = 1;
+    #(100 + rnd(0, 50));
+    seen = restarts_seen;
+    overflow_possible = 1;
+    t0 = $realtime;
+    lane_hold[lane] = words;
+    while (restarts_seen == seen && $realtime - t0 < 600.0) @(posedge ref_clk);
+    gen_on = 0;
+    if (restarts_seen != seen) wait_ready();
+    drain();
+    overflow_possible = 0;
+    reg_read(A_ERR_OVF, v);
+    if (restarts_seen != seen) begin
+      note($sformatf("%s: restart %0.1f ns after the lane fell behind, ERR_OVERFLOW %0d", what, cr_fall_time - t0, v));
+      if (v < 1 || v > 4) fail($sformatf("%s: restart with ERR_OVERFLOW %0d", what, v));
+    end else begin
+      note($sformatf("%s: no restart in 600 ns at line rate, every TLP left intact, ERR_OVERFLOW %0d", what, v));
+      if (v != 0) fail($sformatf("%s: ERR_OVERFLOW %0d with no restart", what, v));
+
+      // line the lanes up again while they carry idle words only, half a
+      // link cycle after a push
+      @(posedge ref_clk);
+      #0.5;
+      lanes_realign();
+    end
+    check_errors(what);
+    check_credits_returned();
+    reg_write(A_ERR_OVF, 0);
   endtask
 
   // ------------------------------------------------------------------
@@ -2745,7 +3281,28 @@ module rxtl_tb;
 
   // ------------------------------------------------------------------
 
+  // one directed part alone, for checking the bench against a faulty design
+  task automatic run_part(string part);
+    bring_up();
+    link_gap_policy = 0;
+    case (part)
+      "long_cpl":  long_cpl_then_posted();
+      "conflicts": read_conflicts();
+      "backlog":   payload_backlog();
+      "dense":     begin dense_payloads(1880, 36); dense_payloads(92, 36); end
+      "fetch":     hreset_over_fetch();
+      "collide":   begin set_regions(100, 44); macro_collisions(); end
+      default:     fail({"unknown part ", part});
+    endcase
+    check_credits_returned();
+  endtask
+
   task automatic run_test();
+    string part;
+    if ($value$plusargs("part=%s", part)) begin
+      run_part(part);
+      return;
+    end
     case (test_name)
       "workload": test_workload();
       "latency":  test_latency();
@@ -2770,6 +3327,9 @@ module rxtl_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("throttle_pct=%d", throttle_pct));
+    void'($value$plusargs("throttle_mix=%s", throttle_mix));
+    void'($value$plusargs("ahead_limit=%d", ahead_limit));
     if (core_period < 0.5 || core_period > 2.0) begin
       $display("BENCH FAIL: period_ns %f out of range", core_period);
       $finish;
@@ -2788,6 +3348,7 @@ module rxtl_tb;
              test_name, seed, core_period, lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3]);
     started = 1;
     run_test();
+    note($sformatf("at most %0d headers were ahead of the payload stream", max_ahead));
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
