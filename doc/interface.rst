@@ -40,7 +40,8 @@ Clocks and resets
 
 Every reset is active low and may be asserted at any time, asynchronously to
 every clock. Each one is synchronized into its own domain, so its effect
-starts within two cycles of that domain's clock. Each reset must stay low for
+starts within two cycles of that domain's clock, and within three for
+``core_rst_n``, which leaves its synchronizer through a register per unit. Each reset must stay low for
 at least its minimum length, with the clocks it names running.
 
 .. list-table::
@@ -70,7 +71,7 @@ A reset of one domain alone has these effects:
   queues are not affected and still leave on the fabric ports.
 * ``core_rst_n``: every accepted TLP is lost, ``cr_ready`` falls, the fabric
   outputs are idle (``fab_hdr_valid`` and ``fab_data_qvalid`` low) from the
-  third ``core_clk`` rising edge after ``core_rst_n`` falls, all four lanes drop their words, and
+  fourth ``core_clk`` rising edge after ``core_rst_n`` falls, all four lanes drop their words, and
   AHB accesses to core registers end with an ERROR response. At reset exit a
   restart follows.
 * ``hresetn`` alone: the credit-limit registers return to their defaults. The

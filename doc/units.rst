@@ -13,10 +13,30 @@ Clocks, resets and wrappers
 Each clock port passes ``rxtl_clock_mux`` (``u_cmux_core``, ``u_cmux_hclk``,
 ``u_cmux_fclk0`` to ``u_cmux_fclk3``), which selects ``scan_clk`` when
 ``test_mode`` is 1. Each reset port passes ``rxtl_reset_sync`` in its own
-domain, which gives an active-high synchronous reset (``core_rst``,
-``h_rst``, ``lane_rst[N]``). Every register uses that synchronous reset,
-because no scan flop of the kit has an asynchronous reset. In shift mode the
-synchronizer output is held inactive by ``test_mode``.
+domain, which gives an active-high synchronous reset (``h_rst``,
+``lane_rst[N]`` and the core resets below). Every register uses that
+synchronous reset, because no scan flop of the kit has an asynchronous reset.
+In shift mode the synchronizer output is held inactive by ``test_mode``.
+
+The core reset reaches more than 1,000 flops, so ``u_rsync_core`` ends in one
+flop per unit (parameter ``COPIES``), and each copy drives only its own unit:
+``rst_fifo[N]`` for lane FIFO N, then ``rst_merge``, ``rst_front``,
+``rst_hdrq_p``, ``rst_hdrq_np``, ``rst_hdrq_cpl``, ``rst_arb``,
+``rst_payload``, ``rst_fab``, ``rst_credit`` and ``rst_err_log``, which also
+gives the register block its core-in-reset state. The copies form a third
+stage behind the second synchronizer stage, because a first stage that may
+still be unresolved must feed nothing but the second. Every unit therefore
+sees its reset from the third ``core_clk`` edge after the port falls and
+released from the third edge after the port rises, one edge later than a
+single output would, and all units on the same edge.
+Synthesis must keep the copies apart (they carry the ``keep`` attribute), and
+the placer should put each copy beside its unit.
+
+Registers whose reset value no output can see have no reset: the credit
+limits, region sizes and region bases (loaded before every ``region_load``),
+the pending credits (cleared while ``cr_ready`` is low), the arbiter's
+per-slot P counts (read only for a slot that arrived) and the staging slot
+selects of the queues (which load data only).
 
 .. list-table::
    :header-rows: 1
@@ -159,15 +179,22 @@ The queues (``rxtl_hdr_queue`` x3, ``rxtl_payload_store``,
 ``rxtl_order_arb``, ``rxtl_fab_out``) take the results and payload streams
 and drive the ``fab_`` ports.
 
-The arbiter registers the results once and sorts them by class. Both the
-header queues and the arbiter's ordering state take that registered copy, so
-they see each arrival in the same cycle. A queue passes its first arrival of a
-cycle straight to its head ring when nothing older waits in staging or in
-the macros, and otherwise moves entries through staging and its two header
-macros. The arbiter picks one head per cycle from
-registered head fields, and its pop only moves the read index and the head
-fields of the queue. With the queues empty, a header is in the issue
-registers three edges after its result is registered by the receive path.
+The arbiter sorts the results by class and registers them once. It sends the
+sorted arrivals to the queues before its register, and each queue registers
+them beside itself at the same edge, together with their count in one-hot form
+and the staging slot that each arrival will take. The queues and the arbiter's
+ordering state therefore see each arrival in the same cycle, and the queue's
+pointer logic starts from local flops. The arbiter also keeps its own copies
+of the head and tail pointers of the three queues, which follow the pops and
+arrivals exactly as the queues' own pointers do. The arbiter's copies of the
+arrivals and pointers carry the ``keep`` attribute, because synthesis would
+otherwise merge them with the queues' registers. A queue passes its first
+arrival of a cycle straight to its head ring when nothing older waits in
+staging or in the macros, and otherwise moves entries through staging and its
+two header macros. The arbiter picks one head per cycle from registered head
+fields, and its pop only moves the read index and the head fields of the
+queue. With the queues empty, a header is in the issue registers three edges
+after its result is registered by the receive path.
 
 .. list-table::
    :header-rows: 1
@@ -179,11 +206,12 @@ registers three edges after its result is registered by the receive path.
    * - ``push``
      - arbiter to queue
      - 4 per class
-     - registered arrivals of the class, slot k in bit k
+     - arrivals of the class in the next cycle, slot k in bit k, before the
+       arbiter's register
    * - ``push_count``
      - arbiter to queue
      - 3 per class
-     - number of bits set in ``push``
+     - number of bits set in ``push``, also before the register
    * - ``push_hdr``
      - arbiter to queues
      - 4 x 128
@@ -215,7 +243,8 @@ registers three edges after its result is registered by the receive path.
    * - ``head_ptr``, ``tail_ptr``
      - queue to arbiter
      - 9 per class
-     - queue indices of the head and of the next arrival, with a wrap bit
+     - queue indices of the head and of the next arrival, with a wrap bit.
+       The arbiter reads them only for ``hdr_empty``.
 
 ``head_valid``, ``head_hash``, ``head_ido`` and ``head_ro`` are flops, and
 every macro input of a queue (``ce``, ``we``, ``addr``, ``wdata``) comes
@@ -298,6 +327,11 @@ in cycle t + 3. Because reads and writes pass the same input stage, a read
 that is requested after the slot shows written reaches the macro after the
 write.
 
+``write_plan`` and ``slot_unwritten`` reach the east output from registers.
+The unwritten flags are loaded at each edge from the next state of the slots
+and the spill slot, so they show a write in the cycle after it is chosen, as
+the pending flags do.
+
 .. list-table::
    :header-rows: 1
 
@@ -319,7 +353,7 @@ write.
      - 3 x 8 x 2
      - bit 16c + 2k + l: slot k of class c, or the spill slot, holds a quad
        not yet written whose sequence bit 3 is l. A quad is readable when its
-       bit is 0. A later quad with the same bit only delays the read.
+       bit is 0. A later quad with the same bit only delays the read. From flops.
    * - ``slice_data``
      - 4 x 128
      - read data of slice s, three cycles after its request
@@ -328,20 +362,23 @@ East output
 -----------
 
 ``rxtl_fab_out`` registers each issued header onto ``fab_hdr`` in the next
-cycle and queues its payload in a 16-entry order FIFO. The payload stream is
-built in a window of six groups of four lanes. Quads of the order FIFO are
-assigned to the lanes of the open group in stream order, two TLPs per cycle
-at most, and each lane records its class, macro, word and sequence bits.
+cycle and queues its payload in a 16-entry order FIFO. ``issue_room`` is low
+while 16 TLPs with payload are ahead of the payload stream, counting a TLP
+that is in the issue registers, so the FIFO never overflows and no more than
+16 headers are ahead. The payload stream is built in a window of six groups
+of four lanes. Quads of the order FIFO are assigned to the lanes of the open
+group in stream order, two TLPs per cycle at most, and each lane records its
+class, macro, word and sequence bits.
 
 For each slice the east output requests the oldest lane, by group from the
 head and then by lane, whose quad is written and whose macro is open. Read
 data lands through two ports per lane, one for even and one for odd groups, so
-at most one quad may land per lane and group parity in a cycle. When two
-slices pick the same lane in groups of the same parity, the older group reads
-and the other slice waits. The head group leaves on ``fab_data`` once every
-assigned lane holds its quad or receives it in that cycle, and a partial
-group leaves when the order FIFO is empty. ``free_data_quads`` counts the
-quads of each class that left.
+at most one quad may land per lane and group parity in a cycle. Of the lanes
+that wait for a read, only the one in the oldest group of its port is offered
+to the slices, so two slices never pick the same port. The head group leaves
+on ``fab_data`` once every assigned lane holds its quad or receives it in that
+cycle, and a partial group leaves when the order FIFO is empty.
+``free_data_quads`` counts the quads of each class that left.
 
 The window holds six groups because a read takes three cycles from request to
 landing. The unit bench (tb/unit/payload_tb.sv) keeps 3.64 quads per cycle on

@@ -134,19 +134,36 @@ module rxtl #(
   );
 
   // reset synchronizers
-  logic core_rst;
+  // The core reset leaves its synchronizer as one flop per unit.
+  logic [13:0] core_rst;
+  logic [3:0] rst_fifo;
+  logic rst_merge;
+  logic rst_front;
+  logic rst_hdrq_p;
+  logic rst_hdrq_np;
+  logic rst_hdrq_cpl;
+  logic rst_arb;
+  logic rst_payload;
+  logic rst_fab;
+  logic rst_credit;
+  logic rst_err_log;
   logic h_rst;
   logic [3:0] lane_rst;
   logic [3:0] rx_rst_n;
 
   assign rx_rst_n = {rx_rst3_n, rx_rst2_n, rx_rst1_n, rx_rst0_n};
 
-  rxtl_reset_sync u_rsync_core (
+  rxtl_reset_sync #(
+    .COPIES(14)
+  ) u_rsync_core (
     .clk(core_clock),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .rst(core_rst)
   );
+
+  assign {rst_err_log, rst_credit, rst_fab, rst_payload, rst_arb, rst_hdrq_cpl, rst_hdrq_np,
+          rst_hdrq_p, rst_front, rst_merge, rst_fifo} = core_rst;
 
   rxtl_reset_sync u_rsync_hclk (
     .clk(bus_clock),
@@ -204,7 +221,7 @@ module rxtl #(
       .write_data(data),
       .write_mark(mark),
       .core_clk(core_clock),
-      .core_rst(core_rst),
+      .core_rst(rst_fifo[n]),
       .read(fifo_read[n]),
       .has_word(fifo_has_word[n]),
       .read_data(fifo_data[128*n +: 128]),
@@ -228,7 +245,7 @@ module rxtl #(
 
   rxtl_beat_merge u_merge (
     .core_clk(core_clock),
-    .core_rst(core_rst),
+    .core_rst(rst_merge),
     .fifo_read(fifo_read),
     .fifo_has_word(fifo_has_word),
     .fifo_data(fifo_data),
@@ -262,7 +279,7 @@ module rxtl #(
 
   rxtl_rx_front u_front (
     .clk(core_clock),
-    .rst(core_rst),
+    .rst(rst_front),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_mark(beat_mark),
@@ -304,7 +321,7 @@ module rxtl #(
 
   rxtl_hdr_queue u_hdrq_p (
     .clk(core_clock),
-    .rst(core_rst),
+    .rst(rst_hdrq_p),
     .push(hdr_push[3:0]),
     .push_count(hdr_push_count[2:0]),
     .push_hdr(hdr_push_data),
@@ -321,7 +338,7 @@ module rxtl #(
 
   rxtl_hdr_queue u_hdrq_np (
     .clk(core_clock),
-    .rst(core_rst),
+    .rst(rst_hdrq_np),
     .push(hdr_push[7:4]),
     .push_count(hdr_push_count[5:3]),
     .push_hdr(hdr_push_data),
@@ -338,7 +355,7 @@ module rxtl #(
 
   rxtl_hdr_queue u_hdrq_cpl (
     .clk(core_clock),
-    .rst(core_rst),
+    .rst(rst_hdrq_cpl),
     .push(hdr_push[11:8]),
     .push_count(hdr_push_count[8:6]),
     .push_hdr(hdr_push_data),
@@ -355,7 +372,7 @@ module rxtl #(
 
   rxtl_order_arb u_arb (
     .clk(core_clock),
-    .rst(core_rst),
+    .rst(rst_arb),
     .res_valid(res_valid),
     .res_hdr(res_hdr),
     .res_class(res_class),
@@ -401,7 +418,7 @@ module rxtl #(
 
   rxtl_payload_store u_payload (
     .clk(core_clock),
-    .rst(core_rst),
+    .rst(rst_payload),
     .region_load(region_load),
     .region_base(region_base),
     .region_size(region_size),
@@ -422,7 +439,7 @@ module rxtl #(
 
   rxtl_fab_out u_fab (
     .clk(core_clock),
-    .rst(core_rst),
+    .rst(rst_fab),
     .region_load(region_load),
     .region_base(region_base),
     .region_size(region_size),
@@ -458,7 +475,7 @@ module rxtl #(
 
   rxtl_credit u_credit (
     .core_clk(core_clock),
-    .core_rst(core_rst),
+    .core_rst(rst_credit),
     .restart_req(restart_req),
     .lanes_ok(lanes_ok),
     .queues_empty(queues_empty),
@@ -510,7 +527,7 @@ module rxtl #(
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
     .cr_ready(cr_ready),
-    .core_in_reset(core_rst),
+    .core_in_reset(rst_err_log),
     .lane_in_reset(lane_in_reset),
     .lim_req(lim_req),
     .lim_ack(lim_ack),
@@ -528,7 +545,7 @@ module rxtl #(
 
   rxtl_err_log u_err_log (
     .core_clk(core_clock),
-    .core_rst(core_rst),
+    .core_rst(rst_err_log),
     .res_valid(res_valid),
     .res_hdr(res_hdr),
     .res_err(res_err),

@@ -161,12 +161,19 @@ module rxtl_aligner (
     for (int p = 0; p < 16; p++) begin
       seen[0][p] = {3'b000, dw_start[p]};
     end
+    // A count over dwords 0 to p never exceeds p + 1, so its upper bits are
+    // cleared, which removes starts from offsets where they cannot occur.
     for (int level = 0; level < 4; level++) begin
       for (int p = 0; p < 16; p++) begin
         if (p >= (1 << level)) begin
           seen[level + 1][p] = add_counts(seen[level][(p + 16 - (1 << level)) % 16], seen[level][p]);
         end else begin
           seen[level + 1][p] = seen[level][p];
+        end
+        for (int i = 0; i < 4; i++) begin
+          if (i > p) begin
+            seen[level + 1][p][i] = 1'b0;
+          end
         end
       end
     end
@@ -397,7 +404,7 @@ module rxtl_aligner (
   logic [15:0]   dw_valid1;
   logic [15:0]   start_at1   [4];
   logic [15:0]   in_piece1   [5];
-  logic [15:0]   end_at1     [5];
+  logic [4:0]    has_end1;
   logic [1:0]    exists1;
   logic [4:0]    cut1;
   logic [4:0]    open1;
@@ -430,7 +437,7 @@ module rxtl_aligner (
     start_at1 <= start_at;
     in_piece1 <= in_piece;
     for (int k = 0; k < 5; k++) begin
-      end_at1[k] <= in_piece[k] & dw_end;
+      has_end1[k] <= |(in_piece[k] & dw_end);
     end
     exists1 <= exists[1:0];
     cut1 <= cut;
@@ -456,7 +463,9 @@ module rxtl_aligner (
   assign crc_carried1 = exists1[0];
   assign crc_nostart1 = !exists1[1];
   assign crc_open1 = |open1;
-  assign crc_end0_1 = end_at1[0];
+  // The end mark of a piece is always on its last dword, because the dwords
+  // after an end belong to no piece.
+  assign crc_end0_1 = has_end1[0] ? 16'd1 << last1[0] : 16'd0;
 
   // -------------------------------------------------------------------
   // Cycle 2: payload lengths and quads
@@ -545,7 +554,8 @@ module rxtl_aligner (
   logic [15:0]   dw_valid2;
   logic [15:0]   start_at2   [4];
   logic [15:0]   in_piece2   [5];
-  logic [15:0]   end_at2     [5];
+  logic [4:0]    has_end2;
+  logic [3:0]    last2       [5];
   logic          carried2;
   logic [4:0]    cut2;
   logic [4:0]    open2;
@@ -578,7 +588,8 @@ module rxtl_aligner (
     dw_valid2 <= dw_valid1;
     start_at2 <= start_at1;
     in_piece2 <= in_piece1;
-    end_at2 <= end_at1;
+    has_end2 <= has_end1;
+    last2 <= last1;
     carried2 <= exists1[0];
     cut2 <= cut1;
     open2 <= open1;
@@ -752,7 +763,9 @@ module rxtl_aligner (
     slot_parity3 <= parity2;
     slot_cut3 <= cut2;
     slot_flush3 <= flush2;
-    slot_end3 <= end_at2;
+    for (int k = 0; k < 5; k++) begin
+      slot_end3[k] <= has_end2[k] ? 16'd1 << last2[k] : 16'd0;
+    end
     for (int i = 0; i < 19; i++) begin
       shift_valid3[i] <= shift_valid[i];
       shift_data3[i] <= shift_data[i];
@@ -848,25 +861,9 @@ module rxtl_aligner (
   logic [4:0]    term4;
   logic [4:0]    accept4;
   logic [1:0]    cls4     [5];
-  logic [4:0]    take4    [3];
+  logic [4:0]    owner4   [5];
+  logic [4:0]    open4;
   logic [2:0]    nquads4  [5];
-  logic [4:0]    take     [3];
-
-  // pick the quads of each class
-  // Quads of pieces that end dropped are left out, and those of the open
-  // piece go ahead of its verdict.
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      for (int j = 0; j < 5; j++) begin
-        take[c][j] = 1'b0;
-        for (int k = 0; k < 5; k++) begin
-          if (owner3[j][k] && cls3[k] == 2'(c) && (open3[k] || accept[k])) begin
-            take[c][j] = 1'b1;
-          end
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -891,7 +888,8 @@ module rxtl_aligner (
     term4 <= term3;
     accept4 <= accept;
     cls4 <= cls3;
-    take4 <= take;
+    owner4 <= owner3;
+    open4 <= open3;
     nquads4 <= nquads3;
   end
 
@@ -905,6 +903,24 @@ module rxtl_aligner (
   logic [2:0]  covered    [5];
   logic [127:0] lane_out  [3][5];
   logic [127:0] pay_quad  [3][5];
+  logic [4:0]   take      [3];
+
+  // pick the quads of each class
+  // Quads of pieces that end dropped are left out, and those of the open
+  // piece go ahead of its verdict. The pick waits for the registered
+  // verdicts, which keeps the decoders off this path.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      for (int j = 0; j < 5; j++) begin
+        take[c][j] = 1'b0;
+        for (int k = 0; k < 5; k++) begin
+          if (owner4[j][k] && cls4[k] == 2'(c) && (open4[k] || accept4[k])) begin
+            take[c][j] = 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   // pack the quads of each class
   always_comb begin
@@ -916,11 +932,11 @@ module rxtl_aligner (
       end
       for (int j = 0; j < 5; j++) begin
         for (int q = 0; q <= j; q++) begin
-          if (take4[c][j] && seen == 4'(q)) begin
+          if (take[c][j] && seen == 4'(q)) begin
             lane_out[c][q] = lane_out[c][q] | quad4[j];
           end
         end
-        seen = seen + {3'd0, take4[c][j]};
+        seen = seen + {3'd0, take[c][j]};
       end
       count_out[c] = valid4 ? seen : 4'd0;
     end

@@ -160,19 +160,16 @@ module rxtl_credit (
   end
 
   // Capture limits once the answer is in
+  // The limits, sizes and bases have no reset. Every restart passes FETCH
+  // and LOAD before region_load, the only qualifier of what they feed.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      hdr_limit <= '0;
-      size <= '0;
-    end else begin
-      if (state == FETCH && lim_idle) begin
-        hdr_limit <= lim_hdr;
-        size[0] <= lim_region[11:0];
-        size[1] <= lim_region[23:12];
-      end
-      if (state == LOAD) begin
-        size[2] <= size_cpl_next;
-      end
+    if (state == FETCH && lim_idle) begin
+      hdr_limit <= lim_hdr;
+      size[0] <= lim_region[11:0];
+      size[1] <= lim_region[23:12];
+    end
+    if (state == LOAD) begin
+      size[2] <= size_cpl_next;
     end
   end
 
@@ -182,9 +179,7 @@ module rxtl_credit (
   logic [10:0] base_cpl;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      base_cpl <= '0;
-    end else if (state == LOAD) begin
+    if (state == LOAD) begin
       base_cpl <= size[0][10:0] + size[1][10:0];
     end
   end
@@ -241,8 +236,9 @@ module rxtl_credit (
     end
   end
 
-  // Pending credits, cleared during a restart. Both sums are formed
-  // before the step is known, which keeps the step off the carry chain.
+  // Pending credits, cleared while cr_ready is low, which a core reset
+  // forces at its first edge. Both sums are formed before the step is
+  // known, which keeps the step off the carry chain.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       hdr_step[c] = cr_ready && hdr_pend[c] != '0;
@@ -256,7 +252,7 @@ module rxtl_credit (
 
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 3; c++) begin
-      if (core_rst || !cr_ready) begin
+      if (!cr_ready) begin
         hdr_pend[c] <= '0;
         data_pend[c] <= '0;
       end else begin

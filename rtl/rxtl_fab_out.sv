@@ -55,7 +55,9 @@ module rxtl_fab_out #(
   logic [15:0][1:0]      order_dwend_q;
   logic [4:0]            order_write_q;
   logic [4:0]            order_assign_q;
-  logic [8:0]            assigned_q;
+  logic [4:0]            order_next_q;
+  logic [8:0]            remain_q;
+  logic                  started_q;
   logic [4:0]            ahead_q;
   logic                  room_q;
   logic                  spare_q;
@@ -118,7 +120,8 @@ module rxtl_fab_out #(
   logic [3:0][1:0]       take_dwend;
   logic [2:0]            take_count;
   logic [1:0]            entries_done;
-  logic [8:0]            assigned_n;
+  logic [8:0]            remain_n;
+  logic                  started_n;
   logic [2:0][2:0]       advance;
 
   // read data landing
@@ -127,10 +130,10 @@ module rxtl_fab_out #(
 
   // fetch
   logic [GROUPS-1:0][GROUPS-1:0]   older;
-  logic [POSITIONS-1:0]            ready;
-  logic [3:0]                      pick_valid;
-  logic [3:0][GROUPS-1:0]          pick_group;
-  logic [3:0][3:0]                 pick_lane;
+  logic [POSITIONS-1:0]            eligible;
+  logic [GROUPS-1:0]               after_head;
+  logic [POSITIONS-1:0]            written;
+  logic [3:0][POSITIONS-1:0]       candidate;
   logic [3:0][POSITIONS-1:0]       picked;
   logic [3:0][4:0]                 pick_pos;
 
@@ -208,9 +211,9 @@ module rxtl_fab_out #(
     logic       has_b;
     logic [1:0] class_a;
     logic [1:0] class_b;
-    logic [8:0] quads_a;
     logic [8:0] quads_b;
-    logic [8:0] remain_a;
+    logic [8:0] quads_c;
+    logic       has_c;
     logic [2:0] room;
     logic [2:0] count_a;
     logic [2:0] count_b;
@@ -222,21 +225,23 @@ module rxtl_fab_out #(
     assign_open = (closed_q < 4'(GROUPS)) | (emit & ~emit_partial);
     assign_group = group_add(head_q, closed_q);
     index_a = order_assign_q[3:0];
-    index_b = index_a + 4'd1;
-    has_a = ~order_idle & assign_open;
-    has_b = has_a & ((order_assign_q + 5'd1) != order_write_q);
+    index_b = order_next_q[3:0];
+    // Size the take as if the group were open, and apply assign_open only at the registers, so that
+    // emit stays off the lane fields.
+    has_a = ~order_idle;
+    has_b = has_a & (order_next_q != order_write_q);
     class_a = order_class_q[index_a];
     class_b = order_class_q[index_b];
-    quads_a = order_quads_q[index_a];
     quads_b = order_quads_q[index_b];
-    remain_a = quads_a - assigned_q;
+    quads_c = order_quads_q[index_a + 4'd2];
+    has_c = (order_assign_q + 5'd2) != order_write_q;
     room = 3'd4 - 3'(lane_q);
 
     count_a = 3'd0;
     done_a = 1'b0;
     if (has_a) begin
-      count_a = (remain_a <= 9'(room)) ? 3'(remain_a) : room;
-      done_a = remain_a <= 9'(room);
+      count_a = (remain_q <= 9'(room)) ? 3'(remain_q) : room;
+      done_a = remain_q <= 9'(room);
     end
     count_b = 3'd0;
     done_b = 1'b0;
@@ -246,10 +251,25 @@ module rxtl_fab_out #(
     end
     take_count = count_a + count_b;
     entries_done = 2'(done_a) + 2'(done_b);
-    if (done_a) begin
-      assigned_n = done_b ? 9'd0 : 9'(count_b);
-    end else begin
-      assigned_n = assigned_q + 9'(count_a);
+
+    // Quads left of the FIFO head in the next cycle. A head that is not yet in the FIFO can only be the
+    // TLP in issue, and a later arrival into an empty FIFO loads it there.
+    started_n = started_q;
+    remain_n = remain_q;
+    if (order_idle) begin
+      started_n = 1'b0;
+      remain_n = issue_quads;
+    end else if (assign_open) begin
+      if (~done_a) begin
+        started_n = 1'b1;
+        remain_n = remain_q - 9'(count_a);
+      end else if (has_b & ~done_b) begin
+        started_n = count_b != 3'd0;
+        remain_n = quads_b - 9'(count_b);
+      end else begin
+        started_n = 1'b0;
+        remain_n = (done_b & has_c) ? quads_c : issue_quads;
+      end
     end
 
     // groups under each class pointer
@@ -272,11 +292,11 @@ module rxtl_fab_out #(
       logic [2:0] j;
       logic       in_a;
       logic [2:0] offset;
-      logic [8:0] entry_offset;
+      logic [2:0] entry_offset;
       logic [2:0] sum;
       logic [1:0] c;
       j = 3'(l) - 3'(lane_q);
-      take[l] = (l >= lane_q) & (j < take_count);
+      take[l] = assign_open & (l >= lane_q) & (j < take_count);
       in_a = j < count_a;
       c = in_a ? class_a : class_b;
       if (in_a | (class_b == class_a)) begin
@@ -284,13 +304,13 @@ module rxtl_fab_out #(
       end else begin
         offset = j - count_a;
       end
-      entry_offset = in_a ? (assigned_q + 9'(j)) : 9'(j - count_a);
+      entry_offset = j - count_a;
       sum = {1'b0, read_ptr_q[c][1:0]} + offset;
       take_class[l] = c;
       take_group[l] = sum[2] ? group1[c] : group0[c];
       take_seq[l] = read_seq_q[c] + 4'(offset);
-      take_first[l] = entry_offset == 9'd0;
-      take_last[l] = in_a ? (entry_offset == quads_a - 9'd1) : (entry_offset == quads_b - 9'd1);
+      take_first[l] = in_a ? (~started_q & (j == 3'd0)) : (entry_offset == 3'd0);
+      take_last[l] = in_a ? (remain_q == 9'(j) + 9'd1) : (quads_b == 9'(entry_offset) + 9'd1);
       take_dwend[l] = in_a ? order_dwend_q[index_a] : order_dwend_q[index_b];
     end
   end
@@ -308,69 +328,69 @@ module rxtl_fab_out #(
     end
   end
 
-  // pick the oldest written position of each slice on a macro with no planned write
+  // Offer only the oldest assigned lane of each landing port (lane and group parity), so that two
+  // slices never read into one port in a cycle. This uses registers only.
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      logic [5:0] slot;
-      slot = {pos_class_q[p], pos_group_q[p][0], pos_seq_q[p][1:0], pos_seq_q[p][3]};
-      ready[p] = (state_q[p] == 2'd1) & ~slot_unwritten[slot] & ~write_plan[{pos_group_q[p][0], pos_seq_q[p][1:0]}];
+      logic blocked;
+      blocked = 1'b0;
+      for (int g = (p / 4) % 2; g < GROUPS; g += 2) begin
+        blocked = blocked | (older[p / 4][g] & (state_q[4*g + p % 4] == 2'd1));
+      end
+      eligible[p] = (state_q[p] == 2'd1) & ~blocked;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      after_head[g] = g >= int'(head_q);
+    end
+  end
+
+  // Pick the oldest written position of each slice on a macro with no planned write: the first
+  // group with a candidate at or after the head, else from group 0, and its lowest lane. The row of
+  // each group's lowest lane is selected alongside, so that the group choice only passes one more
+  // level.
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      written[p] = ~slot_unwritten[{pos_class_q[p], pos_group_q[p][0], pos_seq_q[p][1:0], pos_seq_q[p][3]}];
     end
 
     for (int s = 0; s < 4; s++) begin
-      logic [POSITIONS-1:0] candidate;
-      logic [GROUPS-1:0]    any;
-      logic [3:0]           lanes;
+      logic [GROUPS-1:0]      any;
+      logic [GROUPS-1:0]      upper;
+      logic [GROUPS-1:0]      winner;
+      logic [POSITIONS-1:0]   lowest;
+      logic [GROUPS-1:0][8:0] group_row;
+      logic [8:0]             group_address;
+      logic [3:0]             lane;
 
-      // oldest group first, then lowest lane
       for (int p = 0; p < POSITIONS; p++) begin
-        candidate[p] = ready[p] & (pos_seq_q[p][1:0] == 2'(s));
+        candidate[s][p] = eligible[p] & written[p] & (pos_seq_q[p][1:0] == 2'(s)) & ~write_plan[4*pos_group_q[p][0] + s];
       end
       for (int g = 0; g < GROUPS; g++) begin
-        any[g] = |candidate[4*g +: 4];
+        logic [3:0] lanes;
+        lanes = candidate[s][4*g +: 4];
+        any[g] = |lanes;
+        lowest[4*g +: 4] = lanes & ~{lanes[2:0] | {lanes[1:0], 1'b0} | {lanes[0], 2'b00}, 1'b0};
+        group_row[g] = '0;
+        for (int l = 0; l < 4; l++) begin
+          group_row[g] = group_row[g] | (lowest[4*g + l] ? pos_group_q[4*g + l] : 9'd0);
+        end
       end
-      lanes = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        pick_group[s][g] = any[g] & ~(|(older[g] & any));
-        lanes = lanes | (pick_group[s][g] ? candidate[4*g +: 4] : 4'd0);
-      end
-      pick_lane[s] = lanes & ~(lanes - 4'd1);
-      pick_valid[s] = |any;
-    end
+      upper = any & after_head;
+      winner = (|upper) ? (upper & ~(upper - 1'b1)) : (any & ~(any - 1'b1));
+      read_request[s] = |any;
 
-    // When two slices pick one landing port, the older group reads and the other waits.
-    for (int s = 0; s < 4; s++) begin
-      logic parity_s;
-      parity_s = 1'b0;
-      for (int g = 1; g < GROUPS; g += 2) begin
-        parity_s = parity_s | pick_group[s][g];
-      end
-      read_request[s] = pick_valid[s];
-      for (int t = 0; t < 4; t++) begin
-        logic parity_t;
-        logic beaten;
-        parity_t = 1'b0;
-        for (int g = 1; g < GROUPS; g += 2) begin
-          parity_t = parity_t | pick_group[t][g];
-        end
-        beaten = 1'b0;
-        for (int g = 0; g < GROUPS; g++) begin
-          beaten = beaten | (pick_group[s][g] & (|(older[g] & pick_group[t])));
-        end
-        if ((t != s) & pick_valid[t] & (pick_lane[t] == pick_lane[s]) & (parity_t == parity_s) & beaten) begin
-          read_request[s] = 1'b0;
-        end
-      end
-    end
-
-    // row, bank and position of each read
-    for (int s = 0; s < 4; s++) begin
-      logic [8:0] group_address;
+      group_address = '0;
+      lane = '0;
       pick_pos[s] = '0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        picked[s][p] = pick_group[s][p / 4] & pick_lane[s][p % 4];
-        pick_pos[s] = pick_pos[s] | (picked[s][p] ? 5'(p) : 5'd0);
+      for (int g = 0; g < GROUPS; g++) begin
+        group_address = group_address | (winner[g] ? group_row[g] : 9'd0);
+        lane = lane | (winner[g] ? lowest[4*g +: 4] : 4'd0);
+        pick_pos[s][4:2] = pick_pos[s][4:2] | (winner[g] ? 3'(g) : 3'd0);
+        for (int l = 0; l < 4; l++) begin
+          picked[s][4*g + l] = winner[g] & lowest[4*g + l];
+        end
       end
-      group_address = pos_group_q[pick_pos[s]];
+      pick_pos[s][1:0] = {lane[3] | lane[2], lane[3] | lane[1]};
       read_bank[s] = group_address[0];
       read_row[8*s +: 8] = group_address[8:1];
     end
@@ -410,14 +430,20 @@ module rxtl_fab_out #(
     if (rst) begin
       order_write_q <= '0;
       order_assign_q <= '0;
-      assigned_q <= '0;
+      order_next_q <= 5'd1;
+      remain_q <= '0;
+      started_q <= 1'b0;
       ahead_q <= '0;
       room_q <= 1'b0;
       spare_q <= 1'b0;
     end else begin
       order_write_q <= order_write_q + 5'(issue_payload);
-      order_assign_q <= order_assign_q + 5'(entries_done);
-      assigned_q <= assigned_n;
+      if (assign_open) begin
+        order_assign_q <= order_assign_q + 5'(entries_done);
+        order_next_q <= order_next_q + 5'(entries_done);
+      end
+      remain_q <= remain_n;
+      started_q <= started_n;
       ahead_q <= ahead_n;
       room_q <= ahead_n < 5'd16;
       spare_q <= ahead_n < 5'd15;
@@ -440,11 +466,13 @@ module rxtl_fab_out #(
         read_ptr_q[c] <= region_base[11*c +: 11];
       end
       read_seq_q <= '0;
-    end else begin
+    end else if (assign_open) begin
       for (int c = 0; c < 3; c++) begin
-        logic [11:0] sum;
-        sum = {1'b0, read_ptr_q[c]} + 12'(advance[c]);
-        read_ptr_q[c] <= (sum >= end_q[c]) ? 11'(sum - size_q[c]) : sum[10:0];
+        logic [11:0] to_end;
+        logic        wrap;
+        to_end = end_q[c] - {1'b0, read_ptr_q[c]};
+        wrap = (to_end[11:3] == '0) & (to_end[2:0] <= advance[c]);
+        read_ptr_q[c] <= (wrap ? read_ptr_q[c] - size_q[c][10:0] : read_ptr_q[c]) + 11'(advance[c]);
         read_seq_q[c] <= read_seq_q[c] + 4'(advance[c]);
       end
     end
@@ -469,7 +497,11 @@ module rxtl_fab_out #(
         head_q <= group_add(head_q, 4'd1);
       end
       closed_q <= closed_n;
-      lane_q <= emit_partial ? 2'd0 : lane_q + 2'(take_count);
+      if (emit_partial) begin
+        lane_q <= 2'd0;
+      end else if (assign_open) begin
+        lane_q <= lane_q + 2'(take_count);
+      end
     end
   end
 

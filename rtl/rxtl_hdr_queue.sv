@@ -4,7 +4,7 @@ module rxtl_hdr_queue (
   input  logic         clk,
   input  logic         rst,
 
-  // arrivals, slot k in push_hdr[128k+127:128k]
+  // arrivals of the next cycle, slot k in push_hdr[128k+127:128k]
   input  logic [3:0]   push,
   input  logic [2:0]   push_count,
   input  logic [511:0] push_hdr,
@@ -35,50 +35,88 @@ module rxtl_hdr_queue (
   logic [8:0]    fetch;
   logic [8:0]    write;
   logic [SLOT:0] stage_count;
+  logic [STAGE-1:0] level;
   logic [127:0]  stage [STAGE];
   logic [255:0]  bank_rdata [2];
 
-  // count arrivals
-  logic [1:0] offset [4];
-  logic [2:0] arrivals;
+  // register the arrivals
+  // The arbiter sends them one cycle ahead, so they are decoded here before
+  // the edge: a one-hot count, the first pushed slot, and the staging slot
+  // that each slot will load. Level is stage_count as a thermometer code,
+  // bit i set when more than i entries are in staging.
+  logic [3:0]       arrived;
+  logic [2:0]       arrivals;
+  logic [4:0]       arrive_count;
+  logic [3:0]       lane_first;
+  logic [3:0]       stage_pick [STAGE];
+  logic [SLOT-1:0]  tail_low_next;
+  logic [SLOT-1:0]  slot_next [4];
 
   always_comb begin
-    offset[0] = 2'd0;
-    offset[1] = 2'(push[0]);
-    offset[2] = 2'(push[0]) + 2'(push[1]);
-    offset[3] = 2'(push[0]) + 2'(push[1]) + 2'(push[2]);
-    arrivals = push_count;
-  end
-
-  // place arrivals in staging
-  logic         stage_load [STAGE];
-  logic [127:0] stage_in [STAGE];
-  logic [3:0]   stage_hash_in [STAGE];
-  logic [3:0]   stage_hash [STAGE];
-
-  always_comb begin
-    for (int s = 0; s < STAGE; s++) begin
-      stage_load[s] = 1'b0;
-      stage_in[s] = push_hdr[127:0];
-      stage_hash_in[s] = push_hash[3:0];
-      for (int k = 0; k < 4; k++) begin
-        if (push[k] && ((tail[SLOT-1:0] + SLOT'(offset[k])) == SLOT'(s))) begin
-          stage_load[s] = 1'b1;
-          stage_in[s] = push_hdr[128*k +: 128];
-          stage_hash_in[s] = push_hash[4*k +: 4];
-        end
-      end
-    end
+    tail_low_next = tail[SLOT-1:0] + SLOT'(arrivals);
+    slot_next[0] = tail_low_next;
+    slot_next[1] = tail_low_next + SLOT'(push[0]);
+    slot_next[2] = tail_low_next + SLOT'(push[0]) + SLOT'(push[1]);
+    slot_next[3] = tail_low_next + SLOT'(push[0]) + SLOT'(push[1]) + SLOT'(push[2]);
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGE; s++) begin
-      if (stage_load[s]) begin
-        stage[s] <= stage_in[s];
-        stage_hash[s] <= stage_hash_in[s];
+    if (rst) begin
+      arrived <= 4'd0;
+      arrivals <= 3'd0;
+      arrive_count <= 5'b00001;
+    end else begin
+      arrived <= push;
+      arrivals <= push_count;
+      for (int a = 0; a < 5; a++) begin
+        arrive_count[a] <= push_count == 3'(a);
       end
     end
   end
+
+  // Staging slots hold data only, so their load selects need no reset.
+  always_ff @(posedge clk) begin
+    lane_first <= push & ~{push[2:0], 1'b0} & ~{push[1:0], 2'b0} & ~{push[0], 3'b0};
+    for (int s = 0; s < STAGE; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        stage_pick[s][k] <= push[k] && (slot_next[k] == SLOT'(s));
+      end
+    end
+  end
+
+  // place arrivals in staging
+  logic [3:0] stage_hash [STAGE];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STAGE; s++) begin
+      if (stage_pick[s] != 4'd0) begin
+        stage[s] <= (stage_pick[s][0] ? push_hdr[127:0] : 128'd0) |
+                    (stage_pick[s][1] ? push_hdr[255:128] : 128'd0) |
+                    (stage_pick[s][2] ? push_hdr[383:256] : 128'd0) |
+                    (stage_pick[s][3] ? push_hdr[511:384] : 128'd0);
+        stage_hash[s] <= (stage_pick[s][0] ? push_hash[3:0] : 4'd0) |
+                         (stage_pick[s][1] ? push_hash[7:4] : 4'd0) |
+                         (stage_pick[s][2] ? push_hash[11:8] : 4'd0) |
+                         (stage_pick[s][3] ? push_hash[15:12] : 4'd0);
+      end
+    end
+  end
+
+  // test staging against a bound
+  // More than k entries in staging and arrivals together, from the
+  // thermometer and the one-hot count.
+  function automatic logic total_above(input logic [STAGE-1:0] lv, input logic [4:0] count, input int k);
+    logic result;
+    result = 1'b0;
+    for (int a = 0; a < 5; a++) begin
+      if (k - a < 0) begin
+        result = result | count[a];
+      end else if (k - a < STAGE) begin
+        result = result | (count[a] & lv[k - a]);
+      end
+    end
+    return result;
+  endfunction
 
   // track reads in flight
   // A read is decided in cycle 0, sits in the macro command registers in
@@ -109,16 +147,20 @@ module rxtl_hdr_queue (
   // pops. From_macro is kept equal to fetch != write as a flop.
   logic       room;
   logic       from_macro;
+  logic       any;
   logic       two_left;
+  logic       take_two;
   logic [1:0] take;
   logic       stage_fetch;
   logic       macro_want;
 
   always_comb begin
     room = committed <= 3'(HOLD - 2);
-    two_left = (stage_count > (SLOT+1)'(1)) || ((stage_count == (SLOT+1)'(1)) && (arrivals != 3'd0));
-    take = (fetch[0] || (!from_macro && !two_left)) ? 2'd1 : 2'd2;
-    stage_fetch = room && !from_macro && !ask && !land && ((stage_count != '0) || (arrivals != 3'd0));
+    any = !arrive_count[0];
+    two_left = level[1] || (level[0] && any);
+    take_two = !fetch[0] && (from_macro || two_left);
+    take = take_two ? 2'd2 : 2'd1;
+    stage_fetch = room && !from_macro && !ask && !land && (level[0] || any);
     macro_want = room && from_macro;
   end
 
@@ -132,92 +174,112 @@ module rxtl_hdr_queue (
   // forced. Entries that a staging fetch takes before they reach staging
   // are never written. The writes are planned for a staging take of 0, 1
   // and 2 entries and beside a read, so the late fetch decision only
-  // selects a plan.
-  logic [SLOT+1:0] stage_total;
-  logic [2:0]      base_low [3];
-  logic [1:0]      size_of [3];
-  logic [SLOT:0]   occupied [3];
-  logic [SLOT+1:0] kept [3];
+  // selects a plan. Every bound is a single bit of the thermometer or of
+  // the sum with the arrivals.
+  logic            single [3];
   logic            ready_a [3];
   logic            ready_b [3];
   logic            force_a [3];
   logic            force_b [3];
   logic            plan_a [3];
   logic            plan_b [3];
-  logic [2:0]      plan_advance [3];
   logic            pressure;
   logic            hungry;
   logic            same_bank;
   logic            read_go;
   logic            read_a;
   logic            read_b;
-  logic [2:0]      read_advance;
 
   always_comb begin
-    stage_total = (SLOT+2)'(stage_count) + (SLOT+2)'(arrivals);
     for (int t = 0; t < 3; t++) begin
-      base_low[t] = write[2:0] + 3'(t);
-      size_of[t] = base_low[t][0] ? 2'd1 : 2'd2;
-      occupied[t] = ((SLOT+1)'(t) > stage_count) ? '0 : stage_count - (SLOT+1)'(t);
-      kept[t] = stage_total - (SLOT+2)'(t);
-      ready_a[t] = occupied[t] >= (SLOT+1)'(size_of[t]);
-      ready_b[t] = occupied[t] >= (SLOT+1)'(size_of[t]) + (SLOT+1)'(2);
-      force_a[t] = (kept[t] + (SLOT+2)'(base_low[t][0])) > (SLOT+2)'(STAGE);
-      force_b[t] = kept[t] > ((SLOT+2)'(STAGE) + (SLOT+2)'(size_of[t]));
+      single[t] = write[0] ^ 1'(t);
+      ready_a[t] = single[t] ? level[t] : level[t + 1];
+      ready_b[t] = single[t] ? level[t + 2] : level[t + 3];
+      force_a[t] = single[t] ? total_above(level, arrive_count, STAGE - 1 + t) : total_above(level, arrive_count, STAGE + t);
+      force_b[t] = single[t] ? total_above(level, arrive_count, STAGE + 1 + t) : total_above(level, arrive_count, STAGE + 2 + t);
       plan_a[t] = ready_a[t] && (force_a[t] || !room);
       plan_b[t] = plan_a[t] && ready_b[t] && (force_b[t] || !room);
-      plan_advance[t] = 3'(t) + (plan_a[t] ? 3'(size_of[t]) : 3'd0) + (plan_b[t] ? 3'd2 : 3'd0);
     end
-    pressure = stage_count > (SLOT+1)'(STAGE / 2);
+    pressure = level[STAGE / 2];
     hungry = (hold_count <= 3'd1) && !ask && !land;
     same_bank = write[1] == fetch[1];
     read_go = macro_want && (!pressure || hungry) && !force_b[0] && !(force_a[0] && same_bank);
     read_a = ready_a[0] && !(read_go && same_bank);
     read_b = read_a && ready_b[0] && !read_go;
-    read_advance = (read_a ? 3'(size_of[0]) : 3'd0) + (read_b ? 3'd2 : 3'd0);
   end
 
   // select the plan
-  logic [1:0] take_stage;
-  logic [8:0] base;
-  logic [8:0] base_b;
+  // The pointer sums for every take and advance are formed from flops, and
+  // the decisions select among them one-hot.
+  logic [2:0] take_stage;
   logic       write_a;
   logic       write_b;
-  logic [2:0] advance;
+  logic [6:0] advance;
+  logic [8:0] write_plus [7];
+  logic [8:0] base;
+  logic [8:0] base_b;
 
   always_comb begin
-    take_stage = stage_fetch ? take : 2'd0;
-    base = write + 9'(take_stage);
-    base_b = base + (base[0] ? 9'd1 : 9'd2);
-    write_a = from_macro ? read_a : plan_a[take_stage];
-    write_b = from_macro ? read_b : plan_b[take_stage];
-    advance = from_macro ? read_advance : plan_advance[take_stage];
+    take_stage[0] = !stage_fetch;
+    take_stage[1] = stage_fetch && !take_two;
+    take_stage[2] = stage_fetch && take_two;
+    for (int c = 0; c < 7; c++) begin
+      write_plus[c] = write + 9'(c);
+    end
+    write_a = from_macro ? read_a : ((take_stage[0] && plan_a[0]) || (take_stage[1] && plan_a[1]) || (take_stage[2] && plan_a[2]));
+    write_b = from_macro ? read_b : ((take_stage[0] && plan_b[0]) || (take_stage[1] && plan_b[1]) || (take_stage[2] && plan_b[2]));
+    advance = 7'd0;
+    base = 9'd0;
+    base_b = 9'd0;
+    for (int t = 0; t < 3; t++) begin
+      if (take_stage[t]) begin
+        base = base | write_plus[t];
+        base_b = base_b | (single[t] ? write_plus[t + 1] : write_plus[t + 2]);
+        advance[t] = !write_a;
+        if (single[t]) begin
+          advance[t + 1] = write_a && !write_b;
+          advance[t + 3] = write_a && write_b;
+        end else begin
+          advance[t + 2] = write_a && !write_b;
+          advance[t + 4] = write_a && write_b;
+        end
+      end
+    end
   end
 
   // add to the pointers
-  // The upper bits are incremented ahead, so that the late decisions only
-  // select.
-  logic [8:0] head_step;
-  logic [8:0] fetch_one;
-  logic [8:0] fetch_two;
-  logic [5:0] write_upper;
-  logic [3:0] write_lower;
-  logic [8:0] write_next;
-  logic       fetching;
-  logic       read_last;
-  logic       from_macro_next;
-  logic [2:0] committed_stay;
-  logic [2:0] committed_pop;
+  logic [8:0]      head_step;
+  logic [8:0]      fetch_one;
+  logic [8:0]      fetch_two;
+  logic [8:0]      write_next;
+  logic [SLOT+1:0] stage_total;
+  logic [SLOT:0]   count_next;
+  logic [STAGE-1:0] level_next;
+  logic            fetching;
+  logic            read_last;
+  logic            from_macro_next;
+  logic [2:0]      committed_stay;
+  logic [2:0]      committed_pop;
 
   always_comb begin
     head_step = head + 9'd1;
     fetch_one = fetch + 9'd1;
     fetch_two = fetch + 9'd2;
-    write_upper = write[8:3] + 6'd1;
-    write_lower = {1'b0, write[2:0]} + 4'(advance);
-    write_next = {write_lower[3] ? write_upper : write[8:3], write_lower[2:0]};
+    stage_total = (SLOT+2)'(stage_count) + (SLOT+2)'(arrivals);
+    write_next = '0;
+    count_next = '0;
+    level_next = '0;
+    for (int c = 0; c < 7; c++) begin
+      if (advance[c]) begin
+        write_next = write_next | write_plus[c];
+        count_next = count_next | (SLOT+1)'(stage_total - (SLOT+2)'(c));
+        for (int i = 0; i < STAGE; i++) begin
+          level_next[i] = level_next[i] | (int'(stage_total) > c + i);
+        end
+      end
+    end
     fetching = stage_fetch || read_go;
-    read_last = (take == 2'd2) ? (fetch_two == write) : (fetch_one == write);
+    read_last = take_two ? (fetch_two == write) : (fetch_one == write);
     from_macro_next = write_a || (read_go ? !read_last : from_macro);
     committed_stay = committed + (fetching ? 3'(take) : 3'd0);
     committed_pop = committed_stay - 3'd1;
@@ -286,7 +348,6 @@ module rxtl_hdr_queue (
   // A staging fetch reads an entry that arrives in this cycle from the
   // arrival bus, where it is the first pushed slot. Its staging slot may
   // hold an older entry that is overwritten at the same edge.
-  logic [3:0]   lane_first;
   logic [127:0] arrival_hdr;
   logic [3:0]   arrival_hash;
   logic [SLOT-1:0] pair_low;
@@ -305,7 +366,6 @@ module rxtl_hdr_queue (
   logic [3:0]   hash_second;
 
   always_comb begin
-    lane_first = push & ~{push[2:0], 1'b0} & ~{push[1:0], 2'b0} & ~{push[0], 3'b0};
     arrival_hdr = '0;
     arrival_hash = '0;
     for (int k = 0; k < 4; k++) begin
@@ -314,8 +374,8 @@ module rxtl_hdr_queue (
     end
     pair_low = {fetch[SLOT-1:1], 1'b0};
     pair_high = {fetch[SLOT-1:1], 1'b1};
-    low_old = stage_count != '0;
-    high_old = fetch[0] ? (stage_count != '0) : (stage_count > (SLOT+1)'(1));
+    low_old = level[0];
+    high_old = fetch[0] ? level[0] : level[1];
     stage_word[127:0] = low_old ? stage[pair_low] : arrival_hdr;
     stage_word[255:128] = high_old ? stage[pair_high] : arrival_hdr;
     in_word = land ? bank_rdata[land_bank] : stage_word;
@@ -336,33 +396,31 @@ module rxtl_hdr_queue (
 
   // fill the head ring
   // The ring never shifts, so a pop moves only the read index and the head
-  // fields, never the stored headers.
-  logic [127:0] ring [HOLD];
-  logic [3:0]   ring_hash [HOLD];
-  logic         ring_ido [HOLD];
-  logic         ring_ro [HOLD];
-  logic [2:0]   ring_write;
-  logic [2:0]   ring_second;
-  logic [2:0]   ring_read;
-  logic [2:0]   ring_after;
-
-  function automatic logic [2:0] ring_inc(input logic [2:0] index);
-    return (index == 3'(HOLD - 1)) ? 3'd0 : index + 3'd1;
-  endfunction
+  // fields, never the stored headers. Both ring indices are one-hot.
+  logic [127:0]    ring [HOLD];
+  logic [3:0]      ring_hash [HOLD];
+  logic            ring_ido [HOLD];
+  logic            ring_ro [HOLD];
+  logic [HOLD-1:0] ring_write;
+  logic [HOLD-1:0] ring_second;
+  logic [HOLD-1:0] ring_third;
+  logic [HOLD-1:0] ring_read;
+  logic [HOLD-1:0] ring_after;
 
   always_comb begin
-    ring_second = ring_inc(ring_write);
-    ring_after = ring_inc(ring_read);
+    ring_second = {ring_write[HOLD-2:0], ring_write[HOLD-1]};
+    ring_third = {ring_second[HOLD-2:0], ring_second[HOLD-1]};
+    ring_after = {ring_read[HOLD-2:0], ring_read[HOLD-1]};
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HOLD; i++) begin
-      if (in_count != 2'd0 && ring_write == 3'(i)) begin
+      if (in_count != 2'd0 && ring_write[i]) begin
         ring[i] <= in_first;
         ring_hash[i] <= hash_first;
         ring_ido[i] <= in_first[114];
         ring_ro[i] <= in_first[109];
-      end else if (in_count == 2'd2 && ring_second == 3'(i)) begin
+      end else if (in_count == 2'd2 && ring_second[i]) begin
         ring[i] <= in_second;
         ring_hash[i] <= hash_second;
         ring_ido[i] <= in_second[114];
@@ -373,6 +431,9 @@ module rxtl_hdr_queue (
 
   // load the head fields
   // Both candidates are ready before the pop, which only selects one.
+  logic [3:0]  after_hash;
+  logic        after_ido;
+  logic        after_ro;
   logic [15:0] keep_hash;
   logic        keep_ido;
   logic        keep_ro;
@@ -383,6 +444,16 @@ module rxtl_hdr_queue (
   logic [2:0]  count_pop;
 
   always_comb begin
+    after_hash = '0;
+    after_ido = 1'b0;
+    after_ro = 1'b0;
+    head_hdr = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      after_hash = after_hash | (ring_after[i] ? ring_hash[i] : 4'd0);
+      after_ido = after_ido | (ring_after[i] && ring_ido[i]);
+      after_ro = after_ro | (ring_after[i] && ring_ro[i]);
+      head_hdr = head_hdr | (ring_read[i] ? ring[i] : 128'd0);
+    end
     if (hold_count != 3'd0) begin
       keep_hash = head_hash;
       keep_ido = head_ido;
@@ -393,9 +464,9 @@ module rxtl_hdr_queue (
       keep_ro = in_first[109];
     end
     if (hold_count > 3'd1) begin
-      next_hash = 16'd1 << ring_hash[ring_after];
-      next_ido = ring_ido[ring_after];
-      next_ro = ring_ro[ring_after];
+      next_hash = 16'd1 << after_hash;
+      next_ido = after_ido;
+      next_ro = after_ro;
     end else begin
       next_hash = 16'd1 << hash_first;
       next_ido = in_first[114];
@@ -419,25 +490,27 @@ module rxtl_hdr_queue (
       fetch <= 9'd0;
       write <= 9'd0;
       stage_count <= '0;
+      level <= '0;
       from_macro <= 1'b0;
       hold_count <= 3'd0;
       committed <= 3'd0;
       head_valid <= 1'b0;
-      ring_write <= 3'd0;
-      ring_read <= 3'd0;
+      ring_write <= HOLD'(1);
+      ring_read <= HOLD'(1);
       ask <= 1'b0;
       land <= 1'b0;
     end else begin
       tail <= tail + 9'(arrivals);
       head <= pop ? head_step : head;
-      fetch <= fetching ? ((take == 2'd2) ? fetch_two : fetch_one) : fetch;
+      fetch <= fetching ? (take_two ? fetch_two : fetch_one) : fetch;
       write <= write_next;
-      stage_count <= (SLOT+1)'(stage_total - (SLOT+2)'(advance));
+      stage_count <= count_next;
+      level <= level_next;
       from_macro <= from_macro_next;
       hold_count <= pop ? count_pop : count_stay;
       committed <= pop ? committed_pop : committed_stay;
       head_valid <= pop ? (count_pop != 3'd0) : (count_stay != 3'd0);
-      ring_write <= (in_count == 2'd2) ? ring_inc(ring_second) : ((in_count == 2'd1) ? ring_second : ring_write);
+      ring_write <= (in_count == 2'd2) ? ring_third : ((in_count == 2'd1) ? ring_second : ring_write);
       ring_read <= pop ? ring_after : ring_read;
       ask <= read_go;
       land <= ask;
@@ -451,7 +524,6 @@ module rxtl_hdr_queue (
     land_odd <= ask_odd;
   end
 
-  assign head_hdr = ring[ring_read];
   assign head_ptr = head;
   assign tail_ptr = tail;
 

@@ -17,6 +17,8 @@ module rxtl_order_arb (
   input  logic         issue_room,
 
   // header queues, class c in field c
+  // Push and push_count are the arrivals of the next cycle, which each
+  // queue registers beside itself.
   output logic [11:0]  push,
   output logic [8:0]   push_count,
   output logic [511:0] push_hdr,
@@ -64,13 +66,16 @@ module rxtl_order_arb (
   end
 
   // sort and register the results
-  // The queues and the ordering state both take the registered copy, so
-  // they see each arrival in the same cycle. The counts per class and the
-  // P entries ahead of each slot are registered with it.
+  // The queues register the sorted arrivals themselves, at the same edge as
+  // the ordering state here, so both see each arrival in the same cycle.
+  // The counts per class and the P entries ahead of each slot are
+  // registered with them.
   logic [11:0] sorted;
   logic [2:0]  sorted_ahead [5];
   logic [2:0]  sorted_count [3];
-  logic [2:0]  p_ahead [4];
+  logic [11:0] arrived;
+  logic [8:0]  arrived_count;
+  logic [2:0]  p_ahead [3];
   logic [3:0]  lane_hash [4];
 
   always_comb begin
@@ -93,26 +98,64 @@ module rxtl_order_arb (
     end
   end
 
+  assign push = sorted;
+  assign push_count = {sorted_count[2], sorted_count[1], sorted_count[0]};
+
+  // The keep attributes hold these flops apart from their twins in the
+  // queues, which synthesis would otherwise merge across the block.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
-      push <= 12'd0;
-      push_count <= 9'd0;
-      for (int k = 0; k < 4; k++) begin
-        p_ahead[k] <= 3'd0;
-      end
+      arrived <= 12'd0;
+      arrived_count <= 9'd0;
     end else begin
-      push <= sorted;
-      push_count <= {sorted_count[2], sorted_count[1], sorted_count[0]};
-      for (int k = 0; k < 4; k++) begin
-        p_ahead[k] <= sorted_ahead[k+1];
+      arrived <= sorted;
+      arrived_count <= {sorted_count[2], sorted_count[1], sorted_count[0]};
+    end
+  end
+
+  // The P entries ahead of a slot are read only for a slot that arrived.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      p_ahead[k] <= sorted_ahead[k+1];
+    end
+    push_hdr <= res_hdr;
+    for (int k = 0; k < 4; k++) begin
+      lane_hash[k] <= id_hash(res_hdr[128*k +: 128]);
+    end
+  end
+
+  // keep the queue pointers
+  // Each queue moves its head by its pop and its tail by its arrivals, so
+  // copies here equal head_ptr and tail_ptr and stay off the wires between
+  // the units. The tail is kept with the next four indices after it, which
+  // the barriers and run ends of the arrivals select from.
+  logic [8:0] queue_head [3];
+  logic [8:0] tail_ahead [3][5];
+  logic [8:0] queue_tail [3];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (rst) begin
+        queue_head[c] <= 9'd0;
+      end else begin
+        queue_head[c] <= queue_head[c] + 9'(pop[c]);
+      end
+      for (int j = 0; j < 5; j++) begin
+        if (rst) begin
+          tail_ahead[c][j] <= 9'(j);
+        end else begin
+          tail_ahead[c][j] <= tail_ahead[c][j] + 9'(arrived_count[3*c +: 3]);
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    push_hdr <= res_hdr;
-    for (int k = 0; k < 4; k++) begin
-      lane_hash[k] <= id_hash(res_hdr[128*k +: 128]);
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      queue_tail[c] = tail_ahead[c][0];
     end
   end
 
@@ -124,11 +167,12 @@ module rxtl_order_arb (
 
   always_comb begin
     p_before[0] = 3'd0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       p_before[k+1] = p_ahead[k];
     end
-    p_head = head_ptr[8:0];
-    p_tail = tail_ptr[8:0];
+    p_before[4] = arrived_count[2:0];
+    p_head = queue_head[0];
+    p_tail = queue_tail[0];
   end
 
   // Queued P entries, so that the window test needs no subtraction of
@@ -159,7 +203,7 @@ module rxtl_order_arb (
     for (int i = 0; i < 16; i++) begin
       hash_add[i] = 3'd0;
       for (int k = 0; k < 4; k++) begin
-        if (push[k] && (lane_hash[k] == 4'(i))) begin
+        if (arrived[k] && (lane_hash[k] == 4'(i))) begin
           hash_add[i] = hash_add[i] + 3'd1;
         end
       end
@@ -199,7 +243,7 @@ module rxtl_order_arb (
   // entries ahead of a slot.
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      p_mark[j] = p_tail + 9'(j);
+      p_mark[j] = tail_ahead[0][j];
     end
   end
 
@@ -214,6 +258,7 @@ module rxtl_order_arb (
     logic [3:0]      second_run;
     logic [3:0]      last_run;
     logic [3:0]      check_run;
+    logic [4:0]      runs_used;
     logic            same;
 
     logic [3:0] arrive;
@@ -226,7 +271,6 @@ module rxtl_order_arb (
     logic       quiet;
     logic [8:0] mark_a;
     logic [8:0] mark_last;
-    logic [7:0] tail;
     logic [7:0] tail_plus [4];
     logic [7:0] end_a;
     logic [7:0] end_all;
@@ -235,7 +279,7 @@ module rxtl_order_arb (
     // The lanes of one class fall into at most two groups, because a second
     // change of barrier would take five lanes.
     always_comb begin
-      arrive = push[4*C +: 4];
+      arrive = arrived[4*C +: 4];
       first_p = 3'd0;
       last_p = 3'd0;
       for (int k = 3; k >= 0; k--) begin
@@ -262,12 +306,11 @@ module rxtl_order_arb (
       quiet = p_before[4] == last_p;
       mark_a = p_mark[first_p];
       mark_last = p_mark[last_p];
-      tail = tail_ptr[9*C +: 8];
       for (int k = 0; k < 4; k++) begin
-        tail_plus[k] = tail + 8'(k);
+        tail_plus[k] = tail_ahead[C][k][7:0];
       end
       end_a = tail_plus[2'(count_a - 3'd1)];
-      end_all = tail_plus[2'(push_count[3*C +: 3] - 3'd1)];
+      end_all = tail_plus[2'(arrived_count[3*C +: 3] - 3'd1)];
     end
 
     // place the groups
@@ -291,9 +334,9 @@ module rxtl_order_arb (
     always_comb begin
       spare_run = last_run + 4'd1;
       spare_next = last_run + 4'd2;
-      join_last = any && same && run_valid[last_run] && (first_p == 3'd0);
-      room_one = !run_valid[spare_run];
-      room_two = !run_valid[spare_next];
+      join_last = any && same && (runs_used != 5'd0) && (first_p == 3'd0);
+      room_one = runs_used < 5'(RUNS);
+      room_two = runs_used < 5'(RUNS - 1);
       open_first = 1'b0;
       open_second = 1'b0;
       open_mark = mark_a;
@@ -329,12 +372,45 @@ module rxtl_order_arb (
       end
     end
 
-    // retire the first run with its last entry
-    // A run never holds more than 256 entries, so 8 bits of index suffice.
-    logic retire;
+    // form the next value of every run
+    logic [8:0] barrier_next [RUNS];
+    logic [7:0] end_next [RUNS];
 
     always_comb begin
-      retire = (run_end[first_run] == head_ptr[9*C +: 8]) && !(grow && (first_run == last_run));
+      for (int i = 0; i < RUNS; i++) begin
+        barrier_next[i] = run_barrier[i];
+        end_next[i] = run_end[i];
+        if (open_first && (spare_run == 4'(i))) begin
+          barrier_next[i] = open_mark;
+          end_next[i] = open_end;
+        end else if (open_second && (spare_next == 4'(i))) begin
+          barrier_next[i] = mark_last;
+          end_next[i] = end_all;
+        end else if (grow && (last_run == 4'(i))) begin
+          end_next[i] = grow_end;
+          if (raise) begin
+            barrier_next[i] = mark_last;
+          end
+        end
+      end
+    end
+
+    // retire the first run with its last entry
+    // A run never holds more than 256 entries, so 8 bits of index suffice.
+    // The fields of the first, second and checked runs are kept in flops of
+    // their own, loaded with the next value of the run that each pointer
+    // will name, so the tests need no read through a pointer. They equal
+    // the ring entries whenever those runs are valid.
+    logic [8:0] first_barrier;
+    logic [7:0] first_end;
+    logic [8:0] second_barrier;
+    logic [8:0] check_barrier;
+    logic       retire;
+    logic       step;
+
+    always_comb begin
+      retire = (first_end == queue_head[C][7:0]) && !(grow && (first_run == last_run));
+      step = pop[C] && retire;
     end
 
     // test the run at the satisfied pointer
@@ -349,7 +425,7 @@ module rxtl_order_arb (
     logic        advance;
 
     always_comb begin
-      probe = run_barrier[check_run];
+      probe = check_barrier;
       probe_sum = {2'b00, probe} + {2'b00, ~p_head} + {2'b00, ~p_count} + 11'd1;
       probe_fresh = (probe > p_head) ? probe_sum[10] : (probe_sum[10] || probe_sum[9]);
       advance = run_valid[check_run] && !run_sat[check_run] && probe_fresh && !(raise && (check_run == last_run));
@@ -357,20 +433,65 @@ module rxtl_order_arb (
 
     // update the runs
     always_ff @(posedge clk) begin
-      for (int i = 0; i < RUNS; i++) begin
-        if (open_first && (spare_run == 4'(i))) begin
-          run_barrier[i] <= open_mark;
-          run_end[i] <= open_end;
-        end else if (open_second && (spare_next == 4'(i))) begin
-          run_barrier[i] <= mark_last;
-          run_end[i] <= end_all;
-        end else if (grow && (last_run == 4'(i))) begin
-          run_end[i] <= grow_end;
+      run_barrier <= barrier_next;
+      run_end <= end_next;
+    end
+
+    // follow the pointers with their fields
+    // Each candidate reads the ring through a pointer from flops first, and
+    // the writes of this cycle, which come late, only override the read.
+    logic [3:0] target [6];
+    logic [8:0] barrier_of [6];
+    logic [7:0] end_of [6];
+    logic       check_jump;
+    logic       check_back;
+    logic [8:0] check_hold;
+
+    always_comb begin
+      target[0] = first_run;
+      target[1] = second_run;
+      target[2] = second_run + 4'd1;
+      target[3] = check_run;
+      target[4] = check_run + 4'd1;
+      target[5] = last_run;
+      for (int t = 0; t < 6; t++) begin
+        barrier_of[t] = run_barrier[target[t]];
+        end_of[t] = run_end[target[t]];
+        if (open_first && (spare_run == target[t])) begin
+          barrier_of[t] = open_mark;
+          end_of[t] = open_end;
+        end else if (open_second && (spare_next == target[t])) begin
+          barrier_of[t] = mark_last;
+          end_of[t] = end_all;
+        end else if (grow && (last_run == target[t])) begin
+          end_of[t] = grow_end;
           if (raise) begin
-            run_barrier[i] <= mark_last;
+            barrier_of[t] = mark_last;
           end
         end
       end
+      check_jump = raise && run_sat[last_run];
+      check_back = step && (check_run == first_run) && !run_sat[first_run];
+      if (check_jump) begin
+        check_hold = barrier_of[5];
+      end else if (check_back) begin
+        check_hold = barrier_of[1];
+      end else begin
+        check_hold = barrier_of[3];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (step) begin
+        first_barrier <= barrier_of[1];
+        first_end <= end_of[1];
+        second_barrier <= barrier_of[2];
+      end else begin
+        first_barrier <= barrier_of[0];
+        first_end <= end_of[0];
+        second_barrier <= barrier_of[1];
+      end
+      check_barrier <= advance ? barrier_of[4] : check_hold;
     end
 
     always_ff @(posedge clk) begin
@@ -381,7 +502,7 @@ module rxtl_order_arb (
         end else if ((open_first && (spare_run == 4'(i))) || (open_second && (spare_next == 4'(i)))) begin
           run_valid[i] <= 1'b1;
           run_sat[i] <= 1'b0;
-        end else if (pop[C] && retire && (first_run == 4'(i))) begin
+        end else if (step && (first_run == 4'(i))) begin
           run_valid[i] <= 1'b0;
           run_sat[i] <= 1'b0;
         end else if (raise && (last_run == 4'(i))) begin
@@ -395,25 +516,30 @@ module rxtl_order_arb (
     // move the ring pointers
     // With all 16 runs satisfied the pointer wraps onto the first run, and
     // it stays there when that run retires, because the slot is the next
-    // one to open.
+    // one to open. Runs open after the last one and retire from the first,
+    // so the valid runs are always the ones from first_run to last_run, and
+    // their count gives the room in the ring without a read through a
+    // pointer.
     always_ff @(posedge clk) begin
       if (rst) begin
         first_run <= 4'd0;
         second_run <= 4'd1;
         last_run <= 4'd15;
         check_run <= 4'd0;
+        runs_used <= 5'd0;
         same <= 1'b0;
       end else begin
-        if (pop[C] && retire) begin
+        if (step) begin
           first_run <= second_run;
           second_run <= second_run + 4'd1;
         end
         last_run <= last_run + 4'(open_first) + 4'(open_second);
+        runs_used <= runs_used + 5'(open_first) + 5'(open_second) - 5'(step);
         if (advance) begin
           check_run <= check_run + 4'd1;
-        end else if (raise && run_sat[last_run]) begin
+        end else if (check_jump) begin
           check_run <= last_run;
-        end else if (pop[C] && retire && (check_run == first_run) && !run_sat[first_run]) begin
+        end else if (check_back) begin
           check_run <= second_run;
         end
         same <= any ? quiet : (same && (p_before[4] == 3'd0));
@@ -439,8 +565,8 @@ module rxtl_order_arb (
     logic       pass_retire;
 
     always_comb begin
-      gap_head = run_barrier[first_run] + ~p_head;
-      gap_next = run_barrier[second_run] + ~p_head;
+      gap_head = first_barrier + ~p_head;
+      gap_next = second_barrier + ~p_head;
       sat_head = run_sat[first_run] || (advance && (check_run == first_run));
       sat_next = run_valid[second_run] && (run_sat[second_run] || (advance && (check_run == second_run)));
       open_stay = (p_count == 9'd0) && (open_ahead == 3'd0);
@@ -453,7 +579,7 @@ module rxtl_order_arb (
     always_ff @(posedge clk) begin
       if (rst) begin
         head_pass[x] <= 1'b0;
-      end else if (pop[C] && retire) begin
+      end else if (step) begin
         head_pass[x] <= pass_retire;
       end else if (pop[0]) begin
         head_pass[x] <= pass_p;
@@ -521,6 +647,6 @@ module rxtl_order_arb (
 
   assign free_hdr_valid = issue_valid;
   assign free_hdr_class = issue_class;
-  assign hdr_empty = (head_ptr == tail_ptr) && !issue_valid && (push == 12'd0);
+  assign hdr_empty = (head_ptr == tail_ptr) && !issue_valid && (arrived == 12'd0);
 
 endmodule

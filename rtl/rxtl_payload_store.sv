@@ -73,6 +73,8 @@ module rxtl_payload_store (
   logic [3:0][127:0]       slice_q;
 
   // per-class next state
+  logic [2:0][2:0]         next_slot;
+  logic [2:0][2:0]         next_left;
   logic [2:0][10:0]        wptr_n;
   logic [2:0][11:0]        wend_n;
   logic [2:0][11:0]        wseq_n;
@@ -94,6 +96,11 @@ module rxtl_payload_store (
   logic [2:0]              collide_lap;
   logic [2:0]              collide_spec;
   logic                    spill_load;
+  logic [1:0]              spill_class_n;
+  logic [2:0]              spill_slot_n;
+  logic                    spill_lap_n;
+  logic [47:0]             unwritten_n;
+  logic [47:0]             unwritten_q;
   logic                    spill_discard;
 
   // slots that the next five quads of a class can reach
@@ -107,6 +114,32 @@ module rxtl_payload_store (
   logic [7:0][1:0]         pick;
   logic [2:0][7:0]         written;
   logic                    spill_written;
+
+  // where quads 0 to 4 land for a write pointer and its distance to the region end
+  function automatic logic [25:0] landing(input logic [2:0] ptr, input logic [11:0] to_end, input logic odd);
+    logic [1:0]      first;
+    logic [3:0][1:0] index;
+    logic [7:0]      own_bank;
+    logic [7:0]      extra_slot;
+    logic            last_post;
+    logic            last_bank;
+    first = ptr[1:0];
+    for (int s = 0; s < 4; s++) begin
+      logic post;
+      logic bank;
+      index[s] = 2'(s) - first;
+      post = (to_end[11:2] == '0) & (to_end[1:0] <= index[s]);
+      bank = ptr[2] ^ (2'(s) < first) ^ (post & odd);
+      own_bank[s] = ~bank;
+      own_bank[s + 4] = bank;
+    end
+    last_post = (to_end[11:3] == '0) & (to_end[2:0] <= 3'd4);
+    last_bank = ~ptr[2] ^ (last_post & odd);
+    for (int k = 0; k < 8; k++) begin
+      extra_slot[k] = (first == 2'(k % 4)) & (last_bank == 1'(k / 4));
+    end
+    return {first, index, own_bank, extra_slot};
+  endfunction
 
   // place the quads of each class on the slots of their macros
   always_comb begin
@@ -126,23 +159,35 @@ module rxtl_payload_store (
       logic [3:0][127:0] slice_quad;
       logic [3:0]        valid;
       logic [3:0]        post;
-      logic [3:0]        bank;
       logic [3:0]        lap;
       logic [3:0]        covered;
       logic [127:0]      last_quad;
       logic              last_valid;
       logic              last_post;
-      logic              last_bank;
       logic              last_lap;
       logic              last_covered;
       logic [3:0]        lap_sum;
+      logic [25:0]       land_w;
+      logic [25:0]       land_c;
+      logic [3:0][1:0]   index;
+      logic [7:0]        own_bank;
+      logic [7:0]        extra_slot;
+      logic              small_a;
+      logic              wrap;
+      logic              commit_wrap;
+      logic [4:0]        left;
+      logic [7:0]        next_word;
 
       count = pay_count[4*c +: 4];
       commit_count = pay_commit_count[4*c +: 4];
       wptr_a = pay_rollback[c] ? cptr_q[c] : wptr_q[c];
       wend_a = pay_rollback[c] ? cend_q[c] : wend_q[c];
       wseq_a = pay_rollback[c] ? cseq_q[c] : wseq_q[c];
-      first = wptr_a[1:0];
+
+      // Work out both pointer sets from registers and let the rollback choose late.
+      land_w = landing(wptr_q[c][2:0], wend_q[c], size_q[c][2]);
+      land_c = landing(cptr_q[c][2:0], cend_q[c], size_q[c][2]);
+      {first, index, own_bank, extra_slot} = pay_rollback[c] ? land_c : land_w;
 
       // rotate quads 0 to 3 onto their slices
       for (int s = 0; s < 4; s++) begin
@@ -157,20 +202,19 @@ module rxtl_payload_store (
       // number of groups.
       for (int s = 0; s < 4; s++) begin
         logic [1:0] i;
-        i = 2'(s) - first;
+        i = index[s];
         valid[s] = {2'b00, i} < count;
         post[s] = (wend_a[11:2] == '0) & (wend_a[1:0] <= i);
-        bank[s] = wptr_a[2] ^ (2'(s) < first) ^ (post[s] & size_q[c][2]);
         lap_sum = wseq_a[3:0] + 4'(i);
         lap[s] = lap_sum[3];
         covered[s] = pay_commit[c] & ({2'b00, i} < commit_count);
       end
       last_valid = count > 4'd4;
       last_post = (wend_a[11:3] == '0) & (wend_a[2:0] <= 3'd4);
-      last_bank = ~wptr_a[2] ^ (last_post & size_q[c][2]);
       lap_sum = wseq_a[3:0] + 4'd4;
       last_lap = lap_sum[3];
       last_covered = pay_commit[c] & (commit_count > 4'd4);
+      next_word = wptr_a[10:3] + 8'd1;
 
       // each slot takes the quad of its slice and bank. When quads 0 and 4 meet in one slot, the slot keeps
       // quad 4 and quad 0 spills, so that a slot always holds the latest quad of its addresses.
@@ -179,9 +223,9 @@ module rxtl_payload_store (
         logic extra;
         logic [7:0] pre_word;
         logic [7:0] post_word;
-        own = valid[k % 4] & (bank[k % 4] == 1'(k / 4));
-        extra = last_valid & (first == 2'(k % 4)) & (last_bank == 1'(k / 4));
-        pre_word = wptr_a[10:3] + 8'(3'(k) < wptr_a[2:0]);
+        own = valid[k % 4] & own_bank[k];
+        extra = last_valid & extra_slot[k];
+        pre_word = (3'(k) < wptr_a[2:0]) ? next_word : wptr_a[10:3];
         post_word = base_q[c][10:3] + 8'(base_q[c][2] & (k < 4));
         load[c][k] = own | extra;
         load_data[c][k] = extra ? last_quad : slice_quad[k % 4];
@@ -202,28 +246,25 @@ module rxtl_payload_store (
         discard[c][k] = pay_rollback[c] & slot_pending_q[c][k] & slot_spec_q[c][k];
       end
 
-      // append
-      if (12'(count) >= wend_a) begin
-        wptr_n[c] = wptr_a + 11'(count) - size_q[c][10:0];
-        wend_n[c] = wend_a + size_q[c] - 12'(count);
-      end else begin
-        wptr_n[c] = wptr_a + 11'(count);
-        wend_n[c] = wend_a - 12'(count);
-      end
+      // Append. At most 15 quads arrive, so only a region end within 31 quads can wrap, and the five
+      // bits below it decide the wrap and the slots of the next cycle.
+      small_a = pay_rollback[c] ? (cend_q[c][11:5] == '0) : (wend_q[c][11:5] == '0);
+      wrap = small_a & ({1'b0, count} >= wend_a[4:0]);
+      commit_wrap = small_a & ({1'b0, commit_count} >= wend_a[4:0]);
+      wptr_n[c] = (wrap ? wptr_a - size_q[c][10:0] : wptr_a) + 11'(count);
+      wend_n[c] = (wrap ? wend_a + size_q[c] : wend_a) - 12'(count);
       wseq_n[c] = wseq_a + 12'(count);
+      next_slot[c] = (wptr_a[2:0] + count[2:0]) ^ {wrap & size_q[c][2], 2'b00};
+      left = wend_a[4:0] - {1'b0, count};
+      next_left[c] = (small_a & ~wrap & (left[4:3] == 2'b00)) ? left[2:0] : 3'd7;
 
       // commit
       cptr_n[c] = cptr_q[c];
       cend_n[c] = cend_q[c];
       cseq_n[c] = cseq_q[c];
       if (pay_commit[c]) begin
-        if (12'(commit_count) >= wend_a) begin
-          cptr_n[c] = wptr_a + 11'(commit_count) - size_q[c][10:0];
-          cend_n[c] = wend_a + size_q[c] - 12'(commit_count);
-        end else begin
-          cptr_n[c] = wptr_a + 11'(commit_count);
-          cend_n[c] = wend_a - 12'(commit_count);
-        end
+        cptr_n[c] = (commit_wrap ? wptr_a - size_q[c][10:0] : wptr_a) + 11'(commit_count);
+        cend_n[c] = (commit_wrap ? wend_a + size_q[c] : wend_a) - 12'(commit_count);
         cseq_n[c] = wseq_a + 12'(commit_count);
       end
 
@@ -242,7 +283,7 @@ module rxtl_payload_store (
   end
 
   // slots the next five quads reload, and how far ahead
-  function automatic logic [31:0] reach(input logic [2:0] wptr, input logic [11:0] wend, input logic odd);
+  function automatic logic [31:0] reach(input logic [2:0] wptr, input logic [2:0] left, input logic odd);
     logic [7:0]      hit;
     logic [7:0][2:0] ahead;
     hit = '0;
@@ -250,7 +291,7 @@ module rxtl_payload_store (
     for (int i = 0; i < 5; i++) begin
       logic [2:0] slot;
       logic       past_end;
-      past_end = (wend[11:3] == '0) & (wend[2:0] <= 3'(i));
+      past_end = left <= 3'(i);
       slot = (wptr + 3'(i)) ^ {past_end & odd, 2'b00};
       for (int k = 0; k < 8; k++) begin
         if ((slot == 3'(k)) & ~hit[k]) begin
@@ -357,15 +398,28 @@ module rxtl_payload_store (
   end
 
   // spill slot
+  always_comb begin
+    spill_class_n = spill_class_q;
+    spill_slot_n = spill_slot_q;
+    spill_lap_n = spill_lap_q;
+    for (int c = 2; c >= 0; c--) begin
+      if (collide[c]) begin
+        spill_class_n = 2'(c);
+        spill_slot_n = collide_slot[c];
+        spill_lap_n = collide_lap[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    spill_class_q <= spill_class_n;
+    spill_slot_q <= spill_slot_n;
+    spill_lap_q <= spill_lap_n;
     if (spill_load) begin
       for (int c = 2; c >= 0; c--) begin
         if (collide[c]) begin
           spill_data_q <= pay_data[1024*c +: 128];
-          spill_class_q <= 2'(c);
-          spill_slot_q <= collide_slot[c];
           spill_word_q <= collide_word[c];
-          spill_lap_q <= collide_lap[c];
         end
       end
     end
@@ -413,7 +467,7 @@ module rxtl_payload_store (
         wend_q[c] <= region_size[12*c +: 12];
         cptr_q[c] <= region_base[11*c +: 11];
         cend_q[c] <= region_size[12*c +: 12];
-        {distance_q[c], near_q[c]} <= reach(region_base[11*c +: 3], region_size[12*c +: 12], region_size[12*c + 2]);
+        {distance_q[c], near_q[c]} <= reach(region_base[11*c +: 3], 3'd7, region_size[12*c + 2]);
       end
       wseq_q <= '0;
       cseq_q <= '0;
@@ -429,7 +483,7 @@ module rxtl_payload_store (
       cseq_q <= cseq_n;
       fseq_q <= fseq_n;
       for (int c = 0; c < 3; c++) begin
-        {distance_q[c], near_q[c]} <= reach(wptr_n[c][2:0], wend_n[c], size_q[c][2]);
+        {distance_q[c], near_q[c]} <= reach(next_slot[c], next_left[c], size_q[c][2]);
       end
     end
   end
@@ -552,16 +606,36 @@ module rxtl_payload_store (
     end
   end
 
-  // outputs
+  // Register the unwritten flags from the next state of the slots, so that the east output reads
+  // them straight from flops.
   always_comb begin
+    logic spill_held;
+    spill_held = spill_load | (spill_pending_q & ~(spill_written | spill_discard));
     for (int c = 0; c < 3; c++) begin
       for (int k = 0; k < 8; k++) begin
+        logic held;
+        logic lap;
+        held = load[c][k] | (slot_pending_q[c][k] & ~(written[c][k] | discard[c][k]));
+        lap = load[c][k] ? load_lap[c][k] : slot_lap_q[c][k];
         for (int l = 0; l < 2; l++) begin
-          slot_unwritten[16*c + 2*k + l] = (slot_pending_q[c][k] & (slot_lap_q[c][k] == 1'(l))) |
-                                           (spill_pending_q & (spill_class_q == 2'(c)) & (spill_slot_q == 3'(k)) & (spill_lap_q == 1'(l)));
+          unwritten_n[16*c + 2*k + l] = (held & (lap == 1'(l))) |
+                                        (spill_held & (spill_class_n == 2'(c)) & (spill_slot_n == 3'(k)) & (spill_lap_n == 1'(l)));
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | region_load) begin
+      unwritten_q <= '0;
+    end else begin
+      unwritten_q <= unwritten_n;
+    end
+  end
+
+  // outputs
+  always_comb begin
+    slot_unwritten = unwritten_q;
     for (int s = 0; s < 4; s++) begin
       slice_data[128*s +: 128] = slice_q[s];
     end

@@ -1,10 +1,12 @@
 // Reset synchronizer
 
-module rxtl_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  output logic rst
+module rxtl_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst
 );
 
   logic stage1_n;
@@ -18,7 +20,26 @@ module rxtl_reset_sync (
     stage2_n <= stage1_n;
   end
 
-  // Keep the reset inactive in test mode
-  assign rst = ~stage2_n & ~test_mode;
+  if (COPIES == 1) begin : g_direct
+    // Keep the reset inactive in test mode
+    assign rst = ~stage2_n & ~test_mode;
+  end else begin : g_copies
+    // Give each unit its own reset flop, placed beside it, so that no net
+    // crosses the whole block. The copies are a third stage behind the
+    // second, because the first stage may feed nothing but the second while
+    // it can still be unresolved. Every copy therefore enters and leaves
+    // reset on the same edge, one edge after a direct output would. The keep
+    // attribute stops synthesis from merging the copies.
+    for (genvar n = 0; n < COPIES; n++) begin : g_copy
+      logic copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        copy <= ~stage2_n;
+      end
+
+      assign rst[n] = copy & ~test_mode;
+    end
+  end
 
 endmodule

@@ -618,14 +618,14 @@ module rxtl_tb;
       if (ahead_incomplete > max_ahead) max_ahead = ahead_incomplete;
       check_progress();
 
-      // core reset: outputs idle and everything lost from the third edge
+      // core reset: outputs idle and everything lost from the fourth edge
       if (core_fall_time >= 0) begin
         if ($realtime > core_fall_time) edges_since_fall++;
-        if (edges_since_fall == 3) begin
+        if (edges_since_fall == 4) begin
           flush_scoreboard();
           note("core reset: scoreboard flushed");
         end
-        if (edges_since_fall > 4 && !core_rst_n && cr_ready) fail("cr_ready high during core reset");
+        if (edges_since_fall > 5 && !core_rst_n && cr_ready) fail("cr_ready high during core reset");
       end
     end
   end

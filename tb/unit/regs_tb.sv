@@ -18,6 +18,30 @@ module regs_tb;
   rxtl_reset_sync u_core_reset (.clk(core_clk), .rst_n(core_rst_n), .test_mode(1'b0), .rst(core_rst));
   rxtl_reset_sync u_h_reset (.clk(hclk), .rst_n(hresetn), .test_mode(1'b0), .rst(h_rst));
 
+  // Per-unit copies of the core reset
+  // Each copy must follow the single output exactly one edge later.
+  logic [2:0] core_rst_copies;
+  logic       core_rst_before = 1'b0;
+  int         copy_releases = 0;
+
+  rxtl_reset_sync #(.COPIES(3)) u_core_copies (.clk(core_clk), .rst_n(core_rst_n), .test_mode(1'b0), .rst(core_rst_copies));
+
+  int         copy_edges = 0;
+
+  // Skip the first edges, whose flops start from random values
+  always @(negedge core_clk) begin
+    copy_edges++;
+    if (copy_edges > 3 && !$isunknown({core_rst, core_rst_before})) begin
+      if (core_rst_copies !== {3{core_rst_before}}) begin
+        fail($sformatf("reset copies %b with the single output %b, %b one edge before", core_rst_copies, core_rst, core_rst_before));
+      end
+      if (!core_rst && core_rst_before) begin
+        copy_releases++;
+      end
+    end
+    core_rst_before <= core_rst;
+  end
+
   // AHB master side
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -866,6 +890,10 @@ module regs_tb;
     $display("%0d cr_ready rises checked against the load, %0d region loads", rises_checked, region_loads);
     if (rises_checked < 3) begin
       fail("too few restarts checked");
+    end
+    $display("%0d core reset releases checked on the reset copies", copy_releases);
+    if (copy_releases < 3) begin
+      fail("too few reset copy releases checked");
     end
     if (errors == 0) begin
       $display("BENCH PASS");
