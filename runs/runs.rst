@@ -125,3 +125,30 @@ macros' typical-only views are estimates.
      - 
      - 
      - r12_clock_tree_trials.rst
+   * - r13
+     - clock tree (stopped in setup repair)
+     - -542.28 placed, -476.7 after the tree and 50 repair moves
+     - -1,343 placed
+     - 
+     - 
+     - 
+     - 49,905 at 56%
+     - r13_timing_driven_place.rst
+   * - r14
+     - detailed placement
+     - -154.05
+     - -183
+     - 
+     - 
+     - 
+     - 48,997 at 55%
+     - r14_third_timing_attempt.rst
+   * - r15
+     - detailed route (out of memory)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r15_detailed_route_memory.rst
