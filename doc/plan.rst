@@ -204,13 +204,13 @@ that must react to it.
    * - Crossing
      - Scheme
    * - lane FIFO write pointer, ``rx_fclkN`` to ``core_clk``
-     - Gray, two-flop synchronizer
-   * - lane FIFO read pointer, ``core_clk`` to ``rx_fclkN``
-     - Gray, two-flop synchronizer
+     - Johnson count (one bit changes per write), two-flop synchronizer
    * - lane FIFO entries
      - qualified by the synchronized write pointer
-   * - reset states: core to each lane and to ``hclk``, each lane to core,
-       ``hclk`` to core
+   * - reset states: core to each lane and to ``hclk``, each lane to core
+       and to ``hclk``
+     - two-flop synchronizer
+   * - ``cr_ready`` to ``hclk`` (STATUS)
      - two-flop synchronizer
    * - register access, ``hclk`` to ``core_clk`` and back
      - request and acknowledge toggles, data held
