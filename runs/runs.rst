@@ -152,3 +152,12 @@ macros' typical-only views are estimates.
      - 
      - 
      - r15_detailed_route_memory.rst
+   * - r16
+     - logic checks on the r14 netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r16_logic_checks.rst
