@@ -45,7 +45,9 @@ Runs
      - every drop class alone, in priority pairs, in shared beats, five TLP
        ends in one beat, mixed with good traffic and behind a held fabric
    * - ``ordering``
-     - each ready input held, relaxed and ID-based ordering, 16 groups,
+     - each ready input held, relaxed and ID-based ordering, IDO TLPs behind
+       two to four writes of their own hash released a few at a time, 16
+       groups, bursts of 3-dword reads behind a released NP backlog,
        backlogs, long completions with posted payloads behind them, read
        conflicts between released queues
    * - ``regions``
@@ -173,7 +175,8 @@ fabric:
    * - ``+test=mixes +throttle_pct=50 +throttle_mix=e``
      - FAIL, behind by 323 TLPs with no credit stall
    * - ``+test=ordering +part=long_cpl``
-     - runs only the long-completion part
+     - runs only the long-completion part (``+part=ido`` and
+       ``+part=np_burst`` run the IDO cases and the NP bursts alone)
    * - ``+ahead_limit=N``
      - raises the bound of headers ahead, to see what a design that breaks
        it does next
@@ -183,6 +186,58 @@ payload issue, ``+test=ordering +part=long_cpl`` fails at 218.1 ns with
 ``17 headers ahead of the payload stream (16 with no quad out yet)``. With
 ``+ahead_limit=100`` the same part fails at 1419.1 ns on the flags of the
 last quad of a 31-quad completion.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant draw changes the synthesized RTL one term at a time. The
+IDO count case was added for this mutant, which the bench did not catch
+before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Result
+   * - ``rxtl_order_arb.sv:210``, bit 1 of the queued P count of hash 10
+       inverted
+     - caught in ``ordering`` at 13,209 ns: an IDO read of hash 10 behind
+       three held writes of hash 10 leaves while one of them is still
+       queued. The count goes wrong in either direction, so the case also
+       checks that IDO reads of that hash pass a held write of another hash
+       once the writes of their own hash have left.
+
+Three other mutants of that draw cannot change any output, so no stimulus
+catches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``rxtl_payload_store.sv:460``, region bases loaded in every cycle
+     - The bases are read only for a payload write. They follow limits that
+       the core captures at the end of the limit fetch, and the store loads
+       them two cycles later, so the mutant differs only in those two cycles
+       and from a core reset to the first load. No payload is written then,
+       because the block takes no beat during a restart and the fetch waits
+       for empty queues. A limit written over AHB reaches the core only at
+       the fetch.
+   * - ``rxtl_hdr_queue.sv:200``, NP queue, ``ready_a[1]`` inverted
+     - The term is selected only when the queue has no entry in its macros
+       and staging hands one entry to the head ring with the write pointer
+       odd, and it matters only when a write is forced, which then needs 10
+       entries in staging and arriving. Every macro write leaves the write
+       pointer even, and it becomes odd only when staging holds at most one
+       entry. With at most four arrivals a cycle, staging then holds at most
+       8 entries at the next take.
+   * - ``rxtl_fab_out.sv:415``, order count written in every cycle
+     - The extra writes go to the slot after the youngest entry of the data
+       order FIFO. That slot is free, or, with 16 entries, it holds the
+       entry whose payload is being sent, whose count has already been read
+       and is not read again.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

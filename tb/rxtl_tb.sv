@@ -2032,6 +2032,7 @@ module rxtl_tb;
 
     split_beat_groups();
     ido_every_hash();
+    np_burst_after_backlog();
     backlogs();
     many_groups();
     long_cpl_then_posted();
@@ -2086,8 +2087,72 @@ module rxtl_tb;
         fail($sformatf("IDO with P hash %0d held: %0d NP and %0d Cpl queued, expected 1 and 1",
                        h, pend[CLS_NP].size(), pend[CLS_CPL].size()));
       drain();
+      ido_behind_several(h);
     end
     note("IDO checked against all 16 hash values");
+  endtask
+
+  // Two to four held P TLPs, the first from the same requester and the
+  // others of the same hash, leave a few at a time, and the IDO TLPs behind
+  // them wait until the last has gone. With no P of that hash left, IDO TLPs
+  // of it pass a held P of another hash again.
+  task automatic ido_behind_several(int h);
+    bit [15:0] id_same = 16'(((h ^ 9) << 4) | 16'h9000);
+    bit [15:0] id_other;
+    for (int held = 2; held <= 4; held++) begin
+      ready_mode[CLS_P] = 0;
+      for (int i = 0; i < held; i++) begin
+        bit [15:0] id_p = (i == 0) ? id_same : 16'(((h ^ i) << 12) | (i << 8));
+        send(make_tlp(i % 2 ? K_MSGD : K_MWR3, rnd(1, 3), 0, 0, 0, id_p));
+      end
+      send(make_tlp(held % 2 ? K_IORD : K_MRD3, -1, 0, 1, 0, id_same));
+      send(make_tlp(held % 2 ? K_CPLD : K_CPL, 1, 0, 1, 0, id_same));
+      wait_sent();
+      #40;
+      for (int i = 0; i < 2 * held && pend[CLS_P].size() > 0; i++) begin
+        if (pend[CLS_NP].size() != 1 || pend[CLS_CPL].size() != 1)
+          fail($sformatf("IDO behind %0d P TLPs of hash %0d: left with %0d of them queued",
+                         held, h, pend[CLS_P].size()));
+        ready_mode[CLS_P] = 1;
+        settle(1);
+        ready_mode[CLS_P] = 0;
+        #(8 + 3 * i);
+      end
+      drain();
+
+      // nothing of this hash is queued now
+      id_other = 16'(((h ^ 1) << 12) | (held << 4));
+      ready_mode[CLS_P] = 0;
+      send(make_tlp(K_MWR3, rnd(1, 4), 0, 0, 0, id_other));
+      send(make_tlp(K_MRD4, -1, 0, 1, 0, id_same));
+      send(make_tlp(K_CPL, -1, 0, 1, 0, id_same));
+      wait_sent();
+      #60;
+      if (pend[CLS_NP].size() != 0 || pend[CLS_CPL].size() != 0)
+        fail($sformatf("IDO of hash %0d held behind a P of hash %0d after %0d P TLPs of its own left",
+                       h, id_hash(id_other), held));
+      drain();
+    end
+  endtask
+
+  // A held NP backlog is released as a burst of 3-dword reads arrives at
+  // the full link rate, so the queue turns from its macros back to staging
+  // while the burst lands there. The backlog size sweeps the turn across the
+  // burst. Every read must leave once, in order and intact.
+  task automatic np_burst_after_backlog();
+    link_gap_policy = 2;
+    for (int trial = 0; trial < 36; trial++) begin
+      int backlog = 4 + trial;
+      ready_mode[CLS_NP] = 0;
+      for (int i = 0; i < backlog; i++) send(make_tlp(K_MRD3, -1, 0, 0, 0));
+      wait_sent();
+      settle(24 + trial % 3);
+      for (int i = 0; i < 28; i++) send(make_tlp(i % 4 == 3 ? K_CFGRD0 : K_MRD3, -1, 0, 0, 0));
+      ready_mode[CLS_NP] = 1;
+      drain();
+    end
+    link_gap_policy = 0;
+    note("NP bursts behind released backlogs checked");
   endtask
 
   // a deep queue of one class leaves at the full header rate
@@ -3292,6 +3357,8 @@ module rxtl_tb;
       "dense":     begin dense_payloads(1880, 36); dense_payloads(92, 36); end
       "fetch":     hreset_over_fetch();
       "collide":   begin set_regions(100, 44); macro_collisions(); end
+      "ido":       ido_every_hash();
+      "np_burst":  np_burst_after_backlog();
       default:     fail({"unknown part ", part});
     endcase
     check_credits_returned();
