@@ -72,7 +72,7 @@ Runs
 Checks
 ~~~~~~
 
-These checks run in every cycle of every run:
+Once the core reset has acted, these checks run in every cycle of every run:
 
 * Headers leave in an order that rules 1 to 4 allow, with the expected class,
   and never four or more cycles after their ready input was sampled low.
@@ -95,6 +95,16 @@ The link-layer model clears its consumed credits whenever ``cr_ready``
 falls, even for a fall shorter than a link cycle, and sends only what the
 counters allow. Error counters, the error log and the returned credits are
 checked at the end of each part of a run.
+
+No register of the block has a defined value before the core reset has
+acted, so a netlist can start with any value on its outputs. ``core_rst_n``
+is low from time zero, and the checks start with the sample at the fifth
+``core_clk`` edge, which sees the outputs as the fourth edge left them. Until
+that sample the bench also ignores ``cr_ready``, and the link-layer model
+treats it as low. A later core reset leaves the outputs defined, so the
+checks go on through it. At its fourth edge the scoreboard is emptied, and
+from the next sample any header or payload quad fails, as does ``cr_ready``
+high while ``core_rst_n`` is low.
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -248,11 +258,32 @@ Limits of the bench
 * Payload rate is judged only through the window backlog at line rate. A
   design that is slower by less than about 5% in some corner, or whose write
   order between classes on one macro changes, is not seen.
+* The outputs are not checked in the first four ``core_clk`` cycles of a
+  run.
 * TLPs sent within 8 ns (14 ns for a lane overflow) before a restart are
   optional. They may be lost, and are only checked if they leave.
 * The long-completion case reproduces the room flag fault of ac21f5f on its
   timing. A change of the pick or payload timing can move it off the fault
   again, so keep the bound check, which is independent of the stimulus.
+
+Netlist runs
+~~~~~~~~~~~~
+
+The sign-off's gatesim check runs the same twelve runs on the synthesized
+netlist and on the placed netlist, each from three random start states and
+from all ones::
+
+   signoff run signoff/rxtl.toml --only gatesim
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Result
+     - Time at two threads
+   * - synthesized, and global placement with scan (``3_3_place_gp.odb``)
+     - PASS, 96 of 96 runs
+     - 2,181 s, builds included
 
 Gate-level tests
 ----------------

@@ -70,3 +70,11 @@ are not synchronizer first stages: ``u_regs.commit_due`` and one unnamed
 copy of the AHB transfer state, both of which capture the held
 ``u_err_log.reg_err``. The netlist has 47 flops without scan, 45 of them
 true first stages.
+
+The bench was then changed to start its output checks at the sample after
+the fourth edge following ``core_rst_n`` and to stop after a failure before
+it touches a missing handle. gatesim on the same two netlists then passed,
+24 of 24 items and 96 of 96 runs, in 2,181 s. That run used the bench
+before the IDO and NP burst cases of commit 67d841f were merged in. Two
+scratch RTL faults, ``cr_ready`` and ``fab_hdr_valid`` one edge late in
+reset, fail the new start-up checks.

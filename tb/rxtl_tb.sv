@@ -20,6 +20,7 @@ module rxtl_tb;
   int unsigned seed = 1;
   real         core_period = 0.94117;
   bit          started;
+  bit          outputs_defined = 0;
   bit          trace;
   bit          failed;
 
@@ -158,6 +159,8 @@ module rxtl_tb;
       lane_valid[n] = 1'b0;
       lane_data[n] = '0;
       lane_mark[n] = '0;
+      on_pins[n].valid = 1'b0;
+      on_pins[n].beat = -1;
       wait (started);
       #(lane_offset[n]);
       forever begin
@@ -432,7 +435,7 @@ module rxtl_tb;
 
   bit [15:0] ready_hist[3];
   int        no_hdr_streak;
-  realtime   core_fall_time = -1;
+  realtime   core_fall_time = 0;
   int        edges_since_fall;
 
   function automatic bit blocks(tlp_c p, tlp_c t);
@@ -465,7 +468,10 @@ module rxtl_tb;
     int   c = int'(fab_hdr_type);
     tlp_c t;
     bit   allowed = 0;
-    if (fab_hdr_type == 2'd3) fail($sformatf("header class 3, header %032h", fab_hdr));
+    if (fab_hdr_type == 2'd3) begin
+      fail($sformatf("header class 3, header %032h", fab_hdr));
+      return;
+    end
     for (int k = 1; k <= 4; k++) if (ready_hist[c][k]) allowed = 1;
     if (!allowed) fail($sformatf("class %0d header four or more cycles after ready fell", c));
 
@@ -476,6 +482,7 @@ module rxtl_tb;
         for (int o = 0; o < 3; o++)
           for (int i = 0; i < pend[o].size(); i++) if (pend[o].at(i).hdr == fab_hdr) why = $sformatf("wrong class, expected %0d", o);
         fail($sformatf("unexpected header %032h class %0d (%s)", fab_hdr, c, why));
+        return;
       end
       t = pend[c].at(0);
       if (t.hdr == fab_hdr) break;
@@ -483,6 +490,7 @@ module rxtl_tb;
         string why = "";
         for (int i = 0; i < pend[c].size(); i++) if (pend[c].at(i).hdr == fab_hdr) why = $sformatf(", it is #%0d, out of order", pend[c].at(i).seq);
         fail($sformatf("header %032h class %0d, expected %s%s", fab_hdr, c, t.describe(), why));
+        return;
       end
       t.state = ST_LOST;
       lost_count[c]++;
@@ -554,7 +562,10 @@ module rxtl_tb;
         continue;
       end
       if (!fab_data_qvalid[q]) fail($sformatf("valid quads not a prefix: %04b", fab_data_qvalid));
-      if (pq.size() == 0) fail($sformatf("payload quad %0d with no header ahead of it: %032h", q, d));
+      if (pq.size() == 0) begin
+        fail($sformatf("payload quad %0d with no header ahead of it: %032h", q, d));
+        return;
+      end
       begin
         quad_t x = pq.pop_front();
         if (d != x.data)
@@ -606,6 +617,12 @@ module rxtl_tb;
     if (started && !failed) begin
       for (int c = 0; c < 3; c++) ready_hist[c] = {ready_hist[c][14:0], fab_ready[c]};
 
+      // Check no output before the first core reset has acted on its fourth
+      // edge. Until then every register may hold any value.
+      if (edges_since_fall >= 4) outputs_defined = 1;
+    end
+
+    if (outputs_defined && !failed) begin
       if (fab_hdr_valid) header_seen();
       else if (fab_hdr != 0 || fab_hdr_type != 0)
         fail($sformatf("header outputs not zero while not valid: %032h type %0d", fab_hdr, fab_hdr_type));
@@ -617,7 +634,9 @@ module rxtl_tb;
                        ahead_incomplete, ahead_unstarted));
       if (ahead_incomplete > max_ahead) max_ahead = ahead_incomplete;
       check_progress();
+    end
 
+    if (started && !failed) begin
       // core reset: outputs idle and everything lost from the fourth edge
       if (core_fall_time >= 0) begin
         if ($realtime > core_fall_time) edges_since_fall++;
@@ -625,7 +644,7 @@ module rxtl_tb;
           flush_scoreboard();
           note("core reset: scoreboard flushed");
         end
-        if (edges_since_fall > 5 && !core_rst_n && cr_ready) fail("cr_ready high during core reset");
+        if (edges_since_fall > 4 && !core_rst_n && cr_ready) fail("cr_ready high during core reset");
       end
     end
   end
@@ -645,9 +664,9 @@ module rxtl_tb;
   realtime cr_rise_time = -1.0;
   bit      link_lost;
 
-  always @(posedge cr_ready) begin
+  always @(posedge cr_ready iff outputs_defined) begin
     if (trace) note("cr_ready rose");
-    if (started && !failed) begin
+    if (!failed) begin
       if (pq.size() > 0)
         fail($sformatf("cr_ready rose with %0d payload quads of %s still to leave", pq.size(), pq[0].owner.describe()));
       check_limits_loaded();
@@ -661,7 +680,7 @@ module rxtl_tb;
   end
 
   // an unplanned restart shows as cr_ready falling
-  always @(negedge cr_ready) begin
+  always @(negedge cr_ready iff outputs_defined) begin
     if (overflow_possible && !window_open) begin
       restart_allowed = 1;
       window_open = 1;
@@ -843,7 +862,7 @@ module rxtl_tb;
       link_lost = 0;
       link_down();
     end
-    if (!cr_ready) begin
+    if (!cr_ready || !outputs_defined) begin
       push_idle();
       return;
     end
