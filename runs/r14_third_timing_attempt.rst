@@ -83,3 +83,22 @@ all three queues. Each needs one more register or a decision taken a cycle
 earlier. The stage times were 12:56 for synthesis, 16:12 for the floorplan,
 57:17 for global placement, 17:20 for repair and 15:57 for detailed
 placement.
+
+Clock tree stage
+----------------
+
+``make cts`` then ran on the same database on 8 threads. The tree had
+30,682 ``core_clock`` sinks, 2,560 leaf buffers and a depth of 8 to 9. With
+propagated clocks the worst slack fell to -201.98 ps, and setup repair on
+the worst 5% of the endpoints took it to -31.19 ps in 6,118 s (placement
+parasitics, slow corner)::
+
+   [INFO RSZ-0094] Found 5116 endpoints with setup violations.
+         0* | ... | -201.982 |   -34679.1 |  -352107.2 |   5116 | u_payload.macro_wdata_q\[357\]$_DFFE_PP_/D
+     final | ... |  -31.190 |    -4029.3 |    -8195.8 |    783 | u_payload.macro_wdata_q\[386\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Hold repair then found 14,309 endpoints and was still running when this was
+written, so no tree database, tree figures or global route of this netlist
+exist yet. The setup figure is the flow's own, before hold buffers and
+legalization, and is not the placed figure that the target names.

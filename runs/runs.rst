@@ -135,8 +135,8 @@ macros' typical-only views are estimates.
      - 49,905 at 56%
      - r13_timing_driven_place.rst
    * - r14
-     - detailed placement
-     - -154.05
+     - detailed placement; clock tree stage in hold repair
+     - -154.05 placed, -31.19 after the tree and setup repair (flow)
      - -183
      - 
      - 
