@@ -94,6 +94,17 @@ P entries that interface.rst allows it to add. The model checks that
 
 Rule 1 holds by construction, because every queue is a FIFO.
 
+The queue unit bench judges every NP and Cpl header that leaves by rules 2
+and 3 alone. It compares the TLP with the queued P entries older than it, or
+in a merged group older than the TLP that joined last, and a failure names
+the rule that was broken. A younger P with the same ID hash never makes an
+IDO issue wrong. Note that the hash counters see a P one edge after the
+arbiter registers it, so an IDO head can leave while a younger P of its hash
+is at the result inputs or in the arrival register. The stricter IDO test of
+rule 5, which counts every queued P of the hash, only decides whether a
+cycle without a header counts as idle. Seeds 1 to 40 (``+verilator+seed+N``)
+pass on the current RTL.
+
 Sizes and results
 -----------------
 

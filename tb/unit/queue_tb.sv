@@ -319,12 +319,27 @@ module queue_tb;
     endcase
   endfunction
 
-  // A TLP may leave at edge m under rules 1 to 3 when it heads its class,
-  // it has had time to pass the queue, its ready was high at edge m - 1 and
-  // room was given. An IDO exception counts only when no queued P shares the
-  // hash, as the design counts P entries per hash over the whole queue.
-  // Every P TLP older than limit counts as older than the TLP.
-  function automatic bit may_pass(input int seq, input int limit);
+  // find the first older P that rules 2 and 3 keep ahead of the TLP
+  // Every P TLP older than limit counts as older than the TLP, so a merged
+  // group is held by the P entries ahead of the TLP that joined it last.
+  function automatic int blocking_p(input int seq, input int limit);
+    tlp_t t;
+    t = tlps[seq];
+    if (t.cls == P || (t.cls == CPL && t.hdr[109])) begin
+      return -1;
+    end
+    foreach (pending_p[i]) begin
+      if (pending_p[i] < limit && !(t.hdr[114] && hash_of(tlps[pending_p[i]].hdr[95:80]) != hash_of(t.hdr[95:80]))) begin
+        return pending_p[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // test the ordering part of rule 5 eligibility
+  // The IDO case counts every queued P of the same hash, younger ones
+  // included, so it serves the idle check only and never judges an issue.
+  function automatic bit eligible(input int seq, input int limit);
     tlp_t t;
     bit   older;
     bit   same;
@@ -348,10 +363,12 @@ module queue_tb;
     return t.hdr[114] && !same;
   endfunction
 
+  // A head may leave at edge m when it has had time to pass the queue, its
+  // ready was high at edge m - 1, room was given and it is eligible.
   function automatic bit may_leave(input int m);
     for (int c = 0; c < 3; c++) begin
       if (oldest(c) >= 0) begin
-        if (tlps[oldest(c)].arrived <= m - 3 && ready_seen[c][(m - 1) % HIST] && room_seen[m % HIST] && may_pass(oldest(c), run_limit(c, oldest(c)))) begin
+        if (tlps[oldest(c)].arrived <= m - 3 && ready_seen[c][(m - 1) % HIST] && room_seen[m % HIST] && eligible(oldest(c), run_limit(c, oldest(c)))) begin
           return 1'b1;
         end
       end
@@ -365,6 +382,7 @@ module queue_tb;
     int seq;
     int cls;
     int held;
+    int blocker;
     m = edge_count;
     if (rst) begin
       idle = 0;
@@ -410,8 +428,9 @@ module queue_tb;
           if (!ready_seen[cls][(m - 2) % HIST] && !ready_seen[cls][(m - 1) % HIST] && !ready_seen[cls][m % HIST]) begin
             fail($sformatf("TLP %0d on fab_hdr four cycles after ready fell", seq));
           end
-          if (!may_pass(seq, seq)) begin
-            fail($sformatf("TLP %0d of class %0d passed an older P", seq, cls));
+          blocker = blocking_p(seq, (run_limit(cls, seq) > seq) ? run_limit(cls, seq) : seq);
+          if (blocker >= 0) begin
+            fail($sformatf("TLP %0d of class %0d passed an older P %0d (rule %0d)", seq, cls, blocker, (cls == NP) ? 2 : 3));
           end
           tlps[seq].left = m;
           dequeue(cls, seq);
