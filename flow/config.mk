@@ -75,7 +75,12 @@ export POST_CTS_TCL             = $(RXTL_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN        = 15
 export SETUP_SLACK_MARGIN       = 0
-export RXTL_CTS_SETUP_REPAIR   ?= 1
+# First full pass: no repair after the tree. On the frozen RTL, setup repair
+# of the worst 5% took 102 minutes and hold repair of 14,309 endpoints over
+# 45 (run r14), while the layout has yet to be routed once. Set both to 1
+# for closure runs.
+export RXTL_CTS_SETUP_REPAIR   ?= 0
+export RXTL_CTS_HOLD_REPAIR    ?= 0
 # Setup repair works on the worst 5% of the failing endpoints. With thousands
 # of endpoints failing by hundreds of ps, a full pass over all of them costs
 # hours and gains little that an RTL change does not.
@@ -86,7 +91,16 @@ export RXTL_HOLD_ARGS          ?=
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SKIP_INCREMENTAL_REPAIR ?= 0
+# First full pass: no repair after global routing either (see the clock
+# tree section), and detailed routing stops after a bounded number of
+# iterations, so that the first route ends within a working session; what
+# is left shows as DRC in the sign-off.
+export SKIP_INCREMENTAL_REPAIR ?= 1
+export DETAILED_ROUTE_END_ITERATION ?= 6
+# Each antenna repair after detailed routing reruns the whole detailed route.
+# The first pass leaves the antennas that global-route repair does not mend
+# to the sign-off report.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # Finish
 # The kit's SRAMs have no layout, so they stay empty cells in the GDS.

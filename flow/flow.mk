@@ -93,6 +93,7 @@ $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID): $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) $(call 
 $(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call rxtl_missing,6_final.odb)
 	rm -f $(RXTL_STAMPS)/final-*
 	$(RXTL_ORFS) do-finish
+	$(RXTL_ORFS) do-gds
 	@sha1sum $(RXTL_ROUTE_IN) > $@
 
 # Floorplan and scan check

@@ -81,7 +81,9 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 if {$::env(RXTL_CTS_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
-repair_timing_helper -hold -max_buffer_percent $::env(RXTL_HOLD_BUFFER_PERCENT) {*}$::env(RXTL_HOLD_ARGS)
+if {$::env(RXTL_CTS_HOLD_REPAIR)} {
+  repair_timing_helper -hold -max_buffer_percent $::env(RXTL_HOLD_BUFFER_PERCENT) {*}$::env(RXTL_HOLD_ARGS)
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
