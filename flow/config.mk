@@ -32,13 +32,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT          = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_HIERARCHICAL    = 0
-export SYNTH_ARGS            = -noabc
+# FSM recoding is off, so state registers keep the RTL encoding and names.
+# One-hot recoding gave u_arb.last a third bit and left state[0] naming a
+# different flop than in the RTL.
+export SYNTH_ARGS            = -noabc -nofsm
 export ABC_AREA              = 0
 export ADDER_MAP_FILE        =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 # The header and write queues are register arrays of up to 4,608 bits, meant
-# as flops.
+# as flops. synth_names.tcl maps them before the memory passes.
 export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_CANONICALIZE_TCL = $(RXTL_FLOW_DIR)/synth_names.tcl
 export POST_SYNTH_TCL        = $(RXTL_FLOW_DIR)/scan_enable.tcl
 
 # Floorplan

@@ -32,7 +32,7 @@ RXTL_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each stage reads its own section of config.mk, which is arranged by stage.
 rxtl_hash = $(shell { echo '$(1)'; sed -n '$(2)' $(RXTL_CONFIG); sha1sum $(3); } | sha1sum | cut -c1-16)
 
-RXTL_SYNTH_IN = $(RXTL_RTL) constraints/rxtl_func.sdc constraints/rxtl_common.tcl flow/scan_enable.tcl
+RXTL_SYNTH_IN = $(RXTL_RTL) constraints/rxtl_func.sdc constraints/rxtl_common.tcl flow/scan_enable.tcl flow/synth_names.tcl
 RXTL_FLOOR_IN = flow/outline.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/macros.tcl flow/pdn.tcl
 RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_enable.tcl constraints/rxtl_func.sdc constraints/rxtl_common.tcl
