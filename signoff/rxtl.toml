@@ -1,6 +1,9 @@
 # rxtl sign-off
 include = "signoff/rxtl.limits.toml"
 design = "design.json"
+# The flat block has about 200,000 cells, so every tool gets three times its
+# usual time.
+patience = 3
 
 [files]
 synth = "build/rxtl/results/asap7/rxtl/base/1_2_yosys.v"
