@@ -96,11 +96,12 @@ export RXTL_HOLD_ARGS          ?=
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # First full pass: no repair after global routing either (see the clock
-# tree section), and detailed routing stops after a bounded number of
-# iterations, so that the first route ends within a working session; what
-# is left shows as DRC in the sign-off.
+# tree section), and detailed routing stops after its first iteration, so
+# that the first route ends within a working session; what is left shows as
+# DRC in the sign-off. The first iteration alone takes an hour on 14 threads
+# and about 55 GB, more than the machine's 48 GB of memory (run r17).
 export SKIP_INCREMENTAL_REPAIR ?= 1
-export DETAILED_ROUTE_END_ITERATION ?= 6
+export DETAILED_ROUTE_END_ITERATION ?= 1
 # Each antenna repair after detailed routing reruns the whole detailed route.
 # The first pass leaves the antennas that global-route repair does not mend
 # to the sign-off report.
