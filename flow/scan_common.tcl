@@ -5,8 +5,16 @@ namespace eval rxtl {
   variable async_ports {core_rst_n hresetn rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n}
   variable roots
   variable ahead
+  variable fanins
+  variable fanouts
+  variable reached
+  variable explored
   array set roots {}
   array set ahead {}
+  array set fanins {}
+  array set fanouts {}
+  array set reached {}
+  array set explored {}
 }
 
 proc rxtl::is_register {master} {
@@ -66,56 +74,120 @@ proc rxtl::is_buffer {master} {
   return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
 
-# Registers and ports within a few gates ahead of a net, buffers not counted
-proc rxtl::sources {net depth} {
-  variable ahead
-  if {$net eq "NULL"} { return {} }
-  set key "[$net getName] $depth"
-  if {[info exists ahead($key)]} { return $ahead($key) }
-  set found {}
+# What drives a net, read from the database once: the asynchronous ports on
+# it, then "register TREE NAME", "gate STEP INPUTS" or "none"
+proc rxtl::fanin {net} {
+  variable fanins
+  variable async_ports
+  if {[info exists fanins($net)]} { return $fanins($net) }
+  set ports {}
   foreach bterm [$net getBTerms] {
-    lappend found port [$bterm getName]
+    if {[$bterm getName] in $async_ports} { lappend ports [$bterm getName] }
   }
+  set kind none
   set driver [driver $net]
   if {$driver ne ""} {
     set inst [$driver getInst]
-    set step [expr {[is_buffer [$inst getMaster]] ? 0 : 1}]
-    if {[is_register [$inst getMaster]]} {
-      lappend found register $inst
-    } elseif {$depth > 0 || !$step} {
+    set master [$inst getMaster]
+    if {[is_register $master]} {
+      set kind [list register [tree $inst] [$inst getName]]
+    } else {
+      set inputs {}
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          foreach {kind item} [sources [$iterm getNet] [expr {$depth - $step}]] {
-            if {[lsearch -exact $found $item] < 0} { lappend found $kind $item }
+        if {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
+      }
+      set kind [list gate [expr {[is_buffer $master] ? 0 : 1}] $inputs]
+    }
+  }
+  return [set fanins($net) [list $ports $kind]]
+}
+
+# What a net drives, read once: "register INST" for a D pin, "STEP OUTPUTS"
+# for a gate
+proc rxtl::fanout {net} {
+  variable fanouts
+  if {[info exists fanouts($net)]} { return $fanouts($net) }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_register $master]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend loads register $inst }
+      continue
+    }
+    set outputs {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} { lappend outputs [$output getNet] }
+    }
+    lappend loads [expr {[is_buffer $master] ? 0 : 1}] $outputs
+  }
+  return [set fanouts($net) $loads]
+}
+
+# Clock trees of the registers, and the asynchronous ports, within a few gates
+# ahead of a net, buffers not counted. The result maps a tree, or "port" for
+# the asynchronous ports, to at most two names, because the first-stage test
+# only tells one source from several.
+proc rxtl::source_trees {net depth} {
+  variable ahead
+  if {$net eq "NULL"} { return {} }
+  if {[info exists ahead($net,$depth)]} { return $ahead($net,$depth) }
+  lassign [fanin $net] ports driver
+  set found {}
+  foreach port $ports { set found [add_source $found port $port] }
+  switch [lindex $driver 0] {
+    register {
+      set found [add_source $found [lindex $driver 1] [lindex $driver 2]]
+    }
+    gate {
+      lassign $driver - step inputs
+      if {$depth > 0 || !$step} {
+        foreach input $inputs {
+          dict for {label names} [source_trees $input [expr {$depth - $step}]] {
+            foreach name $names { set found [add_source $found $label $name] }
           }
         }
       }
     }
   }
-  set ahead($key) $found
+  return [set ahead($net,$depth) $found]
+}
+
+proc rxtl::add_source {found label name} {
+  if {![dict exists $found $label]} { return [dict set found $label [list $name]] }
+  set names [dict get $found $label]
+  if {[llength $names] < 2 && $name ni $names} { dict lappend found $label $name }
   return $found
 }
 
-# Registers whose D pins a net reaches within a few gates, buffers not counted
-proc rxtl::readers {net depth} {
-  set found {}
-  if {$net eq "NULL"} { return $found }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register [$inst getMaster]]} {
-      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
-    } else {
-      set step [expr {[is_buffer [$inst getMaster]] ? 0 : 1}]
-      if {$depth == 0 && $step} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          set found [concat $found [readers [$output getNet] [expr {$depth - $step}]]]
-        }
-      }
+# Registers whose D pins a net reaches within a few gates, buffers not counted.
+# A limit stops the walk once that many registers are found.
+proc rxtl::readers {net depth {limit 0}} {
+  variable reached
+  variable explored
+  array unset reached
+  array unset explored
+  reach $net $depth $limit
+  return [lsort [array names reached]]
+}
+
+# A net already walked with at least as many gates to go adds nothing and is
+# skipped, so reconvergent logic is walked once and not once per path.
+proc rxtl::reach {net depth limit} {
+  variable reached
+  variable explored
+  if {$net eq "NULL"} return
+  if {[info exists explored($net)] && $explored($net) >= $depth} return
+  set explored($net) $depth
+  foreach {step item} [fanout $net] {
+    if {$limit && [array size reached] >= $limit} return
+    if {$step eq "register"} {
+      set reached($item) 1
+    } elseif {$depth > 0 || !$step} {
+      foreach output $item { reach $output [expr {$depth - $step}] $limit }
     }
   }
-  return [lsort -unique $found]
 }
 
 # The first stage of a synchronizer takes exactly one register of another
@@ -124,19 +196,20 @@ proc rxtl::readers {net depth} {
 # several foreign entries and is not one. A register that reads itself holds
 # its value under an enable, and that loop does not count.
 proc rxtl::is_sync_first_stage {inst} {
-  variable async_ports
   set tree [tree $inst]
   set output [$inst findITerm QN]
   if {$output eq "NULL"} { set output [$inst findITerm Q] }
+
+  # Stop at a third reader: two besides the flop itself already rule it out
   set next {}
-  foreach reader [readers [$output getNet] 3] {
+  foreach reader [readers [$output getNet] 3 3] {
     if {[$reader getName] ne [$inst getName]} { lappend next $reader }
   }
   if {[llength $next] != 1 || [tree [lindex $next 0]] ne $tree} { return 0 }
+
   set foreign {}
-  foreach {kind item} [sources [[$inst findITerm D] getNet] 6] {
-    if {$kind eq "port" && $item in $async_ports} { lappend foreign $item }
-    if {$kind eq "register" && [tree $item] ne $tree} { lappend foreign [$item getName] }
+  dict for {label names} [source_trees [[$inst findITerm D] getNet] 6] {
+    if {$label ne $tree} { lappend foreign {*}$names }
   }
   return [expr {[llength [lsort -unique $foreign]] == 1}]
 }
