@@ -96,10 +96,11 @@ export RXTL_HOLD_ARGS          ?=
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # First full pass: no repair after global routing either (see the clock
-# tree section), and detailed routing stops after its first iteration, so
-# that the first route ends within a working session; what is left shows as
-# DRC in the sign-off. The first iteration alone takes an hour on 14 threads
-# and about 55 GB, more than the machine's 48 GB of memory (run r17).
+# tree section), and detailed routing stops early, so that the first route
+# ends within a working session; what is left shows as DRC in the sign-off.
+# An end iteration of 1 runs iterations 0 and 1, both of which rip up and
+# route the whole block, about an hour each on 14 threads in about 65 GB,
+# more than the machine's 48 GB of memory (run r17).
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export DETAILED_ROUTE_END_ITERATION ?= 1
 # Each antenna repair after detailed routing reruns the whole detailed route.
