@@ -161,3 +161,21 @@ macros' typical-only views are estimates.
      - 
      - 
      - r16_logic_checks.rst
+   * - r17
+     - detailed route (first full pass, no timing repair)
+     - -201.98 after the tree (flow, placement parasitics)
+     - 
+     - -146.68 after the tree (flow); lane capture -117.3 to -147.3 at SS
+     - 0 (global route)
+     - 75,087 after the first iteration
+     - 
+     - r17_first_full_pass.rst
+   * - r18
+     - synthesis with register names kept, rtl check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,567.9 (196,265 cells)
+     - r18_register_names.rst
