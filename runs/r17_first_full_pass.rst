@@ -107,4 +107,31 @@ Second attempt
 --------------
 
 The second attempt, on the same 14 threads, ended its first iteration with
-the same 75,087 violations and went on into iteration 1.
+the same 75,087 violations. Iteration 1 took 78 minutes, with up to 22 GB
+in swap, and left 14,028, most of them on M2 and M3::
+
+   [INFO DRT-0199]   Number of violations = 14028.
+   eolKeepOut           0   5691      0    766      0    378      0     24      0      0
+   Metal Spacing      669    244      0   1935      0     93      0     12      0      0
+   Took 9603 seconds: detailed_route ... -droute_end_iter 1 -verbose 1 -drc_report_iter_step 5
+
+The whole detailed route stage took 2:40 and wrote 5_route.odb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After iteration 0
+     - After iteration 1
+   * - violations
+     - 75,087
+     - 14,028
+   * - shorts
+     - 9,513
+     - 1,181
+   * - wirelength (um)
+     - 1,997,053
+     - 1,992,024
+   * - peak resident memory (GB)
+     - 47.8
+     - 47.8

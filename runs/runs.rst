@@ -167,7 +167,7 @@ macros' typical-only views are estimates.
      - 
      - -146.68 after the tree (flow); lane capture -117.3 to -147.3 at SS
      - 0 (global route)
-     - 75,087 after the first iteration
+     - 14,028 after two iterations
      - 
      - r17_first_full_pass.rst
    * - r18
