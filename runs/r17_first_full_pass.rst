@@ -135,3 +135,95 @@ The whole detailed route stage took 2:40 and wrote 5_route.odb.
    * - peak resident memory (GB)
      - 47.8
      - 47.8
+
+Final stage and sign-off
+------------------------
+
+The final stage (extraction, reports, GDS merge) took 36 minutes on 14
+threads. From 6_finish.rpt (both corners, extracted parasitics)::
+
+   tns max -521066.56
+   worst slack max -345.71
+   setup violation count 6406
+   hold violation count 3656
+   max slew violation count 734
+   max cap violation count 7
+
+``make signoff JOBS=10`` then ran in the run's own worktree, at commit
+d0f2e3b with the routing settings of d5b42ec and the sign-off configuration
+of 753dee9. The worktree lies outside the project's usual place, so the lock
+check found no lock to compare (N/A). Results of the checks that had ended
+when this record was written::
+
+   OPEN  size         1 of 2 items passed, 99 s
+   PASS  design       14 of 14 items passed, 127 s
+   PASS  structure    7 of 7 items passed, 160 s
+   PASS  bench        21 of 21 items passed, 206 s
+   PASS  coverage     5 of 5 items passed, 342 s
+   PASS  equiv        6 of 6 items passed, 532 s
+   PASS  grid         7 of 7 items passed, 584 s
+   PASS  mutants      2 of 2 items passed, 664 s
+   FAIL  gatesim      24 of 25 items passed, 1219 s
+           fail pending/*: nothing fails under the pending row rxtl:gatesim: remove the row
+   PASS  macros       11 of 11 items passed, 1449 s
+   OPEN  rtl          3 of 6 items passed, 2048 s
+   OPEN  drc          3 of 11 items passed, 2365 s
+
+gatesim passes every run on the synthesized and the routed netlist; its only
+failure is the stale pending row, which is now removed. rtl fails as in r16,
+because this layout's synthesis predates the names fix of r18. The deck ran
+on 188 of the die's 936 windows and found M4 bends (38), M4 spacing (54 and
+72), M5 spacing (2) and V3, V4 and V6 spacing (1, 2, 21 and 1), all in the
+windows it drew. The V6 spacing is in the grid's via arrays. The router's
+own count is 14,028.
+
+The project's scripts on 6_final.odb (extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - ``core_clk`` insertion (ps)
+     - 350
+     - 580.2
+     - 372.0
+   * - ``core_clk`` skew (ps)
+     - 80
+     - 120.3
+     - 100.9
+   * - ``rx_fclkN`` insertion (ps)
+     - 120
+     - 241.3 to 251.9
+     - 133.4 to 142.5
+   * - capture skew (ps)
+     - 20
+     - 5.0 to 8.2
+     - 4.3 to 6.0
+   * - lane capture hold slack (ps)
+     - 0
+     - -111.9 to -135.5
+     - -29.7 to -41.9
+   * - ``cr_ready`` latest arrival (ps)
+     - 800
+     - 897.6
+     - 512.8
+   * - SLVT share
+     - 25%
+     - 6.93%
+     - 
+
+At SS two lane trees (rx_fclk0 and rx_fclk1) now count as balanced to
+``core_clk``, since their insertion passes half the ``core_clk`` mean
+(246.8 ps). The scan shift simulation passed on the routed netlist (16
+chains, 32,079 flops, 9,521 bits, no mismatch, 395 s), and so did the
+four-state reset simulation (``cr_ready`` high from 43.3 ns, 140 s).
+
+The layout picture is runs/route.png, and runs/route_drc.png is the flow's
+picture of the final block with the router's markers.
+
+Still to come from this run when the record was written: lvs, placement,
+routing, timing (slack, corners, clocks, electrical, sdc, constrained,
+exceptions), power, ir and the project checks.
