@@ -168,6 +168,9 @@ when this record was written::
    PASS  macros       11 of 11 items passed, 1449 s
    OPEN  rtl          3 of 6 items passed, 2048 s
    OPEN  drc          3 of 11 items passed, 2365 s
+   PASS  crossings    15 of 15 items passed, 3117 s
+   OPEN  lvs          6 of 7 items passed, 4265 s
+           fail shorts: 613 shorts: VDD to VSS to _000146_ to _000453_, _154208_ to scan_out_6, ...
 
 gatesim passes every run on the synthesized and the routed netlist; its only
 failure is the stale pending row, which is now removed. rtl fails as in r16,
@@ -224,6 +227,11 @@ four-state reset simulation (``cr_ready`` high from 43.3 ns, 140 s).
 The layout picture is runs/route.png, and runs/route_drc.png is the flow's
 picture of the final block with the router's markers.
 
-Still to come from this run when the record was written: lvs, placement,
+LVS traced the GDS's metal and vias to the cells' pins and found 613
+shorts, one of them joining VDD and VSS through signal nets, which matches
+the router's 1,181 remaining shorts. crossings passes on the routed netlist.
+
+Still to come from this run when the record was written: placement,
 routing, timing (slack, corners, clocks, electrical, sdc, constrained,
-exceptions), power, ir and the project checks.
+exceptions), power, ir and the project checks, so this run has no verdict
+yet.
