@@ -77,14 +77,19 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export PRE_CTS_TCL              = $(RXTL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL             = $(RXTL_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
+# The tree builder puts each lane's FIFO entry clock gates on a tree of their
+# own and, by default, delays the capture flops by two or three buffers to
+# match them. That put the capture flops at 262 ps and lane capture hold at
+# -147 ps at SS (r17). Without the balancing they sit at 102 to 132 ps, and
+# hold repair mends the capture to FIFO paths instead (r19).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export HOLD_SLACK_MARGIN        = 15
 export SETUP_SLACK_MARGIN       = 0
-# First full pass: no repair after the tree. On the frozen RTL, setup repair
-# of the worst 5% took 102 minutes and hold repair of 14,309 endpoints over
-# 45 (run r14), while the layout has yet to be routed once. Set both to 1
-# for closure runs.
+# Setup repair of the worst 5% took 102 minutes on the frozen RTL (r14) and
+# cannot close what the RTL misses, so it stays off until placed timing is
+# near its target. Hold repair of 14,309 endpoints took 45 minutes (r14).
 export RXTL_CTS_SETUP_REPAIR   ?= 0
-export RXTL_CTS_HOLD_REPAIR    ?= 0
+export RXTL_CTS_HOLD_REPAIR    ?= 1
 # Setup repair works on the worst 5% of the failing endpoints. With thousands
 # of endpoints failing by hundreds of ps, a full pass over all of them costs
 # hours and gains little that an RTL change does not.
