@@ -301,7 +301,10 @@ Scan uses ``SDFHx*`` flops, swapped in by an odb script after the floorplan
 and stitched by location after global placement. There are 16 chains: one for
 each lane tree, one for ``hclk`` and eleven for ``core_clk``, so no chain
 crosses a tree. Clock gates are ``ICGx1_ASAP7_75t_R`` with SE tied to
-``scan_en``.
+``scan_en``. Before the clock tree is built, each lane FIFO entry gate is
+cloned once for each band of the lane as ``ICGx8DC_ASAP7_75t_L``, with the
+same enable and test enable, so that every clone drives its own flops
+directly (flow/lane_tree.tcl).
 
 Verification
 ------------

@@ -77,11 +77,10 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export PRE_CTS_TCL              = $(RXTL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL             = $(RXTL_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
-# The tree builder puts each lane's FIFO entry clock gates on a tree of their
-# own and, by default, delays the capture flops by two or three buffers to
-# match them. That put the capture flops at 262 ps and lane capture hold at
-# -147 ps at SS (r17). Without the balancing they sit at 102 to 132 ps, and
-# hold repair mends the capture to FIFO paths instead (r19).
+# The lane trees are built by lane_tree.tcl and skipped here. Without
+# -no_insertion_delay the builder delays a register tree to match the gated
+# branches beside it, which put the lane capture flops at 262 ps and lane
+# capture hold at -147 ps at SS (r17).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export HOLD_SLACK_MARGIN        = 15
 export SETUP_SLACK_MARGIN       = 0

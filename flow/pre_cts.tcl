@@ -43,3 +43,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 931 "[llength $::rxtl_sram_clocks] SRAM clock pins taken off the tree"
+
+# Build the lane trees
+source [file join [file dirname [info script]] lane_tree.tcl]
