@@ -227,7 +227,7 @@ catches them:
 
    * - Mutant
      - Reason
-   * - ``rxtl_payload_store.sv:460``, region bases loaded in every cycle
+   * - ``rxtl_payload_store.sv:526``, region bases loaded in every cycle
      - The bases are read only for a payload write. They follow limits that
        the core captures at the end of the limit fetch, and the store loads
        them two cycles later, so the mutant differs only in those two cycles
