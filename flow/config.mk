@@ -81,7 +81,12 @@ export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
 # -no_insertion_delay the builder delays a register tree to match the gated
 # branches beside it, which put the lane capture flops at 262 ps and lane
 # capture hold at -147 ps at SS (r17).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+# Branch buffers go where the H-tree puts them, and the detailed placer moves
+# them off the SRAMs. The builder's own obstruction handling shifted them
+# along the branch instead, which left leaf wires of up to 180 ps into the
+# payload channels and 148.5 ps of skew at SS (r19 tree trials: 85.8 ps).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                  -no_insertion_delay -no_obstruction_aware
 export HOLD_SLACK_MARGIN        = 15
 export SETUP_SLACK_MARGIN       = 0
 # Setup repair of the worst 5% took 102 minutes on the frozen RTL (r14) and
