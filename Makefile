@@ -8,7 +8,7 @@ JOBS       ?= 8
 
 include flow/flow.mk
 
-.PHONY: all lint bench mutants coverage functional reference model ci ci-functional ci-layout ci-gplace ci-check ci-early early scan-shift four-state gate-tests-bad figures figures-bad signoff views clean
+.PHONY: all lint bench mutants coverage functional reference model ci ci-functional ci-layout ci-floorplan ci-gplace ci-check ci-early early scan-shift four-state gate-tests-bad figures figures-bad signoff views clean
 
 all: place
 
@@ -53,15 +53,22 @@ ci-functional: reference functional gate-tests-bad figures-bad
 
 ci-layout: ci-check ci-early
 
-ci-gplace:
+ci-floorplan:
+	$(MAKE) --no-print-directory floorplan RXTL_WORK=$(RXTL_CI_WORK) RXTL_CONFIG=flow/config_ci.mk
+
+ci-gplace: ci-floorplan
 	$(MAKE) --no-print-directory gplace RXTL_WORK=$(RXTL_CI_WORK) RXTL_CONFIG=flow/config_ci.mk
 
 ci-check: ci-gplace
 	$(PYTHON_EXE) scripts/check_floorplan.py --results $(RXTL_CI_WORK)/results/asap7/rxtl/base \
 	  --config flow/config.mk --placed 3_3_place_gp.odb
 
-ci-early: ci-gplace
-	$(SIGNOFF) run $(CONFIG) --early $(RXTL_CI_WORK)/results/asap7/rxtl/base/3_3_place_gp.odb -j 4 \
+# The early check reads the floorplan, beside global placement. With the
+# chains not yet stitched it does not judge whether each exception matches a
+# path (2 of the 3 exception items); the full sign-off does. It took 18
+# minutes there against 22 on the placed database (r19).
+ci-early: ci-floorplan
+	$(SIGNOFF) run $(CONFIG) --early $(RXTL_CI_WORK)/results/asap7/rxtl/base/2_floorplan.odb -j 4 \
 	  --out build/signoff/early-ci
 
 # Gate-level scan shift and four-state reset on the final database
