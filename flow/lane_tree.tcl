@@ -1,15 +1,17 @@
 # Lane clock trees
 
 # Cells and sizes
+# The flow sources this file inside a procedure, so names that the procedures
+# below share are global.
 # Six bands keep each trunk buffer near 45 fF, and a gate clone drives at most
 # 40 flops. Ten bands gained nothing, as the root buffer's load grew (r19).
-set lane_block [ord::get_db_block]
+set ::lane_block [ord::get_db_block]
 set lane_root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set lane_trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set lane_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set lane_bands 6
 set lane_gate_fanout 40
-set lane_skip_nets {}
+set ::lane_skip_nets {}
 
 proc lane_pin_xy {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -78,7 +80,7 @@ proc lane_net {name} {
 }
 
 foreach lane {0 1 2 3} {
-  set port_net [$lane_block findNet rx_fclk$lane]
+  set port_net [$::lane_block findNet rx_fclk$lane]
   set select ""
   foreach iterm [$port_net getITerms] {
     if {[string match AO21* [[[$iterm getInst] getMaster] getName]]} {
@@ -90,7 +92,7 @@ foreach lane {0 1 2 3} {
   }
   set root [[$select findITerm Y] getNet]
   $root setSigType CLOCK
-  lappend lane_skip_nets $root
+  lappend ::lane_skip_nets $root
 
   # Sort the root's pins into flops and entry clock gates
   set flops {}
@@ -131,7 +133,7 @@ foreach lane {0 1 2 3} {
   # port's driver and the select sees only the root buffer.
   set middle [lane_centroid $sinks]
   lane_place $select $middle
-  set root_buffer [odb::dbInst_create $lane_block $lane_root_master clkbuf_lane${lane}_root]
+  set root_buffer [odb::dbInst_create $::lane_block $lane_root_master clkbuf_lane${lane}_root]
   lane_place $root_buffer $middle
   foreach iterm $flops {
     $iterm disconnect
@@ -154,13 +156,13 @@ foreach lane {0 1 2 3} {
     utl::error FLW 943 "no driver on the enable of the rx_fclk$lane select"
   }
   set source [$driver getInst]
-  set copy [odb::dbInst_create $lane_block [$source getMaster] "[$source getName]_lane$lane"]
+  set copy [odb::dbInst_create $::lane_block [$source getMaster] "[$source getName]_lane$lane"]
   foreach iterm [$source getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
   }
-  set net [odb::dbNet_create $lane_block "[$enable_net getName]_lane$lane"]
+  set net [odb::dbNet_create $::lane_block "[$enable_net getName]_lane$lane"]
   [$copy findITerm [[$driver getMTerm] getName]] connect $net
   $enable_pin disconnect
   $enable_pin connect $net
@@ -173,7 +175,7 @@ foreach lane {0 1 2 3} {
   }
   set trunks {}
   for {set band 0} {$band < $lane_bands} {incr band} {
-    set buffer [odb::dbInst_create $lane_block $lane_trunk_master clkbuf_lane${lane}_trunk$band]
+    set buffer [odb::dbInst_create $::lane_block $lane_trunk_master clkbuf_lane${lane}_trunk$band]
     lane_place $buffer [lane_centroid [dict get $band_sinks $band]]
     [$buffer findITerm A] connect $root_net
     set net [lane_net clknet_lane${lane}_trunk$band]
@@ -222,9 +224,9 @@ foreach lane {0 1 2 3} {
         $clone swapMaster $lane_gate_master
         set net $gated
         $net setSigType CLOCK
-        lappend lane_skip_nets $net
+        lappend ::lane_skip_nets $net
       } else {
-        set clone [odb::dbInst_create $lane_block $lane_gate_master "[$gate getName]_clone$index"]
+        set clone [odb::dbInst_create $::lane_block $lane_gate_master "[$gate getName]_clone$index"]
         foreach {pin input} $inputs {
           [$clone findITerm $pin] connect $input
         }
@@ -249,6 +251,6 @@ foreach lane {0 1 2 3} {
 }
 
 # Keep the tree builder off the lane nets
-foreach net $lane_skip_nets {
+foreach net $::lane_skip_nets {
   cts::set_skip_clock_nets $net
 }
