@@ -20,7 +20,7 @@ make up the sign-off::
 Each run prints its progress and ends with ``BENCH PASS`` or with one
 ``BENCH FAIL:`` line that gives the first mismatch, the time and the
 ``core_clk`` edge. A watchdog stops a run after 60 us of simulated time
-(``+watchdog_ns``). The twelve runs together take 15.5 s in the sign-off.
+(``+watchdog_ns``). The twelve runs together take 19.6 s in the sign-off.
 
 To run another seed, build the bench with Verilator as the sign-off does and
 give the run's plusargs, for example ``+test=ordering +seed=4``.
@@ -52,7 +52,8 @@ Runs
        conflicts between released queues
    * - ``regions``
      - unequal regions with wraps, aligned tails, macro collisions, limit
-       writes over queued payload, dense payloads, payload backlogs
+       writes over queued payload, dense payloads, payload backlogs,
+       dropped NP payloads across the NP region end over queued payload
    * - ``resets``
      - core, lane and ``hresetn`` resets alone and together, held lane
        resets, a reset swept over a beat crossing, over register accesses
@@ -187,6 +188,8 @@ fabric:
    * - ``+test=ordering +part=long_cpl``
      - runs only the long-completion part (``+part=ido`` and
        ``+part=np_burst`` run the IDO cases and the NP bursts alone)
+   * - ``+test=regions +part=np_ends``
+     - runs only the dropped NP payloads at the NP region end
    * - ``+ahead_limit=N``
      - raises the bound of headers ahead, to see what a design that breaks
        it does next
@@ -201,8 +204,8 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutant draw changes the synthesized RTL one term at a time. The
-IDO count case was added for this mutant, which the bench did not catch
-before:
+IDO count case and the NP region end case were added for these mutants,
+which the bench did not catch before:
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +220,18 @@ before:
        queued. The count goes wrong in either direction, so the case also
        checks that IDO reads of that hash pass a held write of another hash
        once the writes of their own hash have left.
+   * - ``rxtl_payload_store.sv:148``, NP region size bit 2 inverted in the
+       slice 2 term of the next write's landing
+     - caught in ``regions`` at 35,631.6 ns (``+part=np_ends`` at 702.3 ns):
+       the one-quad NP write queued at quad 6 of the 44-quad NP region
+       leaves with other data. In a cycle that starts one quad before the
+       region end with four NP quads, the mutant writes the quad for region
+       quad 2 into the other bank, at quad 6. Accepted NP writes never bring
+       four quads in a cycle, but a long malformed NP write does, and the
+       fill of the case keeps quad 6 queued. It leaves the drop only its own
+       credits plus up to three quads, so a correct store never writes over
+       queued payload, and the link pauses inside the drop so that its
+       quads are written before its verdict.
 
 Three other mutants of that draw cannot change any output, so no stimulus
 catches them:
@@ -265,6 +280,12 @@ Limits of the bench
 * The long-completion case reproduces the room flag fault of ac21f5f on its
   timing. A change of the pick or payload timing can move it off the fault
   again, so keep the bound check, which is independent of the stimulus.
+* Accepted NP writes carry one dword, so at most three NP quads arrive in a
+  beat. Four or more NP quads in a beat come only from dropped NP writes,
+  and a store fault there is seen only where it lands on queued payload.
+  The NP region end case places the drops for that, at 1 to 4 quads before
+  the end and from every dword of a beat. It does not do the same for P and
+  Cpl drops.
 
 Netlist runs
 ~~~~~~~~~~~~

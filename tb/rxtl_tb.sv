@@ -219,6 +219,7 @@ module rxtl_tb;
   int     exp_max[4];
   longint freed_h[3];
   longint freed_q[3];
+  longint stored_q[3];
   bit     credit_exact = 1;
   int     left_count[3];
   int     lost_count[3];
@@ -303,12 +304,14 @@ module rxtl_tb;
     end
     if (t.optional) credit_exact = 0;
     if (t.err == ERR_NONE) begin
+      stored_q[t.cls] += (t.payload.size() + 3) / 4;
       pend[t.cls].push(t);
       await_c0.push_back(t);
       if (t.cls == CLS_P) last_p_seq = int'(t.seq);
       else join_group(t);
     end else begin
       int k = err_index(t.err);
+      if (t.cls == CLS_NP && t.dcred > 0) np_drop_seen(t);
       exp_max[k]++;
       if (!t.optional) exp_min[k]++;
       freed_h[t.cls] += 1;
@@ -675,6 +678,7 @@ module rxtl_tb;
     for (int c = 0; c < 3; c++) begin
       freed_h[c] = 0;
       freed_q[c] = 0;
+      stored_q[c] = 0;
     end
     credit_exact = 1;
   end
@@ -705,6 +709,9 @@ module rxtl_tb;
   int     beat_no;
   int     link_pause_pct;
   int     link_pause;
+  int     pause_inside;
+  bit     link_tlp_open;
+  int     link_start_dword;
   int     link_gap_policy;
   bit     measuring;
   longint stall_cycles;
@@ -839,6 +846,8 @@ module rxtl_tb;
     end
     stream.delete();
     stream_owner.delete();
+    link_tlp_open = 0;
+    link_pause = 0;
     lanes_realign();
     foreach (await_c0[i]) await_c0[i].optional = 1;
     await_c0.delete();
@@ -863,6 +872,11 @@ module rxtl_tb;
       link_down();
     end
     if (!cr_ready || !outputs_defined) begin
+      push_idle();
+      return;
+    end
+    if (link_pause > 0) begin
+      link_pause--;
       push_idle();
       return;
     end
@@ -906,15 +920,24 @@ module rxtl_tb;
       end
       beat[d] = stream.pop_front();
       if (measuring && !beat[d].valid) window_gaps++;
-      if (beat[d].valid && beat[d].start) starts++;
+      if (beat[d].valid && beat[d].start) begin
+        starts++;
+        link_start_dword = d;
+      end
+      if (beat[d].valid) link_tlp_open = !beat[d].stop;
       begin
         tlp_c owner = stream_owner.pop_front();
-        if (owner != null) register_tlp(owner, beat_no);
+        if (owner != null) begin
+          owner.start_dword = link_start_dword;
+          register_tlp(owner, beat_no);
+        end
       end
     end
     push_beat(beat, beat_no);
     beat_no++;
     beats_sent++;
+    // hold the link for a while inside an open TLP
+    if (pause_inside > 0 && link_tlp_open) link_pause = pause_inside;
   endtask
 
   // ------------------------------------------------------------------
@@ -2384,7 +2407,110 @@ module rxtl_tb;
     dense_payloads(1880, 36);
     dense_payloads(92, 36);
     payload_backlog();
+    np_drops_at_end(100, 44);
+    np_drops_at_end(96, 36);
+    np_drops_at_end(92, 48);
     check_errors("regions");
+  endtask
+
+  // drops across the NP region end, by distance and first payload dword
+  bit np_cross[4][16];
+
+  function automatic void np_drop_seen(tlp_c t);
+    int size = region_loaded[CLS_NP];
+    int to_end = size - int'(stored_q[CLS_NP] % size);
+    int hdws = t.dw[0][29] ? 4 : 3;
+    int quads = (t.dw.size() - hdws - int'(t.dw[0][15]) + 3) / 4;
+    if (to_end <= 4 && quads > to_end && t.start_dword >= 0)
+      np_cross[to_end - 1][(t.start_dword + hdws) % 16] = 1;
+  endfunction
+
+  // one-quad NP writes with a short posted write after every third
+  task automatic np_writes(int n);
+    for (int i = 0; i < n; i++) begin
+      send(make_tlp(i % 2 ? K_CFGWR0 : K_IOWR, 1, 0));
+      if (i % 3 == 2) send(make_tlp(K_MWR3, rnd(1, 8), 0));
+      if (send_q.size() > 16) wait_sent();
+    end
+  endtask
+
+  // a malformed NP write of the given payload quads
+  function automatic tlp_c np_long_drop(int quads, int shape);
+    bit [7:0]  heads[4] = '{{3'b010, 5'b00010}, {3'b010, 5'b00100}, {3'b010, 5'b00101}, {3'b010, 5'b01100}};
+    bit [31:0] dws[$];
+    tlp_c      t;
+    int        len = 4 * quads - shape % 4;
+    dws.push_back({heads[shape % 4], 24'(rnd32()) & 24'hFF_3C00 | 24'(len)});
+    dws.push_back(rnd32());
+    dws.push_back(rnd32());
+    for (int i = 0; i < len; i++) dws.push_back(rnd32());
+    t = make_raw(dws, ERR_MALF);
+    t.add_ecrc();
+    t.finish(ERR_MALF);
+    return t;
+  endfunction
+
+  // Dropped NP payloads across the NP region end. The NP region is filled
+  // from its seventh quad up to d quads before its end (d = 1 to 4) with
+  // one-quad writes behind a low fab_ready_np, so that only the credits of
+  // the last few quads stay free. Then one malformed NP write after another
+  // crosses the end, each started at another dword of its beat, and the
+  // link pauses after every beat that leaves it open. The drops must leave
+  // the queued payload as it was. Packed one-quad writes then take the
+  // pointer over the end again.
+  task automatic np_drops_at_end(int p, int np);
+    set_regions(p, np);
+    link_gap_policy = 2;
+    foreach (np_cross[i, j]) np_cross[i][j] = 0;
+    for (int d = 1; d <= 4; d++) begin
+      int held;
+      int room;
+
+      // take the pointer over the end to the seventh quad
+      drain();
+      np_writes((6 - int'(stored_q[CLS_NP] % np) + np) % np);
+      drain();
+      if (stored_q[CLS_NP] % np != 6) fail($sformatf("NP region end set-up: pointer at %0d", stored_q[CLS_NP] % np));
+
+      // fill the region up to d quads before its end
+      ready_mode[CLS_NP] = 0;
+      held = np - 6 - d;
+      np_writes(held);
+      wait_sent();
+
+      // Drops started at every dword of a beat. Each takes the credits that
+      // are free, because a drop can leave up to three quads below a counter
+      // step.
+      pause_inside = 4;
+      for (int x = 0; x < 16; x++) begin
+        tlp_c t;
+        int   lead = (x + 13) % 16;
+        room = 0;
+        for (int tries = 0; tries < 40 && room < d + 3; tries++) begin
+          settle(5);
+          room = (4 * int'(cr_d_of(CLS_NP)) - cc_d[CLS_NP]) & 4095;
+        end
+        if (room < d + 3) fail($sformatf("NP region end set-up: %0d quads of credit left, %0d needed", room, d + 3));
+        t = np_long_drop(room > d + 6 ? d + 6 : room, x);
+        if (lead >= 6) send(make_tlp(K_MWR3, lead - 5, 0));
+        else if (lead > 0) send(make_tlp(K_MWR3, lead + 11, 0));
+        send(t);
+        wait_sent();
+      end
+      pause_inside = 0;
+      settle(20);
+      if (pend[CLS_NP].size() != held) fail($sformatf("NP region end set-up: %0d NP writes queued, not %0d", pend[CLS_NP].size(), held));
+      ready_mode[CLS_NP] = 1;
+      drain();
+      check_credits_returned();
+    end
+    np_writes(2 * np + 5);
+    drain();
+    link_gap_policy = 0;
+    check_credits_returned();
+    foreach (np_cross[i, j])
+      if (!np_cross[i][j]) fail($sformatf("NP region end set-up: no drop %0d quads before the end with payload from dword %0d", i + 1, j));
+    note($sformatf("dropped NP payloads across the end of regions %0d/%0d/%0d checked", p, np, 2048 - p - np));
   endtask
 
   // All three classes at line rate with every ready input high, in regions
@@ -3378,6 +3504,7 @@ module rxtl_tb;
       "collide":   begin set_regions(100, 44); macro_collisions(); end
       "ido":       ido_every_hash();
       "np_burst":  np_burst_after_backlog();
+      "np_ends":   begin np_drops_at_end(100, 44); np_drops_at_end(96, 36); np_drops_at_end(92, 48); end
       default:     fail({"unknown part ", part});
     endcase
     check_credits_returned();

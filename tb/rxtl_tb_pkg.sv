@@ -172,6 +172,7 @@ package rxtl_tb_pkg;
     int          state;
     bit          optional;
     int          last_beat = -1;
+    int          start_dword = -1;
     longint      cycle0 = -1;
     longint      sure_edge = -1;
     longint      left_edge = -1;
