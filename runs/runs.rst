@@ -179,3 +179,21 @@ macros' typical-only views are estimates.
      - 
      - 45,567.9 (196,265 cells)
      - r18_register_names.rst
+   * - r19
+     - global route (clock trees and hold repair, no setup repair)
+     - -222.36 placed, -251.42 after the tree (flow, placement parasitics)
+     - -348 placed
+     - +10.50 after the tree (flow); lane capture +17.2 to +34.0 at SS
+     - 
+     - 
+     - 48,996 at 55% placed
+     - r19_clock_trees.rst
+   * - r20
+     - detailed placement (payload store change)
+     - -203.67
+     - -197
+     - 
+     - 
+     - 
+     - 49,461 at 56%
+     - r20_payload_store.rst
