@@ -181,10 +181,10 @@ macros' typical-only views are estimates.
      - r18_register_names.rst
    * - r19
      - global route (clock trees and hold repair, no setup repair)
-     - -222.36 placed, -251.42 after the tree (flow, placement parasitics)
-     - -348 placed
-     - +10.50 after the tree (flow); lane capture +17.2 to +34.0 at SS
-     - 
+     - -222.36 placed, -251.42 after the tree, -389.75 at global route (flow)
+     - -348 placed, -700 at global route
+     - +10.50 after the tree, 193 misses at global route (flow); lane capture +17.2 to +34.0 at SS
+     - 0
      - 
      - 48,996 at 55% placed
      - r19_clock_trees.rst
