@@ -197,3 +197,12 @@ macros' typical-only views are estimates.
      - 
      - 49,461 at 56%
      - r20_payload_store.rst
+   * - r21
+     - synthesis (memory pass fix), placement running
+     - +200.5 before placement (157.6 with the old hook)
+     - 
+     - 
+     - 
+     - 
+     - 45,744.8 (190,942 cells)
+     - r21_memory_pass.rst
