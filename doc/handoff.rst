@@ -88,11 +88,14 @@ Limits
 Results
 -------
 
-The figures below come from 4_cts.odb (sha1 ``a644a2e4420e831a``), the clock
-tree database of the flow. Its netlist was synthesized from the RTL of
-commit ``28e30ed``, so it does not yet hold the aligner change of commit
-``042ec38``. Clocks are propagated through 2,990 clock tree buffers and the
-parasitics are placement estimates.
+The figures below come from 4_cts.odb of run r19 (sha1
+``de7b4b9cbcc62480``), the clock tree database of the RTL of commit eaf51a7
+with the lane trees of flow/lane_tree.tcl and hold repair. Clocks are
+propagated through 2,960 clock tree buffers and the parasitics are
+placement estimates with the platform's layer RC. The lane, capture and
+credit tables are copied from the tables.rst that scripts/figures.py wrote
+for that database. The routed figures of r17 are in
+runs/r17_first_full_pass.rst.
 
 Lane clocks
 ~~~~~~~~~~~
@@ -112,48 +115,50 @@ Lane clocks
    * - 0
      - ``rx_fclk0``
      - 1000
-     - 261.8
-     - 147.2
-     - 5.8
-     - 5.4
+     - 164.8
+     - 96.1
+     - 4.9
+     - 4.8
      - 145
      - 100 to 450
    * - 1
      - ``rx_fclk1``
      - 1000
-     - 258.2
-     - 149.9
-     - 10.9
-     - 10.8
+     - 164.9
+     - 97.2
+     - 17.0
+     - 14.1
      - 145
      - 100 to 450
    * - 2
      - ``rx_fclk2``
      - 1000
-     - 259.7
-     - 143.2
-     - 7.1
-     - 5.6
+     - 161.3
+     - 94.6
+     - 6.7
+     - 7.9
      - 145
      - 100 to 450
    * - 3
      - ``rx_fclk3``
      - 1000
-     - 260.0
-     - 143.7
-     - 5.1
-     - 4.0
+     - 169.3
+     - 99.0
+     - 7.1
+     - 7.3
      - 145
      - 100 to 450
 
 The input window is the interval after the forwarded edge in which lane data
-is valid at the pins. Every lane tree is more than twice its 120 ps limit at
-SS and over it at FF. No lane tree is balanced to ``core_clk``, but the
-margin is small at SS (261.8 ps against a threshold of 275.7 ps, half of the
-551.4 ps mean ``core_clk`` latency).
+is valid at the pins. Every lane tree misses its 120 ps limit at SS by 41 to
+49 ps and meets it at FF. Insertion counts the FIFO entry flops behind their
+gate clones, and the capture flops themselves sit at 127 to 132 ps in lane
+0. No lane tree is balanced to ``core_clk`` (threshold 271.1 ps at SS, half
+of the 542.3 ps mean ``core_clk`` latency).
 
-The ``core_clk`` tree reaches 22,903 sinks, all 14 SRAM clock pins among
-them, and misses both of its limits.
+The ``core_clk`` tree reaches 28,430 sinks, all 14 SRAM clock pins among
+them, and misses its insertion limit at both corners and its skew limit at
+SS.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +168,13 @@ them, and misses both of its limits.
      - Insertion (ps)
      - Skew (ps)
    * - SS
-     - 516.3 to 707.6
-     - 707.6
-     - 191.3
+     - 514.7 to 599.3
+     - 599.3
+     - 84.6
    * - FF
-     - 331.0 to 496.9
-     - 496.9
-     - 165.9
+     - 336.6 to 414.1
+     - 414.1
+     - 77.5
 
 Lane capture slack
 ~~~~~~~~~~~~~~~~~~
@@ -185,57 +190,57 @@ Lane capture slack
      - Hold endpoint
    * - 0
      - SS
-     - 402.3
-     - 12.2
+     - 428.4
+     - 23.1
+     - ``g_lane[0].u_capture.data[13]$_DFF_P_/D``
      - ``g_lane[0].u_capture.valid$_SDFF_PP0_/D``
-     - ``g_lane[0].u_capture.mark[6]$_DFF_P_/D``
    * - 0
      - FF
-     - 490.7
-     - 35.7
+     - 494.8
+     - 42.7
+     - ``g_lane[0].u_capture.data[13]$_DFF_P_/D``
      - ``g_lane[0].u_capture.valid$_SDFF_PP0_/D``
-     - ``g_lane[0].u_capture.data[116]$_DFF_P_/D``
    * - 1
      - SS
-     - 370.3
-     - 21.4
-     - ``g_lane[1].u_capture.mark[14]$_DFF_P_/D``
-     - ``g_lane[1].u_capture.data[49]$_DFF_P_/D``
+     - 396.5
+     - 17.2
+     - ``g_lane[1].u_capture.data[84]$_DFF_P_/D``
+     - ``g_lane[1].u_capture.valid$_SDFF_PP0_/D``
    * - 1
      - FF
-     - 479.5
-     - 34.5
-     - ``g_lane[1].u_capture.mark[14]$_DFF_P_/D``
-     - ``g_lane[1].u_capture.data[42]$_DFF_P_/D``
+     - 477.4
+     - 37.7
+     - ``g_lane[1].u_capture.data[84]$_DFF_P_/D``
+     - ``g_lane[1].u_capture.valid$_SDFF_PP0_/D``
    * - 2
      - SS
-     - 388.5
-     - 28.9
-     - ``g_lane[2].u_capture.data[107]$_DFF_P_/D``
+     - 411.9
+     - 34.0
+     - ``g_lane[2].u_capture.data[118]$_DFF_P_/D``
      - ``g_lane[2].u_capture.valid$_SDFF_PP0_/D``
    * - 2
      - FF
-     - 484.1
-     - 36.4
-     - ``g_lane[2].u_capture.data[107]$_DFF_P_/D``
+     - 487.1
+     - 49.8
+     - ``g_lane[2].u_capture.data[118]$_DFF_P_/D``
      - ``g_lane[2].u_capture.valid$_SDFF_PP0_/D``
    * - 3
      - SS
-     - 351.3
-     - 23.5
+     - 418.2
+     - 25.6
+     - ``g_lane[3].u_capture.mark[0]$_DFF_P_/D``
      - ``g_lane[3].u_capture.valid$_SDFF_PP0_/D``
-     - ``g_lane[3].u_capture.data[114]$_DFF_P_/D``
    * - 3
      - FF
-     - 466.5
-     - 42.9
+     - 489.8
+     - 42.6
+     - ``g_lane[3].u_capture.mark[0]$_DFF_P_/D``
      - ``g_lane[3].u_capture.valid$_SDFF_PP0_/D``
-     - ``g_lane[3].u_capture.data[114]$_DFF_P_/D``
 
 The paths from the 145 input ports of each lane end at 145 endpoints, all
-of them capture flops of that lane. Hold is met although the lane insertion is well above the 100 ps minimum input
-delay, because hold repair after the clock tree put delay on the lane data
-inputs.
+of them capture flops of that lane. Hold is met although the lane insertion
+is above the 100 ps minimum input delay, because hold repair after the clock
+tree put delay on the lane data inputs.
 
 Credit ports
 ~~~~~~~~~~~~
@@ -244,50 +249,114 @@ Credit ports
    :header-rows: 1
 
    * - Bus
-     - Skew SS (ps)
-     - Latest SS (ps)
-     - Skew FF (ps)
-     - Latest FF (ps)
-   * - ``cr_ph``
-     - 171.2
-     - 738.2
-     - 102.6
-     - 455.4
-   * - ``cr_nph``
-     - 171.8
-     - 741.4
-     - 102.2
-     - 456.0
-   * - ``cr_cplh``
-     - 204.4
-     - 769.4
-     - 115.7
-     - 467.6
-   * - ``cr_pd``
-     - 173.6
-     - 739.7
-     - 103.9
-     - 456.2
-   * - ``cr_npd``
-     - 184.2
-     - 751.8
-     - 103.1
-     - 455.8
+     - Corner
+     - Bits
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Late spread (ps)
    * - ``cr_cpld``
-     - 183.7
-     - 750.4
-     - 109.1
-     - 462.2
+     - FF
+     - 10
+     - 368.5
+     - 475.3
+     - 106.8
+     - 46.0
+   * - ``cr_cpld``
+     - SS
+     - 10
+     - 585.6
+     - 786.4
+     - 200.8
+     - 102.0
+   * - ``cr_cplh``
+     - FF
+     - 9
+     - 360.0
+     - 449.7
+     - 89.7
+     - 28.1
+   * - ``cr_cplh``
+     - SS
+     - 9
+     - 567.3
+     - 729.4
+     - 162.1
+     - 63.0
+   * - ``cr_npd``
+     - FF
+     - 10
+     - 362.9
+     - 458.6
+     - 95.7
+     - 34.5
+   * - ``cr_npd``
+     - SS
+     - 10
+     - 576.3
+     - 746.8
+     - 170.5
+     - 71.5
+   * - ``cr_nph``
+     - FF
+     - 9
+     - 361.0
+     - 451.8
+     - 90.8
+     - 30.0
+   * - ``cr_nph``
+     - SS
+     - 9
+     - 569.3
+     - 723.6
+     - 154.3
+     - 56.4
+   * - ``cr_pd``
+     - FF
+     - 10
+     - 366.5
+     - 470.9
+     - 104.4
+     - 43.5
+   * - ``cr_pd``
+     - SS
+     - 10
+     - 578.9
+     - 780.4
+     - 201.5
+     - 102.3
+   * - ``cr_ph``
+     - FF
+     - 9
+     - 361.1
+     - 452.9
+     - 91.8
+     - 31.1
+   * - ``cr_ph``
+     - SS
+     - 9
+     - 569.7
+     - 727.0
+     - 157.3
+     - 59.6
    * - ``cr_ready``
-     - 167.6
-     - 1077.6
-     - 93.5
-     - 641.8
+     - FF
+     - 1
+     - 550.2
+     - 652.7
+     - 102.5
+     - 0.0
+   * - ``cr_ready``
+     - SS
+     - 1
+     - 884.6
+     - 1068.0
+     - 183.4
+     - 0.0
 
-Every bus is within its skew limit. ``cr_ready`` arrives 277.6 ps after the
-800 ps bound at SS. Its register is clocked 525.7 ps after the ``core_clk``
-edge and drives the pin through five buffers and an inverter. The counters
-meet the bound with 31 ps to 62 ps to spare at SS.
+``cr_ready`` arrives 1,068.0 ps after the ``core_clk`` edge at SS, 268 ps
+after its 800 ps bound, because its register is clocked at about 600 ps.
+The counters are within their limits.
 
 Cells and utilization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -298,19 +367,19 @@ Cells and utilization
    * - Figure
      - 4_cts.odb
    * - standard cells counted
-     - 216,316
+     - 212,641
    * - SLVT, LVT, RVT
-     - 5.96%, 15.59%, 78.45%
+     - 4.71%, 17.64%, 77.64%
    * - fill, tap and decap cells left out
-     - 10,799
+     - 10,980
    * - standard-cell area
-     - 29,505.1 um2
+     - 30,662.6 um2
    * - core area less macros
-     - 85,249.8 um2 less 20,572.4 um2
+     - 88,396.5 um2 less 20,572.4 um2
    * - utilization
-     - 45.62%
+     - 45.21%
    * - cells and macros over the core
-     - 58.74%
+     - 57.96%
 
 The last row is the measure that the outline is sized by (53% at the
 floorplan).
@@ -363,6 +432,5 @@ and SLVT fill, tap and decap cells that must be left out, so it must pass.
 Not yet measured
 ----------------
 
-No routed database existed when these figures were taken, so every figure
-above rests on placement parasitics. Rerun the driver on 6_final.odb for the
-sign-off values.
+The figures above rest on placement parasitics of a database that was not
+routed. Rerun the driver on 6_final.odb for the sign-off values.
