@@ -81,5 +81,13 @@ ECRC parity bits, limit registers) settled by 64 random runs of 20,000
 cycles without a difference, and 2,702 of 2,702 macro inputs. -nofsm was
 not the cause: ``u_arb.issue_hdr[101]`` has 7 levels with and without it.
 
-r21 runs ``make place`` on 6 threads with the RTL and flow of commit
-ac786a5. Its placement had not ended at the time of this record.
+r21 ran ``make place`` on 6 threads with the RTL and flow of commit
+ac786a5. From 3_detailed_place.rpt::
+
+   tns max -159804.02
+   worst slack max -222.85
+   Design area 49196 um^2 55% utilization.
+
+TNS fell by 19% against r20 (-197 ns), but the worst slack rose by 19 ps
+(r20: -203.67 ps), so the gain before placement did not reach the worst
+path. Which paths lead was not yet read at the time of this record.

@@ -198,11 +198,11 @@ macros' typical-only views are estimates.
      - 49,461 at 56%
      - r20_payload_store.rst
    * - r21
-     - synthesis (memory pass fix), placement running
-     - +200.5 before placement (157.6 with the old hook)
+     - detailed placement (memory pass fix)
+     - -222.85 (+200.5 before placement, 157.6 with the old hook)
+     - -160
      - 
      - 
      - 
-     - 
-     - 45,744.8 (190,942 cells)
+     - 49,196 at 55% (190,942 cells synthesized)
      - r21_memory_pass.rst
