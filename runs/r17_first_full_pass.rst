@@ -231,7 +231,64 @@ LVS traced the GDS's metal and vias to the cells' pins and found 613
 shorts, one of them joining VDD and VSS through signal nets, which matches
 the router's 1,181 remaining shorts. crossings passes on the routed netlist.
 
-Still to come from this run when the record was written: placement,
-routing, timing (slack, corners, clocks, electrical, sdc, constrained,
-exceptions), power, ir and the project checks, so this run has no verdict
-yet.
+Second sign-off run
+-------------------
+
+``make signoff JOBS=10`` ran again from the start on the same block, in the
+same worktree, with the pending list of commit 25dc589 less the placement
+row. Two earlier starts of the day were stopped within 25 minutes because
+gatesim and placement now passed under stale pending rows, which the tool
+reports as failures. The run began at 10:05. Its checks::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 135 s
+   OPEN  size         1 of 2 items passed, 136 s
+   PASS  structure    7 of 7 items passed, 195 s
+   PASS  bench        21 of 21 items passed, 271 s
+   PASS  coverage     5 of 5 items passed, 380 s
+   PASS  equiv        6 of 6 items passed, 590 s
+   PASS  mutants      2 of 2 items passed, 755 s
+   PASS  gatesim      24 of 24 items passed, 1868 s
+   OPEN  rtl          3 of 6 items passed, 3457 s
+   OPEN  drc          3 of 11 items passed, 3708 s
+   PASS  power        9 of 9 items passed, 5162 s
+   OPEN  lvs          6 of 7 items passed, 6690 s
+   PASS  placement    4 of 4 items passed, 6761 s
+   PASS  crossings    15 of 15 items passed, 6767 s
+   FAIL  electrical   0 of 13 items passed, 8184 s
+   PASS  parasitics   3 of 3 items passed, 8197 s
+   OPEN  slack        25 of 33 items passed, 8211 s
+   PASS  corners      11 of 11 items passed, 8212 s
+   PASS  grid         7 of 7 items passed, 8393 s
+   PASS  exceptions   3 of 3 items passed, 16658 s
+   PASS  clocks       22 of 22 items passed, 16660 s
+   PASS  constrained  19 of 19 items passed, 16662 s
+   PASS  sdc          28 of 28 items passed, 16663 s
+   PASS  ir           2 of 2 items passed, 17008 s
+   PASS  macros       11 of 11 items passed, 17414 s
+
+The constraint audit of each mode took about 70 minutes on the routed block,
+one thread each, and held the run for over four hours. drc and lvs repeat
+the first run's findings. The slack items that fail::
+
+   fail output_setup/func/SS: -0.097589 ns, u_credit.cr_ready$_SDFF_PP0_/QN to cr_ready
+   fail setup/func/SS: -0.34571 ns, u_payload.distance_q[18]$_SDFF_PP0_/QN to u_payload.macro_wdata_q[777]$_DFFE_PP_/D; 6405 of 66909 endpoints miss
+   fail hold/func/SS: -0.13547 ns, rx_lane0_data[49] to g_lane[0].u_capture.data[49]$_DFF_P_/D; 904 of 66876 endpoints miss
+   fail hold/func/TT: -0.073724 ns, ...; 2225 of 66876 endpoints miss
+   fail hold/func/FF: -0.053369 ns, u_payload.macro_wdata_q[708]$_DFFE_PP_/QN to u_payload.u_ram_b1_s1.u_macro/wd_in[68]; 3561 of 66876 endpoints miss
+   fail hold/shift/SS: -0.25179 ns, u_regs.reg_req$_DFFE_PP_/QN to u_err_log.u_sync_req.stage1$_DFF_P_/D; 1002 of 66295 endpoints miss
+
+electrical fails on the slew limit at 734 pins at SS (worst 1.345 ns against
+0.32 ns) and on 7 drivers over the capacitance limit (worst 45.9 fF against
+23.0 fF). The worst pins hang on the ``test_mode`` port net and its
+inversion, which reach cells across the die without a buffer: the flow held
+``test_mode`` by case analysis, so repair took the nets as constant. No
+pending row covered electrical, so it fails the run and is now listed. In
+``shift`` mode the first stage of a synchronizer misses hold by 251.8 ps,
+since the flow repairs hold with the functional constraints only. IR drop is
+2.72% on VDD and 0.71% on VSS, static, with ideal supplies on the M9 pins.
+
+The routing check (detailed route of sampled tiles) and the project checks
+(levels, goals, faults, record) had not ended at the time of this record,
+so the run has no verdict line yet. With electrical failing outside the
+pending list, it cannot end better than SIGNOFF FAIL.
