@@ -89,5 +89,56 @@ ac786a5. From 3_detailed_place.rpt::
    Design area 49196 um^2 55% utilization.
 
 TNS fell by 19% against r20 (-197 ns), but the worst slack rose by 19 ps
-(r20: -203.67 ps), so the gain before placement did not reach the worst
-path. Which paths lead was not yet read at the time of this record.
+(r20: -203.67 ps). Failing endpoints by unit pair (scripts/path_groups.tcl),
+2,739 in all against 3,196 in r20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - r20 endpoints
+     - r20 worst (ps)
+     - r21 endpoints
+     - r21 worst (ps)
+   * - u_fab -> u_payload
+     - 154
+     - -130.2
+     - 98
+     - -222.8
+   * - u_rsync_core -> u_arb
+     - 497
+     - -203.7
+     - 500
+     - -210.2
+   * - u_rsync_core -> u_hdrq_p
+     - 34
+     - -141.7
+     - 35
+     - -195.4
+   * - u_fab -> u_fab
+     - 1,038
+     - -202.8
+     - 790
+     - -177.6
+   * - u_payload -> u_payload
+     - 96
+     - -89.5
+     - 58
+     - -146.2
+   * - u_front -> u_payload
+     - 1,162
+     - -116.4
+     - 1,080
+     - -105.4
+   * - u_hdrq_p -> u_hdrq_p
+     - 74
+     - -113.2
+     - 80
+     - -70.5
+
+The header queue paths gained as the synthesis promised. The worst path is
+now the east output's position sequence into a payload macro address
+(``u_fab.pos_seq_q[0]`` to ``u_payload.macro_addr_q[25]``), next the core
+reset copy that fans out to the arbiter and the header queues
+(``u_rsync_core.g_copies.g_copy[9].copy``). Both need their own change: a
+registered read request, and a reset copy for each of those units.
