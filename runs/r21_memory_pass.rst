@@ -140,5 +140,6 @@ The header queue paths gained as the synthesis promised. The worst path is
 now the east output's position sequence into a payload macro address
 (``u_fab.pos_seq_q[0]`` to ``u_payload.macro_addr_q[25]``), next the core
 reset copy that fans out to the arbiter and the header queues
-(``u_rsync_core.g_copies.g_copy[9].copy``). Both need their own change: a
-registered read request, and a reset copy for each of those units.
+(``u_rsync_core.g_copies.g_copy[9].copy``). Neither path was changed in
+this run; a registered read request and separate reset copies for the
+arbiter and each header queue are the candidates.
