@@ -238,7 +238,7 @@ Second sign-off run
 same worktree, with the pending list of commit 25dc589 less the placement
 row. Two earlier starts of the day were stopped within 25 minutes because
 gatesim and placement now passed under stale pending rows, which the tool
-reports as failures. The run began at 10:05. Its checks::
+reports as failures. The run began at 10:22. Its checks::
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 135 s
@@ -288,7 +288,22 @@ pending row covered electrical, so it fails the run and is now listed. In
 since the flow repairs hold with the functional constraints only. IR drop is
 2.72% on VDD and 0.71% on VSS, static, with ideal supplies on the M9 pins.
 
-The routing check (detailed route of sampled tiles) and the project checks
-(levels, goals, faults, record) had not ended at the time of this record,
-so the run has no verdict line yet. With electrical failing outside the
-pending list, it cannot end better than SIGNOFF FAIL.
+The run ended at 16:07 with its last checks and the verdict::
+
+   OPEN  routing      4 of 30 items passed, 20697 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rxtl: run once with --record, and commit it
+   SIGNOFF FAIL rxtl (not signed off): 20 passed; failed: electrical, record; open: size, rtl, routing, drc, lvs, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+routing finds no open among 201,314 signal nets and no net outside the die
+or above its layers, and 12,763 markers in 26 rule families, most of them
+end-of-line keep-out on M2 (5,691) and cut spacing on V3 and V4, which
+matches the router's 14,028. record fails because runs/signoff.csv holds
+no figures yet. This layout, without timing repair and with an unfinished
+route, is not a baseline to hold later runs to, so the row waits for the
+first repaired and fully routed layout (pending row rxtl:record). Both
+modes were judged: the timing, constraint and electrical items cover
+``func`` and ``shift``.

@@ -162,7 +162,7 @@ macros' typical-only views are estimates.
      - 
      - r16_logic_checks.rst
    * - r17
-     - detailed route (first full pass, no timing repair)
+     - GDS and ``make signoff`` (first full pass, no timing repair): SIGNOFF FAIL
      - -201.98 after the tree (flow, placement parasitics)
      - 
      - -146.68 after the tree (flow); lane capture -117.3 to -147.3 at SS
