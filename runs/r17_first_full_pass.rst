@@ -307,3 +307,10 @@ route, is not a baseline to hold later runs to, so the row waits for the
 first repaired and fully routed layout (pending row rxtl:record). Both
 modes were judged: the timing, constraint and electrical items cover
 ``func`` and ``shift``.
+
+``make signoff`` then ran the project's scripts on the same 6_final.odb.
+The scan shift simulation passed (16 chains, 32,079 flops, 9,521 bits, no
+mismatch, 439 s) and so did the four-state reset simulation (``cr_ready``
+high from 43.294 ns, 129 s). The hand-off figures were still running when
+this record was written; the database is the one measured above, whose
+tree, lane capture and ``cr_ready`` figures fail as listed.
