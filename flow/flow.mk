@@ -37,7 +37,7 @@ RXTL_FLOOR_IN = flow/outline.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/ma
 RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post_cts.tcl flow/scan_enable.tcl flow/shift_hold.tcl \
   constraints/rxtl_func.sdc constraints/rxtl_shift.sdc constraints/rxtl_common.tcl
-RXTL_ROUTE_IN = $(RXTL_CONFIG)
+RXTL_ROUTE_IN = $(RXTL_CONFIG) flow/pre_route.tcl flow/route_resume.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
 RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
@@ -100,8 +100,25 @@ shift-hold:
 
 $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID): $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) $(call rxtl_missing,5_route.odb)
 	rm -f $(RXTL_STAMPS)/route-*
+	rm -rf $(RXTL_RESULTS)/drt_snapshots
 	$(RXTL_ORFS) do-route
 	@sha1sum $(RXTL_ROUTE_IN) > $@
+
+# Detailed routing resumed from a router snapshot of this build's route
+# stage (RXTL_ROUTE_FROM, under the results folder, for example
+# drt_snapshots/drt_iter3.odb), then the rest of the route stage. It stamps
+# the route stage as done, since its inputs are the same.
+.PHONY: route-resume
+route-resume:
+	@test -n "$(RXTL_ROUTE_FROM)" || { echo "give RXTL_ROUTE_FROM"; exit 1; }
+	@test -f $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) || { echo "the tree stage of these inputs is not built"; exit 1; }
+	rm -f $(RXTL_RESULTS)/5_2_route.odb $(RXTL_STAMPS)/route-*
+	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume \
+	  RXTL_ROUTE_FROM=$(RXTL_ROUTE_FROM) \
+	  RXTL_ROUTE_SNAPSHOT_DIR=$(abspath $(RXTL_RESULTS))/$(dir $(RXTL_ROUTE_FROM))from_$(basename $(notdir $(RXTL_ROUTE_FROM)))
+	@test -f $(RXTL_RESULTS)/5_2_route.odb
+	$(RXTL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	@sha1sum $(RXTL_ROUTE_IN) > $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID)
 
 $(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call rxtl_missing,6_final.odb)
 	rm -f $(RXTL_STAMPS)/final-*
