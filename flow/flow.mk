@@ -38,18 +38,20 @@ RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post_cts.tcl flow/scan_enable.tcl flow/shift_hold.tcl \
   constraints/rxtl_func.sdc constraints/rxtl_shift.sdc constraints/rxtl_common.tcl
 RXTL_ROUTE_IN = $(RXTL_CONFIG) flow/pre_route.tcl flow/route_resume.tcl
+RXTL_ECO_IN   = $(RXTL_CONFIG) flow/eco.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
 RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
 RXTL_PLACE_ID = $(call rxtl_hash,$(RXTL_FLOOR_ID),/^# Placement$$/$(rxtl_comma)/^# Clock tree$$/p,$(RXTL_PLACE_IN))
 RXTL_CTS_ID   = $(call rxtl_hash,$(RXTL_PLACE_ID),/^# Clock tree$$/$(rxtl_comma)/^# Routing$$/p,$(RXTL_CTS_IN))
 RXTL_ROUTE_ID = $(call rxtl_hash,$(RXTL_CTS_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
-RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_ROUTE_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
+RXTL_ECO_ID   = $(call rxtl_hash,$(RXTL_ROUTE_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ECO_IN))
+RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_ECO_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
 
 # Reruns a stage whose database has gone, whatever its stamp says.
 rxtl_missing = $(if $(wildcard $(RXTL_RESULTS)/$(1)),,rxtl-force)
 
-.PHONY: synth floorplan gplace place cts shift-hold route final check-floorplan check-floorplan-bad rxtl-force
+.PHONY: synth floorplan gplace place cts shift-hold route eco final check-floorplan check-floorplan-bad rxtl-force
 rxtl-force:
 
 synth: $(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID)
@@ -57,6 +59,7 @@ floorplan: $(RXTL_STAMPS)/floorplan-$(RXTL_FLOOR_ID)
 place: $(RXTL_STAMPS)/place-$(RXTL_PLACE_ID)
 cts: $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID)
 route: $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID)
+eco: $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID)
 final: $(RXTL_STAMPS)/final-$(RXTL_FINAL_ID)
 
 # Stages
@@ -120,7 +123,15 @@ route-resume:
 	$(RXTL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@sha1sum $(RXTL_ROUTE_IN) > $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID)
 
-$(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call rxtl_missing,6_final.odb)
+# Timing ECO on the routed block (flow/eco.tcl): 5_3_fillcell.odb, the end of
+# the route stage, to 5_4_eco.odb, which replaces 5_route.odb for the finish.
+$(RXTL_STAMPS)/eco-$(RXTL_ECO_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call rxtl_missing,5_4_eco.odb)
+	rm -f $(RXTL_STAMPS)/eco-* $(RXTL_RESULTS)/5_4_eco.odb
+	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_route.odb
+	@sha1sum $(RXTL_ECO_IN) > $@
+
+$(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID) $(call rxtl_missing,6_final.odb)
 	rm -f $(RXTL_STAMPS)/final-*
 	$(RXTL_ORFS) do-finish
 	$(RXTL_ORFS) do-gds

@@ -1,0 +1,235 @@
+# Timing ECO on the routed block
+
+# Repairs what setup and hold repair left after detailed routing, with the
+# routed wires extracted, then legalizes and reroutes only what changed. It
+# reads 5_3_fillcell.odb (the route stage's end) and writes 5_4_eco.odb,
+# which the finish stage reads as 5_route.odb. Func mode only: the shift
+# mode hold is repaired on the tree database by shift_hold.tcl, and
+# 'make shift-hold' takes a routed database and SPEF as a further step.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set out $::env(RESULTS_DIR)/5_4_eco.odb
+set spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+
+# Extract the routed wires and read them at every corner
+proc rxtl_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Report the worst setup and hold slack at each corner
+proc rxtl_slacks {label} {
+  set fails 0
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold [sta::worst_slack -scene $corner -min]
+    puts [format "ECO %s %s: setup %.2f, hold %.2f" $label $corner $setup $hold]
+    if { $setup < 0 || $hold < 0 } {
+      incr fails
+    }
+  }
+  return $fails
+}
+
+rxtl_extract $spef
+if { [rxtl_slacks before] == 0 } {
+  puts "ECO: nothing fails, database passed on unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $out
+  exit
+}
+
+# Note each cell's master and place, and each net's pins
+set before_master [dict create]
+set before_place [dict create]
+foreach inst [$block getInsts] {
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
+  dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+proc rxtl_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set before_pins [$net getName] [rxtl_pins $net]
+  }
+}
+
+# Repair with the routed parasitics
+# A global route in the session gives the resizer its estimate of the nets
+# that repair changes, and every other net keeps its SPEF. It routes no net
+# here, since every net is wired. Without it, the guides read back from the
+# routed database missed pins that share a gcell (RSZ-0074), and with no
+# global route at all the resizer's first pin swap crashed.
+# Setup repair is capped, since paths that fail by tens of ps after the
+# route stage's own repair need the RTL, not more sizing.
+remove_fillers
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+global_route -start_incremental
+set setup_iters 300
+if { [env_var_exists_and_non_empty RXTL_ECO_SETUP_ITERATIONS] } {
+  set setup_iters $::env(RXTL_ECO_SETUP_ITERATIONS)
+}
+repair_timing_helper -setup -max_iterations $setup_iters
+repair_timing_helper -hold
+
+# Legalize new and resized cells only
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_master $name]
+       && [dict get $before_master $name] == [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set legal [expr { ![catch { detailed_placement }] }]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+# Let every cell move if the new ones found no room between held ones
+if { !$legal } {
+  puts "ECO: legalizing with every cell free to move"
+  set held {}
+  detailed_placement
+}
+
+# Find every cell that is new, resized or moved, and its neighbours
+# The router, working incrementally, broke the wires of untouched nets whose
+# cells abut a changed one (DRT-0206, pin not visited, on the kit's small
+# example). Those nets are rerouted in full too: every net with a pin on a
+# cell within the halo (um) of a changed cell.
+set halo [ord::microns_to_dbu 1.0]
+if { [env_var_exists_and_non_empty RXTL_ECO_HALO] } {
+  set halo [ord::microns_to_dbu $::env(RXTL_ECO_HALO)]
+}
+set bin [ord::microns_to_dbu 10.0]
+set bins [dict create]
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  dict lappend bins "[expr { [$box xMin] / $bin }] [expr { [$box yMin] / $bin }]" $inst
+  if { ![dict exists $before_master $name]
+       || [dict get $before_master $name] != [[$inst getMaster] getName]
+       || [dict get $before_place $name] != [list {*}[$inst getLocation] [$inst getOrient]] } {
+    lappend changed_insts $inst
+  }
+}
+set near [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x0 [expr { ([$box xMin] - $halo) / $bin - 1 }]
+  set x1 [expr { ([$box xMax] + $halo) / $bin }]
+  set y0 [expr { ([$box yMin] - $halo) / $bin - 1 }]
+  set y1 [expr { ([$box yMax] + $halo) / $bin }]
+  for { set bx $x0 } { $bx <= $x1 } { incr bx } {
+    for { set by $y0 } { $by <= $y1 } { incr by } {
+      if { ![dict exists $bins "$bx $by"] } {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        set obox [$other getBBox]
+        if { [$obox xMin] <= [$box xMax] + $halo && [$obox xMax] >= [$box xMin] - $halo
+             && [$obox yMin] <= [$box yMax] + $halo && [$obox yMax] >= [$box yMin] - $halo } {
+          dict set near [$other getName] 1
+        }
+      }
+    }
+  }
+}
+
+# Collect the nets to reroute: changed pins, or a pin on a changed or near cell
+set touched {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $before_pins $name]
+                      || [dict get $before_pins $name] != [rxtl_pins $net] }]
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $near [[$iterm getInst] getName]] } {
+        set changed 1
+        break
+      }
+    }
+  }
+  if { $changed } {
+    lappend touched $net
+  }
+}
+puts "ECO: [llength $held] cells held in place, [llength $changed_insts] changed, [dict size $near] within the halo, [llength $touched] nets to reroute"
+
+# Route the changed nets globally
+# The incremental global route gives new guides to the nets that repair
+# created or changed. A full global route after it then routes every net
+# without wires, since it leaves wired nets alone: with the incremental one
+# alone, a net beside a moved cell kept guides that missed its pin (DRT-0206
+# on the kit's small example).
+foreach net $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Reroute the changed nets
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+log_cmd detailed_route {*}$route_args
+if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
+     && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+  set iters 0
+  while { [check_antennas] && $iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iters
+  }
+}
+
+# Route again what the router left without wires
+# On the kit's small example, the incremental route dropped the wires of two
+# nets that nothing had changed (ODB-0232), and a second pass routed them.
+set tries 0
+while { ![design_is_routed -verbose] && $tries < 2 } {
+  puts "ECO: routing the nets without wires again"
+  detailed_route {*}$route_args
+  incr tries
+}
+
+# Fill and connect
+if { [env_var_exists_and_non_empty FILL_CELLS] } {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+if { ![design_is_routed -verbose] } {
+  error "ECO: design has unrouted nets"
+}
+
+# Report the result on new extraction
+rxtl_extract $::env(RESULTS_DIR)/5_4_eco_out.spef
+rxtl_slacks after
+orfs_write_db $out
