@@ -37,7 +37,7 @@ RXTL_FLOOR_IN = flow/outline.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/ma
 RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post_cts.tcl flow/scan_enable.tcl flow/shift_hold.tcl \
   constraints/rxtl_func.sdc constraints/rxtl_shift.sdc constraints/rxtl_common.tcl
-RXTL_ROUTE_IN = $(RXTL_CONFIG) flow/pre_route.tcl flow/route_resume.tcl
+RXTL_ROUTE_IN = $(RXTL_CONFIG) flow/pre_grt.tcl flow/pre_route.tcl flow/route_resume.tcl
 RXTL_ECO_IN   = $(RXTL_CONFIG) flow/eco.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
