@@ -87,6 +87,9 @@ foreach lane {0 1 2 3} {
     utl::error FLW 940 "no clock select on rx_fclk$lane"
   }
   $select swapMaster $lane_select_master
+  # Keep the builder off the port net too: on r28 it put two BUFx12 levels
+  # (60 ps at SS) between the port and the eight select copies.
+  lappend ::lane_skip_nets $port_net
   set root [[$select findITerm Y] getNet]
   $root setSigType CLOCK
   lappend ::lane_skip_nets $root
