@@ -78,8 +78,21 @@ the platform's clock wire RC, 2 threads, 19 minutes):
 The select copies cut the lane capture skew to a third, but insertion came
 out 13 ps longer than with one select, and 43 to 49 ps over r24's reading
 of the same trees (106.8 to 124.9 ps, at the same clock wire RC, on r21's
-placement without legalization or repair). That difference was not traced
-in this run. The routed block decides the tree figures; the trunk rule's RC
+placement without legalization or repair). The latest lane 0 flop at SS
+shows why::
+
+   1    8.7   43.9   24.6 1024.6 ^ rx_fclk0 (in)
+   2    4.2   15.4   34.0 1058.5 ^ clkbuf_0_rx_fclk0/Y (BUFx12_ASAP7_75t_L)
+   4    6.6   16.0   26.1 1084.6 ^ clkbuf_1_0__f_rx_fclk0/Y (BUFx12_ASAP7_75t_L)
+   2    4.6   29.1   28.2 1112.8 ^ _341766_/Y (AO21x2_ASAP7_75t_SL)
+  54   26.4   29.4   31.9 1144.7 ^ clkbuf_lane0_trunk0/Y (BUFx16f_ASAP7_75t_L)
+             30.1    2.4 1147.0 ^ g_lane[0].u_capture.mark[2]$_DFF_P_/CLK
+
+The tree builder, kept off the select and trunk nets, still buffered the
+port net to the eight select copies with two BUFx12 levels (60 ps), which
+r24's trial did not have. Commit 3817c45 keeps the builder off the port
+nets too; r24 read the unbuffered port net at 39.1 ps for lane 3, so about
+45 ps of the 173.8 would go. It is not in r28. The routed block decides the tree figures; the trunk rule's RC
 gave ``core_clk`` 311.1 ps in r25.
 
 Global route
