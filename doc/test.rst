@@ -266,7 +266,7 @@ suggests that no output can see them:
      - The extra writes go to the slot after the youngest entry of the data
        order FIFO. That slot is free, or, with 16 entries, it holds the
        entry whose payload is being sent, whose count has already been read
-       and is not read again.
+       and is not read again. The miter below proves it.
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -282,16 +282,17 @@ same power-up state with the reset applied, and asserts that every output,
 every macro command (address and write data only with their enables) and
 every register is equal. The script finds the registers in the RTL, and a
 mutant can exempt a register whose unread part may differ
-(``order_quads_q``, which is then compared only where the FIFO holds
-entries). The SRAM macros are cut out (``tests/cases/fakeram_stub.sv``), and
+(``order_quads_q``, which is then compared only behind the head of the
+FIFO). The SRAM macros are cut out (``tests/cases/fakeram_stub.sv``), and
 the mutant's read data is tied to the original's and left free, so the
 proof holds for any memory contents.
 
 A proof has three steps, all on the same miter model that SymbiYosys
 builds:
 
-#. The invariants of the original unit that the miter needs are proven with
-   ``abc pdr`` (task ``invariants``).
+#. The invariants of the original unit that the miter needs are proven
+   (task ``invariants``), with ``abc pdr``, or by k-induction at depth 2
+   (``smtbmc yices``) for the east output.
 #. Induction with the two copies' signals in correspondence: ABC's ``scorr``
    proves by induction, under the miter's assumptions in every frame, which
    signals of the two copies are equal and merges them (``scorr -c -m -F
@@ -300,6 +301,19 @@ builds:
 #. If the induction does not prove it, ``abc pdr`` runs on the miter (task
    ``miter``), which finds a counterexample for a mutant that reaches an
    output. A bad input skips the first step.
+
+For the east output a bounded search (task ``search``, ``smtbmc yices``)
+comes before ``abc pdr``, because the shortest counterexample of its bad
+input is 19 cycles long and ``abc pdr`` finds none within 1800 s. The search
+reads the miter with ``SEARCH`` defined, which keeps only the output
+assertions and narrows the inputs (no slot written in the store, no region
+load). A trace it finds is therefore also a trace of the whole miter. It
+checks steps 18 and 19 only. Step 18 is the first in which a 16th TLP with
+payload can be in issue (reset in step 0, ``room_q`` low in step 1, the
+first grant in step 3 and at most one a cycle), and a check at an earlier
+step would have to prove the outputs equal there, which neither
+``smtbmc yices`` nor ``abc bmc3`` finished at step 17 in 8 minutes. A search
+that finds no counterexample proves nothing, and ``abc pdr`` follows.
 
 The miters assume what the first step proves. The inputs obey the interface
 rules of :doc:`units`, written as assumptions:
@@ -318,12 +332,20 @@ rules of :doc:`units`, written as assumptions:
        one entry (``take_stage[1]``) never comes with ``force_a[1]`` high
    * - ``rxtl_fab_out``
      - ``issue_valid`` only in a cycle after one out of reset with
-       ``issue_room`` high, as ``rxtl_order_arb`` registers its grant
+       ``issue_room`` high, as ``rxtl_order_arb`` registers its grant, and
+       then an ``issue_class`` below 3 (the one-hot grant encoded)
      - ``ahead_q`` equals the entries of the data order FIFO plus the last
-       quads held in the window, and is at most 16. ``room_q`` and
-       ``spare_q`` imply fewer than 16 and 15. ``order_next_q`` is one ahead
-       of ``order_assign_q``. Every queued entry has a nonzero quad count,
-       and ``remain_q`` is nonzero while the FIFO holds an entry
+       quads held in the window, and is at most 16. ``room_q``, ``spare_q``
+       and ``issue_room`` of the cycle before (out of reset) imply fewer
+       than 16, 15 and 16. ``order_next_q`` is one ahead of
+       ``order_assign_q``. Every queued entry has a nonzero quad count and a
+       class below 3, and ``remain_q`` is nonzero while the FIFO holds an
+       entry. ``head_q`` is below 6, ``closed_q`` at most 6, and ``lane_q``
+       is zero when it is 6. The positions of the open group from
+       ``lane_q`` up and of the groups after it are empty, and a position
+       that is not empty has a class below 3. A read in ``flight1_q``,
+       ``flight2_q`` or ``land_q`` is for a position in state 2 (read
+       issued), and no position has two
    * - ``rxtl_payload_store``
      - no quad arrives (``pay_count`` zero) from a core reset, and from any
        change of ``region_base``, until the next ``region_load``
@@ -333,13 +355,16 @@ rules of :doc:`units`, written as assumptions:
 
 A run ends with ``mutant_proof: N passed, N failed``, where a pass is a
 proven mutant (invariants and miter), or a bad input that the induction does
-not prove and ``abc pdr`` refutes. A timeout, an undecided engine or a setup
+not prove and the search or ``abc pdr`` refutes. A timeout, an undecided engine or a setup
 error is a failure. The bad inputs are mutants that reach an output:
 ``ready_a[0]`` inverted in the header queue, ``issue_room`` without its
 ``issue_payload`` term in the east output (the room flag of commit ac21f5f),
 and the region sizes loaded in every cycle in the payload store.
 
-Results on the RTL of commit 78da38f, one thread per proof:
+Results on the RTL of commit 78da38f for the header queue and the payload
+store, and of commit b344a4d for the east output (``rxtl_fab_out.sv`` is the
+same in both), one thread per proof (the base case of the k-induction runs
+beside its step for the first few seconds):
 
 .. list-table::
    :header-rows: 1
@@ -359,14 +384,17 @@ Results on the RTL of commit 78da38f, one thread per proof:
        outputs, 0 of them constant 0``, then ``failed assertion ...
        miter_hdr_queue.sv:81.7-81.49 step 6`` (``mem_ce``) and others
    * - east output, order count written in every cycle
-     - not proven
-     - invariants ``DONE (TIMEOUT, rc=8)`` at 300 s with the first set
-       (at most 16 entries, ``order_next_q``), and no verdict after about
-       ten minutes with the set above, when the run was stopped
+     - proven equivalent, 703 s
+     - invariants ``successful proof by k-induction``, ``DONE (PASS,
+       rc=0)`` in 213 s. Induction ``lat = 9123 and = 145357`` before
+       ``scorr``, ``lat = 0 and = 0`` after, ``28 assert outputs, 28 of
+       them constant 0``
    * - east output, ``issue_room`` without ``issue_payload`` (bad input)
-     - counterexample, as it must, 697 s
-     - ``scorr timed out after 600 s``, then ``failed assertion ...
-       miter_fab_out.sv:120.5-120.49`` (``read_request``) and others
+     - counterexample, as it must, 622 s
+     - induction ``lat = 626 and = 14614`` after ``scorr``, ``28 assert
+       outputs, 0 of them constant 0``, then search ``failed assertion ...
+       miter_fab_out.sv:192.5-192.45 step 18`` (``issue_room``, with 15
+       TLPs ahead and a 16th with payload in issue)
    * - payload store, region bases loaded in every cycle
      - proven equivalent under the input assumption, 752 s of ``scorr``
      - invariants ``engine_0 (abc pdr) returned PASS``. Induction
@@ -387,13 +415,38 @@ therefore dead logic in every queue (all three share the module), given the
 two input assumptions. The miter then proves the ``ready_a[1]`` mutant
 equivalent to the queue.
 
-The east output mutant is not proven, because its invariants are not. Next
-to ``abc pdr``, k-induction (``smtbmc yices``, depth 3) was tried on them. Its
-step fails from a state that no run reaches, in which a read lands on a
-window position that holds no quad. Closing it needs invariants that tie the
-reads in flight (``flight1_q``, ``flight2_q``, ``land_q``) to ``state_q``,
-and these have not been written. The miter step was not run with the
-invariants unproven.
+The east output mutant is proven equivalent to the unit. Its invariants
+hold by k-induction at depth 2, once the window and the reads in flight are
+tied to ``state_q``. Without that the induction step starts from a state
+that no run reaches, in which a read lands on a position that holds no
+quad. ``abc pdr`` does not decide the same set: it proved 183 of the 186
+assertions and then stopped at its 1200 s limit (``DONE (TIMEOUT, rc=8)``),
+which is why this unit uses ``smtbmc yices``.
+
+Three faults in the earlier miter of this unit were found on the way. None
+of them is in the RTL:
+
+* The place of an order FIFO slot behind the head was written as
+  ``5'(4'(i) - order_assign_q[3:0])``. A cast sizes its operand like an
+  assignment, so the subtraction was done in 5 bits and a queued slot below
+  ``order_assign_q[3:0]`` never counted as queued. Neither the nonzero-count
+  invariant nor the register comparison covered those slots. The place is
+  now a 4-bit signal.
+* With 16 entries the mutant writes the head slot, and the comparison
+  included it. The head count is read only before the entry reaches the
+  head (as ``quads_b`` or ``quads_c``), so the comparison now skips the
+  head.
+* The RTL reads out of range where the value is unused or the state
+  cannot be reached after a reset (``state_q[4*head_q + l]`` with ``head_q``
+  at 6 or 7, ``read_ptr_q[3]``, and ``slot_unwritten`` for class 3). The
+  tool leaves each such X free, and different in the two copies, so from
+  an arbitrary power-up state the outputs differed in the first cycle. Task
+  ``model`` failed at step 0 on ``read_request``, the assertion on which the
+  earlier bad-input run failed too, so that run did not show that the miter
+  sees the room flag. The miter now assumes the invariants in the first
+  cycle as well. This is an assumption on the power-up state, not an input
+  rule. The reset clears every control register in that cycle, and a
+  register without reset is used only where it has been written since.
 
 The payload store mutant is proven equivalent only under its input
 assumption, which is the restart rule of the block: the bases change only

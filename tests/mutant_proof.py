@@ -92,6 +92,24 @@ COMMANDS = {
     "rxtl_payload_store": ["macro_addr_q", "macro_wdata_q"],
 }
 
+# Engine for the invariants of the original, with the induction depth for
+# smtbmc. abc pdr gave no verdict on the east output's invariants in 20
+# minutes, while they are inductive at depth 2.
+INVARIANT_ENGINES = {
+    "rxtl_hdr_queue": ("abc pdr", None),
+    "rxtl_fab_out": ("smtbmc yices", 2),
+    "rxtl_payload_store": ("abc pdr", None),
+}
+
+# Bounded search on the outputs alone (the miter read with SEARCH), as depth
+# and the steps skipped before the first check, for a unit whose shortest
+# counterexample is too deep for abc pdr on the whole miter. Every check
+# before the first step that can fail must prove the outputs equal there,
+# which takes the solver longer than the search itself.
+SEARCH = {
+    "rxtl_fab_out": (20, 18),
+}
+
 MACROS = {
     "rxtl_hdr_queue": ["u_bank0", "u_bank1"],
     "rxtl_fab_out": [],
@@ -151,27 +169,37 @@ def sby_file(unit, timeout):
     miter = f"miter_{unit[5:]}.sv"
     connects = [f"connect -set \\gate.{macro}.rdata \\gold.{macro}.rdata" for macro in MACROS[unit]]
     local = ["fakeram_stub.sv", "state.svh", mutant, miter]
+    engine, depth = INVARIANT_ENGINES[unit]
+    search = unit in SEARCH
+    sources = " ".join(["fakeram_stub.sv", *sources, mutant, miter])
     return "\n".join([
         "[tasks]",
         "invariants",
         "model",
         "miter",
+        *(["search"] if search else []),
         "",
         "[options]",
         "invariants: mode prove",
+        *([f"invariants: depth {depth}"] if depth else []),
         "model: mode bmc",
         "model: depth 1",
         "miter: mode prove",
+        *([f"search: mode bmc", f"search: depth {SEARCH[unit][0]}", f"search: skip {SEARCH[unit][1]}"]
+          if search else []),
         f"timeout {timeout}",
         "",
         "[engines]",
-        "invariants: abc pdr",
+        f"invariants: {engine}",
         "model: abc bmc3",
         "miter: abc pdr",
+        *(["search: smtbmc yices"] if search else []),
         "",
         "[script]",
-        f"invariants: read_slang -I . -D INVARIANTS fakeram_stub.sv {' '.join(sources)} {mutant} {miter} --top miter",
-        f"~invariants: read_slang -I . fakeram_stub.sv {' '.join(sources)} {mutant} {miter} --top miter",
+        f"invariants: read_slang -I . -D INVARIANTS {sources} --top miter",
+        f"model: read_slang -I . {sources} --top miter",
+        f"miter: read_slang -I . {sources} --top miter",
+        *([f"search: read_slang -I . -D SEARCH {sources} --top miter"] if search else []),
         "hierarchy -top miter",
         "proc",
         "flatten",
@@ -225,8 +253,16 @@ def run_one(name, spec, work, timeout):
     verdict, lines = induction(folder, timeout)
     detail += [f"induction: {line}" for line in lines]
 
+    # Search the outputs for a counterexample. A search that finds none
+    # proves nothing, and the miter step follows.
+    if verdict != "PROVED" and unit in SEARCH:
+        found, lines = sby_task(folder, "search")
+        detail += [f"search: {line}" for line in lines]
+        if found == "COUNTEREXAMPLE":
+            verdict = found
+
     # Search the miter for a counterexample, or prove it outright
-    if verdict != "PROVED":
+    if verdict not in ("PROVED", "COUNTEREXAMPLE"):
         verdict, lines = sby_task(folder, "miter")
         detail += [f"miter: {line}" for line in lines]
 

@@ -61,17 +61,48 @@ module miter (
     reset_before <= rst;
   end
 
-  // entries in the data order FIFO, and last quads in the window
-  logic [4:0] entries;
-  logic [4:0] last_quads;
+  // entries in the data order FIFO, slot places from its head, and last
+  // quads in the window
+  logic [4:0]       entries;
+  logic [15:0][3:0] place;
+  logic [4:0]       last_quads;
 
   always_comb begin
     entries = gold.order_write_q - gold.order_assign_q;
+    for (int i = 0; i < 16; i++) begin
+      place[i] = 4'(i) - gold.order_assign_q[3:0];
+    end
     last_quads = '0;
     for (int p = 0; p < 24; p++) begin
       last_quads = last_quads + 5'(gold.pos_last_q[p] && (gold.state_q[p] != 2'd0));
     end
   end
+
+  // window rank of each group, and the reads in flight by position
+  logic [5:0][2:0] rank;
+  logic [23:0]     flight1_at;
+  logic [23:0]     flight2_at;
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      rank[g] = (3'(g) >= gold.head_q) ? 3'(g) - gold.head_q : 3'(g) + 3'd6 - gold.head_q;
+    end
+    for (int p = 0; p < 24; p++) begin
+      flight1_at[p] = 1'b0;
+      flight2_at[p] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        flight1_at[p] = flight1_at[p] | (gold.flight1_q[s] && gold.flight1_pos_q[s] == 5'(p));
+        flight2_at[p] = flight2_at[p] | (gold.flight2_q[s] && gold.flight2_pos_q[s] == 5'(p));
+      end
+    end
+  end
+
+  // The first task proves the invariants and the miter assumes them
+`ifdef INVARIANTS
+`define INVARIANT assert
+`else
+`define INVARIANT assume
+`endif
 
   always_comb begin
     // Start from one power-up state with the reset applied
@@ -83,36 +114,78 @@ module miter (
     end
 
     // The arbiter grants a header only out of reset and with issue_room high,
-    // and issue_valid is that grant registered (rxtl_order_arb).
+    // and issue_valid is that grant registered (rxtl_order_arb). Its class
+    // is the one-hot grant encoded, so never 3.
     if (issue_valid) begin
       assume (room_before && !reset_before);
+      assume (issue_class != 2'd3);
     end
 
-    // The original's invariants. A TLP ahead of the payload stream is either
-    // in the order FIFO or has its last quad in the window, at most 16 are
-    // ahead, and the second read index is one after the first. Every queued
-    // TLP has quads left. The miter assumes what the first task proves.
-    if (started && !rst) begin
+    // Invariants of the original. They hold in every cycle after the first,
+    // whatever the reset input. The miter also assumes them in the first
+    // cycle, so that the power-up state holds no read out of range. Such a
+    // read is X in the RTL, and the tool leaves it free and different in the
+    // two copies.
 `ifdef INVARIANTS
-      assert (6'(gold.ahead_q) == 6'(entries) + 6'(last_quads));
-      assert (gold.ahead_q <= 5'd16);
-      assert (!gold.room_q || gold.ahead_q < 5'd16);
-      assert (!gold.spare_q || gold.ahead_q < 5'd15);
-      assert (gold.order_next_q == gold.order_assign_q + 5'd1);
+    if (started) begin
+`else
+    begin
+`endif
+      // A TLP ahead of the payload stream is either in the order FIFO or
+      // has its last quad in the window, and at most 16 are ahead
+      `INVARIANT (6'(gold.ahead_q) == 6'(entries) + 6'(last_quads));
+      `INVARIANT (gold.ahead_q <= 5'd16);
+      `INVARIANT (!gold.room_q || gold.ahead_q < 5'd16);
+      `INVARIANT (!gold.spare_q || gold.ahead_q < 5'd15);
+      `INVARIANT (!room_before || reset_before || gold.ahead_q < 5'd16);
+
+      // The second read index is one after the first. Every queued TLP has
+      // quads left and a class below 3.
+      `INVARIANT (gold.order_next_q == gold.order_assign_q + 5'd1);
       if (entries != 5'd0) begin
-        assert (gold.remain_q != 9'd0);
+        `INVARIANT (gold.remain_q != 9'd0);
       end
       for (int i = 0; i < 16; i++) begin
-        if (5'(4'(i) - gold.order_assign_q[3:0]) < entries) begin
-          assert (gold.order_quads_q[i] != 9'd0);
+        if (5'(place[i]) < entries) begin
+          `INVARIANT (gold.order_quads_q[i] != 9'd0);
+          `INVARIANT (gold.order_class_q[i] != 2'd3);
         end
       end
-`else
-      assume (6'(gold.ahead_q) == 6'(entries) + 6'(last_quads));
-      assume (gold.ahead_q <= 5'd16);
-      assume (gold.order_next_q == gold.order_assign_q + 5'd1);
-`endif
+
+      // Groups from the head: closed ones, then the open one, whose lanes
+      // from lane_q up are free, then free ones
+      `INVARIANT (gold.head_q < 3'd6);
+      `INVARIANT (gold.closed_q <= 4'd6);
+      `INVARIANT (gold.closed_q != 4'd6 || gold.lane_q == 2'd0);
+      for (int p = 0; p < 24; p++) begin
+        if (4'(rank[p / 4]) > gold.closed_q ||
+            (4'(rank[p / 4]) == gold.closed_q && 2'(p % 4) >= gold.lane_q)) begin
+          `INVARIANT (gold.state_q[p] == 2'd0);
+        end
+        if (gold.state_q[p] != 2'd0) begin
+          `INVARIANT (gold.pos_class_q[p] != 2'd3);
+        end
+      end
+
+      // A read in flight or landing is for a position waiting for it, and
+      // each position has at most one
+      for (int p = 0; p < 24; p++) begin
+        if (flight1_at[p] || flight2_at[p] || gold.arrive[p]) begin
+          `INVARIANT (gold.state_q[p] == 2'd2);
+        end
+        `INVARIANT (!(flight1_at[p] && flight2_at[p]));
+        `INVARIANT (!(flight1_at[p] && gold.arrive[p]));
+        `INVARIANT (!(flight2_at[p] && gold.arrive[p]));
+      end
     end
+
+`ifdef SEARCH
+    // Narrow the inputs for the bounded search (task search): no slot is
+    // written in the store and no region is loaded. A trace found under
+    // these assumptions is also a trace of the miter.
+    assume (slot_unwritten == '1);
+    assume (!region_load);
+`endif
 
 `ifndef INVARIANTS
     // Outputs
@@ -130,15 +203,19 @@ module miter (
     assert (fab_data_dwend[0] == fab_data_dwend[1]);
     assert (free_data_quads[0] == free_data_quads[1]);
 
-    // Registers, the order FIFO only where it holds entries
+`ifndef SEARCH
+    // Registers, the order FIFO only behind its head. The head count is
+    // read before the entry reaches the head (as quads_b or quads_c) and
+    // never after, and with 16 entries the mutant writes over it.
     assert (state_same);
     if (started && !rst) begin
       for (int i = 0; i < 16; i++) begin
-        if (5'(4'(i) - gold.order_assign_q[3:0]) < entries) begin
+        if (place[i] != 4'd0 && 5'(place[i]) < entries) begin
           assert (gold.order_quads_q[i] == gate.order_quads_q[i]);
         end
       end
     end
+`endif
 `endif
   end
 
