@@ -364,7 +364,11 @@ and the region sizes loaded in every cycle in the payload store.
 Results on the RTL of commit 78da38f for the header queue and the payload
 store, and of commit b344a4d for the east output (``rxtl_fab_out.sv`` is the
 same in both), one thread per proof (the base case of the k-induction runs
-beside its step for the first few seconds):
+beside its step for the first few seconds). ``make mutant-proofs`` then ran
+all six on commit 3f33968 and ended ``mutant_proof: 6 passed, 0 failed``
+(header queue 144 s and 331 s, east output 945 s and 685 s, payload store
+781 s and 2,087 s, the times longer than below because a detailed route had
+the other cores):
 
 .. list-table::
    :header-rows: 1
