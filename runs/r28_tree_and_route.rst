@@ -130,3 +130,62 @@ With the global route's layers, ``core_clk`` reaches its latest flop at 329
 ps, inside the 350 ps limit, and the skew that repair had worked against is
 different. That is the likely share of the 148 ps between the two readings;
 it was not split into parts in this run.
+
+Detailed route
+--------------
+
+The detailed route started at 01:29 on 14 threads with the flow of commit
+1976a2f, which saves the database after each router iteration
+(flow/pre_route.tcl) into ``drt_snapshots/`` of the results folder. Pin
+access took 8 minutes and track assignment 1.5. The first two iterations
+rip up and reroute the whole block (the router's strategy table)::
+
+   [INFO DRT-0199]   Number of violations = 84511.
+   [INFO DRT-0267] cpu time = 11:46:23, elapsed time = 01:00:10, memory = 43777.18 (MB), peak = 47681.87 (MB)
+   [INFO DRT-0199]   Number of violations = 14424.
+   [INFO DRT-0267] cpu time = 15:02:44, elapsed time = 01:27:40, memory = 36333.08 (MB), peak = 47681.87 (MB)
+
+Swap use rose to 21.5 GB in the second iteration, which is why it took half
+as long again as the first; a second swap file of 16 GB was added while it
+ran. The third iteration was running when this record was written, and the
+route continues from ``drt_iter1.odb`` with ``make route-resume`` if the
+machine stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After iteration 1
+     - r17
+     - r28
+   * - violations (after iteration 0)
+     - 14,028 (75,087)
+     - 14,424 (84,511)
+   * - shorts on M2, M3, all layers
+     - 
+     - 825, 212, 1,209
+   * - M2 end-of-line keep-out
+     - 5,691
+     - 6,075
+   * - M3 metal spacing
+     - 1,935
+     - 417
+   * - M6 and M7 rect-only
+     - 0
+     - 470, 80
+   * - wirelength (um)
+     - 1,992,024
+     - 2,196,450
+   * - time, iterations 0 and 1
+     - 63 + 78 minutes
+     - 60 + 88 minutes
+
+The on-track supply stacks took the M3 spacing markers from 1,935 to 417.
+M2 end-of-line markers did not fall with the global padding: r28 carries
+8,932 hold buffers and the repairs that r17 had not, and 10% more wire.
+The M6 and M7 rect-only markers are new; the only wide wires there are the
+``core_clk`` trunk and branch nets of flow/core_tree.tcl, at double width,
+which are the likely source; not yet looked at in the layout.
+
+Not in this record: the end of the detailed route, the timing ECO
+(``make eco``, not yet run on this block), the finish stage and the
+sign-off.

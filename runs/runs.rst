@@ -269,3 +269,12 @@ macros' typical-only views are estimates.
      - 
      - 91,020 die, 53.90%
      - r28_placement_padding.rst
+   * - r28
+     - tree stage, global route and two detailed route iterations
+     - -34.44 after the tree and repair; -49.66 after global route and repair
+     - -13.3 after global route
+     - +22.19 SS, +15.01 FF after the tree (func); shift 0 misses
+     - 0
+     - 14,424 router violations after iteration 1
+     - 51,248 of cells at global route (58%)
+     - r28_tree_and_route.rst
