@@ -1,5 +1,17 @@
 # Before global routing
 
+# Slew margin for the design repair after global routing
+# The global route's wire estimate reads low: r29, repaired to no slew miss
+# at its global route, had 173 pins over the 320 ps limit at SS once routed
+# and extracted (worst 381.6 ps, 19% over). The design repair after global
+# routing therefore aims 20% under the limit (RXTL_GRT_SLEW_MARGIN). Set
+# here, so that it holds for this stage alone.
+set ::env(SLEW_MARGIN) 20
+if { [env_var_exists_and_non_empty RXTL_GRT_SLEW_MARGIN] } {
+  set ::env(SLEW_MARGIN) $::env(RXTL_GRT_SLEW_MARGIN)
+}
+utl::info FLW 970 "design repair after global routing: slew margin $::env(SLEW_MARGIN)%"
+
 # Cap setup repair after global routing
 # The stock stage repairs until it stops gaining. On r22 that ran for over an
 # hour and had taken setup from -187.50 to -65.58 ps at iteration 1,280 (from
