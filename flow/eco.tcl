@@ -1,7 +1,12 @@
 # Timing ECO on the routed block
 
 # Repairs what setup and hold repair left after detailed routing, with the
-# routed wires extracted, then legalizes and reroutes only what changed. It
+# routed wires extracted. Swaps of Vt come first, since they move no pin
+# and need no new routing: to a faster Vt on failing setup paths
+# (vt_swap.tcl), to a slower one on paths under the hold target where setup
+# allows (eco_vt.tcl). Only what they leave, and any slew or capacitance
+# miss, goes to sizing, hold buffers and design repair, which are then
+# legalized and rerouted. It
 # reads 5_3_fillcell.odb (the route stage's end) and writes 5_4_eco.odb,
 # which the finish stage reads as 5_route.odb. Func mode only: the shift
 # mode hold is repaired on the tree database by shift_hold.tcl, and
@@ -73,15 +78,18 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] port_buffers.tcl]
 set port_buffers [rxtl_port_buffers]
 
+source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] eco_vt.tcl]
+
 rxtl_extract $spef
-if { [rxtl_slacks before] == 0 && $port_buffers == 0 } {
+if { [rxtl_slacks before] == 0 && [rxtl_electrical before] == 0 && $port_buffers == 0 } {
   puts "ECO: nothing fails, database passed on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $out
   exit
 }
 
 
-# Repair with the routed parasitics
+# Parasitics of changed nets
 # Every net keeps its SPEF until repair changes it; a changed or new net is
 # then estimated from RXTL_ECO_PARASITICS: global_routing (a global route in
 # the session, which routes no net here since every net is wired) or
@@ -92,18 +100,15 @@ if { [rxtl_slacks before] == 0 && $port_buffers == 0 } {
 # rebuffering builds its tree from the global route either way). Sizing and
 # hold buffers under global_routing ran through (r29: setup -105.40 to
 # -75.28 ps, 748 hold buffers).
-# Setup repair is capped and, by default, only resizes, swaps Vt and swaps
-# pins (RXTL_ECO_SETUP_SEQUENCE), so that it makes no new net.
 set parasitics global_routing
 if { [env_var_exists_and_non_empty RXTL_ECO_PARASITICS] } {
   set parasitics $::env(RXTL_ECO_PARASITICS)
 }
-# Either way the session needs a global route: without one, the first Vt
-# swap crashed in the global router's database callback (r29).
-remove_fillers
 if { $parasitics ni {global_routing placement} } {
   error "ECO: RXTL_ECO_PARASITICS is $parasitics, not global_routing or placement"
 }
+# Either way the session needs a global route: without one, the first Vt
+# swap crashed in the global router's database callback (r29).
 # An estimate from the global route leaves nets that the port buffers or the
 # Vt swaps changed marked invalid, and the next repair stops on them
 # (EST-0104, r30); a placement estimate first clears them.
@@ -113,60 +118,100 @@ estimate_parasitics -$parasitics
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-if { $parasitics == "global_routing" } {
-  global_route -start_incremental
-}
-set setup_iters 300
-if { [env_var_exists_and_non_empty RXTL_ECO_SETUP_ITERATIONS] } {
-  set setup_iters $::env(RXTL_ECO_SETUP_ITERATIONS)
-}
-set setup_sequence "vt_swap,sizeup,swap"
-if { [info exists ::env(RXTL_ECO_SETUP_SEQUENCE)] } {
-  set setup_sequence $::env(RXTL_ECO_SETUP_SEQUENCE)
-}
-set setup_args [list -setup -max_iterations $setup_iters -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose]
-if { $setup_sequence != "" } {
-  lappend setup_args -sequence $setup_sequence
-}
-# Vt swaps by slack first: they move nothing (flow/vt_swap.tcl)
+
+# Vt swaps, outside the incremental global route
+# On the kit's small example (gcd, routed, outside the repository), 40
+# swaps by replace_cell kept every wire, and 40 more made inside
+# 'global_route -start_incremental' lost their nets' wires at
+# '-end_incremental' (111 nets unrouted).
 # On the extracted block a round takes about five minutes, since the SPEF is
-# read again at each corner, and on r29 the third round gained 16 of 2,495
-# endpoints: two rounds unless RXTL_VT_SWAP_ROUNDS says otherwise.
+# read again at each corner, and on r29 the third setup round gained 16 of
+# 2,495 endpoints: two rounds unless RXTL_VT_SWAP_ROUNDS says otherwise.
 if { ![info exists ::env(RXTL_VT_SWAP_ROUNDS)] || $::env(RXTL_VT_SWAP_ROUNDS) eq "" } {
   set ::env(RXTL_VT_SWAP_ROUNDS) 2
 }
-source [file join [file dirname [info script]] vt_swap.tcl]
 rxtl_vt_swap eco_vt_swap $parasitics $spef
+# Hold: paths under the flow's hold margin, swapping only cells with at
+# least RXTL_ECO_HOLD_VT_GUARD ps (default 30) of setup slack
+set hold_guard 30.0
+if { [env_var_exists_and_non_empty RXTL_ECO_HOLD_VT_GUARD] } {
+  set hold_guard $::env(RXTL_ECO_HOLD_VT_GUARD)
+}
+rxtl_hold_vt eco_hold_vt $parasitics $spef $::env(HOLD_SLACK_MARGIN) $hold_guard
 estimate_parasitics -placement
 estimate_parasitics -$parasitics
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-log_cmd repair_timing {*}$setup_args
-puts "ECO after setup repair: [rxtl_slacks setup_repair] corners fail"
-repair_timing_helper -hold
+# Port buffers need legalizing, so they go the repair's way too
+set repair [expr { [rxtl_slacks vt_swaps] > 0 }]
+set repair [expr { [rxtl_electrical vt_swaps] > 0 || $repair || $port_buffers > 0 }]
+
+# A trial can stop here (RXTL_ECO_STOP=vt), before any repair
+if { [info exists ::env(RXTL_ECO_STOP)] && $::env(RXTL_ECO_STOP) eq "vt" } {
+  puts "ECO: stopped after the Vt swaps (RXTL_ECO_STOP), nothing written"
+  exit
+}
+
+# Repair what the swaps left
+# Setup repair is capped and, by default, only resizes, swaps Vt and swaps
+# pins (RXTL_ECO_SETUP_SEQUENCE), so that it makes no new net. Design
+# repair then mends slew and capacitance misses with the extracted wires.
+set fillers_removed 0
+if { $repair } {
+  remove_fillers
+  set fillers_removed 1
+  if { $parasitics == "global_routing" } {
+    global_route -start_incremental
+  }
+  set setup_iters 300
+  if { [env_var_exists_and_non_empty RXTL_ECO_SETUP_ITERATIONS] } {
+    set setup_iters $::env(RXTL_ECO_SETUP_ITERATIONS)
+  }
+  set setup_sequence "vt_swap,sizeup,swap"
+  if { [info exists ::env(RXTL_ECO_SETUP_SEQUENCE)] } {
+    set setup_sequence $::env(RXTL_ECO_SETUP_SEQUENCE)
+  }
+  set setup_args [list -setup -max_iterations $setup_iters -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -verbose]
+  if { $setup_sequence != "" } {
+    lappend setup_args -sequence $setup_sequence
+  }
+  if { [sta::worst_slack -max] < 0 } {
+    log_cmd repair_timing {*}$setup_args
+    puts "ECO after setup repair: [rxtl_slacks setup_repair] corners fail"
+  }
+  if { [rxtl_electrical setup_repair] > 0 } {
+    repair_design_helper
+    rxtl_electrical design_repair
+  }
+  repair_timing_helper -hold
+}
 
 # Legalize new and resized cells only
+# After Vt swaps alone nothing moved, and nothing is legalized.
 set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before_master $name]
-       && [dict get $before_master $name] == [rxtl_footprint $inst]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set legal [expr { ![catch { detailed_placement }] }]
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-# Let every cell move if the new ones found no room between held ones
-if { !$legal } {
-  puts "ECO: legalizing with every cell free to move"
+if { $repair } {
   set held {}
-  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before_master $name]
+         && [dict get $before_master $name] == [rxtl_footprint $inst]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set legal [expr { ![catch { detailed_placement }] }]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  # Let every cell move if the new ones found no room between held ones
+  if { !$legal } {
+    puts "ECO: legalizing with every cell free to move"
+    set held {}
+    detailed_placement
+  }
 }
 
 # Find every cell that is new, resized or moved, and its neighbours
@@ -317,7 +362,7 @@ if { $reroute ne "none" } {
 }
 
 # Fill and connect
-if { [env_var_exists_and_non_empty FILL_CELLS] } {
+if { $fillers_removed && [env_var_exists_and_non_empty FILL_CELLS] } {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
@@ -329,4 +374,5 @@ if { ![design_is_routed -verbose] } {
 # Report the result on new extraction
 rxtl_extract $::env(RESULTS_DIR)/5_4_eco_out.spef
 rxtl_slacks after
+rxtl_electrical after
 orfs_write_db $out
