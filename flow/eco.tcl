@@ -22,29 +22,7 @@ set block [ord::get_db_block]
 set out $::env(RESULTS_DIR)/5_4_eco.odb
 set spef $::env(RESULTS_DIR)/5_4_eco_in.spef
 
-# Extract the routed wires and read them at every corner
-proc rxtl_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Report the worst setup and hold slack at each corner
-proc rxtl_slacks {label} {
-  set fails 0
-  foreach corner $::env(CORNERS) {
-    set setup [sta::worst_slack -scene $corner -max]
-    set hold [sta::worst_slack -scene $corner -min]
-    puts [format "ECO %s %s: setup %.2f, hold %.2f" $label $corner $setup $hold]
-    if { $setup < 0 || $hold < 0 } {
-      incr fails
-    }
-  }
-  return $fails
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # Note each cell's footprint and place, and each net's pins
 # The kit's Vt flavours of a cell differ only in their implant layers, so a
@@ -337,42 +315,12 @@ if { $reroute ne "none" } {
   }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
-  # Reroute the changed nets
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-  log_cmd detailed_route {*}$route_args
-  if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
-       && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-    set iters 0
-    while { [check_antennas] && $iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-      repair_antennas
-      detailed_route {*}$route_args
-      incr iters
-    }
-  }
-
-  # Route again what the router left without wires
-  # On the kit's small example, the incremental route dropped the wires of two
-  # nets that nothing had changed (ODB-0232), and a second pass routed them.
-  set tries 0
-  while { ![design_is_routed -verbose] && $tries < 2 } {
-    puts "ECO: routing the nets without wires again"
-    detailed_route {*}$route_args
-    incr tries
-  }
+  # Reroute, with a router snapshot after each iteration
+  rxtl_eco_snapshots eco_snapshots
+  rxtl_eco_route {}
 }
 
-# Fill and connect
-if { $fillers_removed && [env_var_exists_and_non_empty FILL_CELLS] } {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-if { ![design_is_routed -verbose] } {
-  error "ECO: design has unrouted nets"
-}
+# Fill, connect, check
+rxtl_eco_fill $fillers_removed
 
-# Report the result on new extraction
-rxtl_extract $::env(RESULTS_DIR)/5_4_eco_out.spef
-rxtl_slacks after
-rxtl_electrical after
-orfs_write_db $out
+rxtl_eco_write $out

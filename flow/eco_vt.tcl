@@ -175,11 +175,3 @@ proc rxtl_hold_vt {label parasitics spef target guard {rounds 6}} {
   puts [format "%s: %d cells swapped to a slower Vt" $label $swapped]
   return $swapped
 }
-
-# Pins over the slew limit and drivers over the capacitance limit
-proc rxtl_electrical {label} {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  puts "ECO $label: $slew pins over the slew limit, $cap over the capacitance limit"
-  return [expr {$slew + $cap}]
-}

@@ -38,7 +38,7 @@ RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post_cts.tcl flow/vt_swap.tcl flow/port_buffers.tcl flow/scan_enable.tcl flow/shift_hold.tcl \
   constraints/rxtl_func.sdc constraints/rxtl_shift.sdc constraints/rxtl_common.tcl
 RXTL_ROUTE_IN = $(RXTL_CONFIG) flow/pre_grt.tcl flow/vt_swap.tcl flow/pre_route.tcl flow/route_resume.tcl
-RXTL_ECO_IN   = $(RXTL_CONFIG) flow/eco.tcl flow/eco_vt.tcl flow/vt_swap.tcl flow/port_buffers.tcl
+RXTL_ECO_IN   = $(RXTL_CONFIG) flow/eco.tcl flow/eco_common.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/vt_swap.tcl flow/port_buffers.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
 RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
@@ -51,7 +51,7 @@ RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_ECO_ID),/^# Routing$$/$(rxtl_comma)$$p,$
 # Reruns a stage whose database has gone, whatever its stamp says.
 rxtl_missing = $(if $(wildcard $(RXTL_RESULTS)/$(1)),,rxtl-force)
 
-.PHONY: synth floorplan gplace place cts shift-hold route eco final check-floorplan check-floorplan-bad rxtl-force
+.PHONY: synth floorplan gplace place cts shift-hold route eco eco-resume final check-floorplan check-floorplan-bad rxtl-force
 rxtl-force:
 
 synth: $(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID)
@@ -130,6 +130,21 @@ $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call 
 	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_route.odb
 	@sha1sum $(RXTL_ECO_IN) > $@
+
+# The ECO's reroute resumed from one of its router snapshots
+# (RXTL_ECO_FROM, under the results folder, for example
+# eco_snapshots/drt_iter3.odb), then the rest of the ECO. It stamps the ECO
+# as done, since its inputs are the same.
+.PHONY: eco-resume
+eco-resume:
+	@test -n "$(RXTL_ECO_FROM)" || { echo "give RXTL_ECO_FROM"; exit 1; }
+	@test -f $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) || { echo "the route stage of these inputs is not built"; exit 1; }
+	rm -f $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_STAMPS)/eco-*
+	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resume.tcl RUN_LOG_NAME_STEM=5_4_eco_resume \
+	  RXTL_ECO_FROM=$(RXTL_ECO_FROM)
+	@test -f $(RXTL_RESULTS)/5_4_eco.odb
+	cp $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_route.odb
+	@sha1sum $(RXTL_ECO_IN) > $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID)
 
 $(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID) $(call rxtl_missing,6_final.odb)
 	rm -f $(RXTL_STAMPS)/final-*

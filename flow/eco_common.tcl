@@ -1,0 +1,100 @@
+# Procedures shared by the timing ECO (eco.tcl) and its resumed route
+# (eco_resume.tcl)
+
+# Extract the routed wires and read them at every corner
+proc rxtl_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Report the worst setup and hold slack at each corner
+proc rxtl_slacks {label} {
+  set fails 0
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold [sta::worst_slack -scene $corner -min]
+    puts [format "ECO %s %s: setup %.2f, hold %.2f" $label $corner $setup $hold]
+    if { $setup < 0 || $hold < 0 } {
+      incr fails
+    }
+  }
+  return $fails
+}
+
+# Pins over the slew limit and drivers over the capacitance limit
+proc rxtl_electrical {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "ECO $label: $slew pins over the slew limit, $cap over the capacitance limit"
+  return [expr {$slew + $cap}]
+}
+
+# Have the router write the database after each iteration
+# The ECO's reroute is a full detailed route of the block (hours). Its
+# snapshots go to RESULTS_DIR/NAME (RXTL_ECO_SNAPSHOT_DIR to change it), so
+# that 'make eco-resume' continues from the last of them, as 'make
+# route-resume' does for the route stage.
+proc rxtl_eco_snapshots {name} {
+  if { ![env_var_equals RXTL_ROUTE_SNAPSHOTS 1] } {
+    return
+  }
+  set dir $::env(RESULTS_DIR)/$name
+  if { [env_var_exists_and_non_empty RXTL_ECO_SNAPSHOT_DIR] } {
+    set dir $::env(RXTL_ECO_SNAPSHOT_DIR)
+  }
+  file mkdir $dir
+  detailed_route_debug -snapshot_dir $dir
+  set_debug_level DRT snapshot 1
+  puts "ECO router snapshots: $dir"
+}
+
+# Detailed route, antenna repair, and a second pass for nets left unwired
+proc rxtl_eco_route {extra_args} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$extra_args]
+  log_cmd detailed_route {*}$route_args
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
+       && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+    set iters 0
+    while { [check_antennas] && $iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+      repair_antennas
+      detailed_route {*}$route_args
+      incr iters
+    }
+  }
+
+  # Route again what the router left without wires
+  # On the kit's small example, the incremental route dropped the wires of
+  # two nets that nothing had changed (ODB-0232), and a second pass routed
+  # them.
+  set tries 0
+  while { ![design_is_routed -verbose] && $tries < 2 } {
+    puts "ECO: routing the nets without wires again"
+    detailed_route {*}$route_args
+    incr tries
+  }
+}
+
+# Fill where repair removed the fillers, connect the supplies, check
+proc rxtl_eco_fill {fillers_removed} {
+  if { $fillers_removed && [env_var_exists_and_non_empty FILL_CELLS] } {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+  if { ![design_is_routed -verbose] } {
+    error "ECO: design has unrouted nets"
+  }
+}
+
+# Report the result on new extraction and write the database
+proc rxtl_eco_write {out} {
+  rxtl_extract $::env(RESULTS_DIR)/5_4_eco_out.spef
+  rxtl_slacks after
+  rxtl_electrical after
+  orfs_write_db $out
+}

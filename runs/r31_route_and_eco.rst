@@ -1,0 +1,121 @@
+Run r31: route of the port-buffered tree stage, and a timing ECO of Vt swaps
+===========================================================================
+
+r31 is the tree stage of commit d00bec5 (port buffers at the tree stage) on
+r30's synthesis, floorplan and placement, whose inputs are unchanged
+(runs/r30_vt_swap.rst), and from commit b88072a its route stage. r30's
+detailed route stopped with the machine in its second iteration (68,903
+violations at 20% of iteration 1, after 84,275 in iteration 0), so r30 has
+no routed block.
+
+Slew margin after global routing
+--------------------------------
+
+r29 was repaired at its global route to no slew miss (``repair_design``,
+no margin). Routed and extracted, 173 pins stood over the 320 ps limit at
+SS, the worst at 381.6 ps, 19% over (sign-off's electrical check on r29's
+final database). From commit b88072a the design repair after global
+routing aims 20% under the limit (``SLEW_MARGIN`` set in flow/pre_grt.tcl,
+``RXTL_GRT_SLEW_MARGIN`` to change it), for that stage alone.
+
+Timing ECO by Vt swaps
+----------------------
+
+A full reroute of this block takes about as long as its route stage, so an
+ECO that must reroute costs a session. Commit 9e0583c reorders flow/eco.tcl
+so that what moves no pin comes first and decides whether anything else
+runs:
+
+1. Port buffers (flow/port_buffers.tcl), as before.
+2. Extraction, then the setup Vt swap of flow/vt_swap.tcl (two rounds).
+3. A hold Vt swap (flow/eco_vt.tcl): on each path under the flow's hold
+   margin (15 ps), the combinational cell with the largest worst setup
+   slack, if that is at least 30 ps (``RXTL_ECO_HOLD_VT_GUARD``), goes to
+   the next slower Vt (SLVT to LVT, LVT to RVT); if no such cell, the
+   launching register. Up to six rounds; a round that takes setup below
+   zero or lowers the worst hold slack is undone, and the rounds stop when
+   the worst hold slack no longer changes.
+4. If setup and hold pass at both corners, no pin is over the slew or
+   capacitance limit and no port buffer was added, the block is written
+   with its wires as they are. Otherwise, as before, capped setup repair
+   (sizing, Vt and pin swaps), then design repair (new) if slew or
+   capacitance still fail, hold repair, legalization and a reroute of every
+   net.
+
+Both Vt swaps now run before ``global_route -start_incremental``. On the
+kit's small example (gcd with a 260 ps clock, routed; outside the
+repository), 40 swaps by ``replace_cell`` with the global route loaded but
+not incremental kept every wire (``design_is_routed`` 1), and 40 more made
+between ``-start_incremental`` and ``-end_incremental`` lost their nets'
+wires at the end (111 nets unrouted). The ECO of commit 06eb793 made its
+Vt swaps inside the incremental route, so its Vt swaps alone would have
+needed a reroute.
+
+A first version of the hold swap read setup slack while walking the paths
+that ``find_timing_paths`` had returned; the update that the slack query
+started left those path ends stale and OpenSTA aborted (a vertex table
+index out of range). The paths' cells are now read first.
+
+Tests on the kit's small example, routed, with the clock set to 700 ps and
+a hold uncertainty added to its SDC to make hold misses (func SDC of the
+example, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before (setup, hold, slow/fast)
+     - ECO
+     - After
+   * - hold uncertainty 30 ps
+     - +49.26/+306.88, -9.93/+1.28
+     - hold swap 4 rounds, 105 cells, hold left at -5.13 ps, so repair:
+       hold buffers, legalization, reroute of every net
+     - +49.51/+307.21, +15.37/+14.88, routed
+   * - hold uncertainty 22 ps
+     - +49.26/+306.88, -1.93/+9.28
+     - hold swap 3 rounds kept (50 cells), the fourth undone (3.95 to
+       2.75 ps); no repair, 0 nets rerouted
+     - +49.43/+307.00, +3.95/+13.07, routed
+   * - 260 ps clock (setup misses)
+     - -390.73/-133.12, +20.07/+31.28
+     - no swap possible (74% SLVT already), repair and reroute of every net
+     - -391.10/-133.39, +19.64/+31.46, routed
+
+On the first case, before the undo rule, the fifth and sixth rounds took
+setup from +49.56 to -4.02 ps.
+
+On r29's routed and extracted block (outside the flow, stopped after the
+swaps with ``RXTL_ECO_STOP=vt``): setup -105.40 ps to -81.73 ps at SS after
+two setup rounds (6,609 cells, SLVT 5.02% to 7.57%, 424 endpoints still
+failing); hold at FF +4.81 ps with 960 paths under 15 ps, of which the hold
+swap found 2 cells to swap and then stopped, hold unchanged. The paths
+under the margin carry the hold buffers of earlier repair, all RVT (r29's
+final netlist: 8,209 HB4xp67 and 1,526 BUFx2, all ``_R``), which have no
+slower Vt, and scan flops were refused as launching registers because
+DONT_USE_CELLS bars ``SDF*``. The launching register is now taken
+whatever DONT_USE_CELLS says, since its footprint and pins stay.
+167 pins stood over the slew limit at SS after the swaps (r29 has no slew
+margin at its global route).
+
+Resuming the ECO's reroute
+--------------------------
+
+Since the ECO's reroute, when repair needs one, is a full detailed route,
+the ECO now has the router save the database after each iteration in
+``eco_snapshots/`` (as the route stage does), and ``make eco-resume``
+continues from one of them (flow/eco_resume.tcl, with the shared steps in
+flow/eco_common.tcl). On the kit's small example (hold uncertainty 30 ps),
+the ECO's reroute went 41, 11, 2, 0 violations and ended at +48.35 ps setup
+and +15.75/+14.89 ps hold; resumed from its second snapshot (11
+violations), the router went 17, 17, 17, 0 and the result read +48.89 ps and
++15.67/+15.02 ps.
+
+With the Vt swaps outside the incremental global route, rerouting only the
+changed nets still broke others on the kit's small example: with a halo of
+0 um, 171 of its nets were rerouted and the router stopped on
+``checkConnectivity break`` for 6 to 9 nets none of which it had been given
+(their pins unchanged, their wires kept), with or without the full global
+route after the incremental one. With a halo of 1 um (408 of its nets) it
+routed clean, which on a design that small says little. The default stays a
+reroute of every net.
