@@ -68,6 +68,32 @@ proc rxtl_inst_setup_slack {inst} {
   return $worst
 }
 
+# The worst hold slack (ps) at an instance's data inputs, at every corner
+# A slower register needs more hold time as the capture end of its own
+# inputs' paths: on r29's routed block, taking 844 launching registers to
+# RVT lowered the worst hold slack at FF from +4.81 to +3.36 ps.
+proc rxtl_inst_hold_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm isClocked]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc rxtl_hold_vt {label parasitics spef target guard {rounds 6}} {
   set block [ord::get_db_block]
   set swapped 0
@@ -130,7 +156,8 @@ proc rxtl_hold_vt {label parasitics spef target guard {rounds 6}} {
           && ![string match *ICG* [[$launch getMaster] getName]]
           && ![dict exists $targets [$launch getName]]
           && [rxtl_vt_slower [[$launch getMaster] getName]] ne ""
-          && [rxtl_inst_setup_slack $launch] >= $guard} {
+          && [rxtl_inst_setup_slack $launch] >= $guard
+          && [rxtl_inst_hold_slack $launch] >= $target + 10.0} {
         set best $launch
       }
       if {$best ne ""} {

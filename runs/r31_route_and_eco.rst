@@ -77,6 +77,11 @@ example, both corners):
      - hold swap 3 rounds kept (50 cells), the fourth undone (3.95 to
        2.75 ps); no repair, 0 nets rerouted
      - +49.43/+307.00, +3.95/+13.07, routed
+   * - the same, launching registers only where their own inputs have
+       10 ps over the target (commit of this record)
+     - +49.26/+306.88, -1.93/+9.28
+     - hold swap 3 rounds, 45 cells; no repair, 0 nets rerouted
+     - +49.35/+306.94, +10.20/+13.49, routed
    * - 260 ps clock (setup misses)
      - -390.73/-133.12, +20.07/+31.28
      - no swap possible (74% SLVT already), repair and reroute of every net
@@ -94,7 +99,16 @@ under the margin carry the hold buffers of earlier repair, all RVT (r29's
 final netlist: 8,209 HB4xp67 and 1,526 BUFx2, all ``_R``), which have no
 slower Vt, and scan flops were refused as launching registers because
 DONT_USE_CELLS bars ``SDF*``. The launching register is now taken
-whatever DONT_USE_CELLS says, since its footprint and pins stay.
+whatever DONT_USE_CELLS says, since its footprint and pins stay. Run again
+so: the first round took 844 cells (most of them launching registers) to
+RVT and lowered the worst hold slack at FF from +4.81 to +3.36 ps, and was
+undone. A slower register needs more hold time at its own inputs, so a
+launching register is now taken only where the hold slack at its data
+inputs is at least 10 ps over the target. Run a third time so, the hold swap
+found 2 cells on the 960 paths and left hold unchanged: on this block the
+paths under the margin start at registers whose own inputs are under it
+too, or end in cells that have no slower Vt. The hold swap is kept for
+the few paths it can mend without a reroute; the rest is for hold repair.
 167 pins stood over the slew limit at SS after the swaps (r29 has no slew
 margin at its global route).
 

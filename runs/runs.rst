@@ -293,15 +293,15 @@ macros' typical-only views are estimates.
      - -164.9 placed; -3.43 after global route
      - +15.31 SS, +15.00 FF after the tree (func); shift 0 misses; -6.70 FF after global route (one path left by repair)
      - 0
-     - 84,275 router violations after iteration 0 (route running)
+     - 84,275 router violations after iteration 0; the route stopped with the machine in iteration 1
      - 49,974 of cells placed (57%)
      - r30_vt_swap.rst
    * - r31
-     - tree stage of commit d00bec5 (port buffers) on r30's placement
+     - tree stage of commit d00bec5 (port buffers) on r30's placement; route stage of commit b88072a (slew margin 20% after global route)
      - -7.38 after the tree, its Vt swap and repair
      - 
      - +15.98 SS, +15.00 FF after the tree (func); shift 0 misses
      - 
-     - not yet routed
+     - route running
      - 
-     - r30_vt_swap.rst
+     - r30_vt_swap.rst, r31_route_and_eco.rst
