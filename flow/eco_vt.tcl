@@ -49,18 +49,29 @@ proc rxtl_vt_reread {parasitics spef} {
   }
 }
 
-# The worst setup slack (ps) over an instance's outputs, at every corner
-proc rxtl_inst_setup_slack {inst} {
+# The worst slack (ps) of one kind over some of an instance's pins, at
+# every corner: slack_max over its outputs (setup), or slack_min over its
+# data inputs (hold)
+proc rxtl_inst_slack {inst property} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$property eq "slack_max"} {
+      set take [$iterm isOutputSignal]
+    } else {
+      set take [expr {[$iterm isInputSignal] && ![$iterm isClocked] && [$net getSigType] ne "CLOCK"}]
+    }
+    if {!$take} {
       continue
     }
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq ""} {
       continue
     }
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
     }
@@ -68,32 +79,11 @@ proc rxtl_inst_setup_slack {inst} {
   return $worst
 }
 
-# The worst hold slack (ps) at an instance's data inputs, at every corner
 # A slower register needs more hold time as the capture end of its own
 # inputs' paths: on r29's routed block, taking 844 launching registers to
-# RVT lowered the worst hold slack at FF from +4.81 to +3.36 ps.
-proc rxtl_inst_hold_slack {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm isClocked]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} {
-      continue
-    }
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
+# RVT lowered the worst hold slack at FF from +4.81 to +3.36 ps. So a
+# launching register is taken only where its data inputs have 10 ps of hold
+# slack over the target.
 proc rxtl_hold_vt {label parasitics spef target guard {rounds 6}} {
   set block [ord::get_db_block]
   set swapped 0
@@ -146,7 +136,7 @@ proc rxtl_hold_vt {label parasitics spef target guard {rounds 6}} {
         if {[rxtl_vt_slower [[$inst getMaster] getName]] eq ""} {
           continue
         }
-        set slack [rxtl_inst_setup_slack $inst]
+        set slack [rxtl_inst_slack $inst slack_max]
         if {$slack >= $best_slack} {
           set best $inst
           set best_slack $slack
@@ -156,8 +146,8 @@ proc rxtl_hold_vt {label parasitics spef target guard {rounds 6}} {
           && ![string match *ICG* [[$launch getMaster] getName]]
           && ![dict exists $targets [$launch getName]]
           && [rxtl_vt_slower [[$launch getMaster] getName]] ne ""
-          && [rxtl_inst_setup_slack $launch] >= $guard
-          && [rxtl_inst_hold_slack $launch] >= $target + 10.0} {
+          && [rxtl_inst_slack $launch slack_max] >= $guard
+          && [rxtl_inst_slack $launch slack_min] >= $target + 10.0} {
         set best $launch
       }
       if {$best ne ""} {
