@@ -1,5 +1,5 @@
 Run r31: route of the port-buffered tree stage, and a timing ECO of Vt swaps
-===========================================================================
+============================================================================
 
 r31 is the tree stage of commit d00bec5 (port buffers at the tree stage) on
 r30's synthesis, floorplan and placement, whose inputs are unchanged
