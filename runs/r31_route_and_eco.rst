@@ -18,6 +18,87 @@ final database). From commit b88072a the design repair after global
 routing aims 20% under the limit (``SLEW_MARGIN`` set in flow/pre_grt.tcl,
 ``RXTL_GRT_SLEW_MARGIN`` to change it), for that stage alone.
 
+Route stage
+-----------
+
+Global route (1:44 on 14 threads): the design repair found 323 slew misses
+at the 20% margin and inserted 548 buffers in 306 nets (625 s); after the
+Vt swap (8 rounds, 2,335 cells, SLVT 10.40% to 11.25%, 1,668 to 460 failing
+endpoints) and the capped repair, setup stood at -34.66 ps at SS (218
+endpoints, TNS -2.32 ns; r30 -37.33 ps) and hold at -4.77 ps at FF on 3
+endpoints (2,303 hold buffers; RSZ-0064). No overflow. The worst hold path
+runs from ``u_hdrq_cpl.stage[0][73]`` to ``u_hdrq_cpl.mem_wdata[0][73]``,
+whose clock arrives 81.6 ps later at FF: the quadrant net
+``clknet_core_2_3`` reached the branch buffer ``clkbuf_core_1_48`` with
+72.3 ps of wire delay and 217 ps of slew (5_global_route.rpt).
+
+Detailed route (2:46:38 on 14 threads, peak 48.9 GB with about 20 GB of
+swap): 83,835, 13,032, 9,721, 376, 14 and 0 violations after iterations 0
+to 5 (r29: 82,993, 13,455, 10,053, 332, then 4 to the end). Antenna check:
+0 net and 0 pin violations. The route stage took 4:31.
+
+The routed block (5_3_fillcell.odb, before the ECO), extracted by
+scripts/figures.py, at SS (runs/r31_route.png shows its cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - r31 routed
+     - r29 routed
+   * - ``core_clk`` insertion, skew
+     - 350 ps, 80 ps
+     - 372.6 ps, 86.7 ps
+     - 362.9 ps, 56.3 ps
+   * - ``rx_fclkN`` insertion
+     - 120 ps
+     - 108.9 to 112.9 ps
+     - 127.4 to 132.4 ps
+   * - capture skew
+     - 20 ps
+     - 11.5 to 14.0 ps
+     - 13.5 to 21.4 ps
+   * - lane capture setup, hold
+     - 0 ps
+     - +426.4 to +478.9 ps, +15.4 to +19.9 ps
+     - +379.3 to +404.5 ps, +10.9 to +24.0 ps
+   * - credit bus latest arrival, ``cr_ready``
+     - 800 ps
+     - 578.3 ps (``cr_nph``), ``cr_ready`` 455.7 ps
+     - ``cr_ready`` 757.1 ps
+
+The ECO's own extraction read setup -64.21 ps at SS and hold +15.43 ps
+(SS) and -5.45 ps (FF) on the routed block.
+
+Why ``core_clk`` misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing with the extracted SPEF at SS (``report_checks -format
+full_clock_expanded``), launch (late) edge to the flops of one leaf under
+the quadrant buffer ``clkbuf_core_2_3``, each stage's delay with the wire
+that leads to it::
+
+   core_clk (in)                        2.4 ps
+   select _342753_ (AO21x2 SLVT)       24.3
+   clkbuf_core_trunk0 (BUFx24 SLVT)    25.9
+   clkbuf_core_3_0, root (4 loads)     70.3
+   clkbuf_core_2_3, quadrant (16)      78.3
+   clkbuf_core_1_58, branch (17)       90.2
+   clkbuf_core_0_986, leaf (28)        45.3 + 1.4   338.1 ps
+
+On the early edge, two branch buffers on the same quadrant net read 40.3
+ps (``clkbuf_core_1_51``) and 92.1 ps (``clkbuf_core_1_49``): the wire of a
+quadrant net to its far branch buffers, not any cell, sets both the
+insertion and the skew. Each quadrant buffer drives 16 branch buffers over
+a quarter of the core with one net (fanouts 28, 20, 16 and 4 from the
+leaves up), and the hand-built tree adds repeaters only on hops longer
+than 200 um. At the tree stage the clock wire estimate (M7 layer RC, no
+detour) read 328.8 ps and 46.0 ps, 43.8 ps and 40.7 ps under the routed
+figures. A tree of five levels with fanout 4 above the branches (``28 20 4
+4 4``) shortens each of those nets; its tree stage on r30's placement is
+the next attempt, and was started as a trial beside the ECO.
+
 Timing ECO by Vt swaps
 ----------------------
 

@@ -298,10 +298,10 @@ macros' typical-only views are estimates.
      - r30_vt_swap.rst
    * - r31
      - tree stage of commit d00bec5 (port buffers) on r30's placement; route stage of commit b88072a (slew margin 20% after global route)
-     - -7.38 after the tree, its Vt swap and repair
-     - 
-     - +15.98 SS, +15.00 FF after the tree (func); shift 0 misses
-     - 
-     - route running
+     - -7.38 after the tree, its Vt swap and repair; -34.66 after global route and repair; -64.21 routed and extracted
+     - -2.32 after global route
+     - +15.98 SS, +15.00 FF after the tree (func); shift 0 misses; -4.77 FF after global route; -5.45 FF routed and extracted
+     - 0
+     - 0 router violations after iteration 5 (83,835, 13,032, 9,721, 376, 14 after iterations 0 to 4)
      - 
      - r30_vt_swap.rst, r31_route_and_eco.rst
