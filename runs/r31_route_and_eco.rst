@@ -69,7 +69,15 @@ scripts/figures.py, at SS (runs/r31_route.png shows its cells):
      - ``cr_ready`` 757.1 ps
 
 The ECO's own extraction read setup -64.21 ps at SS and hold +15.43 ps
-(SS) and -5.45 ps (FF) on the routed block.
+(SS) and -5.45 ps (FF) on the routed block. Its Vt swaps (ECO of commit
+037a1e5; the ECO inputs are those of commit edc82fb): the setup swap, two
+rounds, 242 cells, took the failing endpoints from 522 to 368 with the
+worst unchanged at -64.23 ps (SLVT 11.17% to 11.25%); the hold swap found
+11 cells on 1,074 paths under 15 ps and left the worst at -5.45 ps at FF.
+5 pins stood over the slew limit (r29: 173), so the 20% margin at the
+global route served. Setup and hold still failing, the ECO went on to
+sizing, design and hold repair and a reroute of every net, which had not
+ended when this record was written.
 
 Why ``core_clk`` misses
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,9 +103,32 @@ a quarter of the core with one net (fanouts 28, 20, 16 and 4 from the
 leaves up), and the hand-built tree adds repeaters only on hops longer
 than 200 um. At the tree stage the clock wire estimate (M7 layer RC, no
 detour) read 328.8 ps and 46.0 ps, 43.8 ps and 40.7 ps under the routed
-figures. A tree of five levels with fanout 4 above the branches (``28 20 4
-4 4``) shortens each of those nets; its tree stage on r30's placement is
-the next attempt, and was started as a trial beside the ECO.
+figures. The routed wires of the 70 ``core_clk`` nets above the leaves
+lie on M6 (4,708 um) and M7 (4,980 um), with 680 um on M2 to M5 (at most 114 um on
+one net; ``report_wire_length -detailed_route``), and the platform gives M6
+about the resistance of M7, so layer assignment does not explain the gap
+to the estimate; wire length and extracted coupling were not separated.
+
+The same imbalance costs setup. The worst setup path on the routed block
+(-64.2 ps at SS), ``u_arb.free_hdr_valid`` to ``u_arb.issue_quads[4]``,
+launches from a flop whose clock passes the far branch buffer
+``clkbuf_core_1_56`` of ``clkbuf_core_2_3`` (91.5 ps at that stage, 336.7
+ps at the flop) and captures at a flop under ``clkbuf_core_2_1`` and a near
+branch buffer (51.7 ps, 269.1 ps at the flop): 67.6 ps of skew against the
+path. Its data path crosses 907 ps of arbiter logic through 10 buffers that
+placement and repair put on long wires. Of the 522 failing endpoints,
+``u_arb.issue_hdr`` holds 128, ``u_arb.g_order`` 88, ``u_hdrq_p.ring`` 60,
+``u_arb.hash_count`` 55, the other header rings 47, and the east output,
+payload store and aligner the rest.
+
+A tree of five levels with fanout 4 above the branches (``28 20 4
+4 4``) shortens each of those nets, and is the next attempt, to be judged
+on the global route's parasitics before routing. Built on the same
+placement without repair (outside the flow, ``RXTL_CORE_FANOUTS`` and
+``RXTL_CORE_MASTERS`` on the command line), it reads 332.4 ps and 39.7 ps
+at the tree stage's estimate (r31's plan: 328.8 ps and 46.0 ps), which
+says nothing yet about its routed figures: the estimate missed r31's by
+43.8 ps and 40.7 ps.
 
 Timing ECO by Vt swaps
 ----------------------
