@@ -75,9 +75,16 @@ rounds, 242 cells, took the failing endpoints from 522 to 368 with the
 worst unchanged at -64.23 ps (SLVT 11.17% to 11.25%); the hold swap found
 11 cells on 1,074 paths under 15 ps and left the worst at -5.45 ps at FF.
 5 pins stood over the slew limit (r29: 173), so the 20% margin at the
-global route served. Setup and hold still failing, the ECO went on to
-sizing, design and hold repair and a reroute of every net, which had not
-ended when this record was written.
+global route served. Setup and hold still failing, the ECO went on: setup
+repair by sizing, Vt and pin swaps (300 iterations) took SS setup to -39.20
+ps; design repair then cleared the 4 pins still over the slew limit with 3
+buffers; hold repair inserted 619 buffers and reached +15.00 ps, its
+margin. 1,082 cells were new, resized or moved and 2,359 nets changed, and
+the ECO began a reroute of all 213,031 nets, which had not ended when this
+record was written. Its router snapshots go to
+``eco_snapshots/`` for ``make eco-resume``. Setup repair at the routed
+stage cannot take back the 67.6 ps of clock skew on the worst path, so the
+``core_clk`` tree comes before another ECO.
 
 Why ``core_clk`` misses
 ~~~~~~~~~~~~~~~~~~~~~~~
