@@ -68,6 +68,11 @@ scripts/figures.py, at SS (runs/r31_route.png shows its cells):
      - 578.3 ps (``cr_nph``), ``cr_ready`` 455.7 ps
      - ``cr_ready`` 757.1 ps
 
+At FF the same run read lane capture setup +494.5 to +510.0 ps and hold
++35.6 to +37.6 ps, and ``core_clk`` skew 87.8 ps (insertion 287.9 ps);
+scripts/figures.py ended ``5 passed, 2 failed`` (the two ``core_clk``
+sessions), SLVT at 11.17% of 208,752 cells.
+
 The ECO's own extraction read setup -64.21 ps at SS and hold +15.43 ps
 (SS) and -5.45 ps (FF) on the routed block. Its Vt swaps (ECO of commit
 037a1e5; the ECO inputs are those of commit edc82fb): the setup swap, two
