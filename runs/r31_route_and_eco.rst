@@ -133,14 +133,22 @@ placement and repair put on long wires. Of the 522 failing endpoints,
 ``u_arb.hash_count`` 55, the other header rings 47, and the east output,
 payload store and aligner the rest.
 
-A tree of five levels with fanout 4 above the branches (``28 20 4
-4 4``) shortens each of those nets, and is the next attempt, to be judged
-on the global route's parasitics before routing. Built on the same
-placement without repair (outside the flow, ``RXTL_CORE_FANOUTS`` and
-``RXTL_CORE_MASTERS`` on the command line), it reads 332.4 ps and 39.7 ps
-at the tree stage's estimate (r31's plan: 328.8 ps and 46.0 ps), which
-says nothing yet about its routed figures: the estimate missed r31's by
-43.8 ps and 40.7 ps.
+A tree of five levels with fanout 4 above the branches (``28 20 4 4 4``)
+would shorten each of those nets. Built on the same placement without
+repair (outside the flow, ``RXTL_CORE_FANOUTS`` and ``RXTL_CORE_MASTERS``
+on the command line), it read 332.4 ps and 39.7 ps at the tree stage's
+estimate (r31's plan: 328.8 ps and 46.0 ps), an estimate that missed r31's
+routed figures by 43.8 ps and 40.7 ps. Both trees were then timed on the
+parasitics of a global route of their own (scripts/tree_figures.tcl with a
+set-RC script that runs the platform's global route settings and
+``global_route``, and takes every estimate from it; outside the
+repository): r31's plan read 437.8 ps and 78.5 ps (routed: 372.6 ps and
+86.7 ps), the fanout-4 plan 454.5 ps and 86.8 ps. The extra level costs
+more than the shorter nets gain, so that plan is not taken. The global
+route's estimate reads insertion 65 ps high but skew within 8.2 ps of the
+routed block, so it is the better judge of skew. Balancing the wire of
+each quadrant net to its branch buffers (repeaters or equal lengths) is
+left for the next attempt.
 
 Timing ECO by Vt swaps
 ----------------------
