@@ -120,6 +120,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # and its leaf buffer 45.6 ps at SS. That adds about 1,080 SLVT cells, half
 # a point of the cell count.
 export RXTL_CORE_FANOUTS      ?= 28 20 16 4
+# Buffers side by side at each group's centre, each driving a part of the
+# group's members on a net of its own, level by level (core_tree.tcl)
+export RXTL_CORE_SPLITS       ?= 1 1 1 1
 export RXTL_CORE_MASTERS      ?= BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export RXTL_CORE_TRUNK_MASTER ?= BUFx24_ASAP7_75t_SL
 export RXTL_CORE_SELECT_MASTER ?= AO21x2_ASAP7_75t_SL
@@ -171,6 +174,14 @@ export RXTL_GRT_SETUP_ITERATIONS   ?= 400
 # route cut off with the machine resumes from its last iteration.
 export PRE_DETAIL_ROUTE_TCL = $(RXTL_FLOW_DIR)/pre_route.tcl
 export RXTL_ROUTE_SNAPSHOTS ?= 1
+# The timing ECO (eco.tcl) first balances core_clk on the extracted wires
+# (eco_skew.tcl) where its skew is over the aim: 5 ps under the
+# specification's 80 ps at SS, for the difference between the ECO's timing
+# with every corner loaded and the figures' own run at SS alone. No leaf
+# buffer may bring its registers within the guard (ps) of the latest
+# arrival, so insertion stays where the tree put it.
+export RXTL_ECO_SKEW_TARGET ?= 75
+export RXTL_ECO_SKEW_GUARD  ?= 2
 
 # Finish
 # The kit's SRAMs have no layout, so they stay empty cells in the GDS.

@@ -8,6 +8,10 @@ set ::core_dbu [$::core_block getDbUnitsPerMicron]
 set ::core_skip_nets {}
 set ::core_trunk_nets {}
 set core_fanouts $::env(RXTL_CORE_FANOUTS)
+set core_splits {}
+if {[info exists ::env(RXTL_CORE_SPLITS)]} {
+  set core_splits $::env(RXTL_CORE_SPLITS)
+}
 set core_masters $::env(RXTL_CORE_MASTERS)
 set core_trunk_master [[ord::get_db] findMaster $::env(RXTL_CORE_TRUNK_MASTER)]
 set core_trunk_step [expr {round($::env(RXTL_CORE_TRUNK_STEP) * $::core_dbu)}]
@@ -205,6 +209,32 @@ foreach fanout $core_fanouts master_name $core_masters {
       set longest [expr {max($longest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
     }
   }
+
+  # Split a group's net among buffers side by side at its centre
+  # The clock wires, not the pins, load these levels: on the routed r31
+  # block the quadrant buffer's net reached its near branch buffers in 40.3
+  # ps and its far ones in 92.1 ps, the far ones waiting on the shared wire
+  # that charges the whole net. With a level split in N, each group's
+  # members are halved by place into N parts and each part gets a buffer
+  # of its own at the group's centre, so that each wire carries only its
+  # part's load and the number of stages stays the same.
+  set split [lindex $core_splits $level]
+  if {$split eq ""} {
+    set split 1
+  }
+  set parents [llength $groups]
+  if {$split > 1} {
+    set parts {}
+    set part_centres {}
+    foreach group $groups centre $centres {
+      foreach part [core_split $group [expr {int(ceil([llength $group] / double($split)))}]] {
+        lappend parts $part
+        lappend part_centres $centre
+      }
+    }
+    set groups $parts
+    set centres $part_centres
+  }
   set hops [expr {$level == 0 || $core_trunk_step == 0 ? 0 : max(0, int(ceil($longest / double($core_trunk_step))) - 1)}]
   set next {}
   set index 0
@@ -243,12 +273,12 @@ foreach fanout $core_fanouts master_name $core_masters {
     lappend next [$buffer findITerm A]
     incr index
   }
-  utl::info FLW 954 "core_clk level $level: [llength $groups] $master_name, fanout up to $fanout, longest hop [format %.1f [expr {$longest / double($::core_dbu)}]] um, $hops repeaters a hop"
+  utl::info FLW 954 "core_clk level $level: [llength $groups] $master_name ($parents groups, split in $split), fanout up to $fanout, longest hop [format %.1f [expr {$longest / double($::core_dbu)}]] um, $hops repeaters a hop"
   set sinks $next
   incr level
 }
-if {[llength $sinks] != 1} {
-  utl::error FLW 955 "core_clk tree ends in [llength $sinks] buffers, not one root"
+if {$parents != 1} {
+  utl::error FLW 955 "core_clk tree ends in $parents groups, not one root"
 }
 set top [lindex $sinks 0]
 
@@ -270,7 +300,9 @@ for {set index 0} {$index < $steps} {incr index} {
   set driver_net [core_net clknet_core_trunk$index]
   [$buffer findITerm Y] connect $driver_net
 }
-$top connect $driver_net
+foreach root_pin $sinks {
+  $root_pin connect $driver_net
+}
 utl::info FLW 956 "core_clk trunk: $steps [$core_trunk_master getName] over [format %.1f [expr {$distance / double($::core_dbu)}]] um, $repeaters repeaters in the levels"
 
 # Keep the tree builder off the trunk, or hand it the leaves

@@ -2,7 +2,9 @@
 
 # Repairs what setup and hold repair left after detailed routing, with the
 # routed wires extracted. Swaps of Vt come first, since they move no pin
-# and need no new routing: to a faster Vt on failing setup paths
+# and need no new routing: to a slower Vt on the core_clk leaf buffers that
+# reach their registers early, where skew is over its aim (eco_skew.tcl),
+# to a faster Vt on failing setup paths
 # (vt_swap.tcl), to a slower one on paths under the hold target where setup
 # allows (eco_vt.tcl). Only what they leave, and any slew or capacitance
 # miss, goes to sizing, hold buffers and design repair, which are then
@@ -58,9 +60,23 @@ set port_buffers [rxtl_port_buffers]
 
 source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] eco_vt.tcl]
+source [file join [file dirname [info script]] eco_skew.tcl]
+
+# Skew balance settings: the clock, the skew aimed at and the guard under
+# the latest arrival (ps)
+set skew_clock core_clk
+if { [env_var_exists_and_non_empty RXTL_ECO_SKEW_CLOCK] } {
+  set skew_clock $::env(RXTL_ECO_SKEW_CLOCK)
+}
+set skew_target $::env(RXTL_ECO_SKEW_TARGET)
+set skew_guard $::env(RXTL_ECO_SKEW_GUARD)
 
 rxtl_extract $spef
-if { [rxtl_slacks before] == 0 && [rxtl_electrical before] == 0 && $port_buffers == 0 } {
+lassign [rxtl_skew_arrivals $skew_clock] arrivals drivers
+lassign [rxtl_skew_span $arrivals [dict keys $arrivals]] low high
+set skew_over [expr { $high - $low > $skew_target }]
+puts [format "ECO before: %s skew %.1f ps (aimed at %.1f ps)" $skew_clock [expr { $high - $low }] $skew_target]
+if { [rxtl_slacks before] == 0 && [rxtl_electrical before] == 0 && $port_buffers == 0 && !$skew_over } {
   puts "ECO: nothing fails, database passed on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $out
   exit
@@ -107,6 +123,10 @@ foreach corner $::env(CORNERS) {
 # 2,495 endpoints: two rounds unless RXTL_VT_SWAP_ROUNDS says otherwise.
 if { ![info exists ::env(RXTL_VT_SWAP_ROUNDS)] || $::env(RXTL_VT_SWAP_ROUNDS) eq "" } {
   set ::env(RXTL_VT_SWAP_ROUNDS) 2
+}
+# Skew first, since it moves the clock arrivals that both swaps time against
+if { $skew_over } {
+  rxtl_skew_vt eco_skew_vt $parasitics $spef $skew_clock $skew_target $skew_guard
 }
 rxtl_vt_swap eco_vt_swap $parasitics $spef
 # Hold: paths under the flow's hold margin, swapping only cells with at

@@ -38,7 +38,7 @@ RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post_cts.tcl flow/vt_swap.tcl flow/port_buffers.tcl flow/scan_enable.tcl flow/shift_hold.tcl \
   constraints/rxtl_func.sdc constraints/rxtl_shift.sdc constraints/rxtl_common.tcl
 RXTL_ROUTE_IN = $(RXTL_CONFIG) flow/pre_grt.tcl flow/vt_swap.tcl flow/pre_route.tcl flow/route_resume.tcl
-RXTL_ECO_IN   = $(RXTL_CONFIG) flow/eco.tcl flow/eco_common.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/vt_swap.tcl flow/port_buffers.tcl
+RXTL_ECO_IN   = $(RXTL_CONFIG) flow/eco.tcl flow/eco_common.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/vt_swap.tcl flow/port_buffers.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
 RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
