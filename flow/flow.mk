@@ -51,13 +51,14 @@ RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_ECO_ID),/^# Routing$$/$(rxtl_comma)$$p,$
 # Reruns a stage whose database has gone, whatever its stamp says.
 rxtl_missing = $(if $(wildcard $(RXTL_RESULTS)/$(1)),,rxtl-force)
 
-.PHONY: synth floorplan gplace place cts shift-hold route eco eco-resume final check-floorplan check-floorplan-bad rxtl-force
+.PHONY: synth floorplan gplace place cts shift-hold grt route eco eco-resume final check-floorplan check-floorplan-bad rxtl-force
 rxtl-force:
 
 synth: $(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID)
 floorplan: $(RXTL_STAMPS)/floorplan-$(RXTL_FLOOR_ID)
 place: $(RXTL_STAMPS)/place-$(RXTL_PLACE_ID)
 cts: $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID)
+grt: $(RXTL_STAMPS)/grt-$(RXTL_ROUTE_ID)
 route: $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID)
 eco: $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID)
 final: $(RXTL_STAMPS)/final-$(RXTL_FINAL_ID)
@@ -101,10 +102,18 @@ shift-hold:
 	  RXTL_SHIFT_HOLD_DB=$(abspath $(RXTL_SHIFT_HOLD_DB)) RXTL_SHIFT_HOLD_OUT=$(abspath $(RXTL_SHIFT_HOLD_OUT)) \
 	  $(if $(RXTL_SHIFT_HOLD_SPEF),RXTL_SHIFT_HOLD_SPEF='$(abspath $(RXTL_SHIFT_HOLD_SPEF))')
 
-$(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID): $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) $(call rxtl_missing,5_route.odb)
+# The route stage in two steps, so that global routes can be compared
+# before one of them goes on to the detailed route (hours, most of the
+# machine's memory)
+$(RXTL_STAMPS)/grt-$(RXTL_ROUTE_ID): $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) $(call rxtl_missing,5_1_grt.odb)
+	rm -f $(RXTL_STAMPS)/grt-* $(RXTL_STAMPS)/route-*
+	$(RXTL_ORFS) do-5_1_grt
+	@mkdir -p $(@D) && sha1sum $(RXTL_ROUTE_IN) > $@
+
+$(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID): $(RXTL_STAMPS)/grt-$(RXTL_ROUTE_ID) $(call rxtl_missing,5_route.odb)
 	rm -f $(RXTL_STAMPS)/route-*
 	rm -rf $(RXTL_RESULTS)/drt_snapshots
-	$(RXTL_ORFS) do-route
+	$(RXTL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@sha1sum $(RXTL_ROUTE_IN) > $@
 
 # Detailed routing resumed from a router snapshot of this build's route
@@ -114,7 +123,7 @@ $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID): $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) $(call 
 .PHONY: route-resume
 route-resume:
 	@test -n "$(RXTL_ROUTE_FROM)" || { echo "give RXTL_ROUTE_FROM"; exit 1; }
-	@test -f $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID) || { echo "the tree stage of these inputs is not built"; exit 1; }
+	@test -f $(RXTL_STAMPS)/grt-$(RXTL_ROUTE_ID) || { echo "the global route of these inputs is not built"; exit 1; }
 	rm -f $(RXTL_RESULTS)/5_2_route.odb $(RXTL_STAMPS)/route-*
 	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume \
 	  RXTL_ROUTE_FROM=$(RXTL_ROUTE_FROM) \
