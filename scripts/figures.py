@@ -20,6 +20,7 @@ SCRIPTS = {"tree": "tree_figures.tcl", "lane": "lane_capture.tcl", "credit": "cr
 CORNER_LIBS = {"SS": "WC_NLDM_LIB_FILES", "FF": "BC_NLDM_LIB_FILES"}
 LIMITS = ("CORE_INSERTION_PS", "CORE_SKEW_PS", "LANE_INSERTION_PS", "LANE_SKEW_PS", "BALANCE_RATIO",
           "CAPTURE_SETUP_PS", "CAPTURE_HOLD_PS", "CREDIT_ARRIVAL_PS", "CREDIT_SKEW_PS", "SLVT_PCT")
+ROUTE_NAMES = ("FASTROUTE_TCL", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER")
 NOISE = ("OpenROAD ", "Features included", "This program is licensed", "Components of this program",
          "[WARNING", "[INFO")
 
@@ -35,6 +36,9 @@ def parse_args():
                         help=f"replace a limit: {', '.join(LIMITS)}")
     parser.add_argument("--config", default="flow/config.mk", help="ORFS design configuration")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--global-route", action="store_true",
+                        help="on a database without wires, time on a global route made in each session "
+                             "(with the platform's layer settings) instead of the placement estimate")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed for each session")
     return parser.parse_args()
@@ -64,7 +68,7 @@ def snapshot(path, out):
 
 # Ask the ORFS makefile for the platform's files, as the flow sees them
 def flow_files(args, out):
-    names = list(CORNER_LIBS.values()) + ["ADDITIONAL_LIBS", "SET_RC_TCL", "RCX_RULES"]
+    names = list(CORNER_LIBS.values()) + ["ADDITIONAL_LIBS", "SET_RC_TCL", "RCX_RULES"] + list(ROUTE_NAMES)
     command = ["make", "--no-print-directory", "-f", os.path.join(args.flow_home, "Makefile"),
                f"FLOW_HOME={args.flow_home}", f"DESIGN_CONFIG={args.config}",
                f"WORK_HOME={os.path.join(out, 'orfs')}"] + [f"print-{name}" for name in names]
@@ -284,6 +288,8 @@ def main():
                    RXTL_SDC="constraints/rxtl_func.sdc", RXTL_SET_RC=files["SET_RC_TCL"][0],
                    RXTL_RCX_RULES=files["RCX_RULES"][0],
                    RXTL_SPEF=spef)
+        if args.global_route:
+            env.update({name: files[name][0] for name in ROUTE_NAMES[1:]}, RXTL_FASTROUTE_TCL=files["FASTROUTE_TCL"][0])
         env.update(extra)
         for key in ("tree", "lane", "credit"):
             if key not in args.only:

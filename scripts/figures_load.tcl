@@ -49,6 +49,21 @@ if {$routed} {
   }
   read_spef $spef
   set parasitics "OpenRCX extraction with [file tail $rules]"
+} elseif {[info exists ::env(RXTL_FASTROUTE_TCL)] && $::env(RXTL_FASTROUTE_TCL) ne ""} {
+  # A global route in the session, with the flow's layer settings, gives
+  # each net the layers and detours that the global router chooses. The
+  # guides file of a global route cannot serve: read_guides allows no
+  # parasitic estimate from it (GRT-0008).
+  require_env $figure_name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER}
+  require_files $figure_name [list $::env(RXTL_FASTROUTE_TCL)]
+  source $::env(RXTL_SET_RC)
+  source $::env(RXTL_FASTROUTE_TCL)
+  if {[catch {global_route -allow_congestion} message]} {
+    puts "$figure_name: FAIL, global route: $message"
+    exit 2
+  }
+  estimate_parasitics -global_routing
+  set parasitics "estimate_parasitics -global_routing after a global route in the session ([file tail $::env(RXTL_FASTROUTE_TCL)], [file tail $::env(RXTL_SET_RC)])"
 } else {
   source $::env(RXTL_SET_RC)
   estimate_parasitics -placement
