@@ -28,7 +28,11 @@ proc rxtl_skew_arrivals {clock} {
   sta::find_timing_cmd 1
   set arrivals [dict create]
   set drivers [dict create]
-  set edge [[sta::find_clock $clock] time rise]
+  set found [sta::find_clock $clock]
+  if {$found eq "NULL"} {
+    error "skew balance: no clock $clock"
+  }
+  set edge [$found time rise]
   foreach pin [all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
