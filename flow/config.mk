@@ -107,22 +107,31 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # core_tree.tcl builds the core_clk tree and the builder skips it. Each level
 # halves its pins into groups of at most its fanout, and leaf groups also to
 # at most 30 um across, which keeps a leaf from straddling a header column.
-# This gives 1,062 leaf buffers and 14 more for the SRAM clock pins, 64
-# branch buffers, four quadrant buffers and a root at the middle of the
-# sinks, fed from the select at the port by one trunk buffer. No hop reaches
-# the 200 um repeater step. Each of the builder's nine levels took 40 to 50 ps
-# at SS, so four strong levels replace them.
-# The trunk, root, quadrant and branch buffers (70 cells) are SLVT. With
+# On r32's placement this gives 1,084 leaf buffers and 14 more for the SRAM
+# clock pins, 64 branch groups, four quadrant groups and one root group at
+# the middle of the sinks, fed from the select at the port by one trunk
+# buffer. Each branch group is split between two buffers side by side, and
+# each quadrant and root group among four, each driving its part of the
+# group on a net of its own (128 branch, 16 quadrant and 4 root buffers):
+# the wires, not the pins, load these levels, and on the routed r31 block a
+# quadrant net of 16 branch buffers reached its near ones at 40.3 ps and its
+# far ones at 92.1 ps. On r32's placement, timed on a global route, this
+# plan reached the flops at 414.6 ps against 438.2 ps unsplit
+# (runs/r32_core_tree_split.rst). No hop reaches the 200 um repeater step;
+# a second trunk buffer gained 3 ps there (r32d) and is not used. Each of
+# the builder's nine levels took 40 to 50 ps at SS, so four strong levels
+# replace them.
+# The trunk, root, quadrant and branch buffers (149 cells) are SLVT. With
 # them in LVT the flops were reached at up to 361 ps at SS, with the trunk
 # wires at the routing rule's RC on the r21 placement. The leaf buffers and
 # the select are SLVT too: on the routed r29 block, with them in LVT, the
 # latest flop was reached at 362.9 ps against 350, the select taking 29.4 ps
-# and its leaf buffer 45.6 ps at SS. That adds about 1,080 SLVT cells, half
-# a point of the cell count.
-export RXTL_CORE_FANOUTS      ?= 28 20 16 4
+# and its leaf buffer 45.6 ps at SS. That adds about 1,250 SLVT cells, about
+# half a point of the cell count.
+export RXTL_CORE_FANOUTS      ?= 28 20 32 16
 # Buffers side by side at each group's centre, each driving a part of the
 # group's members on a net of its own, level by level (core_tree.tcl)
-export RXTL_CORE_SPLITS       ?= 1 1 1 1
+export RXTL_CORE_SPLITS       ?= 1 2 4 4
 export RXTL_CORE_MASTERS      ?= BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export RXTL_CORE_TRUNK_MASTER ?= BUFx24_ASAP7_75t_SL
 export RXTL_CORE_SELECT_MASTER ?= AO21x2_ASAP7_75t_SL

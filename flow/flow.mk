@@ -29,16 +29,19 @@ RXTL_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # A stage is named by the hash of its inputs' contents and of the stage before
 # it, so an edit reruns it and everything after it, and a touch reruns nothing.
-# Each stage reads its own section of config.mk, which is arranged by stage.
-rxtl_hash = $(shell { echo '$(1)'; sed -n '$(2)' $(RXTL_CONFIG); sha1sum $(3); } | sha1sum | cut -c1-16)
+# Each stage reads its own section of config.mk, which is arranged by stage,
+# without its comment lines: a comment changes no result, and the stages
+# after the tree take hours. Since each stage's name carries the one before
+# it, every section of config.mk reaches every later stage.
+rxtl_hash = $(shell { echo '$(1)'; sed -n '$(2)' $(RXTL_CONFIG) | grep -v '^[[:space:]]*\#'; sha1sum $(3); } | sha1sum | cut -c1-16)
 
 RXTL_SYNTH_IN = $(RXTL_RTL) constraints/rxtl_func.sdc constraints/rxtl_common.tcl flow/scan_enable.tcl flow/synth_names.tcl
 RXTL_FLOOR_IN = flow/outline.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/macros.tcl flow/pdn.tcl
 RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post_cts.tcl flow/vt_swap.tcl flow/port_buffers.tcl flow/scan_enable.tcl flow/shift_hold.tcl \
   constraints/rxtl_func.sdc constraints/rxtl_shift.sdc constraints/rxtl_common.tcl
-RXTL_ROUTE_IN = $(RXTL_CONFIG) flow/pre_grt.tcl flow/vt_swap.tcl flow/pre_route.tcl flow/route_resume.tcl
-RXTL_ECO_IN   = $(RXTL_CONFIG) flow/eco.tcl flow/eco_common.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/vt_swap.tcl flow/port_buffers.tcl
+RXTL_ROUTE_IN = flow/pre_grt.tcl flow/vt_swap.tcl flow/pre_route.tcl flow/route_resume.tcl
+RXTL_ECO_IN   = flow/eco.tcl flow/eco_common.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/vt_swap.tcl flow/port_buffers.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
 RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
