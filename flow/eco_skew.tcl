@@ -4,7 +4,7 @@
 # routed skew can differ: on r31 the tree stage estimated 46.0 ps and the
 # routed block read 86.7 ps at SS, the branch buffers near a quadrant
 # buffer being reached about 50 ps before the far ones on the same net.
-# Here, with the routed wires extracted, the leaf buffers whose registers
+# Here, with the routed wires extracted, the clock buffers whose registers
 # are all reached early are swapped to a slower Vt of the same footprint
 # (SLVT to LVT, LVT to RVT). That moves no pin and needs no new routing,
 # and it raises the earliest arrivals without moving the latest one, so
@@ -12,18 +12,24 @@
 #
 # Each round times the late rise arrival of every register clock pin of the
 # clock (as scripts/tree_figures.tcl does, over all corners loaded, so the
-# slow corner's arrival counts), and swaps every leaf buffer with a pin
-# earlier than the latest arrival less the target and none later than the
-# latest less the guard. After the swap the arrivals are timed again: a
-# swapped buffer that now reaches a pin later than the latest arrival less
-# the guard, or that took the hold slack into its registers or the setup
-# slack out of them below both zero and its earlier value, is put back. A round that raises the skew or lowers the worst
+# slow corner's arrival counts). A buffer of the clock's tree, from the
+# leaves up to the clock select, is a candidate when some register below it
+# is reached earlier than the latest arrival less the target and none later
+# than the latest less the guard; of a candidate and its ancestors only the
+# highest is swapped, so that one buffer near the root moves a whole early
+# quadrant (on r32c's global route the four root buffers, side by side,
+# reached their quadrant buffers 21 ps apart). After the swap the arrivals
+# are timed again: a swapped buffer that now reaches a register later than
+# the latest arrival less the guard, or that took the hold slack into its
+# registers or the setup slack out of them below both zero and its earlier
+# value, is put back. A round that raises the skew or lowers the worst
 # setup or hold slack at any corner below both its earlier value and zero
-# is undone. The rounds stop when no pin is under the floor or nothing can
-# be swapped.
+# is undone. The rounds stop when no register is under the floor or nothing
+# can be swapped.
 
 # Late rise arrival (ps, clock edge removed) of each register clock pin of
-# one clock, and the driver instance of each pin's net
+# one clock; for each buffer of its tree, the pins and registers below it;
+# and each buffer's parent buffer
 proc rxtl_skew_arrivals {clock} {
   sta::find_timing_cmd 1
   set arrivals [dict create]
@@ -66,7 +72,31 @@ proc rxtl_skew_arrivals {clock} {
       dict lappend drivers [[$driver getInst] getName] [list $name [$iterm getInst]]
     }
   }
-  return [list $arrivals $drivers]
+  # Each buffer above the leaves takes the pins of every leaf below it, up
+  # to the first cell that is not a buffer (the clock select)
+  set parents [dict create]
+  foreach leaf [dict keys $drivers] {
+    set child $leaf
+    while {1} {
+      set inst [[ord::get_db_block] findInst $child]
+      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set up [[$input getNet] getFirstOutput]
+      if {$up eq "NULL" || ![string match BUF* [[[$up getInst] getMaster] getName]]} {
+        break
+      }
+      set parent [[$up getInst] getName]
+      dict set parents $child $parent
+      dict lappend drivers $parent {*}[dict get $drivers $leaf]
+      set child $parent
+    }
+  }
+  return [list $arrivals $drivers $parents]
 }
 
 # The clock pin names of a leaf's registers
@@ -117,8 +147,11 @@ proc rxtl_skew_slacks {} {
 proc rxtl_skew_vt {label parasitics spef clock target guard {rounds 4}} {
   set block [ord::get_db_block]
   set total 0
+  # Buffers put back once are not tried again, so that the ones below them
+  # get their turn
+  set blocked [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [rxtl_skew_arrivals $clock] arrivals drivers
+    lassign [rxtl_skew_arrivals $clock] arrivals drivers parents
     if {[dict size $arrivals] == 0} {
       error "$label: no register clock pin of $clock is reached"
     }
@@ -131,12 +164,12 @@ proc rxtl_skew_vt {label parasitics spef clock target guard {rounds 4}} {
       break
     }
     lassign [rxtl_skew_slacks] setup_before hold_before
-    # Leaf buffers with a pin under the floor and none over the ceiling
+    # Clock buffers with a pin under the floor and none over the ceiling
     set undo [dict create]
     set leaf_slacks [dict create]
     dict for {name leaf} $drivers {
       lassign [rxtl_skew_span $arrivals [rxtl_skew_pins $leaf]] leaf_low leaf_high
-      if {$leaf_low >= $floor || $leaf_high > $ceiling} {
+      if {$leaf_low >= $floor || $leaf_high > $ceiling || $leaf_high >= $high || [dict exists $blocked $name]} {
         continue
       }
       set inst [$block findInst $name]
@@ -150,6 +183,18 @@ proc rxtl_skew_vt {label parasitics spef clock target guard {rounds 4}} {
       }
       dict set undo $name [list $master $slower]
     }
+    # Of a candidate and its ancestors, only the highest is swapped: one
+    # buffer near the root then moves a whole early quadrant
+    foreach name [dict keys $undo] {
+      set up $name
+      while {[dict exists $parents $up]} {
+        set up [dict get $parents $up]
+        if {[dict exists $undo $up]} {
+          dict unset undo $name
+          break
+        }
+      }
+    }
     # Slacks of the candidates' registers before any swap, then the swaps
     dict for {name masters} $undo {
       dict set leaf_slacks $name [rxtl_skew_leaf_slacks [dict get $drivers $name]]
@@ -158,14 +203,14 @@ proc rxtl_skew_vt {label parasitics spef clock target guard {rounds 4}} {
       replace_cell $name [lindex $masters 1]
     }
     if {[dict size $undo] == 0} {
-      puts "$label round $round: no leaf buffer left to slow"
+      puts "$label round $round: no clock buffer left to slow"
       break
     }
     rxtl_vt_reread $parasitics $spef
     # Put back each swap that made a pin later than the ceiling, or took
     # the hold slack into its registers or the setup slack out of them
     # below both zero and its earlier value
-    lassign [rxtl_skew_arrivals $clock] after after_drivers
+    lassign [rxtl_skew_arrivals $clock] after after_drivers after_parents
     set back 0
     dict for {name masters} $undo {
       lassign [rxtl_skew_span $after [rxtl_skew_pins [dict get $drivers $name]]] leaf_low leaf_high
@@ -174,19 +219,20 @@ proc rxtl_skew_vt {label parasitics spef clock target guard {rounds 4}} {
       if {$leaf_high > $ceiling || ($hold1 < 0 && $hold1 < $hold0) || ($setup1 < 0 && $setup1 < $setup0)} {
         replace_cell $name [lindex $masters 0]
         dict unset undo $name
+        dict set blocked $name 1
         incr back
       }
     }
     if {$back > 0} {
       rxtl_vt_reread $parasitics $spef
-      lassign [rxtl_skew_arrivals $clock] after after_drivers
+      lassign [rxtl_skew_arrivals $clock] after after_drivers after_parents
     }
     lassign [rxtl_skew_span $after [dict keys $after]] low_after high_after
     lassign [rxtl_skew_slacks] setup_after hold_after
-    puts [format "%s round %d: %d leaf buffers slowed, %d put back, skew %.1f ps (latest %.1f), worst setup %.2f ps, worst hold %.2f ps" \
+    puts [format "%s round %d: %d clock buffers slowed, %d put back, skew %.1f ps (latest %.1f), worst setup %.2f ps, worst hold %.2f ps" \
       $label $round [expr {[dict size $undo]}] $back [expr {$high_after - $low_after}] $high_after $setup_after $hold_after]
     if {[dict size $undo] == 0} {
-      break
+      continue
     }
     if {$high_after - $low_after > $high - $low
         || ($setup_after < 0 && $setup_after < $setup_before)
@@ -201,6 +247,6 @@ proc rxtl_skew_vt {label parasitics spef clock target guard {rounds 4}} {
     }
     incr total [dict size $undo]
   }
-  puts "$label: $total leaf buffers of $clock slowed"
+  puts "$label: $total clock buffers of $clock slowed"
   return $total
 }
