@@ -202,11 +202,15 @@ corner is closed by delay on the data inputs, not by balancing the lane trees
 to ``core_clk``.
 
 The ``core_clk`` tree is built ahead of the tree builder (flow/core_tree.tcl).
-The clock select sits at the port, and one trunk buffer drives the root at
-the middle of the sinks. Four levels of buffers split the sinks by count and
-span, down to leaf buffers of at most 28 flops, and each SRAM clock pin gets a
-leaf buffer of its own. The trunk and branch nets route on M6 and M7 at double
-width and spacing. The tree builder builds only the ``hclk`` tree.
+The clock select sits at the port, and one trunk buffer drives the root
+group at the middle of the sinks. Four levels of buffers split the sinks by
+count and span, down to leaf buffers of at most 28 flops, and each SRAM
+clock pin gets a leaf buffer of its own. Above the leaves the clock wires,
+not the pins, load the nets, so each branch group is driven by two buffers
+side by side and each quadrant and root group by four, each with a net of
+its own (runs/r32_core_tree_split.rst). The trunk and branch nets route on M6
+and M7 at minimum width and double spacing. The tree builder builds only
+the ``hclk`` tree.
 
 Resets are synchronous in every register, behind one reset synchronizer per
 domain, because no ASAP7 scan flop has an asynchronous reset. Each domain can
