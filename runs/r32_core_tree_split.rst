@@ -187,25 +187,28 @@ repair (400 iterations) and hold repair.
      - r32c
      - r31 (r32a's plan)
    * - setup WNS
-     - -31.91 ps (191 endpoints)
-     - -37.33 ps (118)
+     - -34.66 ps (218 endpoints)
+     - -37.33 ps (111)
      - -43.08 ps (98)
      - -34.66 ps (218)
    * - setup TNS
-     - -1.79 ns
+     - -2.32 ns
      - -1.41 ns
      - -1.37 ns
      - -2.32 ns
    * - hold, hold buffers
-     - -4.77 ps at FF left by repair
+     - -4.77 ps at FF on 3 endpoints, 2,303
      - +7.41 ps, 1,607
      - +12.32 ps, 1,295
-     - -4.77 ps at FF, 2,303
+     - -4.77 ps at FF on 3, 2,303
    * - overflow
-     - 
      - 0
      - 0
      - 0
+     - 0
+
+The figures are those of each stage's report (5_global_route.rpt), after
+the hold repair. r32a repeats r31's global route to the hundredth.
 
 r32c's global route took 1:52 (repair of 317 slew misses at the margin,
 547 buffers; setup repair 35 minutes), with M2 to M7 at 46%, 59%, 25%,
@@ -231,9 +234,20 @@ less on the global route's parasitics and 19.0 ps less at the M7 estimate
 route, r32d was within 4.5 ps of r32c both ways); its skew reads within 0.6 ps
 of r32a's on the global route, and the ECO's skew step (flow/eco_skew.tcl)
 aims at it on the extracted wires. Its setup WNS at the global route is
-11.2 ps worse than r32a's with half the failing endpoints, which the ECO
+8.4 ps worse than r32a's with 98 failing endpoints against 218, which the ECO
 takes on after the detailed route. Its hold at the global route passes
 both corners, where r32a's and r31's did not.
+
+The ECO's skew step (flow/eco_skew.tcl of commit 4300640) was tried on
+r32c's global route database outside the flow, with both corners loaded
+and the tree stage's placement estimate (clock wires at the M7 layer RC),
+aiming at 35 ps so that it had work: it found 1,247 buffers in the tree
+(1,246 with a parent) and 28,598 register clock pins in 58 s; its first
+round slowed 7 buffers, put 2 back, and took the skew from 47.7 ps to 39.4
+ps with the latest arrival at 309.4 ps (from 309.8), worst setup -29.49 to
+-29.36 ps at SS and worst hold 12.19 to 11.07 ps at FF, in about three
+minutes. It was stopped in its second round to leave memory to r32c's
+detailed route.
 
 Not done in this record: the detailed route of any of these plans, so the
 routed ``core_clk`` figures of r32c are not yet known; r32b and r32d were

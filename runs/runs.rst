@@ -307,10 +307,10 @@ macros' typical-only views are estimates.
      - r30_vt_swap.rst, r31_route_and_eco.rst
    * - r32
      - full build from an empty folder (flow of commit eb94bda to placement); three core_clk plans side by side to the global route (r32a r31's plan, r32b and r32c nets split among buffers side by side); r32c's detailed route started
-     - -242.23 placed; after the tree -7.38 (a), -9.03 (b), -12.40 (c); after global route and repair -31.91 (a), -37.33 (b), -43.08 (c)
-     - -164.9 placed; -1.79 (a), -1.41 (b), -1.37 (c) after global route
-     - +15.98 SS, +14.99 to +15.00 FF after the tree (func); global route +7.41 (b), +12.32 (c)
-     - 0 (b, c)
+     - -242.23 placed; after the tree -7.38 (a), -9.03 (b), -12.40 (c); after global route and repair -34.66 (a, as r31), -37.33 (b), -43.08 (c)
+     - -164.9 placed; -2.32 (a), -1.41 (b), -1.37 (c) after global route
+     - +15.98 SS, +14.99 to +15.00 FF after the tree (func); global route -4.77 FF (a), +7.41 (b), +12.32 (c)
+     - 0 (a, b, c)
      - 
      - 
      - r32_core_tree_split.rst
