@@ -243,7 +243,7 @@ r32c's global route database outside the flow, with both corners loaded
 and the tree stage's placement estimate (clock wires at the M7 layer RC),
 aiming at 35 ps so that it had work: it found 1,247 buffers in the tree
 (1,246 with a parent) and 28,598 register clock pins in 58 s; its first
-round slowed 7 buffers, put 2 back, and took the skew from 47.7 ps to 39.4
+round swapped 7 buffers, put 2 of them back, and took the skew from 47.7 ps to 39.4
 ps with the latest arrival at 309.4 ps (from 309.8), worst setup -29.49 to
 -29.36 ps at SS and worst hold 12.19 to 11.07 ps at FF, in about three
 minutes. It was stopped in its second round to leave memory to r32c's
