@@ -113,8 +113,8 @@ and hold repair and the ``shift`` mode hold step (4_2_shift_hold.log).
      - 11.26%
      - 11.54%
 
-r32a repeats r30's tree stage to the hundredth (328.8 ps and 46.0 ps at the
-M7 estimate, -7.38 ps, shift hold +0.72 ps at FF), and its estimate on a
+r32a repeats r31's tree stage to the hundredth (328.8 ps and 46.0 ps at the
+M7 estimate, -7.38 ps on 3 endpoints, func hold +15.98 ps at SS), and its estimate on a
 global route (438.2 ps, 78.9 ps) is within 0.4 ps of the same estimate of
 r31's plan, which r31 routed to 372.6 ps and 86.7 ps.
 
