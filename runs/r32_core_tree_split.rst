@@ -249,7 +249,13 @@ ps with the latest arrival at 309.4 ps (from 309.8), worst setup -29.49 to
 minutes. It was stopped in its second round to leave memory to r32c's
 detailed route.
 
-Not done in this record: the detailed route of any of these plans, so the
+r32c's detailed route: pin access and track assignment took 10 minutes,
+and the first iteration left 83,221 violations in 50:33 (r31: 83,835),
+peak 47.7 GB with about 19 GB of swap; its snapshot is
+``drt_snapshots/drt_iter0.odb``. The route went on beyond that, past the
+time of this record.
+
+Not done in this record: the end of any detailed route of these plans, so the
 routed ``core_clk`` figures of r32c are not yet known; r32b and r32d were
 not timed beyond the figures above; the ``shift`` mode hold of r32d was
 not repaired further.
