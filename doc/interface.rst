@@ -66,8 +66,9 @@ at least its minimum length, with the clocks it names running.
 A reset of one domain alone has these effects:
 
 * ``rx_rstN_n`` alone: lane N drops every word while it is in reset. The core
-  side sees the lane in reset within four ``core_clk`` cycles, drops the TLP
-  in flight, and starts a restart (below). TLPs already accepted into the
+  side sees the lane in reset, drops the TLP in flight, and starts a restart
+  (below). ``cr_ready`` falls within two ``rx_fclkN`` cycles plus four
+  ``core_clk`` cycles after ``rx_rstN_n`` falls. TLPs already accepted into the
   queues are not affected and still leave on the fabric ports.
 * ``core_rst_n``: every accepted TLP is lost, ``cr_ready`` falls, the fabric
   outputs are idle (``fab_hdr_valid`` and ``fab_data_qvalid`` low) from the
@@ -77,6 +78,8 @@ A reset of one domain alone has these effects:
 * ``hresetn`` alone: the credit-limit registers return to their defaults. The
   core keeps running with the limits it loaded at its last restart. An AHB
   access in progress is abandoned, and no core register is written by it.
+  The data phase of the abandoned access ends with an OKAY response after the
+  reset, and a read returns 0.
 
 A transfer is never accepted by logic that is in reset. ``ahb_hreadyout`` is
 low while the slave is in reset, which lasts until two ``hclk`` cycles after
@@ -102,6 +105,10 @@ or a lane FIFO overflow is detected. During a restart:
    into the payload regions and the credit counters. Each credit counter is
    set to its limit in one step.
 6. ``cr_ready`` rises two ``core_clk`` cycles after the load.
+
+A reset that arrives during a restart either holds it or lets it end and
+starts another, so ``cr_ready`` can be high for as little as two ``core_clk``
+cycles between them.
 
 The link layer must treat a fall of ``cr_ready`` as a loss of all credits: it
 clears its consumed-credit counts, sends nothing while ``cr_ready`` is low,
@@ -345,13 +352,16 @@ zero. All outputs are zero in cycles in which they are not valid.
 Flow control:
 
 * A header of class X may appear in the first three cycles after a rising
-  edge at which ``fab_ready_X`` is sampled low. From the fourth cycle on, none
-  appears until ``fab_ready_X`` is sampled high again.
+  edge at which ``fab_ready_X`` is sampled low (the cycle that begins at that
+  edge is the first). From the fourth cycle on, none appears until
+  ``fab_ready_X`` is sampled high again.
 * Once a header has appeared, the fabric must take all of its payload
   quads, whatever the ready inputs do.
 * Payload quads of a TLP never appear before its header. They follow it by a
   number of cycles that is not fixed, and at most 16 headers are ahead of
-  the payload stream.
+  the payload stream. A header of a TLP with payload counts as ahead from the
+  cycle it appears until the last quad of its payload has left. A header
+  without payload never counts.
 
 Ordering
 ~~~~~~~~
@@ -370,13 +380,15 @@ but a test must not rely on that).
 4. P TLPs are never held back by NP or Cpl TLPs.
 5. While some queued TLP is eligible and the ready input of its class is
    high, at most two cycles in a row pass without a header on ``fab_hdr``,
-   unless 16 headers are already ahead of the payload stream. A TLP is
+   unless 16 headers are already ahead of the payload stream. A TLP counts
+   as queued from the 12th cycle after cycle 0 of its last beat until its
+   header leaves. A TLP is
    eligible when it is the oldest queued TLP of its class and every P TLP
    that arrived before it has left, or it is a Cpl with RO set, or it has
    IDO set and no queued P TLP (older or younger) has the same ID hash.
 
    NP TLPs that arrive with no P TLP between them form a group, and so do
-   Cpl TLPs. While 16 groups of a class are queued, a TLP that would start
+   Cpl TLPs. Only accepted P TLPs separate groups. While 16 groups of a class are queued, a TLP that would start
    another group joins the youngest group instead. From then on, the P TLPs
    that arrived before any TLP of that group include every P TLP that
    arrived before the TLP that joined it last.
@@ -390,12 +402,14 @@ A Cpl with both RO and IDO set is ordered as with RO alone.
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-With the queues empty and ``fab_ready_X`` high, a TLP's header is on
+With no older TLP queued in any class and ``fab_ready_X`` high from four
+cycles before cycle 0, a TLP's header is on
 ``fab_hdr`` at most 12 ``core_clk`` cycles after cycle 0 of its last beat
 (defined under Lane ports). The block accepts one beat per ``rx_fclk`` cycle
 on every lane and never runs out of credits at full line rate, as long as
-the TLPs average at least 16 dwords and the fabric holds every ready input
-high.
+the TLPs average at least 16 dwords over any 32 consecutive TLPs, the
+credit limits and regions are at their reset values, and the fabric holds
+every ready input high.
 
 Credit ports
 ------------
@@ -438,14 +452,17 @@ The AHB-Lite slave is on ``hclk``. It takes single 32-bit accesses
 (``ahb_hsize`` = 2). Transfers with ``ahb_htrans`` IDLE or BUSY get an OKAY
 response with no effect. A NONSEQ or SEQ access with another size, to an
 unmapped address, or that a register refuses gets the two-cycle ERROR
-response and has no effect. ``ahb_hrdata`` is zero in every cycle in which no
+response and has no effect. The ERROR response may follow wait states.
+``ahb_hrdata`` is zero in every cycle in which no
 read data is returned.
 
 Reads of registers in the ``hclk`` domain answer with no wait state, and
 writes to them with one. They work while the core is in reset. Core registers are reached through a request and
 acknowledge handshake between the clocks and answer with wait states. An
 access to a core register while the core is in reset, or that is pending when
-a core reset arrives, ends with an ERROR response. Reads of write-only bits
+a core reset arrives, ends with an ERROR response. An access that completes
+within three ``core_clk`` cycles plus three ``hclk`` cycles after
+``core_rst_n`` falls can still end normally. Reads of write-only bits
 return 0. Addresses are byte addresses.
 
 .. list-table::
@@ -552,10 +569,13 @@ return 0. Addresses are byte addresses.
      - 0
      - header dwords 0 to 3 of the logged TLP
 
-A write to ``HDR_LIMIT_X`` outside 1 to 256 is refused. A write to
+A write to a read-only register (``ID``, ``STATUS``, ``REGION_CPL``,
+``LOG_HDR0`` to ``LOG_HDR3``) is refused. A write to ``HDR_LIMIT_X`` outside
+1 to 256 is refused. A write to
 ``REGION_P`` or ``REGION_NP`` is refused when it would make any region
 smaller than 32 quads (so ``REGION_P`` plus ``REGION_NP`` at most 2016).
-Bits ``[1:0]`` of a region write are ignored.
+A region write with any of bits ``[31:12]`` set is refused. Bits ``[1:0]``
+of a region write are ignored.
 
 The P region starts at quad 0, NP at ``REGION_P`` and Cpl at ``REGION_P`` plus
 ``REGION_NP``. Each is a circular range of quads.
@@ -565,6 +585,8 @@ Error counting and the log:
 * Every dropped TLP adds one to the counter of its class, even when several
   TLPs are dropped in one cycle. A counter stays at 0xFFFF once there.
 * A lane FIFO overflow adds one to ``ERR_OVERFLOW`` and starts a restart.
+  ``ERR_OVERFLOW`` adds one for each restart that an overflow starts, however
+  many lanes overflow.
   An overflow is a lane word that is overwritten before it is read.
 * The log holds the first dropped TLP after it was last cleared: its class
   and its first dword slots from the start, up to the header size that
