@@ -15,7 +15,7 @@ MAX_STARTS = 4
 GAP_DWORDS = 2
 
 COUNTER_MAX = 0xFFFF
-CRC_POLY = 0x04C11DB7
+CRC_POLY_REFLECTED = 0xEDB88320
 ECRC_MASK = (1 << 24) | (1 << 14)
 
 
@@ -121,10 +121,10 @@ def expected_size(dw0):
 def _crc_table():
     table = []
     for byte in range(256):
-        crc = byte << 24
+        crc = byte
         for _ in range(8):
-            crc = ((crc << 1) ^ CRC_POLY) if crc & 0x80000000 else crc << 1
-        table.append(crc & 0xFFFFFFFF)
+            crc = (crc >> 1) ^ CRC_POLY_REFLECTED if crc & 1 else crc >> 1
+        table.append(crc)
     return table
 
 
@@ -138,8 +138,12 @@ def ecrc(dwords):
         if index == 0:
             word |= ECRC_MASK
         for shift in (24, 16, 8, 0):
-            crc = ((crc << 8) & 0xFFFFFFFF) ^ _CRC_TABLE[(crc >> 24) ^ ((word >> shift) & 0xFF)]
-    return crc ^ 0xFFFFFFFF
+            crc = (crc >> 8) ^ _CRC_TABLE[(crc ^ (word >> shift)) & 0xFF]
+    crc ^= 0xFFFFFFFF
+
+    # The reflected CRC leaves digest byte 0 in bits [7:0], so swap the bytes
+    # to put it in [31:24] as in every other dword.
+    return int.from_bytes(crc.to_bytes(4, "little"), "big")
 
 
 def with_ecrc(dwords):

@@ -24,23 +24,39 @@ def crc_bits(bits):
     return remainder ^ 0xFFFFFFFF
 
 
-def bits_of_bytes(data):
+def bits_lsb_first(data):
+    return [(byte >> i) & 1 for byte in data for i in range(8)]
+
+
+def bits_msb_first(data):
     return [(byte >> (7 - i)) & 1 for byte in data for i in range(8)]
-
-
-def ecrc_bit_serial(dwords):
-    bits = []
-    for index, word in enumerate(dwords):
-        for position in range(31, -1, -1):
-            bit = (word >> position) & 1
-            if index == 0 and position in (24, 14):
-                bit = 1
-            bits.append(bit)
-    return crc_bits(bits)
 
 
 def reverse_bits(value, width):
     return int(format(value, f"0{width}b")[::-1], 2)
+
+
+def reverse_in_bytes(value):
+    return sum(reverse_bits((value >> shift) & 0xFF, 8) << shift for shift in (0, 8, 16, 24))
+
+
+def tlp_bytes(dwords):
+    words = [dwords[0] | (1 << 24) | (1 << 14)] + list(dwords[1:])
+    return b"".join(word.to_bytes(4, "big") for word in words)
+
+
+# digest of a TLP, three ways
+
+def ecrc_bit_serial(dwords):
+    return reverse_in_bytes(crc_bits(bits_lsb_first(tlp_bytes(dwords))))
+
+
+def ecrc_msb_first(dwords):
+    return crc_bits(bits_msb_first(tlp_bytes(dwords)))
+
+
+def ecrc_zlib(dwords):
+    return int.from_bytes(zlib.crc32(tlp_bytes(dwords)).to_bytes(4, "little"), "big")
 
 
 def single(words, corrupt=None):
@@ -51,39 +67,69 @@ def single(words, corrupt=None):
 
 # ECRC
 
-def test_crc_catalogue_value():
-    # CRC-32/BZIP2 check value: same polynomial, preset, no reflection, complemented
-    assert crc_bits(bits_of_bytes(b"123456789")) == 0xFC891918
+def test_crc_catalogue_values():
+    # CRC-32 (zlib) and CRC-32/BZIP2 check values over "123456789"
+    assert reverse_bits(crc_bits(bits_lsb_first(b"123456789")), 32) == 0xCBF43926
+    assert crc_bits(bits_msb_first(b"123456789")) == 0xFC891918
 
 
 def test_ecrc_matches_bit_serial():
     rng = random.Random(1)
     for _ in range(200):
         words = [rng.getrandbits(32) for _ in range(rng.randint(1, 40))]
-        assert ref.ecrc(words) == ecrc_bit_serial(words)
+        model, serial = ref.ecrc(words), ecrc_bit_serial(words)
+        assert model == serial, f"model {model:08x}, bit-serial {serial:08x}"
 
 
 def test_ecrc_matches_zlib():
     rng = random.Random(2)
-    for _ in range(50):
-        words = [rng.getrandbits(32) for _ in range(rng.randint(1, 20))]
-        words[0] |= ref.ECRC_MASK
-        data = b"".join(w.to_bytes(4, "big") for w in words)
-        mirrored = bytes(reverse_bits(b, 8) for b in data)
-        assert ref.ecrc(words) == reverse_bits(zlib.crc32(mirrored), 32)
+    for _ in range(200):
+        words = [rng.getrandbits(32) for _ in range(rng.randint(1, 40))]
+        model, library = ref.ecrc(words), ecrc_zlib(words)
+        assert model == library, f"model {model:08x}, zlib {library:08x}"
 
 
 def test_ecrc_known_values():
-    # values from the bit-serial CRC above, kept to catch a change of either
+    # PCIe example first, then values of the bit-serial CRC kept to catch a change
     known = [
-        ([0x00008001, 0x010000FF, 0x10000000], 0x5E1ED953),
+        ([0x00008001, 0x0100000F, 0x00001000], 0xFC158C8B),
+        ([0x00008001, 0x010000FF, 0x10000000], 0x6F0063D9),
         ([0x40008004, 0x010000FF, 0x10000000, 0x11111111, 0x22222222, 0x33333333,
-          0x44444444], 0x09FC6DE8),
-        ([0x4A008001, 0x020000FF, 0x01000000, 0xDEADBEEF], 0x967002F3),
+          0x44444444], 0x8F74D82C),
+        ([0x4A008001, 0x020000FF, 0x01000000, 0xDEADBEEF], 0x88B944B3),
     ]
     for words, value in known:
-        assert ecrc_bit_serial(words) == value
-        assert ref.ecrc(words) == value
+        model, serial = ref.ecrc(words), ecrc_bit_serial(words)
+        assert serial == value, f"bit-serial {serial:08x}, expected {value:08x}"
+        assert model == value, f"model {model:08x}, expected {value:08x}"
+
+
+def test_ecrc_pcie_digest_accepted():
+    header = [0x00008001, 0x0100000F, 0x00001000]
+    block, verdict = single(header + [0xFC158C8B])
+    assert verdict.error == 0, f"digest fc158c8b gives {ref.ERROR_NAMES[verdict.error]}"
+    assert block.counters[ref.ECRC] == 0
+    assert len(block.queues[ref.NP]) == 1
+
+
+def test_ecrc_msb_first_digest_rejected():
+    header = [0x00008001, 0x0100000F, 0x00002000]
+    digest = ecrc_msb_first(header)
+    block, verdict = single(header + [digest])
+    assert verdict.error == ref.ECRC, f"digest {digest:08x} in CRC-32/BZIP2 order accepted"
+    assert block.counters[ref.ECRC] == 1
+    assert not block.queues[ref.NP]
+
+    # random TLPs, model digest and then the CRC-32/BZIP2 one
+    rng = random.Random(3)
+    kinds = list(gen_cases.KINDS)
+    for seed in range(100):
+        words = gen_cases.tlp(rng.choice(kinds), seed, ecrc_on=True)
+        _, verdict = single(words)
+        assert verdict.error == 0, f"seed {seed}: own digest {words[-1]:08x} refused"
+        words[-1] = ecrc_msb_first(words[:-1])
+        _, verdict = single(words)
+        assert verdict.error == ref.ECRC, f"seed {seed}: digest {words[-1]:08x} accepted"
 
 
 def test_ecrc_ignores_type0_and_ep_only():
