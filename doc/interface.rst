@@ -266,11 +266,23 @@ first class in this list that applies:
 
 Every other TLP is accepted.
 
-The ECRC is CRC-32 with the polynomial 0x04C11DB7 and an initial value of
-0xFFFFFFFF. It runs over every dword of the TLP but the ECRC dword, in TLP
-order, each dword from bit 31 to bit 0. Bit 24 (Type[0]) and bit 14 (EP) of
-header dword 0 count as 1. The ECRC dword is the bitwise complement of the
-final remainder, with remainder bit 31 in dword bit 31.
+The ECRC is the PCIe ECRC, a CRC-32 with the polynomial 0x04C11DB7 and an
+initial value of 0xFFFFFFFF. It runs over every byte of the TLP but the ECRC
+dword, in TLP order, so byte 0 of a dword (bits ``[31:24]``) comes first.
+Each byte enters the CRC from its bit 0 to its bit 7, into a register that
+shifts from bit 0 towards bit 31 and feeds bit 31 back. Bit 24 (Type[0]) and
+bit 14 (EP) of header dword 0 count as 1. The ECRC dword is the complement of
+the final remainder with the bits of each byte reversed in place (remainder
+bit 0 is placed in dword bit 7, bit 8 in bit 15, and so on).
+
+This is the reflected CRC-32 that zlib computes, with its bytes swapped. In
+Python you get the ECRC dword as
+``int.from_bytes(zlib.crc32(data).to_bytes(4, "little"), "big")``, where
+``data`` holds the TLP bytes in order with Type[0] and EP set. For example, a
+3-dword MRd with TD set (dwords 0x00008001, 0x0100000F and 0x00001000) is
+accepted with the ECRC dword 0xFC158C8B. The same MRd with address 0x00002000
+and the ECRC dword 0x0240C897, which is computed in CRC-32/BZIP2 order (each
+dword from bit 31 to bit 0), is an ECRC error.
 
 The class of any TLP, dropped or not, follows from Fmt and Type alone, so the
 credits of a dropped TLP can be returned: Type ``01010`` or ``01011`` is Cpl;

@@ -330,10 +330,11 @@ Where interface.rst leaves a detail open, the model makes these choices:
 * The Length field of a TLP without payload is not checked.
 
 Run the tests with ``python3 tests/test_ref.py`` or ``python3 -m pytest
-tests/test_ref.py``. The ECRC is compared with a bit-serial CRC in the test,
-with ``zlib`` through bit reversal, and with the catalogue check value of
-CRC-32/BZIP2 (0xFC891918 over ``123456789``), which uses the same
-polynomial, preset and complement without reflection.
+tests/test_ref.py``. The test compares the model's ECRC with a bit-serial CRC
+that takes each byte from bit 0 to bit 7, with ``zlib.crc32`` and with the
+example of interface.rst, and it checks that a digest in CRC-32/BZIP2 order
+is an ECRC error. The bit-serial CRC is held to the catalogue check value of
+CRC-32 (0xCBF43926 over ``123456789``).
 
 Single-TLP cases
 ~~~~~~~~~~~~~~~~
