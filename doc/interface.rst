@@ -428,8 +428,11 @@ A header credit is freed when a header leaves on ``fab_hdr`` or when a TLP is
 dropped. Data credits (one per quad) are freed when a quad leaves on
 ``fab_data`` or, for a dropped TLP, all at once. Freed credits are summed per
 counter, and each counter steps by one code in each cycle in which its sum is
-at least one step. Data credits are summed in quads, so a remainder below
-four quads waits for later frees.
+at least one step. Data credits are summed in quads and returned in steps of
+four, so up to three freed quads of a class can wait for later frees, even
+after all of its TLPs have left. The region sizes allow for them (see
+Register map), so the link layer can always send a TLP with up to 128 dwords
+of payload to a class that holds no TLP.
 
 Register map
 ------------
@@ -553,8 +556,10 @@ return 0. Addresses are byte addresses.
      - header dwords 0 to 3 of the logged TLP
 
 A write to ``HDR_LIMIT_X`` outside 1 to 256 is refused. A write to
-``REGION_P`` or ``REGION_NP`` is refused when it would make any region
-smaller than 32 quads (so ``REGION_P`` plus ``REGION_NP`` at most 2016).
+``REGION_P`` or ``REGION_NP`` is refused when it would make any region,
+``REGION_CPL`` included, smaller than 36 quads (so ``REGION_P`` plus
+``REGION_NP`` at most 2012). A region of 36 quads holds a 128-dword payload
+(32 quads) above the three quads that its data counter can hold back.
 Bits ``[1:0]`` of a region write are ignored.
 
 The P region starts at quad 0, NP at ``REGION_P`` and Cpl at ``REGION_P`` plus

@@ -176,7 +176,10 @@ module rxtl_ahb_regs (
     end
   end
 
-  assign region_ok = ahb_hwdata[31:12] == '0 && ahb_hwdata[11:2] >= 10'd8 && region_sum <= 11'd504;
+  // Refuse any region below 36 quads (9 units of four). The data counters
+  // step by four quads, so an idle class can hold back three, and a
+  // 128-dword TLP needs 32 above them.
+  assign region_ok = ahb_hwdata[31:12] == '0 && ahb_hwdata[11:2] >= 10'd9 && region_sum <= 11'd503;
   assign write_ok = index_q[3] ? region_ok : hdr_ok;
 
   // Transfer state
