@@ -78,11 +78,16 @@ A reset of one domain alone has these effects:
   core keeps running with the limits it loaded at its last restart. An AHB
   access in progress is abandoned, and no core register is written by it.
 
-A transfer is never accepted by logic that is in reset. ``ahb_hreadyout`` is
-low while the slave is in reset, which lasts until two ``hclk`` cycles after
-``hresetn`` rises. The first AHB access after a reset may start in the first
-``hclk`` cycle after ``hresetn`` rises, and it completes normally after wait
-states. A core register access that starts within four ``hclk`` cycles after
+``ahb_hreadyout`` is low while the slave is in reset, which lasts until the
+second ``hclk`` rising edge after ``hresetn`` rises (``hresetn`` is released
+just after an ``hclk`` rising edge, as AHB-Lite requires). The first AHB
+access after a reset may start in the first ``hclk`` cycle after ``hresetn``
+rises, so its address phase can end at that second edge. The slave takes an
+address phase that ends while it is still in reset if ``ahb_hready`` is high,
+which is safe because a master drives IDLE while ``hresetn`` is low. If
+``ahb_hready`` follows this slave's ``ahb_hreadyout``, the access waits until
+the slave is out of reset. Either way it completes as it would at any other
+time. A core register access that starts within four ``hclk`` cycles after
 ``core_rst_n`` rises can still see the core in reset and end with ERROR.
 
 Restart

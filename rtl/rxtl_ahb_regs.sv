@@ -227,10 +227,12 @@ module rxtl_ahb_regs (
     end
   end
 
-  // HREADYOUT stays low in reset, so that a transfer started in the first
-  // cycle after hresetn rises waits for the reset synchronizer to release.
+  // Take an address phase that ends at the last edge of the reset, where
+  // the bus HREADY can come from another slave. Masters drive IDLE while
+  // hresetn is low, so no other address phase ends while h_rst is high.
+  // HREADYOUT stays low in reset.
   always_ff @(posedge hclk) begin
-    if (h_rst) begin
+    if (h_rst && !start) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;

@@ -52,6 +52,11 @@ module regs_tb;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
+  logic        other_data_phase = 1'b0;
+  logic        hready;
+
+  // Give HREADY to another slave while it owns the data phase
+  assign hready = other_data_phase || hreadyout;
 
   // Core side stimulus
   logic         restart_req = 1'b0;
@@ -97,7 +102,7 @@ module regs_tb;
   rxtl_ahb_regs u_regs (
     .hclk(hclk), .h_rst(h_rst),
     .ahb_hsel(hsel), .ahb_haddr(haddr), .ahb_htrans(htrans), .ahb_hwrite(hwrite), .ahb_hsize(hsize),
-    .ahb_hwdata(hwdata), .ahb_hready(hreadyout), .ahb_hreadyout(hreadyout), .ahb_hresp(hresp), .ahb_hrdata(hrdata),
+    .ahb_hwdata(hwdata), .ahb_hready(hready), .ahb_hreadyout(hreadyout), .ahb_hresp(hresp), .ahb_hrdata(hrdata),
     .cr_ready(cr_ready), .core_in_reset(core_rst), .lane_in_reset(lane_in_reset),
     .lim_req(lim_req), .lim_ack(lim_ack), .lim_hdr(lim_hdr), .lim_region(lim_region),
     .reg_req(reg_req), .reg_addr(reg_addr), .reg_write(reg_write), .reg_wdata(reg_wdata), .reg_commit(reg_commit),
@@ -276,7 +281,7 @@ module regs_tb;
   logic hready_prev = 1'b1;
 
   always @(posedge hclk) begin
-    if (hreadyout) begin
+    if (hready) begin
       read_phase <= hsel && htrans[1] && !hwrite;
     end
   end
@@ -415,6 +420,45 @@ module regs_tb;
     @(posedge hclk);
     #0.2;
     hresetn = 1'b1;
+  endtask
+
+  // Drive one transfer in the first cycle after hresetn rises, while another
+  // slave holds HREADY high, so that its address phase ends at the last edge
+  // at which the slave is in reset
+  task automatic ahb_after_reset(input logic [11:0] addr, input logic write, input logic [31:0] wdata);
+    hresetn = 1'b0;
+    #24;
+    release_hresetn();
+    @(negedge hclk);
+
+    // Start the address phase
+    @(negedge hclk);
+    if (!h_rst) begin
+      fail("the address phase misses the reset release");
+    end
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    other_data_phase = 1'b1;
+
+    // Take the data phase back from the other slave
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = wdata;
+    other_data_phase = 1'b0;
+    wt = 0;
+    while (!hreadyout && wt < 100) begin
+      wt++;
+      @(negedge hclk);
+    end
+    if (wt >= 100) begin
+      fail($sformatf("transfer to %h after hresetn never ended", addr));
+    end
+    er = hresp;
+    rd = hrdata;
   endtask
 
   task automatic restart_limits(input int hdr_p, input int hdr_np, input int hdr_cpl, input int quads_p, input int quads_np);
@@ -806,6 +850,34 @@ module regs_tb;
     expect_write(12'h110, 0, 1'b0);
     expect_read(12'h110, 0, 10);
     check_credits("after hresetn");
+
+    $display("access in the first cycle after hresetn rises, HREADY from another slave");
+    ahb_after_reset(12'h010, 1'b0, '0);
+    if (er || rd != 256 || wt != 0) begin
+      fail($sformatf("first read of HDR_LIMIT_P: %0d error %0d after %0d waits", rd, er, wt));
+    end
+    ahb_after_reset(12'h014, 1'b1, 77);
+    if (er || rd != 0 || wt != 1) begin
+      fail($sformatf("first write of HDR_LIMIT_NP: error %0d after %0d waits", er, wt));
+    end
+    expect_read(12'h014, 77, 0);
+    ahb_after_reset(12'h024, 1'b1, 128);
+    if (er) begin
+      fail("first write of REGION_NP ended with ERROR");
+    end
+    expect_read(12'h024, 128, 0);
+    expect_read(12'h028, 896, 0);
+    pulse_overflow(3);
+    ahb_after_reset(12'h110, 1'b0, '0);
+    if (er || rd != 3 || wt < 2) begin
+      fail($sformatf("first read of ERR_OVERFLOW: %0d error %0d after %0d waits", rd, er, wt));
+    end
+    ahb_after_reset(12'h110, 1'b1, 0);
+    if (er) begin
+      fail("first write of ERR_OVERFLOW ended with ERROR");
+    end
+    expect_read(12'h110, 0, 10);
+    check_credits("after first accesses");
 
     $display("restart with a limit fetch");
     expect_write(12'h010, 100, 1'b0);
