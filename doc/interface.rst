@@ -98,14 +98,18 @@ when any of these happens: ``core_rst_n`` is released, a lane reset is seen,
 or a lane FIFO overflow is detected. During a restart:
 
 1. ``cr_ready`` is low. The block drops every lane word until step 4.
-2. The block waits until every domain is out of reset.
+2. The block waits until every domain is out of reset. While ``hresetn`` is
+   low the restart waits in step 5.
 3. The block waits until every accepted TLP has left on the fabric ports
    (header and payload).
 4. The four lane FIFOs are emptied and their pointers must have matched for
    three ``core_clk`` cycles.
-5. The programmed credit limits are read from the ``hclk`` domain and loaded
-   into the payload regions and the credit counters. Each credit counter is
-   set to its limit in one step.
+5. The credit limits held in the ``hclk`` domain are fetched and loaded into
+   the payload regions and the credit counters. Each credit counter is set
+   to its limit in one step. The ``hclk`` side answers the fetch only when it
+   is out of reset. A fetch answered before ``hresetn`` takes effect loads
+   the limits programmed last. Otherwise the restart waits for ``hresetn`` to
+   rise and loads the defaults.
 6. ``cr_ready`` rises two ``core_clk`` cycles after the load.
 
 The link layer must treat a fall of ``cr_ready`` as a loss of all credits: it

@@ -271,16 +271,18 @@ module rxtl_ahb_regs (
     end
   end
 
-  // Answer a limit fetch with a held copy. A reset clears the toggle but
-  // leaves the copy, because the core may be loading from it. A request
-  // that is still open after the reset is answered again.
+  // Answer a limit fetch with a held copy, only out of reset. The toggle and
+  // the copy keep their values through an hclk reset, so a fetch waits for
+  // hresetn and is then answered with the defaults. The toggle is cleared
+  // only while the core is in reset too (its own toggle is then 0 and it is
+  // not loading), which gives it a known value after power-up.
   logic [9:0] lim_p;
   logic [9:0] lim_np;
 
   always_ff @(posedge hclk) begin
-    if (h_rst) begin
+    if (h_rst && core_in_reset_h) begin
       lim_ack <= 1'b0;
-    end else if (lim_req_h != lim_ack) begin
+    end else if (!h_rst && lim_req_h != lim_ack) begin
       lim_ack <= lim_req_h;
       lim_hdr <= hdr_limit;
       lim_p <= region_p;

@@ -908,6 +908,73 @@ module regs_tb;
       fail($sformatf("regions %h %h", region_base, region_size));
     end
 
+    // Load one set and program another in each round, so that a load of a
+    // set the registers no longer hold is seen at the cr_ready check. Odd
+    // rounds restart once more, so that every fall of hresetn meets both
+    // directions of the fetch toggle.
+    $display("hresetn across the limit fetch");
+    errors_seen = 0;
+    okays_seen = 0;
+    for (int step = 0; step < 80; step++) begin
+      for (int pass = 0; pass < 2 + step % 2; pass++) begin
+        int hdr_p;
+        int hdr_np;
+        int hdr_cpl;
+        int quads_p;
+        int quads_np;
+        hdr_p = 40 + 2 * step + pass;
+        hdr_np = 20 + 2 * step + pass;
+        hdr_cpl = 230 - 2 * step - pass;
+        quads_p = 400 + 8 * step + 4 * pass;
+        quads_np = 36 + 4 * step + 8 * pass;
+        expect_write(12'h010, hdr_p, 1'b0);
+        expect_write(12'h014, hdr_np, 1'b0);
+        expect_write(12'h018, hdr_cpl, 1'b0);
+        expect_write(12'h020, quads_p, 1'b0);
+        expect_write(12'h024, quads_np, 1'b0);
+        restart_limits(hdr_p, hdr_np, hdr_cpl, quads_p, quads_np);
+        if (pass + 1 < 2 + step % 2) begin
+          @(negedge core_clk);
+          restart_req = 1'b1;
+          @(negedge core_clk);
+          restart_req = 1'b0;
+          wait_ready();
+        end
+      end
+
+      // Sweep the hresetn fall from 7 ns before the restart to 13 ns after
+      fork
+        begin
+          #6.0;
+          @(negedge core_clk);
+          restart_req = 1'b1;
+          @(negedge core_clk);
+          restart_req = 1'b0;
+        end
+        begin
+          #(0.5 * (step / 2));
+          hresetn = 1'b0;
+        end
+      join
+      #100;
+
+      // A restart that ends while hresetn is low must have had its answer
+      // before the reset, and was checked against the programmed set
+      if (cr_ready) begin
+        okays_seen++;
+      end else begin
+        errors_seen++;
+        restart_limits(256, 256, 256, 1024, 64);
+      end
+      release_hresetn();
+      wait_ready();
+      expect_read(12'h010, 256, 0);
+    end
+    $display("  %0d loaded the programmed set, %0d waited for hresetn", okays_seen, errors_seen);
+    if (errors_seen < 8 || okays_seen < 8) begin
+      fail("the sweep did not reach both outcomes");
+    end
+
     $display("restart waits for hresetn");
     hresetn = 1'b0;
     #10;
