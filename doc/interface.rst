@@ -81,11 +81,16 @@ A reset of one domain alone has these effects:
   The data phase of the abandoned access ends with an OKAY response after the
   reset, and a read returns 0.
 
-A transfer is never accepted by logic that is in reset. ``ahb_hreadyout`` is
-low while the slave is in reset, which lasts until two ``hclk`` cycles after
-``hresetn`` rises. The first AHB access after a reset may start in the first
-``hclk`` cycle after ``hresetn`` rises, and it completes normally after wait
-states. A core register access that starts within four ``hclk`` cycles after
+``ahb_hreadyout`` is low while the slave is in reset, which lasts until the
+second ``hclk`` rising edge after ``hresetn`` rises (``hresetn`` is released
+just after an ``hclk`` rising edge, as AHB-Lite requires). The first AHB
+access after a reset may start in the first ``hclk`` cycle after ``hresetn``
+rises, so its address phase can end at that second edge. The slave takes an
+address phase that ends while it is still in reset if ``ahb_hready`` is high,
+which is safe because a master drives IDLE while ``hresetn`` is low. If
+``ahb_hready`` follows this slave's ``ahb_hreadyout``, the access waits until
+the slave is out of reset. Either way it completes as it would at any other
+time. A core register access that starts within four ``hclk`` cycles after
 ``core_rst_n`` rises can still see the core in reset and end with ERROR.
 
 Restart
@@ -96,14 +101,18 @@ when any of these happens: ``core_rst_n`` is released, a lane reset is seen,
 or a lane FIFO overflow is detected. During a restart:
 
 1. ``cr_ready`` is low. The block drops every lane word until step 4.
-2. The block waits until every domain is out of reset.
+2. The block waits until every domain is out of reset. While ``hresetn`` is
+   low the restart waits in step 5.
 3. The block waits until every accepted TLP has left on the fabric ports
    (header and payload).
 4. The four lane FIFOs are emptied and their pointers must have matched for
    three ``core_clk`` cycles.
-5. The programmed credit limits are read from the ``hclk`` domain and loaded
-   into the payload regions and the credit counters. Each credit counter is
-   set to its limit in one step.
+5. The credit limits held in the ``hclk`` domain are fetched and loaded into
+   the payload regions and the credit counters. Each credit counter is set
+   to its limit in one step. The ``hclk`` side answers the fetch only when it
+   is out of reset. A fetch answered before ``hresetn`` takes effect loads
+   the limits programmed last. Otherwise the restart waits for ``hresetn`` to
+   rise and loads the defaults.
 6. ``cr_ready`` rises two ``core_clk`` cycles after the load.
 
 A reset that arrives during a restart either holds it or lets it end and
@@ -454,8 +463,11 @@ A header credit is freed when a header leaves on ``fab_hdr`` or when a TLP is
 dropped. Data credits (one per quad) are freed when a quad leaves on
 ``fab_data`` or, for a dropped TLP, all at once. Freed credits are summed per
 counter, and each counter steps by one code in each cycle in which its sum is
-at least one step. Data credits are summed in quads, so a remainder below
-four quads waits for later frees.
+at least one step. Data credits are summed in quads and returned in steps of
+four, so up to three freed quads of a class can wait for later frees, even
+after all of its TLPs have left. The region sizes allow for them (see
+Register map), so the link layer can always send a TLP with up to 128 dwords
+of payload to a class that holds no TLP.
 
 Register map
 ------------
@@ -583,11 +595,12 @@ return 0. Addresses are byte addresses.
 
 A write to a read-only register (``ID``, ``STATUS``, ``REGION_CPL``,
 ``LOG_HDR0`` to ``LOG_HDR3``) is refused. A write to ``HDR_LIMIT_X`` outside
-1 to 256 is refused. A write to
-``REGION_P`` or ``REGION_NP`` is refused when it would make any region
-smaller than 32 quads (so ``REGION_P`` plus ``REGION_NP`` at most 2016).
-A region write with any of bits ``[31:12]`` set is refused. Bits ``[1:0]``
-of a region write are ignored.
+1 to 256 is refused. A write to ``REGION_P`` or ``REGION_NP`` is refused when
+it would make any region, ``REGION_CPL`` included, smaller than 36 quads (so
+``REGION_P`` plus ``REGION_NP`` at most 2012). A region of 36 quads holds a
+128-dword payload (32 quads) above the three quads that its data counter can
+hold back. A region write with any of bits ``[31:12]`` set is refused. Bits
+``[1:0]`` of a region write are ignored.
 
 The P region starts at quad 0, NP at ``REGION_P`` and Cpl at ``REGION_P`` plus
 ``REGION_NP``. Each is a circular range of quads.

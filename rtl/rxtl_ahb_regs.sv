@@ -176,7 +176,10 @@ module rxtl_ahb_regs (
     end
   end
 
-  assign region_ok = ahb_hwdata[31:12] == '0 && ahb_hwdata[11:2] >= 10'd8 && region_sum <= 11'd504;
+  // Refuse any region below 36 quads (9 units of four). The data counters
+  // step by four quads, so an idle class can hold back three, and a
+  // 128-dword TLP needs 32 above them.
+  assign region_ok = ahb_hwdata[31:12] == '0 && ahb_hwdata[11:2] >= 10'd9 && region_sum <= 11'd503;
   assign write_ok = index_q[3] ? region_ok : hdr_ok;
 
   // Transfer state
@@ -224,10 +227,12 @@ module rxtl_ahb_regs (
     end
   end
 
-  // HREADYOUT stays low in reset, so that a transfer started in the first
-  // cycle after hresetn rises waits for the reset synchronizer to release.
+  // Take an address phase that ends at the last edge of the reset, where
+  // the bus HREADY can come from another slave. Masters drive IDLE while
+  // hresetn is low, so no other address phase ends while h_rst is high.
+  // HREADYOUT stays low in reset.
   always_ff @(posedge hclk) begin
-    if (h_rst) begin
+    if (h_rst && !start) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
@@ -266,16 +271,18 @@ module rxtl_ahb_regs (
     end
   end
 
-  // Answer a limit fetch with a held copy. A reset clears the toggle but
-  // leaves the copy, because the core may be loading from it. A request
-  // that is still open after the reset is answered again.
+  // Answer a limit fetch with a held copy, only out of reset. The toggle and
+  // the copy keep their values through an hclk reset, so a fetch waits for
+  // hresetn and is then answered with the defaults. The toggle is cleared
+  // only while the core is in reset too (its own toggle is then 0 and it is
+  // not loading), which gives it a known value after power-up.
   logic [9:0] lim_p;
   logic [9:0] lim_np;
 
   always_ff @(posedge hclk) begin
-    if (h_rst) begin
+    if (h_rst && core_in_reset_h) begin
       lim_ack <= 1'b0;
-    end else if (lim_req_h != lim_ack) begin
+    end else if (!h_rst && lim_req_h != lim_ack) begin
       lim_ack <= lim_req_h;
       lim_hdr <= hdr_limit;
       lim_p <= region_p;

@@ -52,6 +52,11 @@ module regs_tb;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
+  logic        other_data_phase = 1'b0;
+  logic        hready;
+
+  // Give HREADY to another slave while it owns the data phase
+  assign hready = other_data_phase || hreadyout;
 
   // Core side stimulus
   logic         restart_req = 1'b0;
@@ -97,7 +102,7 @@ module regs_tb;
   rxtl_ahb_regs u_regs (
     .hclk(hclk), .h_rst(h_rst),
     .ahb_hsel(hsel), .ahb_haddr(haddr), .ahb_htrans(htrans), .ahb_hwrite(hwrite), .ahb_hsize(hsize),
-    .ahb_hwdata(hwdata), .ahb_hready(hreadyout), .ahb_hreadyout(hreadyout), .ahb_hresp(hresp), .ahb_hrdata(hrdata),
+    .ahb_hwdata(hwdata), .ahb_hready(hready), .ahb_hreadyout(hreadyout), .ahb_hresp(hresp), .ahb_hrdata(hrdata),
     .cr_ready(cr_ready), .core_in_reset(core_rst), .lane_in_reset(lane_in_reset),
     .lim_req(lim_req), .lim_ack(lim_ack), .lim_hdr(lim_hdr), .lim_region(lim_region),
     .reg_req(reg_req), .reg_addr(reg_addr), .reg_write(reg_write), .reg_wdata(reg_wdata), .reg_commit(reg_commit),
@@ -276,7 +281,7 @@ module regs_tb;
   logic hready_prev = 1'b1;
 
   always @(posedge hclk) begin
-    if (hreadyout) begin
+    if (hready) begin
       read_phase <= hsel && htrans[1] && !hwrite;
     end
   end
@@ -417,6 +422,45 @@ module regs_tb;
     hresetn = 1'b1;
   endtask
 
+  // Drive one transfer in the first cycle after hresetn rises, while another
+  // slave holds HREADY high, so that its address phase ends at the last edge
+  // at which the slave is in reset
+  task automatic ahb_after_reset(input logic [11:0] addr, input logic write, input logic [31:0] wdata);
+    hresetn = 1'b0;
+    #24;
+    release_hresetn();
+    @(negedge hclk);
+
+    // Start the address phase
+    @(negedge hclk);
+    if (!h_rst) begin
+      fail("the address phase misses the reset release");
+    end
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    other_data_phase = 1'b1;
+
+    // Take the data phase back from the other slave
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = wdata;
+    other_data_phase = 1'b0;
+    wt = 0;
+    while (!hreadyout && wt < 100) begin
+      wt++;
+      @(negedge hclk);
+    end
+    if (wt >= 100) begin
+      fail($sformatf("transfer to %h after hresetn never ended", addr));
+    end
+    er = hresp;
+    rd = hrdata;
+  endtask
+
   task automatic restart_limits(input int hdr_p, input int hdr_np, input int hdr_cpl, input int quads_p, input int quads_np);
     limit_hdr[0] = hdr_p;
     limit_hdr[1] = hdr_np;
@@ -486,15 +530,34 @@ module regs_tb;
     expect_write(12'h020, 28, 1'b1);
     expect_write(12'h020, 1956, 1'b1);
     expect_write(12'h020, 32'h1000 + 512, 1'b1);
-    expect_write(12'h020, 1952, 1'b0);
-    expect_read(12'h028, 32, 0);
+    expect_write(12'h020, 1948, 1'b0);
+    expect_read(12'h028, 36, 0);
     expect_write(12'h024, 68, 1'b1);
     expect_write(12'h024, 31, 1'b1);
-    expect_write(12'h024, 32, 1'b0);
+    expect_write(12'h024, 36, 1'b0);
     expect_read(12'h028, 64, 0);
-    expect_read(12'h020, 1952, 0);
-    expect_read(12'h024, 32, 0);
-    restart_limits(100, 1, 256, 1952, 32);
+    expect_read(12'h020, 1948, 0);
+    expect_read(12'h024, 36, 0);
+
+    $display("regions too small for a 32-quad TLP above a stranded remainder");
+    expect_write(12'h020, 32, 1'b1);
+    expect_write(12'h020, 35, 1'b1);
+    expect_write(12'h024, 32, 1'b1);
+    expect_write(12'h024, 35, 1'b1);
+    expect_write(12'h020, 1980, 1'b1);
+    expect_read(12'h020, 1948, 0);
+    expect_write(12'h020, 1976, 1'b0);
+    expect_read(12'h028, 36, 0);
+    expect_write(12'h024, 40, 1'b1);
+    expect_read(12'h024, 36, 0);
+    expect_read(12'h028, 36, 0);
+    expect_write(12'h020, 36, 1'b0);
+    expect_read(12'h028, 1976, 0);
+    expect_write(12'h020, 39, 1'b0);
+    expect_read(12'h020, 36, 0);
+    expect_write(12'h020, 1948, 1'b0);
+    expect_read(12'h028, 64, 0);
+    restart_limits(100, 1, 256, 1948, 36);
 
     $display("refused and unmapped accesses");
     expect_error(12'h000, 1'b1, 3'd2, 1);
@@ -788,6 +851,34 @@ module regs_tb;
     expect_read(12'h110, 0, 10);
     check_credits("after hresetn");
 
+    $display("access in the first cycle after hresetn rises, HREADY from another slave");
+    ahb_after_reset(12'h010, 1'b0, '0);
+    if (er || rd != 256 || wt != 0) begin
+      fail($sformatf("first read of HDR_LIMIT_P: %0d error %0d after %0d waits", rd, er, wt));
+    end
+    ahb_after_reset(12'h014, 1'b1, 77);
+    if (er || rd != 0 || wt != 1) begin
+      fail($sformatf("first write of HDR_LIMIT_NP: error %0d after %0d waits", er, wt));
+    end
+    expect_read(12'h014, 77, 0);
+    ahb_after_reset(12'h024, 1'b1, 128);
+    if (er) begin
+      fail("first write of REGION_NP ended with ERROR");
+    end
+    expect_read(12'h024, 128, 0);
+    expect_read(12'h028, 896, 0);
+    pulse_overflow(3);
+    ahb_after_reset(12'h110, 1'b0, '0);
+    if (er || rd != 3 || wt < 2) begin
+      fail($sformatf("first read of ERR_OVERFLOW: %0d error %0d after %0d waits", rd, er, wt));
+    end
+    ahb_after_reset(12'h110, 1'b1, 0);
+    if (er) begin
+      fail("first write of ERR_OVERFLOW ended with ERROR");
+    end
+    expect_read(12'h110, 0, 10);
+    check_credits("after first accesses");
+
     $display("restart with a limit fetch");
     expect_write(12'h010, 100, 1'b0);
     expect_write(12'h014, 50, 1'b0);
@@ -815,6 +906,73 @@ module regs_tb;
     wait_ready();
     if (region_base != {11'd768, 11'd512, 11'd0} || region_size != {12'd1280, 12'd256, 12'd512}) begin
       fail($sformatf("regions %h %h", region_base, region_size));
+    end
+
+    // Load one set and program another in each round, so that a load of a
+    // set the registers no longer hold is seen at the cr_ready check. Odd
+    // rounds restart once more, so that every fall of hresetn meets both
+    // directions of the fetch toggle.
+    $display("hresetn across the limit fetch");
+    errors_seen = 0;
+    okays_seen = 0;
+    for (int step = 0; step < 80; step++) begin
+      for (int pass = 0; pass < 2 + step % 2; pass++) begin
+        int hdr_p;
+        int hdr_np;
+        int hdr_cpl;
+        int quads_p;
+        int quads_np;
+        hdr_p = 40 + 2 * step + pass;
+        hdr_np = 20 + 2 * step + pass;
+        hdr_cpl = 230 - 2 * step - pass;
+        quads_p = 400 + 8 * step + 4 * pass;
+        quads_np = 36 + 4 * step + 8 * pass;
+        expect_write(12'h010, hdr_p, 1'b0);
+        expect_write(12'h014, hdr_np, 1'b0);
+        expect_write(12'h018, hdr_cpl, 1'b0);
+        expect_write(12'h020, quads_p, 1'b0);
+        expect_write(12'h024, quads_np, 1'b0);
+        restart_limits(hdr_p, hdr_np, hdr_cpl, quads_p, quads_np);
+        if (pass + 1 < 2 + step % 2) begin
+          @(negedge core_clk);
+          restart_req = 1'b1;
+          @(negedge core_clk);
+          restart_req = 1'b0;
+          wait_ready();
+        end
+      end
+
+      // Sweep the hresetn fall from 7 ns before the restart to 13 ns after
+      fork
+        begin
+          #6.0;
+          @(negedge core_clk);
+          restart_req = 1'b1;
+          @(negedge core_clk);
+          restart_req = 1'b0;
+        end
+        begin
+          #(0.5 * (step / 2));
+          hresetn = 1'b0;
+        end
+      join
+      #100;
+
+      // A restart that ends while hresetn is low must have had its answer
+      // before the reset, and was checked against the programmed set
+      if (cr_ready) begin
+        okays_seen++;
+      end else begin
+        errors_seen++;
+        restart_limits(256, 256, 256, 1024, 64);
+      end
+      release_hresetn();
+      wait_ready();
+      expect_read(12'h010, 256, 0);
+    end
+    $display("  %0d loaded the programmed set, %0d waited for hresetn", okays_seen, errors_seen);
+    if (errors_seen < 8 || okays_seen < 8) begin
+      fail("the sweep did not reach both outcomes");
     end
 
     $display("restart waits for hresetn");
