@@ -826,6 +826,83 @@ module front_tb;
     finish_beat();
   endtask
 
+  // Malformed TLPs with more dwords than their data credits cover, each
+  // behind two TLPs of its class.
+  task automatic section_bound();
+    fault_t f;
+    fault_t good;
+    dw_t    d;
+    int     kind;
+    bit     td;
+    good = '{default: 0};
+    for (int round = 0; round < 16; round++) begin
+      f = '{default: 0};
+      kind = round < 8 ? K_CPLD : K_MWR3;
+      td = round % 8 >= 4;
+
+      // queue two TLPs of the class
+      build_tlp(kind, 128, 0, 0, good);
+      put_tlp();
+      build_tlp(kind, 64, 0, 0, good);
+      put_tlp();
+
+      // send the malformed one
+      pad_to(round % 16);
+      case (round % 4)
+        0: begin
+          // give Length 4 to 200 payload dwords
+          build_tlp(kind, 200, td, 0, f);
+          tq[0].data[9:0] = 10'd4;
+          put_tlp();
+        end
+        1: begin
+          // insert 300 gap dwords after the header
+          build_tlp(kind, 4, td, 0, f);
+          d.data = '0;
+          d.v = 0;
+          d.st = 0;
+          d.en = 0;
+          d.bad = 0;
+          repeat (300) begin
+            tq.insert(3, d);
+          end
+          put_tlp();
+        end
+        2: begin
+          // leave it open over 43 gap beats, then start an MRd
+          f.no_end = 1;
+          build_tlp(kind, 4, td, 0, f);
+          put_tlp();
+          repeat (43 * 16) begin
+            put_gap();
+          end
+          build_tlp(K_MRD3, 1, 0, 0, good);
+          put_tlp();
+        end
+        default: begin
+          // append 200 dwords to a TLP without payload
+          build_tlp(kind == K_CPLD ? K_CPL : K_MRD3, 1, td, 0, f);
+          tq[tq.size() - 1].en = 0;
+          d.v = 1;
+          d.st = 0;
+          d.en = 0;
+          d.bad = 0;
+          repeat (200) begin
+            d.data = $urandom();
+            tq.push_back(d);
+          end
+          tq[tq.size() - 1].en = 1;
+          put_tlp();
+        end
+      endcase
+
+      // follow with a good TLP
+      build_tlp(kind, $urandom_range(12, 1), 0, 0, good);
+      put_tlp();
+    end
+    finish_beat();
+  endtask
+
   task automatic section_flush();
     fault_t f;
     f = '{default: 0};
@@ -1138,6 +1215,36 @@ module front_tb;
   int           write_ptr[3];
   int           commit_ptr[3];
 
+  // class and data credits of the TLP left open by each item
+  int           open_cls[$];
+  int           open_credit[$];
+  int           before_cls = -1;
+  int           before_credit;
+
+  task automatic track_open();
+    logic [31:0] dword0;
+    if (!ref_open) begin
+      open_cls.push_back(-1);
+      open_credit.push_back(0);
+      return;
+    end
+    dword0 = open_dw[0];
+    if (dword0[28:25] == 4'b0101) begin
+      open_cls.push_back(2);
+    end else if (dword0[28:27] == 2'b10 || (dword0[28:24] == 5'b00000 && dword0[30])) begin
+      open_cls.push_back(0);
+    end else begin
+      open_cls.push_back(1);
+    end
+    if (!dword0[30]) begin
+      open_credit.push_back(0);
+    end else if (dword0[9:0] == 10'd0) begin
+      open_credit.push_back(256);
+    end else begin
+      open_credit.push_back((int'(dword0[9:0]) + 3) / 4);
+    end
+  endtask
+
   int           drive_index;
   bit           driving;
 
@@ -1180,7 +1287,23 @@ module front_tb;
       bit due_flag[3];
       int slots;
       int classes_with_quads;
+      int item;
+      int left_cls;
+      int left_credit;
       now = edge_count - 1 - base_edge;
+
+      // find the TLP left open by the item whose payload is out now
+      item = now - LATENCY;
+      if (item < 0 || open_cls.size() == 0) begin
+        left_cls = before_cls;
+        left_credit = before_credit;
+      end else if (item >= open_cls.size()) begin
+        left_cls = open_cls[$];
+        left_credit = open_credit[$];
+      end else begin
+        left_cls = open_cls[item];
+        left_credit = open_credit[item];
+      end
       due_commit = '{0, 0, 0};
       due_flag = '{0, 0, 0};
       slots = 0;
@@ -1279,6 +1402,13 @@ module front_tb;
           end
           store.delete(c * STORE_SPAN + a);
         end
+
+        // check the open TLP against its data credits
+        // Quads past the commit point belong to the open TLP alone. More
+        // than its data credits would run over payload queued ahead of it.
+        if (write_ptr[c] - commit_ptr[c] > (left_cls == c ? left_credit : 0)) begin
+          fail($sformatf("class %0d open TLP has written %0d quads, data credits %0d", c, write_ptr[c] - commit_ptr[c], left_cls == c ? left_credit : 0));
+        end
       end
       if (classes_with_quads > 1) begin
         cov_mixed++;
@@ -1297,6 +1427,7 @@ module front_tb;
     first_checked = checked;
     for (int i = 0; i < items.size(); i++) begin
       ref_parse(i, items[i]);
+      track_open();
     end
     schedule_results();
     $display("front_tb: %s, %0d cycles, %0d TLPs", name, items.size(), tlp_count - first);
@@ -1325,6 +1456,10 @@ module front_tb;
     done = checked;
     $display("front_tb: %s done, %0d results checked so far, %0d errors", name, done, errors);
     items.delete();
+    before_cls = open_cls[$];
+    before_credit = open_credit[$];
+    open_cls.delete();
+    open_credit.delete();
   endtask
 
   // Run a beat with five ends twice. Without a reset the fifth result
@@ -1465,6 +1600,10 @@ module front_tb;
     if (only == "" || only == "rollback") begin
       section_rollback();
       drive_all("rollback beside passing TLPs");
+    end
+    if (only == "" || only == "bound") begin
+      section_bound();
+      drive_all("malformed TLPs longer than their data credits");
     end
     if (only == "" || only == "flush") begin
       section_flush();
