@@ -123,6 +123,7 @@ module rxtl_aligner (
   logic [1:0]  cls       [5];
 
   logic        any_start;
+  logic [9:0]  start_length;
   logic        tail_open;
   logic [7:0]  tail_count;
   logic        tail_gap;
@@ -346,6 +347,7 @@ module rxtl_aligner (
       end
     end
     any_start = |dw_start;
+    start_length = dword0[9:0];
     tail_open = (any_start || carried_open) && !ends_at[4][15];
     total = {1'b0, carried_count} + 9'd16;
     if (any_start) begin
@@ -421,6 +423,7 @@ module rxtl_aligner (
   logic [4:0]    hdr4_1;
   logic [1:0]    cls1        [5];
   logic [2:0]    have1;
+  logic [9:0]    start_length1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -457,6 +460,7 @@ module rxtl_aligner (
     hdr4_1 <= hdr4;
     cls1 <= cls;
     have1 <= carried_count > 8'd3 ? 3'd4 : carried_count[2:0];
+    start_length1 <= start_length;
   end
 
   assign crc_valid1 = valid1;
@@ -482,6 +486,7 @@ module rxtl_aligner (
   logic [2:0]  nquads    [5];
   logic [3:0]  quads01;
   logic [3:0]  quads23;
+  logic [8:0]  start_credit;
 
   // count dwords, saturating
   always_comb begin
@@ -537,6 +542,15 @@ module rxtl_aligner (
     quads23 = {1'b0, nquads[2]} + {1'b0, nquads[3]};
   end
 
+  // work out the data credits of the TLP started last
+  always_comb begin
+    if (start_length1 == 10'd0) begin
+      start_credit = 9'd256;
+    end else begin
+      start_credit = {1'b0, start_length1[9:2]} + {8'd0, start_length1[1:0] != 2'b00};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (valid1) begin
       carry_count <= 2'd0;
@@ -573,6 +587,7 @@ module rxtl_aligner (
   logic [3:0]    quads01_2;
   logic [3:0]    quads23_2;
   logic [2:0]    nquads2     [5];
+  logic [8:0]    start_credit2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -607,6 +622,7 @@ module rxtl_aligner (
     quads01_2 <= quads01;
     quads23_2 <= quads23;
     nquads2 <= nquads;
+    start_credit2 <= start_credit;
   end
 
   // -------------------------------------------------------------------
@@ -626,6 +642,11 @@ module rxtl_aligner (
   logic         shift_valid [19];
   logic [31:0]  shift_data  [19];
   logic [4:0]   shift_dist  [19];
+  logic [8:0]   credit_left;
+  logic [8:0]   credit_open;
+  logic [9:0]   credit_rest;
+  logic [3:0]   open_base;
+  logic [2:0]   open_quads;
 
   // cut the header windows
   // Gaps and dwords past the end of a piece read as zero, and so does
@@ -707,6 +728,30 @@ module rxtl_aligner (
     end
   end
 
+  // count the data credits of the open TLP
+  // Only one TLP is open at a time, so one count serves every class. A TLP
+  // that carries more dwords than its Length, or gaps, must not write past
+  // the credits the link reserved for it, to avoid running over payload
+  // queued ahead of it in the region.
+  always_comb begin
+    credit_open = open2[0] ? credit_left : start_credit2;
+    open_base = 4'd0;
+    open_quads = 3'd0;
+    for (int k = 0; k < 5; k++) begin
+      if (open2[k]) begin
+        open_base = open_base | quad_base2[k];
+        open_quads = open_quads | nquads2[k];
+      end
+    end
+    credit_rest = {1'b0, credit_open} - {7'd0, open_quads};
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid2 && |open2) begin
+      credit_left <= credit_rest[9] ? 9'd0 : credit_rest[8:0];
+    end
+  end
+
   // shift payload dwords by 1
   // Shifts never decrease along the beat, so no two dwords meet.
   always_comb begin
@@ -745,6 +790,8 @@ module rxtl_aligner (
   logic [4:0]    owner3       [5];
   logic [4:0]    partial3;
   logic [2:0]    nquads3      [5];
+  logic [3:0]    open_base3;
+  logic [2:0]    open_room3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -777,6 +824,8 @@ module rxtl_aligner (
     owner3 <= owner;
     partial3 <= partial;
     nquads3 <= nquads2;
+    open_base3 <= open_base;
+    open_room3 <= credit_open[8:3] != 6'd0 ? 3'd7 : credit_open[2:0];
   end
 
   // -------------------------------------------------------------------
@@ -785,6 +834,7 @@ module rxtl_aligner (
   logic [31:0] merged [20];
   logic [31:0] carry  [3];
   logic [4:0]  accept;
+  logic [4:0]  over_credit;
 
   // shift by 2, 4, 8 and 16, then merge the carry into quad 0
   always_comb begin
@@ -849,6 +899,13 @@ module rxtl_aligner (
 
   assign accept = slot_valid3 & ~dec_drop;
 
+  // find the quads of the open TLP past its data credits
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      over_credit[j] = |open3 && 4'(j) >= open_base3 + {1'b0, open_room3};
+    end
+  end
+
   logic          valid4;
   logic [4:0]    res_valid4;
   logic [639:0]  res_hdr4;
@@ -888,7 +945,9 @@ module rxtl_aligner (
     term4 <= term3;
     accept4 <= accept;
     cls4 <= cls3;
-    owner4 <= owner3;
+    for (int j = 0; j < 5; j++) begin
+      owner4[j] <= over_credit[j] ? 5'd0 : owner3[j];
+    end
     open4 <= open3;
     nquads4 <= nquads3;
   end
@@ -907,8 +966,9 @@ module rxtl_aligner (
 
   // pick the quads of each class
   // Quads of pieces that end dropped are left out, and those of the open
-  // piece go ahead of its verdict. The pick waits for the registered
-  // verdicts, which keeps the decoders off this path.
+  // piece go ahead of its verdict, as far as its data credits reach. The
+  // pick waits for the registered verdicts, which keeps the decoders off
+  // this path.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       for (int j = 0; j < 5; j++) begin
