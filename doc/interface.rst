@@ -276,7 +276,9 @@ The class of any TLP, dropped or not, follows from Fmt and Type alone, so the
 credits of a dropped TLP can be returned: Type ``01010`` or ``01011`` is Cpl;
 Type ``10rrr``, or Type ``00000`` with Fmt[1] set, is P; everything else is
 NP. Its data credits are ceil(Length / 4) when Fmt[1] is 1 (Length 0 counts
-as 1024), else 0.
+as 1024), else 0. A TLP stores at most its data credits of payload before its
+verdict, so a dropped TLP that carries more dwords than its Length leaves the
+payload of other TLPs intact.
 
 Fabric ports
 ------------
