@@ -28,10 +28,14 @@ module rxtl_beat_merge (
 );
 
   logic halted;
+  logic split;
   logic any_lane_reset;
+  logic any_word;
+  logic whole_beat;
   logic hold;
   logic take_beat;
   logic lap_error;
+  logic fifo_fault;
   logic fault;
   logic start;
   logic matched;
@@ -39,17 +43,26 @@ module rxtl_beat_merge (
 
   assign lane_in_reset = fifo_lane_in_reset;
   assign any_lane_reset = |fifo_lane_in_reset;
+  assign any_word = |fifo_has_word;
+  assign whole_beat = &fifo_has_word;
 
   // Stop reading beats from the first cycle a fault is seen. halted covers
   // the cycles until the restart is running.
-  assign hold = halted | restart_active | any_lane_reset;
-  assign take_beat = &fifo_has_word & ~hold & ~(|fifo_overrun);
-  assign lap_error = take_beat & ~(&fifo_lap_ok);
-  assign fault = any_lane_reset | (|fifo_overrun) | lap_error;
-  assign start = fault & ~halted & ~restart_active;
+  assign hold = halted | restart_active | any_lane_reset | split;
+  assign take_beat = whole_beat & ~hold & ~(|fifo_overrun);
+  assign lap_error = whole_beat & ~(&fifo_lap_ok);
+  assign fifo_fault = (|fifo_overrun) | lap_error;
+  assign fault = any_lane_reset | fifo_fault;
 
-  // Read all four for a beat, or empty each on its own while held
-  assign fifo_read = hold ? fifo_has_word : {4{take_beat}};
+  // Restart again on a word that comes while the lanes may be split
+  // This can only follow a lane reset or an overflow late in a restart, with
+  // a link that sends while cr_ready is low.
+  assign start = (fault | (split & any_word)) & ~halted & ~restart_active;
+
+  // Read whole beats, or each lane on its own while split
+  // Whole beats are also read through a hold, so that a beat still in flight
+  // as the hold ends is kept whole and the lanes stay in step.
+  assign fifo_read = split ? fifo_has_word : {4{whole_beat}};
 
   // Leave reset halted. The restart that follows a core reset clears it.
   always_ff @(posedge core_clk) begin
@@ -66,12 +79,25 @@ module rxtl_beat_merge (
       end
       restart_req <= start;
       beat_flush <= start;
-      overflow <= start & ~any_lane_reset;
+      overflow <= start & fifo_fault & ~any_lane_reset;
+    end
+  end
+
+  // Mark the lanes split from a fault until the pointers match
+  // The four words of a beat come into view within three cycles at 1.0 ns of
+  // lane skew, so no beat straddles three matched cycles.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      split <= 1'b1;
+    end else if (fault) begin
+      split <= 1'b1;
+    end else if (matched & (&matched_history)) begin
+      split <= 1'b0;
     end
   end
 
   // Count three cycles with every pointer pair equal
-  assign matched = ~(|fifo_has_word) & ~any_lane_reset;
+  assign matched = ~any_word & ~any_lane_reset;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
