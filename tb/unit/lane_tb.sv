@@ -185,22 +185,26 @@ module lane_tb #(
     .beat_flush(beat_flush)
   );
 
-  // Model the credit unit: restart on request, end it after lanes_ok has held
+  // Model the credit unit: restart on request, fetch after lanes_ok
+  // As in rxtl_credit, lanes_ok is only looked at to leave the drain. The
+  // fetch then takes fetch_cycles, or lasts until end_fetch when that is -1.
   logic cr_ready = 1'b0;
-  int settle;
+  logic fetching = 1'b0;
+  int fetch_count;
+  int fetch_cycles = 4;
+  logic end_fetch = 1'b0;
 
   always @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst || restart_req) begin
       restart_active <= 1'b1;
       cr_ready <= 1'b0;
-      settle <= 0;
-    end else if (restart_req) begin
-      restart_active <= 1'b1;
-      cr_ready <= 1'b0;
-      settle <= 0;
+      fetching <= 1'b0;
+      fetch_count <= 0;
+    end else if (restart_active && !fetching) begin
+      fetching <= lanes_ok;
     end else if (restart_active) begin
-      settle <= lanes_ok ? settle + 1 : 0;
-      if (settle == 4) begin
+      fetch_count <= fetch_count + 1;
+      if (fetch_cycles < 0 ? end_fetch : fetch_count == fetch_cycles) begin
         restart_active <= 1'b0;
         cr_ready <= 1'b1;
       end
@@ -208,20 +212,28 @@ module lane_tb #(
   end
 
   // Model the link layer: lane 0 schedules each beat, every lane sends it on its own edge
+  // A lane with lag sends one edge after its slot. blind_every makes the link
+  // send every Nth cycle while cr_ready is low, as a faulty link would.
   int next_beat = 1;
+  int link_cycle = 0;
+  int blind_every = 0;
   logic [3:0] suppress = '0;
+  int lag [4] = '{0, 0, 0, 0};
   int schedule [4][$];
 
   for (genvar n = 0; n < 4; n++) begin : g_link
     always @(posedge fclk_pin[n]) begin
       int entry;
       if (n == 0) begin
+        logic send;
+        send = checking && (cr_ready || (blind_every > 0 && link_cycle % blind_every == 0));
         for (int m = 0; m < 4; m++) begin
-          schedule[m].push_back(checking && cr_ready && !suppress[m] ? next_beat : 0);
+          schedule[m].push_back(send && !suppress[m] ? next_beat : 0);
         end
-        if (checking && cr_ready) begin
+        if (send) begin
           next_beat++;
         end
+        link_cycle++;
       end
       entry = schedule[n].size() > 0 ? schedule[n].pop_front() : 0;
       pin_valid[n] <= #200 entry != 0;
@@ -230,9 +242,48 @@ module lane_tb #(
     end
   end
 
+  // Make one lane the late one, at most 1.0 ns behind the earliest
+  // A lane clocked ahead of lane 0 already sends on its next edge. Lanes up
+  // to the late one go one edge later still, unless it is the latest
+  // already. Only call this while every lane sends idle words.
+  function automatic realtime launch_of(input int lane);
+    return phase_of(lane) + (phase_of(lane) < phase_of(0) ? 2 * LANE_HALF : 0.0);
+  endfunction
+
+  task automatic set_late_lane(input int late);
+    realtime latest_launch;
+    latest_launch = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      latest_launch = launch_of(n) > latest_launch ? launch_of(n) : latest_launch;
+    end
+    for (int n = 0; n < 4; n++) begin
+      int wanted;
+      wanted = late >= 0 && launch_of(late) < latest_launch && launch_of(n) <= launch_of(late) ? 1 : 0;
+      while (lag[n] < wanted) begin
+        schedule[n].push_front(0);
+        lag[n]++;
+      end
+      while (lag[n] > wanted) begin
+        void'(schedule[n].pop_front());
+        lag[n]--;
+      end
+    end
+  endtask
+
+  // Count every failure and print the first few of each step
+  int errors = 0;
+  int step_errors = 0;
+
+  function automatic void fail(input string message);
+    if (step_errors < 8) begin
+      $display("FAIL %s", message);
+    end
+    errors++;
+    step_errors++;
+  endfunction
+
   // Check every beat: contents, order, and the read edge against the write edges
   realtime core_edges [$];
-  int errors = 0;
   int beats = 0;
   int last_beat = 0;
   logic gap_allowed = 1'b1;
@@ -246,8 +297,14 @@ module lane_tb #(
   int edge_min = 99;
   int edge_max = 0;
   realtime residence_max = 0.0;
+  logic ready_at_edge = 1'b0;
+  int judged_beat = 0;
+  int judged_verdict = -1;
+  logic judged_seen = 1'b0;
+  realtime judged_spread = 0.0;
 
   always @(posedge core_clk) begin
+    ready_at_edge <= cr_ready;
     core_edges.push_back($realtime);
     if (core_edges.size() > 16) begin
       void'(core_edges.pop_front());
@@ -270,8 +327,7 @@ module lane_tb #(
       earliest = $realtime;
       for (int n = 0; n < 4; n++) begin
         if (beat_data[128*n +: 128] != data_of(beat, n) || beat_mark[16*n +: 16] != mark_of(beat, n)) begin
-          $display("FAIL %0.0f ps: lane %0d holds %h in beat %0d", $realtime, n, beat_data[128*n +: 128], beat);
-          errors++;
+          fail($sformatf("%0.0f ps: lane %0d holds %h in beat %0d", $realtime, n, beat_data[128*n +: 128], beat));
         end
         if (write_time.exists(beat * 4 + n)) begin
           latest = write_time[beat * 4 + n] > latest ? write_time[beat * 4 + n] : latest;
@@ -288,31 +344,60 @@ module lane_tb #(
       edge_max = edges > edge_max ? edges : edge_max;
       residence_max = core_edges[$] - earliest > residence_max ? core_edges[$] - earliest : residence_max;
       if (edges != 3) begin
-        $display("FAIL %0.0f ps: beat %0d read on core edge %0d after its last write", $realtime, beat, edges);
-        errors++;
+        fail($sformatf("%0.0f ps: beat %0d read on core edge %0d after its last write", $realtime, beat, edges));
+      end
+      if (!ready_at_edge) begin
+        fail($sformatf("%0.0f ps: beat %0d read while cr_ready was low", $realtime, beat));
+      end
+      if (beat == judged_beat) begin
+        judged_seen = 1'b1;
       end
       if (beat <= last_beat || (!gap_allowed && beat != last_beat + 1)) begin
-        $display("FAIL %0.0f ps: beat %0d follows beat %0d", $realtime, beat, last_beat);
-        errors++;
+        fail($sformatf("%0.0f ps: beat %0d follows beat %0d", $realtime, beat, last_beat));
       end
       last_beat = beat;
       gap_allowed = 1'b0;
       beats++;
     end
+    // Judge a beat by cr_ready at the third edge after its last write
+    if (judged_beat != 0 && judged_verdict < 0) begin
+      realtime latest;
+      realtime earliest;
+      int edges;
+      int written;
+      latest = 0.0;
+      earliest = $realtime;
+      written = 0;
+      for (int n = 0; n < 4; n++) begin
+        if (write_time.exists(judged_beat * 4 + n)) begin
+          latest = write_time[judged_beat * 4 + n] > latest ? write_time[judged_beat * 4 + n] : latest;
+          earliest = write_time[judged_beat * 4 + n] < earliest ? write_time[judged_beat * 4 + n] : earliest;
+          written++;
+        end
+      end
+      edges = 0;
+      foreach (core_edges[i]) begin
+        if (core_edges[i] > latest) begin
+          edges++;
+        end
+      end
+      if (written == 4 && edges == 3) begin
+        judged_verdict = int'(ready_at_edge);
+        judged_spread = latest - earliest;
+      end
+    end
     if (beat_flush) begin
       gap_allowed = 1'b1;
       flushes++;
       if (beat_valid) begin
-        $display("FAIL %0.0f ps: beat_flush with beat_valid", $realtime);
-        errors++;
+        fail($sformatf("%0.0f ps: beat_flush with beat_valid", $realtime));
       end
     end
     if (core_rst) begin
       gap_allowed = 1'b1;
     end
     if (lanes_ok != (!core_rst && &matched_seen)) begin
-      $display("FAIL %0.0f ps: lanes_ok %b after matched pointers %b", $realtime, lanes_ok, matched_seen);
-      errors++;
+      fail($sformatf("%0.0f ps: lanes_ok %b after matched pointers %b", $realtime, lanes_ok, matched_seen));
     end
     matched_seen = core_rst ? 3'b000 : {matched_seen[1:0], !(|fifo_has_word) && !(|fifo_lane_in_reset)};
     restarts += int'(restart_req);
@@ -324,8 +409,7 @@ module lane_tb #(
   // test steps
   task automatic expect_count(input string what, input int seen, input int wanted);
     if (seen != wanted) begin
-      $display("FAIL %s: %0d, expected %0d", what, seen, wanted);
-      errors++;
+      fail($sformatf("%s: %0d, expected %0d", what, seen, wanted));
     end
   endtask
 
@@ -340,6 +424,7 @@ module lane_tb #(
 
   task automatic begin_step(input string step);
     $display("%s", step);
+    step_errors = 0;
     restarts_start = restarts;
     overflows_start = overflows;
     laps_start = lap_overflows;
@@ -351,8 +436,7 @@ module lane_tb #(
     run_ns(50);
     for (int wait_ns = 0; !cr_ready; wait_ns += 10) begin
       if (wait_ns > 2000) begin
-        $display("FAIL %s: no restart end", step);
-        errors++;
+        fail($sformatf("%s: no restart end", step));
         break;
       end
       run_ns(10);
@@ -366,8 +450,132 @@ module lane_tb #(
     expect_count({step, " overflow"}, overflows - overflows_start, overflows_wanted);
     expect_count({step, " lap overflow"}, lap_overflows - laps_start, laps_wanted);
     if (lanes_ok_rises == rises_start || beats - beats_start < 250) begin
-      $display("FAIL %s: no realigned traffic", step);
-      errors++;
+      fail($sformatf("%s: no realigned traffic", step));
+    end
+  endtask
+
+  // Run one restart whose fetch ends a given number of core edges after a
+  // beat is launched with cr_ready low, and judge that beat
+  // Each lane cycle of delay before the launch moves the lane edges 58.8 ps
+  // against core_clk.
+  task automatic hold_end_case(input string step, input int late, input int delay, input int offset,
+                               input bit by_overflow, inout int kept, inout realtime spread);
+    int beats_start;
+    int restarts_before;
+    int overflows_before;
+    int rises_before;
+    string what;
+    what = $sformatf("%s, delay %0d, offset %0d", step, delay, offset);
+    restarts_before = restarts;
+    overflows_before = overflows;
+    rises_before = lanes_ok_rises;
+    fetch_cycles = -1;
+    end_fetch = 1'b0;
+
+    // Start the restart
+    if (by_overflow) begin
+      @(posedge fclk_pin[0]);
+      suppress[0] = 1'b1;
+      repeat (DEPTH) @(posedge fclk_pin[0]);
+      suppress[0] = 1'b0;
+    end else begin
+      rst_n_pin[(late + 2) % 4] = 1'b0;
+      run_ns(10);
+      rst_n_pin[(late + 2) % 4] = 1'b1;
+    end
+    wait (!cr_ready);
+    wait (fetching);
+    set_late_lane(late);
+
+    // Launch one beat, then end the fetch
+    repeat (delay) @(posedge fclk_pin[0]);
+    @(negedge fclk_pin[0]);
+    blind_every = 1;
+    judged_beat = next_beat;
+    judged_verdict = -1;
+    judged_seen = 1'b0;
+    @(posedge fclk_pin[0]);
+    #1;
+    blind_every = 0;
+    repeat (offset) @(posedge core_clk);
+    #1;
+    end_fetch = 1'b1;
+    wait (cr_ready);
+    fetch_cycles = 4;
+    beats_start = beats;
+    run_ns(300);
+
+    // Check the beat and the traffic after it
+    if (judged_verdict < 0) begin
+      fail($sformatf("%s: beat %0d never complete", what, judged_beat));
+    end else if (judged_seen != judged_verdict[0]) begin
+      fail($sformatf("%s: beat %0d %s, cr_ready %b at its third edge", what, judged_beat,
+                     judged_seen ? "kept" : "dropped", judged_verdict[0]));
+    end
+    kept += int'(judged_seen);
+    spread = judged_spread > spread ? judged_spread : spread;
+    judged_beat = 0;
+    expect_count({what, " restart_req"}, restarts - restarts_before, 1);
+    expect_count({what, " overflow"}, overflows - overflows_before, int'(by_overflow));
+    if (lanes_ok_rises == rises_before || beats - beats_start < 250) begin
+      fail($sformatf("%s: no realigned traffic", what));
+    end
+  endtask
+
+  // Reset one lane during the fetch while the link sends a beat every two
+  // cycles, and end the fetch a given number of core edges after the lane
+  // leaves reset
+  // Beats every two cycles leave no three matched cycles, so the lanes are
+  // still split when cr_ready rises and the next word must restart.
+  task automatic late_reset_case(input string step, input int lane, input int offset);
+    int beats_start;
+    int restarts_before;
+    int overflows_before;
+    int rises_before;
+    string what;
+    what = $sformatf("%s, offset %0d", step, offset);
+    restarts_before = restarts;
+    overflows_before = overflows;
+    rises_before = lanes_ok_rises;
+    fetch_cycles = -1;
+    end_fetch = 1'b0;
+
+    // Start the restart from another lane
+    rst_n_pin[(lane + 1) % 4] = 1'b0;
+    run_ns(10);
+    rst_n_pin[(lane + 1) % 4] = 1'b1;
+    wait (!cr_ready);
+    wait (fetching);
+
+    // Reset the lane under the beats, then end the fetch
+    blind_every = 2;
+    rst_n_pin[lane] = 1'b0;
+    run_ns(10);
+    rst_n_pin[lane] = 1'b1;
+    wait (!lane_in_reset[lane]);
+    repeat (offset) @(posedge core_clk);
+    #1;
+    end_fetch = 1'b1;
+    wait (cr_ready);
+    fetch_cycles = 4;
+    run_ns(20);
+    blind_every = 0;
+
+    // Wait out a second restart, then check the traffic
+    run_ns(50);
+    for (int wait_ns = 0; !cr_ready; wait_ns += 10) begin
+      if (wait_ns > 2000) begin
+        fail($sformatf("%s: no restart end", what));
+        break;
+      end
+      run_ns(10);
+    end
+    beats_start = beats;
+    run_ns(300);
+    expect_count({what, " restart_req"}, restarts - restarts_before, 2);
+    expect_count({what, " overflow"}, overflows - overflows_before, 0);
+    if (lanes_ok_rises == rises_before || beats - beats_start < 250) begin
+      fail($sformatf("%s: no realigned traffic", what));
     end
   endtask
 
@@ -378,8 +586,7 @@ module lane_tb #(
     $display("scan: test_mode 1, resets held inactive, the entries hold while no word is written");
     run_ns(120);
     if (core_rst || |lane_rst) begin
-      $display("FAIL scan: reset %b/%b", core_rst, lane_rst);
-      errors++;
+      fail($sformatf("scan: reset %b/%b", core_rst, lane_rst));
     end
     expect_count("scan: words taken by entry 0", entry_loads[0], 0);
     test_mode = 1'b0;
@@ -392,6 +599,7 @@ module lane_tb #(
     recover("reset", 0, 0, 0);
 
     $display("line rate: 3000 ns of back-to-back beats");
+    step_errors = 0;
     beats_start = beats;
     loads_start = entry_loads[0];
     run_ns(3000);
@@ -399,8 +607,7 @@ module lane_tb #(
     $display("line rate: %0d beats, read on core edge %0d to %0d after the last write, longest stay %0.0f ps",
              beats - beats_start, edge_min, edge_max, residence_max);
     if (beats - beats_start < 2990 || overflows != 0 || restarts != 0) begin
-      $display("FAIL line rate: %0d beats, %0d overflows, %0d restarts", beats - beats_start, overflows, restarts);
-      errors++;
+      fail($sformatf("line rate: %0d beats, %0d overflows, %0d restarts", beats - beats_start, overflows, restarts));
     end
 
     begin_step($sformatf("overflow: lane 0 skips %0d beats, the other lanes overwrite their oldest entry", DEPTH));
@@ -430,6 +637,47 @@ module lane_tb #(
     core_rst_n = 1'b1;
     recover("core reset", 0, 0, 0);
 
+    for (int cause = 0; cause < 2; cause++) begin
+      for (int late = 0; late < 4; late++) begin
+        string step;
+        int kept;
+        realtime spread;
+        step = $sformatf("hold end: lane reset, lane %0d late", late);
+        if (cause == 1) begin
+          step = $sformatf("hold end: overflow, lane %0d late", late);
+        end
+        $display("%s: a beat sent with cr_ready low at four lane phases, the fetch ending 0 to 11 core edges after it",
+                 step);
+        step_errors = 0;
+        kept = 0;
+        spread = 0.0;
+        for (int delay = 0; delay < 16; delay += 4) begin
+          for (int offset = 0; offset < 12; offset++) begin
+            hold_end_case(step, late, delay, offset, cause == 1, kept, spread);
+          end
+        end
+        $display("%s: beat kept in %0d of 48 runs, its words written within %0.0f ps, %0d errors",
+                 step, kept, spread, step_errors);
+        if (spread > 1000.0) begin
+          fail($sformatf("%s: words of one beat written %0.0f ps apart", step, spread));
+        end
+        if (kept == 0 || kept == 48) begin
+          fail($sformatf("%s: the offsets do not cover the end of the fetch", step));
+        end
+      end
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      string step;
+      step = $sformatf("late lane %0d reset", lane);
+      $display("%s: 10 ns in the fetch with a beat every two cycles, the fetch ending 0 to 5 core edges after it", step);
+      step_errors = 0;
+      for (int offset = 0; offset < 6; offset++) begin
+        late_reset_case(step, lane, offset);
+      end
+      $display("%s: 6 offsets, %0d errors", step, step_errors);
+    end
+
     $display("%0d beats, %0d flushes, read on core edge %0d to %0d, longest stay %0.0f ps, %0d errors",
              beats, flushes, edge_min, edge_max, residence_max, errors);
     if (errors == 0 && edge_max == 3) begin
@@ -441,7 +689,7 @@ module lane_tb #(
   end
 
   initial begin
-    #100us;
+    #400us;
     $display("FAIL watchdog");
     $finish;
   end
