@@ -92,7 +92,12 @@ A restart brings the credits and the lanes back to a known state. It begins
 when any of these happens: ``core_rst_n`` is released, a lane reset is seen,
 or a lane FIFO overflow is detected. During a restart:
 
-1. ``cr_ready`` is low. The block drops every lane word until step 4.
+1. ``cr_ready`` is low. From the start of the restart, and again from any
+   lane reset or overflow during it, the words of each lane are dropped on
+   their own until the FIFO pointers have matched for three ``core_clk``
+   cycles with no lane in reset. After that, whole beats are dropped. A lane
+   word that comes after ``cr_ready`` rises but before such a match starts
+   another restart.
 2. The block waits until every domain is out of reset.
 3. The block waits until every accepted TLP has left on the fabric ports
    (header and payload).
@@ -136,8 +141,9 @@ Data and marks are launched on the rising edge of ``rx_fclkN`` and are valid
 at the pins from 100 ps to 450 ps after it. They are captured on the next
 rising edge. The link layer drives ``valid`` alike on all four lanes for each
 beat, and launches the four words of one beat within 1.0 ns of one another,
-measured at the pins. A beat is sent only while ``cr_ready`` is high (beats
-that arrive while ``cr_ready`` is low are dropped).
+measured at the pins. A beat is sent only while ``cr_ready`` is high. A beat
+whose cycle 0 (below) comes while ``cr_ready`` is low is dropped whole, and
+the beats after it are read with the lanes in step.
 
 A dword with ``mark[4d]`` low is a gap. Its other mark bits and its data are
 ignored. Framing and LCRC dwords of the link are passed as gaps, so at least two gap
