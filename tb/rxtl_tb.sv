@@ -441,10 +441,15 @@ module rxtl_tb;
   realtime   core_fall_time = 0;
   int        edges_since_fall;
 
+  // Attr[2] is reserved on I/O and configuration requests, so among NP TLPs only an MRd takes IDO
+  function automatic bit ido_applies(tlp_c t);
+    return t.ido && !(t.cls == CLS_NP && t.dw[0][28:24] != 5'b00000);
+  endfunction
+
   function automatic bit blocks(tlp_c p, tlp_c t);
     if (p.seq > t.seq) return 0;
     if (t.cls == CLS_CPL && t.ro) return 0;
-    if (t.ido && id_hash(p.id) != id_hash(t.id)) return 0;
+    if (ido_applies(t) && id_hash(p.id) != id_hash(t.id)) return 0;
     return 1;
   endfunction
 
@@ -463,7 +468,7 @@ module rxtl_tb;
       if (id_hash(pend[CLS_P].at(i).id) == id_hash(t.id)) same_hash = 1;
     end
     if (!older_p) return 1;
-    if (t.ido && !same_hash) return 1;
+    if (ido_applies(t) && !same_hash) return 1;
     return 0;
   endfunction
 
@@ -2049,7 +2054,7 @@ module rxtl_tb;
     // a colliding hash only delays
     ready_mode[CLS_P] = 0;
     send(make_tlp(K_MWR4, 3, -1, 0, 0, 16'h1234));
-    send(make_tlp(K_IORD, -1, -1, 1, 0, 16'h4000));
+    send(make_tlp(K_MRD3, -1, -1, 1, 0, 16'h4000));
     send(make_tlp(K_CPL, -1, -1, 1, 0, 16'h0400));
     wait_sent();
     #100;
@@ -2079,6 +2084,7 @@ module rxtl_tb;
     many_groups();
     long_cpl_then_posted();
     read_conflicts();
+    ido_reserved();
     check_errors("ordering");
     check_credits_returned();
   endtask
@@ -2116,7 +2122,7 @@ module rxtl_tb;
       send(make_tlp(K_MWR3, rnd(1, 4), 0, 0, 0, id_p));
       for (int b = 0; b < 4; b++) begin
         bit [15:0] id_other = 16'((h ^ (1 << b)) << 4);
-        send(make_tlp(b % 2 ? K_MRD4 : K_CFGRD0, -1, 0, 1, 0, id_other));
+        send(make_tlp(b % 2 ? K_MRD4 : K_MRD3, -1, 0, 1, 0, id_other));
         send(make_tlp(b % 2 ? K_CPLD : K_CPL, 2, 0, 1, 0, id_other));
       end
 
@@ -2147,7 +2153,7 @@ module rxtl_tb;
         bit [15:0] id_p = (i == 0) ? id_same : 16'(((h ^ i) << 12) | (i << 8));
         send(make_tlp(i % 2 ? K_MSGD : K_MWR3, rnd(1, 3), 0, 0, 0, id_p));
       end
-      send(make_tlp(held % 2 ? K_IORD : K_MRD3, -1, 0, 1, 0, id_same));
+      send(make_tlp(held % 2 ? K_MRD4 : K_MRD3, -1, 0, 1, 0, id_same));
       send(make_tlp(held % 2 ? K_CPLD : K_CPL, 1, 0, 1, 0, id_same));
       wait_sent();
       #40;
@@ -3490,6 +3496,39 @@ module rxtl_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // reserved IDO
+
+  // An I/O or configuration request with Attr[2] set waits for an older MWr
+  // of another ID hash. An MRd with IDO passes it.
+  task automatic ido_reserved();
+    kind_e kinds[4] = '{K_IORD, K_IOWR, K_CFGRD0, K_CFGWR0};
+    foreach (kinds[k]) begin
+      tlp_c write = make_tlp(K_MWR3, rnd(1, 8), 0, 0, 0, 16'h0003);
+      tlp_c read = make_tlp(K_MRD3, -1, 0, 1, 0, 16'h0009);
+      tlp_c request = make_tlp(kinds[k], -1, 0, 1, 0, 16'h0009);
+
+      // let an MRd pass the held write
+      ready_mode[CLS_P] = 0;
+      send(write);
+      send(read);
+      wait_sent();
+      #60;
+      if (read.state != ST_LEFT) fail("reserved IDO: an MRd with IDO did not pass a write of another ID hash");
+
+      // hold the request behind the write
+      send(request);
+      wait_sent();
+      #60;
+      if (request.state == ST_LEFT)
+        fail($sformatf("reserved IDO: %s with Attr[2] set passed an older MWr", kind_name(kinds[k])));
+      ready_mode[CLS_P] = 1;
+      drain();
+      if (request.state != ST_LEFT) fail($sformatf("reserved IDO: %s never left", kind_name(kinds[k])));
+    end
+    note("I/O and configuration requests with Attr[2] set held behind older writes");
+  endtask
+
+  // ------------------------------------------------------------------
 
   // one directed part alone, for checking the bench against a faulty design
   task automatic run_part(string part);
@@ -3505,6 +3544,7 @@ module rxtl_tb;
       "ido":       ido_every_hash();
       "np_burst":  np_burst_after_backlog();
       "np_ends":   begin np_drops_at_end(100, 44); np_drops_at_end(96, 36); np_drops_at_end(92, 48); end
+      "ido_io":    ido_reserved();
       default:     fail({"unknown part ", part});
     endcase
     check_credits_returned();
