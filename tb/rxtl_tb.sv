@@ -1938,6 +1938,7 @@ module rxtl_tb;
     gen_err_pct = 30;
     held_traffic("drops behind a held fabric", 1500.0);
     check_errors("held");
+    malformed_overrun();
   endtask
 
   // payload of every class while the ready inputs fall and rise at random
@@ -3496,7 +3497,119 @@ module rxtl_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // reserved IDO
+  // malformed payloads, reserved IDO
+
+  // Put a TLP into the stream with a run of gap dwords after dword `at`. With
+  // `at` on its last dword the run follows the TLP as whole valid beats of
+  // gaps. The gap data count up from 0x6A90_0000, so that they are easy to
+  // spot in a payload.
+  task automatic send_with_gaps(tlp_c t, int at, int gaps);
+    int pos = -1;
+    int seen = 0;
+    wait_sent();
+    @(posedge ref_clk);
+    #0.3;
+    if (!credit_ok(t)) fail($sformatf("gap set-up: no credit for %s", t.describe()));
+    cc_h[t.cls] = (cc_h[t.cls] + 1) & 511;
+    cc_d[t.cls] = (cc_d[t.cls] + t.dcred) & 4095;
+    commit(t);
+
+    // find dword `at` and insert the run behind it
+    foreach (stream[i]) begin
+      if (!stream[i].valid) continue;
+      if (seen == at) begin
+        pos = i;
+        break;
+      end
+      seen++;
+    end
+    for (int g = 0; g < gaps; g++) begin
+      sdw_t s = gap_dword();
+      s.data = 32'h6A90_0000 + 32'(g);
+      stream.insert(pos + 1 + g, s);
+      stream_owner.insert(pos + 1 + g, null);
+    end
+  endtask
+
+  // CplD A (Length 128) and B (Length 64) wait in a 64-quad Cpl region while
+  // a malformed CplD C of Length 4 carries far more dwords than its one data
+  // credit. A and B must leave with their own payload.
+  task automatic malformed_overrun();
+    int    saved[2] = prog_region;
+    string shapes[4] = '{"CplD C of Length 4 with 200 payload dwords", "CplD C of Length 4 with 300 gap dwords inside",
+                         "CplD C of Length 4 with no end, then 40 ns of gap beats and an MRd",
+                         "Cpl C with 200 extra dwords"};
+
+    // load a Cpl region of 64 quads
+    reg_write(A_REG_P, 1936);
+    reg_write(A_REG_NP, 48);
+    prog_region = '{1936, 48};
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    clear_errors();
+
+    for (int shape = 0; shape < 4; shape++) begin
+      tlp_c a = make_tlp(K_CPLD, 128, 0, 0, 0);
+      tlp_c b = make_tlp(K_CPLD, 64, 0, 0, 0);
+      tlp_c c;
+      string what = shapes[shape];
+
+      // queue A and B
+      ready_mode[CLS_CPL] = 0;
+      send(a);
+      send(b);
+      wait_sent();
+
+      // send C
+      case (shape)
+        0: begin
+          c = make_tlp(K_CPLD, 4, 0, 0, 0);
+          for (int i = 4; i < 200; i++) c.dw.push_back(32'hEEE0_0000 + 32'(i));
+          c.finish(ERR_MALF);
+          send(c);
+        end
+        1: begin
+          c = make_tlp(K_CPLD, 4, 0, 0, 0);
+          c.finish(ERR_MALF);
+          send_with_gaps(c, 4, 300);
+        end
+        2: begin
+          c = make_tlp(K_CPLD, 4, 0, 0, 0);
+          c.no_end = 1;
+          c.finish(ERR_MALF);
+          send_with_gaps(c, c.dw.size() - 1, 640);
+          send(make_tlp(K_MRD3, -1, 0));
+        end
+        default: begin
+          c = make_tlp(K_CPL, -1, 0, 0, 0);
+          for (int i = 0; i < 200; i++) c.dw.push_back(32'hEEE0_0000 + 32'(i));
+          c.finish(ERR_MALF);
+          send(c);
+        end
+      endcase
+      wait_sent();
+      settle(40);
+      if (a.state != ST_PENDING || b.state != ST_PENDING || pend[CLS_CPL].size() != 2)
+        fail($sformatf("overrun set-up: A and B not both queued behind fab_ready_cpl (%0d Cpl queued)", pend[CLS_CPL].size()));
+
+      // release A and B
+      note($sformatf("overrun: %s dropped, A and B released (extra dwords 0xEEE0_nnnn, gap data 0x6A90_nnnn)", what));
+      ready_mode[CLS_CPL] = 1;
+      drain();
+      if (a.state != ST_LEFT || b.state != ST_LEFT) fail($sformatf("overrun: A or B lost after %s", what));
+      check_errors({"overrun, ", what});
+      check_credits_returned();
+      clear_errors();
+    end
+
+    // restore the regions
+    reg_write(A_REG_NP, saved[1]);
+    reg_write(A_REG_P, saved[0]);
+    prog_region = saved;
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    note("malformed CplD overruns over queued completions checked");
+  endtask
 
   // An I/O or configuration request with Attr[2] set waits for an older MWr
   // of another ID hash. An MRd with IDO passes it.
@@ -3544,6 +3657,7 @@ module rxtl_tb;
       "ido":       ido_every_hash();
       "np_burst":  np_burst_after_backlog();
       "np_ends":   begin np_drops_at_end(100, 44); np_drops_at_end(96, 36); np_drops_at_end(92, 48); end
+      "overrun":   malformed_overrun();
       "ido_io":    ido_reserved();
       default:     fail({"unknown part ", part});
     endcase
