@@ -31,6 +31,7 @@ module rxtl_tb;
   logic       ref_clk = 0;
   logic       fclk[4];
   real        lane_offset[4];
+  real        lane_slip[4] = '{0.0, 0.0, 0.0, 0.0};
   real        hclk_offset;
   logic       core_rst_n = 0;
   logic       hresetn = 0;
@@ -154,6 +155,7 @@ module rxtl_tb;
 
   for (genvar n = 0; n < 4; n++) begin : g_fclk
     initial begin
+      real slip;
       fclk[n] = 1'b0;
       rx_rst_n[n] = 1'b0;
       lane_valid[n] = 1'b0;
@@ -166,7 +168,9 @@ module rxtl_tb;
       forever begin
         fclk[n] = 1'b1;
         #(LANE_PERIOD / 2.0) fclk[n] = 1'b0;
-        #(LANE_PERIOD / 2.0);
+        slip = lane_slip[n];
+        lane_slip[n] = 0.0;
+        #(LANE_PERIOD / 2.0 + slip);
       end
     end
   end
@@ -711,6 +715,7 @@ module rxtl_tb;
   int     cc_h[3];
   int     cc_d[3];
   bit     link_up;
+  bit     link_manual;
   int     beat_no;
   int     link_pause_pct;
   int     link_pause;
@@ -870,6 +875,9 @@ module rxtl_tb;
     sdw_t beat[16];
     int   starts = 0;
     int   fill = 0;
+
+    // a directed part drives the lanes itself
+    if (link_manual) return;
 
     // clear the consumed counts on every fall, even one shorter than a link cycle
     if (link_lost) begin
@@ -3162,6 +3170,7 @@ module rxtl_tb;
       traffic_after($sformatf("lane reset after %0d beats", p), 80.0);
     end
     check_errors("lanes");
+    restart_split();
   endtask
 
   task automatic lane_skew(int lane, int words);
@@ -3497,7 +3506,7 @@ module rxtl_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // malformed payloads, reserved IDO
+  // malformed payloads, restarts under a misbehaving link, reserved IDO
 
   // Put a TLP into the stream with a run of gap dwords after dword `at`. With
   // `at` on its last dword the run follows the TLP as whole valid beats of
@@ -3611,6 +3620,219 @@ module rxtl_tb;
     note("malformed CplD overruns over queued completions checked");
   endtask
 
+  // Move the lane clocks to new launch offsets while all four lanes are in
+  // reset. Each clock stretches one low phase and keeps running. The link
+  // model lines its queues up again at its next edge.
+  task automatic move_lanes(real offsets[4]);
+    expect_restart();
+    for (int n = 0; n < 4; n++) rx_rst_n[n] = 0;
+    while (cr_ready || link_lost) @(posedge ref_clk);
+    for (int n = 0; n < 4; n++) begin
+      real d = offsets[n] - lane_offset[n];
+      while (d < 0.0) d += LANE_PERIOD;
+      while (d >= LANE_PERIOD) d -= LANE_PERIOD;
+      lane_slip[n] = d;
+      lane_offset[n] = offsets[n];
+    end
+    repeat (3) @(posedge ref_clk);
+    link_lost = 1;
+    #10;
+    for (int n = 0; n < 4; n++) rx_rst_n[n] = 1;
+    wait_restart();
+    note($sformatf("lanes moved to %0.2f %0.2f %0.2f %0.2f ns", offsets[0], offsets[1], offsets[2], offsets[3]));
+  endtask
+
+  // The link sends a CplD of Length 128 one beat at a time, and a 10 ns
+  // reset of `lane` ending at `reset_end` cuts it. The link goes on with the
+  // TLP while cr_ready is low: a beat before the reset, one inside it, and
+  // one on link edge `aim` (none when aim is negative). From the third link
+  // edge after cr_ready rises it obeys cr_ready again. The cut TLP is not on
+  // the scoreboard, so any part of it that leaves fails, and no counter may
+  // move for it.
+  task automatic rogue_restart(int lane, real reset_end, longint aim, output real rise);
+    tlp_c   t = make_tlp(K_CPLD, 128, 0, 0, 0);
+    sdw_t   dwords[$];
+    sdw_t   beat[4][16];
+    real    fall = reset_end - 10.0;
+    longint cut = longint'($floor(fall));
+    longint times[4];
+    longint now;
+    real    stop_at = -1.0;
+
+    // cut the TLP into beats
+    commit(t);
+    dwords = stream;
+    stream.delete();
+    stream_owner.delete();
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 16; d++) beat[k][d] = dwords[16*k + d];
+    if (!credit_ok(t)) fail("rogue link set-up: no credit for the CplD");
+
+    // schedule two beats before the reset and one inside it
+    times[1] = cut - 5;
+    times[0] = times[1] - rnd(5, 25);
+    times[2] = cut + 4;
+    times[3] = aim;
+    if ($realtime > real'(times[0] - 3)) fail("rogue link set-up: the reset ends too soon");
+    while ($realtime < real'(times[0] - 2) - 0.5) @(posedge ref_clk);
+    #0.3;
+    link_manual = 1;
+    fork
+      begin
+        #(fall - $realtime);
+        pulse_lane_reset(lane);
+      end
+    join_none
+
+    // push one word per lane on every link edge, an aimed beat only before the rise
+    forever begin
+      @(posedge ref_clk);
+      now = longint'($realtime);
+      begin
+        int k = -1;
+        for (int i = 0; i < 4; i++) if (times[i] == now) k = i;
+        if (k == 3 && stop_at >= 0.0) k = -1;
+        if (k >= 0) push_beat(beat[k], -1);
+        else push_idle();
+      end
+      if (stop_at < 0.0 && cr_rise_time > fall) stop_at = cr_rise_time + 2.5;
+      if (stop_at >= 0.0 && $realtime > stop_at) break;
+      if ($realtime > reset_end + 3000.0) fail("rogue link: cr_ready did not come back");
+    end
+    rise = cr_rise_time;
+
+    // The credit account was reset as cr_ready rose, and the link model only
+    // now catches up on the fall. Nothing was registered in between, so the
+    // account stays exact.
+    #0.3;
+    link_manual = 0;
+    @(posedge ref_clk);
+    #0.3;
+    credit_exact = 1;
+    wait_ready();
+  endtask
+
+  // An MRd alone, its three dwords in lane `lane`, must leave. A lane that
+  // kept a word of the last beat through a restart holds it back.
+  task automatic lane_probe(int lane, string name);
+    tlp_c t = make_tlp(K_MRD3, -1, 0, 0, 0);
+    int   lead = 0;
+    wait_sent();
+    @(posedge ref_clk);
+    #0.3;
+    if (!credit_ok(t)) fail("lane probe set-up: no NP credit");
+    cc_h[CLS_NP] = (cc_h[CLS_NP] + 1) & 511;
+    commit(t);
+    while (!stream[lead].valid) lead++;
+    for (int i = lead; i < 4 * lane; i++) begin
+      stream.push_front(gap_dword());
+      stream_owner.push_front(null);
+    end
+    wait_sent();
+
+    // look once the latency bound has passed, before the idle-header check can fire
+    for (int i = 0; i < 20 && t.cycle0 < 0; i++) @(posedge core_clk);
+    if (t.cycle0 < 0) fail("lane probe set-up: the MRd beat was never captured on all four lanes");
+    while (edge_no <= t.cycle0 + LAT_LIMIT) @(posedge core_clk);
+    #0.1;
+    if (t.state != ST_LEFT)
+      fail($sformatf("%s: an MRd in lane %0d alone did not leave, so the lane kept a word of a beat that arrived as cr_ready rose",
+                     name, lane));
+  endtask
+
+  // Random TLPs after a restart. Attr[2] stays clear on I/O and
+  // configuration requests, so that only the lanes can fail here.
+  task automatic traffic_after_split(string name);
+    for (int i = 0; i < 12; i++) begin
+      kind_e k = random_kind();
+      int    ido = (k inside {K_IORD, K_IOWR, K_CFGRD0, K_CFGRD1, K_CFGWR0, K_CFGWR1}) ? 0 : -1;
+      send(make_tlp(k, has_data(k) ? rnd(1, 24) : -1, -1, ido));
+    end
+    drain();
+    check_credits_returned();
+    if (trace) note({name, ": traffic after the restart checked"});
+  endtask
+
+  // Sweep a lane restart across a slowly sent CplD so that a beat sent while
+  // cr_ready is low arrives as cr_ready rises, with each lane in turn as the
+  // one whose word is late. A word written less than two core cycles before
+  // cr_ready rises is read on the third core edge after its write, after the
+  // rise. A calibration restart at the same clock phases gives the rise, and
+  // the next one aims a beat so that only the late lane's word comes after
+  // it. Normal traffic must then pass intact.
+  task automatic restart_split();
+    real    saved[4] = lane_offset;
+    real    period;
+    real    edge0;
+    bit     covered[4] = '{0, 0, 0, 0};
+    int     trials = 0;
+
+    // measure the core period
+    @(posedge core_clk);
+    edge0 = $realtime;
+    repeat (20) @(posedge core_clk);
+    period = ($realtime - edge0) / 20.0;
+
+    for (int late = 0; late < 4; late++) begin
+      real offsets[4] = '{0.1, 0.15, 0.2, 0.15};
+      int  lane = 3 - late;
+      offsets[late] = 1.08;
+      move_lanes(offsets);
+
+      for (int attempt = 0; attempt < 8 && !covered[late]; attempt++) begin
+        real    reset_end;
+        real    rise;
+        real    aimed_end;
+        real    cutoff;
+        real    others;
+        longint aim;
+
+        // calibrate, on a 16 ns grid plus a swept fraction
+        reset_end = 16.0 * $ceil(($realtime + 80.0) / 16.0) + 0.37 * attempt;
+        rogue_restart(lane, reset_end, -1, rise);
+        trials++;
+        lane_probe(late, $sformatf("restart %0d", trials));
+        traffic_after_split($sformatf("restart %0d, lane %0d late, calibration", trials, late));
+
+        // At the nominal core period the clocks repeat within 14 ps every
+        // 16 ns, so the rise comes as many core edges after the reset ends.
+        aimed_end = reset_end + 16.0 * $ceil(($realtime + 80.0 - reset_end) / 16.0);
+        cutoff = edge0 + period * $floor((aimed_end + rise - reset_end - edge0) / period + 0.5) - 2.0 * period;
+
+        // take the last link edge that writes the other three words 0.1 ns before the cutoff
+        others = 0.0;
+        for (int n = 0; n < 4; n++) if (n != late && lane_offset[n] > others) others = lane_offset[n];
+        aim = longint'($floor(cutoff - 0.1 - others - 2.0));
+        if (real'(aim) + lane_offset[late] + 2.0 <= cutoff + 0.1) begin
+          if (trace) note($sformatf("split: no link edge puts lane %0d alone after %0.3f ns", late, cutoff));
+          continue;
+        end
+
+        // aim a beat at the rise
+        rogue_restart(lane, aimed_end, aim, rise);
+        trials++;
+        begin
+          real lead[4];
+          int  after = 0;
+          for (int n = 0; n < 4; n++) begin
+            lead[n] = rise - (real'(aim) + lane_offset[n] + 2.0);
+            if (lead[n] < 2.0 * period) after++;
+          end
+          note($sformatf("restart %0d: beat launched at %0d ns, cr_ready rose at %0.3f ns, words written %0.2f %0.2f %0.2f %0.2f ns before it",
+                         trials, aim, rise, lead[0], lead[1], lead[2], lead[3]));
+          if (after == 1 && lead[late] < 2.0 * period - 0.05) covered[late] = 1;
+        end
+        lane_probe(late, $sformatf("restart %0d", trials));
+        traffic_after_split($sformatf("restart %0d, lane %0d late", trials, late));
+      end
+      if (!covered[late]) fail($sformatf("split set-up: no beat arrived with lane %0d alone late as cr_ready rose", late));
+    end
+
+    move_lanes(saved);
+    check_errors("restart split");
+    note($sformatf("beats split by a restart, each lane late in turn, %0d restarts", trials));
+  endtask
+
   // An I/O or configuration request with Attr[2] set waits for an older MWr
   // of another ID hash. An MRd with IDO passes it.
   task automatic ido_reserved();
@@ -3658,6 +3880,7 @@ module rxtl_tb;
       "np_burst":  np_burst_after_backlog();
       "np_ends":   begin np_drops_at_end(100, 44); np_drops_at_end(96, 36); np_drops_at_end(92, 48); end
       "overrun":   malformed_overrun();
+      "split":     restart_split();
       "ido_io":    ido_reserved();
       default:     fail({"unknown part ", part});
     endcase
