@@ -31,6 +31,7 @@ module rxtl_tb;
   logic       ref_clk = 0;
   logic       fclk[4];
   real        lane_offset[4];
+  real        lane_slip[4] = '{0.0, 0.0, 0.0, 0.0};
   real        hclk_offset;
   logic       core_rst_n = 0;
   logic       hresetn = 0;
@@ -154,6 +155,7 @@ module rxtl_tb;
 
   for (genvar n = 0; n < 4; n++) begin : g_fclk
     initial begin
+      real slip;
       fclk[n] = 1'b0;
       rx_rst_n[n] = 1'b0;
       lane_valid[n] = 1'b0;
@@ -166,7 +168,9 @@ module rxtl_tb;
       forever begin
         fclk[n] = 1'b1;
         #(LANE_PERIOD / 2.0) fclk[n] = 1'b0;
-        #(LANE_PERIOD / 2.0);
+        slip = lane_slip[n];
+        lane_slip[n] = 0.0;
+        #(LANE_PERIOD / 2.0 + slip);
       end
     end
   end
@@ -441,10 +445,15 @@ module rxtl_tb;
   realtime   core_fall_time = 0;
   int        edges_since_fall;
 
+  // Attr[2] is reserved on I/O and configuration requests, so among NP TLPs only an MRd takes IDO
+  function automatic bit ido_applies(tlp_c t);
+    return t.ido && !(t.cls == CLS_NP && t.dw[0][28:24] != 5'b00000);
+  endfunction
+
   function automatic bit blocks(tlp_c p, tlp_c t);
     if (p.seq > t.seq) return 0;
     if (t.cls == CLS_CPL && t.ro) return 0;
-    if (t.ido && id_hash(p.id) != id_hash(t.id)) return 0;
+    if (ido_applies(t) && id_hash(p.id) != id_hash(t.id)) return 0;
     return 1;
   endfunction
 
@@ -463,7 +472,7 @@ module rxtl_tb;
       if (id_hash(pend[CLS_P].at(i).id) == id_hash(t.id)) same_hash = 1;
     end
     if (!older_p) return 1;
-    if (t.ido && !same_hash) return 1;
+    if (ido_applies(t) && !same_hash) return 1;
     return 0;
   endfunction
 
@@ -706,6 +715,7 @@ module rxtl_tb;
   int     cc_h[3];
   int     cc_d[3];
   bit     link_up;
+  bit     link_manual;
   int     beat_no;
   int     link_pause_pct;
   int     link_pause;
@@ -865,6 +875,9 @@ module rxtl_tb;
     sdw_t beat[16];
     int   starts = 0;
     int   fill = 0;
+
+    // a directed part drives the lanes itself
+    if (link_manual) return;
 
     // clear the consumed counts on every fall, even one shorter than a link cycle
     if (link_lost) begin
@@ -1933,6 +1946,7 @@ module rxtl_tb;
     gen_err_pct = 30;
     held_traffic("drops behind a held fabric", 1500.0);
     check_errors("held");
+    malformed_overrun();
   endtask
 
   // payload of every class while the ready inputs fall and rise at random
@@ -2049,7 +2063,7 @@ module rxtl_tb;
     // a colliding hash only delays
     ready_mode[CLS_P] = 0;
     send(make_tlp(K_MWR4, 3, -1, 0, 0, 16'h1234));
-    send(make_tlp(K_IORD, -1, -1, 1, 0, 16'h4000));
+    send(make_tlp(K_MRD3, -1, -1, 1, 0, 16'h4000));
     send(make_tlp(K_CPL, -1, -1, 1, 0, 16'h0400));
     wait_sent();
     #100;
@@ -2079,6 +2093,7 @@ module rxtl_tb;
     many_groups();
     long_cpl_then_posted();
     read_conflicts();
+    ido_reserved();
     check_errors("ordering");
     check_credits_returned();
   endtask
@@ -2116,7 +2131,7 @@ module rxtl_tb;
       send(make_tlp(K_MWR3, rnd(1, 4), 0, 0, 0, id_p));
       for (int b = 0; b < 4; b++) begin
         bit [15:0] id_other = 16'((h ^ (1 << b)) << 4);
-        send(make_tlp(b % 2 ? K_MRD4 : K_CFGRD0, -1, 0, 1, 0, id_other));
+        send(make_tlp(b % 2 ? K_MRD4 : K_MRD3, -1, 0, 1, 0, id_other));
         send(make_tlp(b % 2 ? K_CPLD : K_CPL, 2, 0, 1, 0, id_other));
       end
 
@@ -2147,7 +2162,7 @@ module rxtl_tb;
         bit [15:0] id_p = (i == 0) ? id_same : 16'(((h ^ i) << 12) | (i << 8));
         send(make_tlp(i % 2 ? K_MSGD : K_MWR3, rnd(1, 3), 0, 0, 0, id_p));
       end
-      send(make_tlp(held % 2 ? K_IORD : K_MRD3, -1, 0, 1, 0, id_same));
+      send(make_tlp(held % 2 ? K_MRD4 : K_MRD3, -1, 0, 1, 0, id_same));
       send(make_tlp(held % 2 ? K_CPLD : K_CPL, 1, 0, 1, 0, id_same));
       wait_sent();
       #40;
@@ -3155,6 +3170,7 @@ module rxtl_tb;
       traffic_after($sformatf("lane reset after %0d beats", p), 80.0);
     end
     check_errors("lanes");
+    restart_split();
   endtask
 
   task automatic lane_skew(int lane, int words);
@@ -3490,6 +3506,364 @@ module rxtl_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // malformed payloads, restarts under a misbehaving link, reserved IDO
+
+  // Put a TLP into the stream with a run of gap dwords after dword `at`. With
+  // `at` on its last dword the run follows the TLP as whole valid beats of
+  // gaps. The gap data count up from 0x6A90_0000, so that they are easy to
+  // spot in a payload.
+  task automatic send_with_gaps(tlp_c t, int at, int gaps);
+    int pos = -1;
+    int seen = 0;
+    wait_sent();
+    @(posedge ref_clk);
+    #0.3;
+    if (!credit_ok(t)) fail($sformatf("gap set-up: no credit for %s", t.describe()));
+    cc_h[t.cls] = (cc_h[t.cls] + 1) & 511;
+    cc_d[t.cls] = (cc_d[t.cls] + t.dcred) & 4095;
+    commit(t);
+
+    // find dword `at` and insert the run behind it
+    foreach (stream[i]) begin
+      if (!stream[i].valid) continue;
+      if (seen == at) begin
+        pos = i;
+        break;
+      end
+      seen++;
+    end
+    for (int g = 0; g < gaps; g++) begin
+      sdw_t s = gap_dword();
+      s.data = 32'h6A90_0000 + 32'(g);
+      stream.insert(pos + 1 + g, s);
+      stream_owner.insert(pos + 1 + g, null);
+    end
+  endtask
+
+  // CplD A (Length 128) and B (Length 64) wait in a 64-quad Cpl region while
+  // a malformed CplD C of Length 4 carries far more dwords than its one data
+  // credit. A and B must leave with their own payload.
+  task automatic malformed_overrun();
+    int    saved[2] = prog_region;
+    string shapes[4] = '{"CplD C of Length 4 with 200 payload dwords", "CplD C of Length 4 with 300 gap dwords inside",
+                         "CplD C of Length 4 with no end, then 40 ns of gap beats and an MRd",
+                         "Cpl C with 200 extra dwords"};
+
+    // load a Cpl region of 64 quads
+    reg_write(A_REG_P, 1936);
+    reg_write(A_REG_NP, 48);
+    prog_region = '{1936, 48};
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    clear_errors();
+
+    for (int shape = 0; shape < 4; shape++) begin
+      tlp_c a = make_tlp(K_CPLD, 128, 0, 0, 0);
+      tlp_c b = make_tlp(K_CPLD, 64, 0, 0, 0);
+      tlp_c c;
+      string what = shapes[shape];
+
+      // queue A and B
+      ready_mode[CLS_CPL] = 0;
+      send(a);
+      send(b);
+      wait_sent();
+
+      // send C
+      case (shape)
+        0: begin
+          c = make_tlp(K_CPLD, 4, 0, 0, 0);
+          for (int i = 4; i < 200; i++) c.dw.push_back(32'hEEE0_0000 + 32'(i));
+          c.finish(ERR_MALF);
+          send(c);
+        end
+        1: begin
+          c = make_tlp(K_CPLD, 4, 0, 0, 0);
+          c.finish(ERR_MALF);
+          send_with_gaps(c, 4, 300);
+        end
+        2: begin
+          c = make_tlp(K_CPLD, 4, 0, 0, 0);
+          c.no_end = 1;
+          c.finish(ERR_MALF);
+          send_with_gaps(c, c.dw.size() - 1, 640);
+          send(make_tlp(K_MRD3, -1, 0));
+        end
+        default: begin
+          c = make_tlp(K_CPL, -1, 0, 0, 0);
+          for (int i = 0; i < 200; i++) c.dw.push_back(32'hEEE0_0000 + 32'(i));
+          c.finish(ERR_MALF);
+          send(c);
+        end
+      endcase
+      wait_sent();
+      settle(40);
+      if (a.state != ST_PENDING || b.state != ST_PENDING || pend[CLS_CPL].size() != 2)
+        fail($sformatf("overrun set-up: A and B not both queued behind fab_ready_cpl (%0d Cpl queued)", pend[CLS_CPL].size()));
+
+      // release A and B
+      note($sformatf("overrun: %s dropped, A and B released (extra dwords 0xEEE0_nnnn, gap data 0x6A90_nnnn)", what));
+      ready_mode[CLS_CPL] = 1;
+      drain();
+      if (a.state != ST_LEFT || b.state != ST_LEFT) fail($sformatf("overrun: A or B lost after %s", what));
+      check_errors({"overrun, ", what});
+      check_credits_returned();
+      clear_errors();
+    end
+
+    // restore the regions
+    reg_write(A_REG_NP, saved[1]);
+    reg_write(A_REG_P, saved[0]);
+    prog_region = saved;
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    note("malformed CplD overruns over queued completions checked");
+  endtask
+
+  // Move the lane clocks to new launch offsets while all four lanes are in
+  // reset. Each clock stretches one low phase and keeps running. The link
+  // model lines its queues up again at its next edge.
+  task automatic move_lanes(real offsets[4]);
+    expect_restart();
+    for (int n = 0; n < 4; n++) rx_rst_n[n] = 0;
+    while (cr_ready || link_lost) @(posedge ref_clk);
+    for (int n = 0; n < 4; n++) begin
+      real d = offsets[n] - lane_offset[n];
+      while (d < 0.0) d += LANE_PERIOD;
+      while (d >= LANE_PERIOD) d -= LANE_PERIOD;
+      lane_slip[n] = d;
+      lane_offset[n] = offsets[n];
+    end
+    repeat (3) @(posedge ref_clk);
+    link_lost = 1;
+    #10;
+    for (int n = 0; n < 4; n++) rx_rst_n[n] = 1;
+    wait_restart();
+    note($sformatf("lanes moved to %0.2f %0.2f %0.2f %0.2f ns", offsets[0], offsets[1], offsets[2], offsets[3]));
+  endtask
+
+  // The link sends a CplD of Length 128 one beat at a time, and a 10 ns
+  // reset of `lane` ending at `reset_end` cuts it. The link goes on with the
+  // TLP while cr_ready is low: a beat before the reset, one inside it, and
+  // one on link edge `aim` (none when aim is negative). From the third link
+  // edge after cr_ready rises it obeys cr_ready again. The cut TLP is not on
+  // the scoreboard, so any part of it that leaves fails, and no counter may
+  // move for it.
+  task automatic rogue_restart(int lane, real reset_end, longint aim, output real rise);
+    tlp_c   t = make_tlp(K_CPLD, 128, 0, 0, 0);
+    sdw_t   dwords[$];
+    sdw_t   beat[4][16];
+    real    fall = reset_end - 10.0;
+    longint cut = longint'($floor(fall));
+    longint times[4];
+    longint now;
+    real    stop_at = -1.0;
+
+    // cut the TLP into beats
+    commit(t);
+    dwords = stream;
+    stream.delete();
+    stream_owner.delete();
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 16; d++) beat[k][d] = dwords[16*k + d];
+    if (!credit_ok(t)) fail("rogue link set-up: no credit for the CplD");
+
+    // schedule two beats before the reset and one inside it
+    times[1] = cut - 5;
+    times[0] = times[1] - rnd(5, 25);
+    times[2] = cut + 4;
+    times[3] = aim;
+    if ($realtime > real'(times[0] - 3)) fail("rogue link set-up: the reset ends too soon");
+    while ($realtime < real'(times[0] - 2) - 0.5) @(posedge ref_clk);
+    #0.3;
+    link_manual = 1;
+    fork
+      begin
+        #(fall - $realtime);
+        pulse_lane_reset(lane);
+      end
+    join_none
+
+    // push one word per lane on every link edge, an aimed beat only before the rise
+    forever begin
+      @(posedge ref_clk);
+      now = longint'($realtime);
+      begin
+        int k = -1;
+        for (int i = 0; i < 4; i++) if (times[i] == now) k = i;
+        if (k == 3 && stop_at >= 0.0) k = -1;
+        if (k >= 0) push_beat(beat[k], -1);
+        else push_idle();
+      end
+      if (stop_at < 0.0 && cr_rise_time > fall) stop_at = cr_rise_time + 2.5;
+      if (stop_at >= 0.0 && $realtime > stop_at) break;
+      if ($realtime > reset_end + 3000.0) fail("rogue link: cr_ready did not come back");
+    end
+    rise = cr_rise_time;
+
+    // The credit account was reset as cr_ready rose, and the link model only
+    // now catches up on the fall. Nothing was registered in between, so the
+    // account stays exact.
+    #0.3;
+    link_manual = 0;
+    @(posedge ref_clk);
+    #0.3;
+    credit_exact = 1;
+    wait_ready();
+  endtask
+
+  // An MRd alone, its three dwords in lane `lane`, must leave. A lane that
+  // kept a word of the last beat through a restart holds it back.
+  task automatic lane_probe(int lane, string name);
+    tlp_c t = make_tlp(K_MRD3, -1, 0, 0, 0);
+    int   lead = 0;
+    wait_sent();
+    @(posedge ref_clk);
+    #0.3;
+    if (!credit_ok(t)) fail("lane probe set-up: no NP credit");
+    cc_h[CLS_NP] = (cc_h[CLS_NP] + 1) & 511;
+    commit(t);
+    while (!stream[lead].valid) lead++;
+    for (int i = lead; i < 4 * lane; i++) begin
+      stream.push_front(gap_dword());
+      stream_owner.push_front(null);
+    end
+    wait_sent();
+
+    // look once the latency bound has passed, before the idle-header check can fire
+    for (int i = 0; i < 20 && t.cycle0 < 0; i++) @(posedge core_clk);
+    if (t.cycle0 < 0) fail("lane probe set-up: the MRd beat was never captured on all four lanes");
+    while (edge_no <= t.cycle0 + LAT_LIMIT) @(posedge core_clk);
+    #0.1;
+    if (t.state != ST_LEFT)
+      fail($sformatf("%s: an MRd in lane %0d alone did not leave, so the lane kept a word of a beat that arrived as cr_ready rose",
+                     name, lane));
+  endtask
+
+  // Random TLPs after a restart. Attr[2] stays clear on I/O and
+  // configuration requests, so that only the lanes can fail here.
+  task automatic traffic_after_split(string name);
+    for (int i = 0; i < 12; i++) begin
+      kind_e k = random_kind();
+      int    ido = (k inside {K_IORD, K_IOWR, K_CFGRD0, K_CFGRD1, K_CFGWR0, K_CFGWR1}) ? 0 : -1;
+      send(make_tlp(k, has_data(k) ? rnd(1, 24) : -1, -1, ido));
+    end
+    drain();
+    check_credits_returned();
+    if (trace) note({name, ": traffic after the restart checked"});
+  endtask
+
+  // Sweep a lane restart across a slowly sent CplD so that a beat sent while
+  // cr_ready is low arrives as cr_ready rises, with each lane in turn as the
+  // one whose word is late. A word written less than two core cycles before
+  // cr_ready rises is read on the third core edge after its write, after the
+  // rise. A calibration restart at the same clock phases gives the rise, and
+  // the next one aims a beat so that only the late lane's word comes after
+  // it. Normal traffic must then pass intact.
+  task automatic restart_split();
+    real    saved[4] = lane_offset;
+    real    period;
+    real    edge0;
+    bit     covered[4] = '{0, 0, 0, 0};
+    int     trials = 0;
+
+    // measure the core period
+    @(posedge core_clk);
+    edge0 = $realtime;
+    repeat (20) @(posedge core_clk);
+    period = ($realtime - edge0) / 20.0;
+
+    for (int late = 0; late < 4; late++) begin
+      real offsets[4] = '{0.1, 0.15, 0.2, 0.15};
+      int  lane = 3 - late;
+      offsets[late] = 1.08;
+      move_lanes(offsets);
+
+      for (int attempt = 0; attempt < 8 && !covered[late]; attempt++) begin
+        real    reset_end;
+        real    rise;
+        real    aimed_end;
+        real    cutoff;
+        real    others;
+        longint aim;
+
+        // calibrate, on a 16 ns grid plus a swept fraction
+        reset_end = 16.0 * $ceil(($realtime + 80.0) / 16.0) + 0.37 * attempt;
+        rogue_restart(lane, reset_end, -1, rise);
+        trials++;
+        lane_probe(late, $sformatf("restart %0d", trials));
+        traffic_after_split($sformatf("restart %0d, lane %0d late, calibration", trials, late));
+
+        // At the nominal core period the clocks repeat within 14 ps every
+        // 16 ns, so the rise comes as many core edges after the reset ends.
+        aimed_end = reset_end + 16.0 * $ceil(($realtime + 80.0 - reset_end) / 16.0);
+        cutoff = edge0 + period * $floor((aimed_end + rise - reset_end - edge0) / period + 0.5) - 2.0 * period;
+
+        // take the last link edge that writes the other three words 0.1 ns before the cutoff
+        others = 0.0;
+        for (int n = 0; n < 4; n++) if (n != late && lane_offset[n] > others) others = lane_offset[n];
+        aim = longint'($floor(cutoff - 0.1 - others - 2.0));
+        if (real'(aim) + lane_offset[late] + 2.0 <= cutoff + 0.1) begin
+          if (trace) note($sformatf("split: no link edge puts lane %0d alone after %0.3f ns", late, cutoff));
+          continue;
+        end
+
+        // aim a beat at the rise
+        rogue_restart(lane, aimed_end, aim, rise);
+        trials++;
+        begin
+          real lead[4];
+          int  after = 0;
+          for (int n = 0; n < 4; n++) begin
+            lead[n] = rise - (real'(aim) + lane_offset[n] + 2.0);
+            if (lead[n] < 2.0 * period) after++;
+          end
+          note($sformatf("restart %0d: beat launched at %0d ns, cr_ready rose at %0.3f ns, words written %0.2f %0.2f %0.2f %0.2f ns before it",
+                         trials, aim, rise, lead[0], lead[1], lead[2], lead[3]));
+          if (after == 1 && lead[late] < 2.0 * period - 0.05) covered[late] = 1;
+        end
+        lane_probe(late, $sformatf("restart %0d", trials));
+        traffic_after_split($sformatf("restart %0d, lane %0d late", trials, late));
+      end
+      if (!covered[late]) fail($sformatf("split set-up: no beat arrived with lane %0d alone late as cr_ready rose", late));
+    end
+
+    move_lanes(saved);
+    check_errors("restart split");
+    note($sformatf("beats split by a restart, each lane late in turn, %0d restarts", trials));
+  endtask
+
+  // An I/O or configuration request with Attr[2] set waits for an older MWr
+  // of another ID hash. An MRd with IDO passes it.
+  task automatic ido_reserved();
+    kind_e kinds[4] = '{K_IORD, K_IOWR, K_CFGRD0, K_CFGWR0};
+    foreach (kinds[k]) begin
+      tlp_c write = make_tlp(K_MWR3, rnd(1, 8), 0, 0, 0, 16'h0003);
+      tlp_c read = make_tlp(K_MRD3, -1, 0, 1, 0, 16'h0009);
+      tlp_c request = make_tlp(kinds[k], -1, 0, 1, 0, 16'h0009);
+
+      // let an MRd pass the held write
+      ready_mode[CLS_P] = 0;
+      send(write);
+      send(read);
+      wait_sent();
+      #60;
+      if (read.state != ST_LEFT) fail("reserved IDO: an MRd with IDO did not pass a write of another ID hash");
+
+      // hold the request behind the write
+      send(request);
+      wait_sent();
+      #60;
+      if (request.state == ST_LEFT)
+        fail($sformatf("reserved IDO: %s with Attr[2] set passed an older MWr", kind_name(kinds[k])));
+      ready_mode[CLS_P] = 1;
+      drain();
+      if (request.state != ST_LEFT) fail($sformatf("reserved IDO: %s never left", kind_name(kinds[k])));
+    end
+    note("I/O and configuration requests with Attr[2] set held behind older writes");
+  endtask
+
+  // ------------------------------------------------------------------
 
   // one directed part alone, for checking the bench against a faulty design
   task automatic run_part(string part);
@@ -3505,6 +3879,9 @@ module rxtl_tb;
       "ido":       ido_every_hash();
       "np_burst":  np_burst_after_backlog();
       "np_ends":   begin np_drops_at_end(100, 44); np_drops_at_end(96, 36); np_drops_at_end(92, 48); end
+      "overrun":   malformed_overrun();
+      "split":     restart_split();
+      "ido_io":    ido_reserved();
       default:     fail({"unknown part ", part});
     endcase
     check_credits_returned();
