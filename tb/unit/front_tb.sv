@@ -29,30 +29,33 @@ module front_tb;
   localparam int LATENCY = 5;
 
   // -------------------------------------------------------------------
-  // ECRC reference, one bit at a time
+  // ECRC reference, one byte at a time
 
-  function automatic logic [31:0] crc_bit(logic [31:0] r, logic b);
-    logic top;
-    top = r[31] ^ b;
-    r = {r[30:0], 1'b0};
-    if (top) begin
-      r = r ^ 32'h04C1_1DB7;
-    end
-    return r;
-  endfunction
-
+  // Take bit 0 of each byte first, so the register holds the reflected
+  // CRC-32 that zlib computes.
   function automatic logic [31:0] crc_byte(logic [31:0] r, logic [7:0] b);
-    for (int i = 7; i >= 0; i--) begin
-      r = crc_bit(r, b[i]);
+    r = r ^ {24'd0, b};
+    for (int i = 0; i < 8; i++) begin
+      r = r[0] ? (r >> 1) ^ 32'hEDB8_8320 : r >> 1;
     end
     return r;
   endfunction
 
-  function automatic logic [31:0] crc_dword(logic [31:0] r, logic [31:0] d);
-    for (int i = 31; i >= 0; i--) begin
-      r = crc_bit(r, d[i]);
+  // digest over the first count dwords, byte 0 in [31:24]
+  // Type[0] and EP count as 1, and the complemented CRC is sent least
+  // significant byte first.
+  function automatic logic [31:0] ecrc_of(logic [31:0] dwords[$], int count);
+    logic [31:0] r;
+    logic [31:0] d;
+    r = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++) begin
+      d = i == 0 ? dwords[i] | 32'h0100_4000 : dwords[i];
+      for (int k = 3; k >= 0; k--) begin
+        r = crc_byte(r, d[8 * k +: 8]);
+      end
     end
-    return r;
+    r = ~r;
+    return {r[7:0], r[15:8], r[23:16], r[31:24]};
   endfunction
 
   // -------------------------------------------------------------------
@@ -271,7 +274,7 @@ module front_tb;
     logic [2:0]  fmt;
     logic [4:0]  kind_code;
     logic [31:0] dword0;
-    logic [31:0] crc;
+    logic [31:0] covered[$];
     logic [9:0]  length_field;
     int          hdr;
     int          payload;
@@ -330,11 +333,10 @@ module front_tb;
       tq.push_back(d);
     end
     if (td) begin
-      crc = 32'hFFFF_FFFF;
-      for (int i = 0; i < tq.size(); i++) begin
-        crc = crc_dword(crc, i == 0 ? tq[i].data | 32'h0100_4000 : tq[i].data);
+      foreach (tq[i]) begin
+        covered.push_back(tq[i].data);
       end
-      d.data = ~crc;
+      d.data = ecrc_of(covered, covered.size());
       d.st = 0;
       if (f.bad_ecrc) begin
         d.data = d.data ^ (32'd1 << $urandom_range(31));
@@ -482,7 +484,6 @@ module front_tb;
     bit          malformed;
     bit          td;
     bit          ecrc_bad;
-    logic [31:0] crc;
     n = open_dw.size();
     dword0 = open_dw[0];
     fmt = dword0[31:29];
@@ -521,11 +522,7 @@ module front_tb;
     malformed |= n != size;
     ecrc_bad = 0;
     if (td && !malformed) begin
-      crc = 32'hFFFF_FFFF;
-      for (int i = 0; i < n - 1; i++) begin
-        crc = crc_dword(crc, i == 0 ? open_dw[i] | 32'h0100_4000 : open_dw[i]);
-      end
-      ecrc_bad = ~crc != open_dw[n - 1];
+      ecrc_bad = ecrc_of(open_dw, n - 1) != open_dw[n - 1];
     end
     if (flush) begin
       r.err = 4'b0000;
@@ -689,6 +686,36 @@ module front_tb;
         end
       end
     end
+  endtask
+
+  task automatic put_raw(logic [31:0] dwords[$]);
+    dw_t d;
+    d.v = 1;
+    d.bad = 0;
+    foreach (dwords[i]) begin
+      d.data = dwords[i];
+      d.st = i == 0;
+      d.en = i == dwords.size() - 1;
+      put_dword(d);
+    end
+  endtask
+
+  // Send the MRd example with its PCIe digest, which must pass, and the
+  // same MRd at 0x2000 with a digest in CRC-32/BZIP2 order, which must not.
+  task automatic section_ecrc_order();
+    logic [31:0] good[$];
+    logic [31:0] wrong[$];
+    good = '{32'h0000_8001, 32'h0100_000F, 32'h0000_1000, 32'hFC15_8C8B};
+    wrong = '{32'h0000_8001, 32'h0100_000F, 32'h0000_2000, 32'h0240_C897};
+    if (ecrc_of(wrong, 3) == wrong[3]) begin
+      fail("ECRC reference takes the MSB-first digest");
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      pad_to(offset);
+      put_raw(good);
+      put_raw(wrong);
+    end
+    finish_beat();
   endtask
 
   task automatic section_four_starts();
@@ -1398,23 +1425,25 @@ module front_tb;
     $display("front_tb: held result checks done, %0d errors", errors);
   endtask
 
+  // Check the reference against the zlib check value and the MRd example
+  // whose digest bytes are FC 15 8C 8B.
   task automatic check_crc_reference();
     logic [31:0] crc;
-    string text;
+    logic [31:0] example[$];
+    string       text;
     text = "123456789";
     crc = 32'hFFFF_FFFF;
     for (int i = 0; i < 9; i++) begin
       crc = crc_byte(crc, text[i]);
     end
-    if (~crc != 32'hFC89_1918) begin
+    if (~crc != 32'hCBF4_3926) begin
       fail($sformatf("CRC reference gives %h for the check string", ~crc));
     end
-    crc = 32'hFFFF_FFFF;
-    crc = crc_dword(crc, 32'h3132_3334);
-    crc = crc_dword(crc, 32'h3536_3738);
-    if (crc != crc_byte(crc_byte(crc_byte(crc_byte(crc_byte(crc_byte(crc_byte(crc_byte(32'hFFFF_FFFF, 8'h31), 8'h32), 8'h33), 8'h34), 8'h35), 8'h36), 8'h37), 8'h38)) begin
-      fail("CRC reference by dword differs from the one by byte");
+    example = '{32'h0000_8001, 32'h0100_000F, 32'h0000_1000};
+    if (ecrc_of(example, 3) != 32'hFC15_8C8B) begin
+      fail($sformatf("ECRC reference gives %h for the MRd example", ecrc_of(example, 3)));
     end
+    $display("front_tb: ECRC reference checked");
   endtask
 
   initial begin
@@ -1443,6 +1472,10 @@ module front_tb;
       section_single();
       finish_beat();
       drive_all("single TLPs of every kind");
+    end
+    if (only == "" || only == "ecrc") begin
+      section_ecrc_order();
+      drive_all("ECRC byte order");
     end
     if (only == "" || only == "four") begin
       section_four_starts();
