@@ -93,15 +93,30 @@ module rxtl_ecrc (
   logic [31:0] remainder;
   logic [31:0] carry_term;
 
+  // mirror the bits of each byte
+  // The ECRC takes bit 0 of each byte first and the fold takes bit 31 first,
+  // so every dword is mirrored, the digest included, which keeps the residue
+  // check as it is. This costs wiring only.
+  logic [31:0] mirrored [16];
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      for (int b = 0; b < 32; b++) begin
+        mirrored[p][b] = data[32 * p + 8 * (b / 8) + 7 - b % 8];
+      end
+    end
+  end
+
   // fold each dword onto position 15
   // A start dword is complemented, which merges the initial remainder, and
-  // bits 24 and 14 are cleared because they count as 1.
+  // Type[0] and EP (bits 31 and 9 once mirrored) are cleared because they
+  // count as 1.
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       if (start[p]) begin
-        word[p] = ~data[32 * p +: 32] & ~32'h0100_4000;
+        word[p] = ~mirrored[p] & ~32'h8000_0200;
       end else begin
-        word[p] = data[32 * p +: 32];
+        word[p] = mirrored[p];
       end
     end
   end
