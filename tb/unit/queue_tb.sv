@@ -234,12 +234,17 @@ module queue_tb;
     return id[15:12] ^ id[11:8] ^ id[7:4] ^ id[3:0];
   endfunction
 
-  function automatic logic [127:0] make_hdr(input int cls, input int seq, input logic [15:0] id, input bit ido, input bit ro, input logic [9:0] len);
+  // Fmt and Type of the NP kinds: MRd, IORd, IOWr, CfgRd0, CfgRd1, CfgWr0, CfgWr1
+  localparam int NP_KINDS = 7;
+  localparam logic [7:0] NP_CODE [NP_KINDS] = '{8'b001_00000, 8'b000_00010, 8'b010_00010, 8'b000_00100, 8'b000_00101, 8'b010_00100, 8'b010_00101};
+  localparam string NP_NAME [NP_KINDS] = '{"MRd", "IORd", "IOWr", "CfgRd0", "CfgRd1", "CfgWr0", "CfgWr1"};
+
+  function automatic logic [127:0] make_hdr(input int cls, input int seq, input logic [15:0] id, input bit ido, input bit ro, input logic [9:0] len, input int np_kind);
     logic [31:0] dw0;
     dw0 = 32'd0;
     case (cls)
       P: dw0[31:24] = 8'b011_00000;
-      NP: dw0[31:24] = 8'b001_00000;
+      NP: dw0[31:24] = NP_CODE[np_kind];
       default: dw0[31:24] = 8'b010_01010;
     endcase
     dw0[18] = ido;
@@ -319,6 +324,13 @@ module queue_tb;
     endcase
   endfunction
 
+  // IDO as the ordering rules take it
+  // Attr[2] is reserved on I/O and configuration requests, which are
+  // therefore ordered as without IDO.
+  function automatic bit ido_applies(input logic [127:0] hdr);
+    return hdr[114] && !(hdr[124:120] inside {5'b00010, 5'b00100, 5'b00101});
+  endfunction
+
   // find the first older P that rules 2 and 3 keep ahead of the TLP
   // Every P TLP older than limit counts as older than the TLP, so a merged
   // group is held by the P entries ahead of the TLP that joined it last.
@@ -329,7 +341,7 @@ module queue_tb;
       return -1;
     end
     foreach (pending_p[i]) begin
-      if (pending_p[i] < limit && !(t.hdr[114] && hash_of(tlps[pending_p[i]].hdr[95:80]) != hash_of(t.hdr[95:80]))) begin
+      if (pending_p[i] < limit && !(ido_applies(t.hdr) && hash_of(tlps[pending_p[i]].hdr[95:80]) != hash_of(t.hdr[95:80]))) begin
         return pending_p[i];
       end
     end
@@ -360,7 +372,7 @@ module queue_tb;
     if (t.cls == CPL && t.hdr[109]) begin
       return 1'b1;
     end
-    return t.hdr[114] && !same;
+    return ido_applies(t.hdr) && !same;
   endfunction
 
   // A head may leave at edge m when it has had time to pass the queue, its
@@ -523,7 +535,8 @@ module queue_tb;
   endfunction
 
   // Add one result to this cycle, and keep to the 256 header credits.
-  task automatic add(input int cls, input logic [15:0] id, input bit ido, input bit ro, input bit drop, output int seq);
+  task automatic add(input int cls, input logic [15:0] id, input bit ido, input bit ro, input bit drop, output int seq, input int np_kind = 0);
+    logic [9:0] len;
     if (batch_count == 4) begin
       tick();
     end
@@ -531,7 +544,8 @@ module queue_tb;
       tick();
     end
     seq = tlps.size() + batch_count;
-    batch_hdr[batch_count] = make_hdr(cls, seq, id, ido, ro, 10'($urandom_range(0, 1023)));
+    len = (cls == NP && np_kind != 0) ? 10'd1 : 10'($urandom_range(0, 1023));
+    batch_hdr[batch_count] = make_hdr(cls, seq, id, ido, ro, len, np_kind);
     batch_cls[batch_count] = cls;
     batch_drop[batch_count] = drop;
     batch_count++;
@@ -738,6 +752,22 @@ module queue_tb;
     set_ready(1, 1, 1);
     drain(100);
 
+    // IDO on I/O and configuration requests, hash(0x0003) = 3, hash(0x0009) = 9
+    for (int k = 1; k < NP_KINDS; k++) begin
+      $display("IDO: P from A held, then %s from B with IDO, hashes differ", NP_NAME[k]);
+      set_ready(0, 1, 1);
+      add(P, 16'h0003, 0, 0, 0, s[0]);
+      tick();
+      add(NP, 16'h0009, 1, 0, 0, s[1], k);
+      idle_for(30);
+      expect_left(s[1], 0, $sformatf("%s with IDO behind P of another hash", NP_NAME[k]));
+      set_ready(1, 1, 1);
+      drain(100);
+      if (tlps[s[1]].left < tlps[s[0]].left) begin
+        fail($sformatf("%s with IDO left before the P ahead of it", NP_NAME[k]));
+      end
+    end
+
     // relaxed ordering of completions
     $display("RO: completions pass held P entries");
     set_ready(0, 1, 1);
@@ -917,7 +947,7 @@ module queue_tb;
         if (queued(c) > 250) begin
           continue;
         end
-        add(c, 16'($urandom_range(0, 7)) << (4 * $urandom_range(0, 3)), $urandom_range(0, 3) == 0, $urandom_range(0, 3) == 0, $urandom_range(0, 7) == 0, seq);
+        add(c, 16'($urandom_range(0, 7)) << (4 * $urandom_range(0, 3)), $urandom_range(0, 3) == 0, $urandom_range(0, 3) == 0, $urandom_range(0, 7) == 0, seq, $urandom_range(0, 1) == 0 ? 0 : $urandom_range(1, NP_KINDS - 1));
       end
       if ($urandom_range(0, 15) == 0) begin
         set_ready($urandom_range(0, 3) != 0, $urandom_range(0, 3) != 0, $urandom_range(0, 3) != 0);
