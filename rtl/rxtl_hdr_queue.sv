@@ -394,6 +394,21 @@ module rxtl_hdr_queue (
     end
   end
 
+  // qualify IDO by type
+  // Attr[2] is reserved on I/O and configuration requests, so those are
+  // ordered as without IDO whatever the bit holds.
+  function automatic logic ido_of(input logic [127:0] hdr);
+    logic [4:0] kind;
+    kind = hdr[124:120];
+    return hdr[114] && !(kind == 5'b00010 || kind[4:1] == 4'b0010);
+  endfunction
+
+  logic ido_first;
+  logic ido_second;
+
+  assign ido_first = ido_of(in_first);
+  assign ido_second = ido_of(in_second);
+
   // fill the head ring
   // The ring never shifts, so a pop moves only the read index and the head
   // fields, never the stored headers. Both ring indices are one-hot.
@@ -418,12 +433,12 @@ module rxtl_hdr_queue (
       if (in_count != 2'd0 && ring_write[i]) begin
         ring[i] <= in_first;
         ring_hash[i] <= hash_first;
-        ring_ido[i] <= in_first[114];
+        ring_ido[i] <= ido_first;
         ring_ro[i] <= in_first[109];
       end else if (in_count == 2'd2 && ring_second[i]) begin
         ring[i] <= in_second;
         ring_hash[i] <= hash_second;
-        ring_ido[i] <= in_second[114];
+        ring_ido[i] <= ido_second;
         ring_ro[i] <= in_second[109];
       end
     end
@@ -460,7 +475,7 @@ module rxtl_hdr_queue (
       keep_ro = head_ro;
     end else begin
       keep_hash = 16'd1 << hash_first;
-      keep_ido = in_first[114];
+      keep_ido = ido_first;
       keep_ro = in_first[109];
     end
     if (hold_count > 3'd1) begin
@@ -469,7 +484,7 @@ module rxtl_hdr_queue (
       next_ro = after_ro;
     end else begin
       next_hash = 16'd1 << hash_first;
-      next_ido = in_first[114];
+      next_ido = ido_first;
       next_ro = in_first[109];
     end
     count_stay = hold_count + 3'(in_count);
