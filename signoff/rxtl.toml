@@ -93,8 +93,8 @@ reason = "The limit fetch request and acknowledge toggles each pass a two-flop s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_credit.ready"]
-reason = "cr_ready is read in hclk only as a STATUS bit, through a two-flop synchronizer."
+from = ["u_credit.restart_active"]
+reason = "The restart flag reaches hclk through an inverter and then the two-flop synchronizer u_regs.u_sync_cr_ready, and it is read there only as the cr_ready bit of STATUS."
 
 [[crossing]]
 scheme = "qualified"
