@@ -57,11 +57,14 @@ set_max_delay 800 -from [get_clocks core_clk] -to [get_ports {cr_ph[*] cr_nph[*]
 
 # Lane crossings
 foreach lane {0 1 2 3} {
-  # FIFO entries and the Gray write pointer reach core_clk only after the
-  # pointer has passed a synchronizer, so their delay is bounded, not timed.
+  # The write pointer is a Johnson count, and each of its bits and the lane
+  # reset reach core_clk through two-flop synchronizers. A FIFO entry is read
+  # only after the synchronized pointer has passed it, so the delay of these
+  # paths is bounded, not timed.
   set_max_delay 900 -ignore_clock_latency -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
-  # The Gray read pointer returns through a synchronizer in the lane domain.
+  # No read pointer crosses back. The one path into the lane domain is the
+  # core reset copy into the reset synchronizer of each lane FIFO.
   set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk$lane]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk$lane]
 }
