@@ -363,7 +363,9 @@ but a test must not rely on that).
 1. P TLPs leave in the order in which they arrived. So do NP TLPs, and so do
    Cpl TLPs.
 2. An NP TLP never leaves before a P TLP that arrived before it, except that
-   an NP TLP with IDO set may pass P TLPs whose ID differs from its own.
+   a memory read with IDO set may pass P TLPs whose ID differs from its own.
+   Attr[2] is reserved on I/O and configuration requests, so these are
+   ordered as without IDO whatever the bit holds, here and in rule 5.
 3. A Cpl TLP never leaves before a P TLP that arrived before it, except that
    a Cpl TLP with RO set may pass any P TLP, and a Cpl TLP with IDO set may
    pass P TLPs whose ID differs from its own.
