@@ -86,7 +86,8 @@ package rxtl_tb_pkg;
     return id[15:12] ^ id[11:8] ^ id[7:4] ^ id[3:0];
   endfunction
 
-  // ECRC: CRC-32, MSB first, Type[0] and EP taken as 1
+  // ECRC: reflected CRC-32 over the TLP bytes, Type[0] and EP taken as 1.
+  // The complement goes into the digest with byte 0 of the result first.
   function automatic bit [31:0] ecrc_of(bit [31:0] dws[$], int count);
     bit [31:0] crc = 32'hFFFF_FFFF;
     for (int i = 0; i < count; i++) begin
@@ -95,13 +96,17 @@ package rxtl_tb_pkg;
         d[24] = 1'b1;
         d[14] = 1'b1;
       end
-      for (int b = 31; b >= 0; b--) begin
-        bit fb = crc[31] ^ d[b];
-        crc = crc << 1;
-        if (fb) crc = crc ^ 32'h04C1_1DB7;
+      for (int k = 3; k >= 0; k--) begin
+        bit [7:0] octet = d[8*k +: 8];
+        for (int b = 0; b < 8; b++) begin
+          bit fb = crc[0] ^ octet[b];
+          crc = crc >> 1;
+          if (fb) crc = crc ^ 32'hEDB8_8320;
+        end
       end
     end
-    return ~crc;
+    crc = ~crc;
+    return {crc[7:0], crc[15:8], crc[23:16], crc[31:24]};
   endfunction
 
   // class from Fmt and Type alone
