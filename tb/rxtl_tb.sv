@@ -1635,14 +1635,12 @@ module rxtl_tb;
     t.finish(verdict);
   endfunction
 
-  // Leave out TLPs that need more data credits than an idle region is sure
-  // to offer. Up to three freed quads can wait below one counter step, so an
-  // idle region may show only its size less three.
+  // leave out TLPs that need more data credits than their region holds
   function automatic bit sendable(tlp_c t);
     int c;
     if (t.dw.size() == 0) return 1;
     c = class_of(t.dw[0]);
-    return data_credits_of(t.dw[0]) <= region_loaded[c] - 3;
+    return data_credits_of(t.dw[0]) <= region_loaded[c];
   endfunction
 
   function automatic void inject_random_error(tlp_c t);
