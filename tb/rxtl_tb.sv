@@ -1781,14 +1781,14 @@ module rxtl_tb;
     mix_shape("mix d", 19.0, 2.0, 168.0 / 16.0 / core_period);
 
     // P pointer at quad 0, Cpl pointer at quad 1026
-    reg_write(A_REG_P, 992);
-    reg_write(A_REG_NP, 32);
-    prog_region = '{992, 32};
+    reg_write(A_REG_P, 988);
+    reg_write(A_REG_NP, 36);
+    prog_region = '{988, 36};
     pulse_core_reset();
     wait_ready();
     send(make_tlp(K_CPLD, rnd(5, 8)));
     drain();
-    if (region_loaded[CLS_P] != 992 || region_loaded[CLS_CPL] != 1024 || freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
+    if (region_loaded[CLS_P] != 988 || region_loaded[CLS_CPL] != 1024 || freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
       fail($sformatf("mix e set-up: P at quad %0d of %0d, Cpl at quad %0d of %0d", freed_q[CLS_P], region_loaded[CLS_P],
                      region_base(CLS_CPL) + freed_q[CLS_CPL], region_loaded[CLS_CPL]));
     note($sformatf("mix e starts with the P pointer at quad 0 and the Cpl pointer at quad %0d",
@@ -2347,7 +2347,7 @@ module rxtl_tb;
     wrap_regions("regions 1500/480/68");
 
     // three one-quad payloads ending in one beat, tails equal in Q[2:0]
-    set_regions(64, 32);
+    set_regions(64, 40);
     for (int tail = 0; tail < 8; tail += 3) begin
       int have[3];
       kind_e order[3];
@@ -2374,7 +2374,7 @@ module rxtl_tb;
 
     // new limits written over queued payload take effect at the next restart only
     limits_over_queued('{24, 12, 200}, 160, 40);
-    wrap_regions("regions 160/40 programmed, 64/32 loaded");
+    wrap_regions("regions 160/40 programmed, 64/40 loaded");
     pulse_lane_reset(rnd(0, 3));
     wait_restart();
     wrap_regions("regions 160/40/1848 after a lane restart");
@@ -3258,15 +3258,17 @@ module rxtl_tb;
     reg_write(A_REG_P, 31, 1);
     reg_write(A_REG_P, 1984, 1);
     reg_expect(A_REG_P, 100, "REGION_P after refusals");
-    reg_write(A_REG_P, 1952);
-    reg_expect(A_REG_CPL, 32, "REGION_CPL at its minimum");
+    reg_write(A_REG_P, 1952, 1);
+    reg_write(A_REG_P, 1948);
+    reg_expect(A_REG_CPL, 36, "REGION_CPL at its minimum");
     reg_write(A_REG_NP, 68, 1);
     reg_write(A_REG_NP, 32'h1F, 1);
     reg_write(A_REG_P, 1000);
-    reg_write(A_REG_NP, 32'h23);
-    reg_expect(A_REG_NP, 32, "REGION_NP at its minimum");
+    reg_write(A_REG_NP, 32'h23, 1);
+    reg_write(A_REG_NP, 32'h27);
+    reg_expect(A_REG_NP, 36, "REGION_NP at its minimum");
     reg_write(A_REG_NP, 16, 1);
-    reg_expect(A_REG_CPL, 2048 - 1000 - 32, "REGION_CPL");
+    reg_expect(A_REG_CPL, 2048 - 1000 - 36, "REGION_CPL");
     reg_write(A_REG_P, 1024);
     reg_write(A_REG_NP, 64);
     reg_expect(A_REG_CPL, 960, "REGION_CPL back");
