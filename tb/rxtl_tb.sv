@@ -70,7 +70,9 @@ module rxtl_tb;
   logic        ahb_hready;
   logic [15:0] scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
+  // HREADY comes from the bus while another slave owns the data phase
+  bit hready_from_bus;
+  assign ahb_hready = hready_from_bus ? 1'b1 : ahb_hreadyout;
 
   rxtl dut (
     .rx_fclk0(fclk[0]), .rx_rst0_n(rx_rst_n[0]), .rx_lane0_data(lane_data[0]),
@@ -1816,6 +1818,7 @@ module rxtl_tb;
     string names[9] = '{"parity", "bad type", "bad length", "short", "long", "gap", "start while open",
                         "ecrc", "poisoned"};
     bring_up();
+    ecrc_example();
 
     // each class alone between good TLPs
     for (int e = 0; e < int'(E_COUNT); e++) begin
@@ -2340,6 +2343,7 @@ module rxtl_tb;
   task automatic test_regions();
     bring_up();
     link_gap_policy = 0;
+    region_minimum();
 
     set_regions(92, 36);
     wrap_regions("regions 92/36/1920");
@@ -3228,6 +3232,7 @@ module rxtl_tb;
     reg_expect(A_LOG_ST, 0, "LOG_STATUS");
     for (int i = 0; i < 4; i++) reg_expect(A_LOG_HDR0 + 12'(4*i), 0, "LOG_HDR");
     note("reset values checked");
+    first_access_after_hreset();
 
     // header limits
     for (int c = 0; c < 3; c++) begin
@@ -3490,6 +3495,191 @@ module rxtl_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // ECRC example, smallest regions, first access after hresetn
+
+  // The MRd at 0x1000 carries the PCIe digest and must leave. The same MRd at
+  // 0x2000 carries the digest in CRC-32/BZIP2 order and must be dropped.
+  task automatic ecrc_example();
+    bit [31:0] good_dws[$];
+    bit [31:0] bzip_dws[$];
+    tlp_c      good;
+    tlp_c      bzip;
+    bit [8:0]  nph;
+    bit [31:0] count;
+    realtime   t0;
+    good_dws.push_back(32'h0000_8001);
+    good_dws.push_back(32'h0100_000F);
+    good_dws.push_back(32'h0000_1000);
+    good_dws.push_back(32'hFC15_8C8B);
+    bzip_dws = good_dws;
+    bzip_dws[2] = 32'h0000_2000;
+    bzip_dws[3] = 32'h0240_C897;
+    good = make_raw(good_dws, ERR_NONE);
+    bzip = make_raw(bzip_dws, ERR_ECRC);
+    check_credits_returned();
+    clear_errors();
+
+    // Watch cr_nph while the first MRd is on its way. A header credit that
+    // comes back before its header leaves means the block dropped it.
+    nph = cr_nph;
+    send(good);
+    t0 = $realtime;
+    while (good.state != ST_LEFT) begin
+      @(posedge core_clk or cr_nph);
+      if (cr_nph != nph && good.state != ST_LEFT)
+        fail("ECRC example: MRd 00008001 0100000F 00001000 with the PCIe digest FC158C8B was dropped, its header credit came back with no header out");
+      if ($realtime - t0 > 500.0) fail("ECRC example: MRd with the PCIe digest FC158C8B did not leave within 500 ns");
+    end
+    reg_expect(A_ERR_ECRC, 0, "ECRC example: ERR_ECRC after the PCIe digest");
+
+    // Hold NP so that a wrongly accepted MRd stays queued and the counter
+    // is read before the monitor sees its header.
+    ready_mode[CLS_NP] = 0;
+    settle(6);
+    send(bzip);
+    wait_sent();
+    settle(40);
+    reg_read(A_ERR_ECRC, count);
+    if (count != 1)
+      fail($sformatf("ECRC example: MRd 00008001 0100000F 00002000 with the CRC-32/BZIP2-order digest 0240C897 was not dropped, ERR_ECRC reads %0d", count));
+    ready_mode[CLS_NP] = 1;
+    drain();
+    check_errors("ECRC example");
+    check_credits_returned();
+    clear_errors();
+    note("ECRC example: PCIe digest accepted, CRC-32/BZIP2-order digest dropped");
+  endtask
+
+  // a region write that must be refused with ERROR and no effect
+  task automatic region_refused(bit [11:0] addr, int value, string what);
+    bit [31:0] unused;
+    bit        err;
+    ahb_xfer(1, addr, value, unused, err);
+    if (!err)
+      fail($sformatf("%s: write of %0d to %03h got OKAY, a region below 36 quads must be refused", what, value, addr));
+    check_limit_regs({"after the refused ", what});
+  endtask
+
+  // Send TLPs of 1, 32, 2 and 32 quads one at a time. The two short ones
+  // leave three quads below a counter step, and the 32-quad TLPs must still
+  // be sent.
+  task automatic smallest_region(int c, string name);
+    int lens[4] = '{1, 128, 8, 128};
+    foreach (lens[i]) begin
+      tlp_c    t = make_tlp(c == CLS_P ? K_MWR3 : K_CPLD, lens[i], 0);
+      realtime t0 = $realtime;
+      send(t);
+      while (t.state != ST_LEFT) begin
+        @(posedge core_clk);
+        if ($realtime - t0 > 1000.0)
+          fail($sformatf("%s at %0d quads: %s of %0d dwords not sent and left within 1 us, the link sees %0d free data credits",
+                         name, region_loaded[c], kind_name(t.kind), lens[i], (4 * int'(cr_d_of(c)) - cc_d[c]) & 4095));
+      end
+    end
+    drain();
+    check_credits_returned();
+    note($sformatf("%s at %0d quads: 128-dword TLPs sent behind short ones", name, region_loaded[c]));
+  endtask
+
+  task automatic region_minimum();
+    check_credits_returned();
+    reg_write(A_REG_P, 1024);
+    reg_write(A_REG_NP, 64);
+    prog_region = '{1024, 64};
+
+    // refuse every region below 36 quads
+    region_refused(A_REG_P, 32, "REGION_P of 32");
+    region_refused(A_REG_NP, 32, "REGION_NP of 32");
+    region_refused(A_REG_P, 1952, "REGION_P leaving REGION_CPL at 32");
+    region_refused(A_REG_NP, 992, "REGION_NP leaving REGION_CPL at 32");
+
+    // P region at its minimum
+    reg_write(A_REG_P, 36);
+    prog_region = '{36, 64};
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    smallest_region(CLS_P, "REGION_P");
+
+    // Cpl region at its minimum
+    reg_write(A_REG_P, 1948);
+    prog_region = '{1948, 64};
+    reg_expect(A_REG_CPL, 36, "REGION_CPL at its minimum");
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    smallest_region(CLS_CPL, "REGION_CPL");
+
+    // load the default regions again
+    reg_write(A_REG_P, 1024);
+    prog_region = '{1024, 64};
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+  endtask
+
+  // The bus HREADY is high while hresetn rises between hclk edges E0 and E1.
+  // A single access is driven from E1, so its address phase completes at E2,
+  // and this slave drives HREADY from E2 on. Each access runs with the
+  // release early and late in the E0 cycle.
+  task automatic first_access_after_hreset();
+    bit [11:0] addrs[3] = '{A_HLIM_P, A_HLIM_NP, A_REG_NP};
+    int        values[3] = '{256, 77, 128};
+    string     names[3] = '{"read of HDR_LIMIT_P", "write of 77 to HDR_LIMIT_NP", "write of 128 to REGION_NP"};
+    for (int k = 0; k < 6; k++) begin
+      int        i = k % 3;
+      bit        write = (i != 0);
+      real       release_at = (k < 3) ? 0.4 : 3.4;
+      bit [31:0] got;
+      int        waits = 0;
+      string     what = $sformatf("first %s after hresetn rose %0.1f ns after an hclk edge", names[i], release_at);
+
+      // release hresetn inside the E0 cycle
+      hready_from_bus = 1;
+      @(posedge hclk);
+      #(release_at);
+      pulse_hreset(20.0);
+
+      // address phase from E1 to E2
+      @(posedge hclk);
+      #0.3;
+      ahb_hsel   = 1'b1;
+      ahb_haddr  = addrs[i];
+      ahb_htrans = HT_NONSEQ;
+      ahb_hwrite = write;
+      ahb_hsize  = 3'd2;
+      @(posedge hclk);
+      #0.3;
+      hready_from_bus = 0;
+      ahb_hsel   = 1'b0;
+      ahb_htrans = HT_IDLE;
+      ahb_haddr  = 12'(rnd32());
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = write ? 32'(values[i]) : rnd32();
+
+      // data phase
+      do begin
+        @(posedge hclk);
+        if (ahb_hresp) fail({what, ": ERROR response"});
+        if (++waits > 20) fail({what, ": data phase never ends"});
+      end while (!ahb_hreadyout);
+      got = ahb_hrdata;
+      #0.3;
+      ahb_hwdata = 32'h0;
+
+      // check the value
+      if (!write && got != 32'(values[i])) fail($sformatf("%s: returned %0d, expected %0d", what, got, values[i]));
+      if (write) begin
+        reg_read(addrs[i], got);
+        if (got != 32'(values[i])) fail($sformatf("%s: lost, the register reads back %0d", what, got));
+        if (i == 1) prog_hlim[CLS_NP] = values[i];
+        else prog_region[1] = values[i];
+      end
+    end
+
+    // defaults back
+    pulse_hreset();
+    note("first AHB access after hresetn with the bus HREADY high checked");
+  endtask
+
+  // ------------------------------------------------------------------
 
   // one directed part alone, for checking the bench against a faulty design
   task automatic run_part(string part);
@@ -3501,6 +3691,9 @@ module rxtl_tb;
       "backlog":   payload_backlog();
       "dense":     begin dense_payloads(1880, 36); dense_payloads(92, 36); end
       "fetch":     hreset_over_fetch();
+      "ecrc":      ecrc_example();
+      "min_region": region_minimum();
+      "first_ahb": first_access_after_hreset();
       "collide":   begin set_regions(100, 44); macro_collisions(); end
       "ido":       ido_every_hash();
       "np_burst":  np_burst_after_backlog();
