@@ -2944,34 +2944,80 @@ module rxtl_tb;
     traffic_after("resets done", 100.0);
   endtask
 
-  // Sweep hresetn over the limit fetch of a lane restart. The core must load
-  // the programmed limits or the defaults, never some of each.
+  // A restart may end while hresetn is low only if the fetch was answered
+  // before the reset acted, and it then loads the set programmed last. No
+  // synchronized design can hold cr_ready for a fall just before it rises.
+  bit         fetch_watch;
+  real        fetch_offset;
+  int         fetch_lane;
+  limit_set_t fetch_latest;
+
+  always @(posedge cr_ready) begin
+    if (fetch_watch && !hresetn) begin
+      if (cr_value(0) != fetch_latest[0] || cr_value(1) != fetch_latest[1] || cr_value(2) != fetch_latest[2])
+        fail($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: cr_ready rose %0.1f ns after it fell, with hresetn still low and header limits %0d %0d %0d loaded, not the %0d %0d %0d programmed last",
+                       fetch_offset, fetch_lane, $realtime - cr_fall_time, cr_value(0), cr_value(1), cr_value(2),
+                       fetch_latest[0], fetch_latest[1], fetch_latest[2]));
+      note($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: fetch answered first, cr_ready rose with hresetn low and the latest set",
+                     fetch_offset, fetch_lane));
+    end
+  end
+
+  task automatic program_limits(limit_set_t set);
+    reg_write(A_HLIM_P, set[0]);
+    reg_write(A_HLIM_NP, set[1]);
+    reg_write(A_HLIM_CPL, set[2]);
+    reg_write(A_REG_P, set[3]);
+    reg_write(A_REG_NP, set[4]);
+    prog_hlim = '{set[0], set[1], set[2]};
+    prog_region = '{set[3], set[4]};
+  endtask
+
+  // Sweep hresetn over the limit fetch of a lane restart. Every round first
+  // loads a set of its own, so that a stale copy of that fetch differs from
+  // the set programmed last and from the defaults. Odd rounds load it twice,
+  // so that the swept fetch finds the fetch toggle at either value.
   task automatic hreset_over_fetch();
-    limit_set_t programmed = '{100, 60, 150, 640, 96};
     limit_set_t defaults = '{256, 256, 256, 1024, 64};
     int picked[2] = '{0, 0};
-    for (int s = 0; s < 24; s++) begin
+    for (int s = 0; s < 20; s++) begin
+      limit_set_t earlier = '{100 + s, 60 + s, 150 + s, 640 + 4 * s, 96};
+      limit_set_t latest  = '{186 - s, 98 + 2 * s, 40 + s, 512 - 4 * s, 128 + 4 * s};
+      real offset = 6.0 + 1.0 * s;
+      int lane = s % 4;
       int seen;
-      reg_write(A_HLIM_P, programmed[0]);
-      reg_write(A_HLIM_NP, programmed[1]);
-      reg_write(A_HLIM_CPL, programmed[2]);
-      reg_write(A_REG_P, programmed[3]);
-      reg_write(A_REG_NP, programmed[4]);
-      prog_hlim = '{programmed[0], programmed[1], programmed[2]};
-      prog_region = '{programmed[3], programmed[4]};
-      load_choices = '{programmed, defaults};
+
+      // load the earlier set
+      program_limits(earlier);
+      for (int r = 0; r <= s % 2; r++) begin
+        pulse_lane_reset((lane + r) % 4);
+        wait_restart();
+      end
+
+      // program the latest set, then a lane reset with hresetn at the offset
+      program_limits(latest);
+      #250;
+      load_choices = '{latest, defaults, earlier};
+      fetch_offset = offset;
+      fetch_lane = lane;
+      fetch_latest = latest;
+      fetch_watch = 1;
       seen = restarts_seen;
       fork
-        pulse_lane_reset(s % 4);
+        pulse_lane_reset(lane);
         begin
-          #(2.0 * s);
-          pulse_hreset();
+          #(offset);
+          pulse_hreset(100.0);
         end
       join
       wait_ready();
-      if (restarts_seen == seen) fail($sformatf("hresetn %0d ns into a lane restart: cr_ready never fell", 2 * s));
+      fetch_watch = 0;
+      if (restarts_seen == seen) fail($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: cr_ready never fell", offset, lane));
+      if (loaded_choice == 2)
+        fail($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: the restart loaded header limits %0d %0d %0d of the restart before, not the defaults or %0d %0d %0d programmed last",
+                       offset, lane, earlier[0], earlier[1], earlier[2], latest[0], latest[1], latest[2]));
       picked[loaded_choice]++;
-      traffic_after($sformatf("hresetn %0d ns into a lane restart", 2 * s), 40.0);
+      traffic_after($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell", offset, lane), 40.0);
     end
     note($sformatf("hresetn over the limit fetch: %0d programmed, %0d default loads", picked[0], picked[1]));
   endtask
