@@ -71,7 +71,9 @@ module rxtl_tb;
   logic        ahb_hready;
   logic [15:0] scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
+  // HREADY comes from the bus while another slave owns the data phase
+  bit hready_from_bus;
+  assign ahb_hready = hready_from_bus ? 1'b1 : ahb_hreadyout;
 
   rxtl dut (
     .rx_fclk0(fclk[0]), .rx_rst0_n(rx_rst_n[0]), .rx_lane0_data(lane_data[0]),
@@ -1648,14 +1650,12 @@ module rxtl_tb;
     t.finish(verdict);
   endfunction
 
-  // Leave out TLPs that need more data credits than an idle region is sure
-  // to offer. Up to three freed quads can wait below one counter step, so an
-  // idle region may show only its size less three.
+  // leave out TLPs that need more data credits than their region holds
   function automatic bit sendable(tlp_c t);
     int c;
     if (t.dw.size() == 0) return 1;
     c = class_of(t.dw[0]);
-    return data_credits_of(t.dw[0]) <= region_loaded[c] - 3;
+    return data_credits_of(t.dw[0]) <= region_loaded[c];
   endfunction
 
   function automatic void inject_random_error(tlp_c t);
@@ -1796,14 +1796,14 @@ module rxtl_tb;
     mix_shape("mix d", 19.0, 2.0, 168.0 / 16.0 / core_period);
 
     // P pointer at quad 0, Cpl pointer at quad 1026
-    reg_write(A_REG_P, 992);
-    reg_write(A_REG_NP, 32);
-    prog_region = '{992, 32};
+    reg_write(A_REG_P, 988);
+    reg_write(A_REG_NP, 36);
+    prog_region = '{988, 36};
     pulse_core_reset();
     wait_ready();
     send(make_tlp(K_CPLD, rnd(5, 8)));
     drain();
-    if (region_loaded[CLS_P] != 992 || region_loaded[CLS_CPL] != 1024 || freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
+    if (region_loaded[CLS_P] != 988 || region_loaded[CLS_CPL] != 1024 || freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
       fail($sformatf("mix e set-up: P at quad %0d of %0d, Cpl at quad %0d of %0d", freed_q[CLS_P], region_loaded[CLS_P],
                      region_base(CLS_CPL) + freed_q[CLS_CPL], region_loaded[CLS_CPL]));
     note($sformatf("mix e starts with the P pointer at quad 0 and the Cpl pointer at quad %0d",
@@ -1831,6 +1831,7 @@ module rxtl_tb;
     string names[9] = '{"parity", "bad type", "bad length", "short", "long", "gap", "start while open",
                         "ecrc", "poisoned"};
     bring_up();
+    ecrc_example();
 
     // each class alone between good TLPs
     for (int e = 0; e < int'(E_COUNT); e++) begin
@@ -2357,6 +2358,7 @@ module rxtl_tb;
   task automatic test_regions();
     bring_up();
     link_gap_policy = 0;
+    region_minimum();
 
     set_regions(92, 36);
     wrap_regions("regions 92/36/1920");
@@ -2364,7 +2366,7 @@ module rxtl_tb;
     wrap_regions("regions 1500/480/68");
 
     // three one-quad payloads ending in one beat, tails equal in Q[2:0]
-    set_regions(64, 32);
+    set_regions(64, 40);
     for (int tail = 0; tail < 8; tail += 3) begin
       int have[3];
       kind_e order[3];
@@ -2391,7 +2393,7 @@ module rxtl_tb;
 
     // new limits written over queued payload take effect at the next restart only
     limits_over_queued('{24, 12, 200}, 160, 40);
-    wrap_regions("regions 160/40 programmed, 64/32 loaded");
+    wrap_regions("regions 160/40 programmed, 64/40 loaded");
     pulse_lane_reset(rnd(0, 3));
     wait_restart();
     wrap_regions("regions 160/40/1848 after a lane restart");
@@ -2957,34 +2959,80 @@ module rxtl_tb;
     traffic_after("resets done", 100.0);
   endtask
 
-  // Sweep hresetn over the limit fetch of a lane restart. The core must load
-  // the programmed limits or the defaults, never some of each.
+  // A restart may end while hresetn is low only if the fetch was answered
+  // before the reset acted, and it then loads the set programmed last. No
+  // synchronized design can hold cr_ready for a fall just before it rises.
+  bit         fetch_watch;
+  real        fetch_offset;
+  int         fetch_lane;
+  limit_set_t fetch_latest;
+
+  always @(posedge cr_ready) begin
+    if (fetch_watch && !hresetn) begin
+      if (cr_value(0) != fetch_latest[0] || cr_value(1) != fetch_latest[1] || cr_value(2) != fetch_latest[2])
+        fail($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: cr_ready rose %0.1f ns after it fell, with hresetn still low and header limits %0d %0d %0d loaded, not the %0d %0d %0d programmed last",
+                       fetch_offset, fetch_lane, $realtime - cr_fall_time, cr_value(0), cr_value(1), cr_value(2),
+                       fetch_latest[0], fetch_latest[1], fetch_latest[2]));
+      note($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: fetch answered first, cr_ready rose with hresetn low and the latest set",
+                     fetch_offset, fetch_lane));
+    end
+  end
+
+  task automatic program_limits(limit_set_t set);
+    reg_write(A_HLIM_P, set[0]);
+    reg_write(A_HLIM_NP, set[1]);
+    reg_write(A_HLIM_CPL, set[2]);
+    reg_write(A_REG_P, set[3]);
+    reg_write(A_REG_NP, set[4]);
+    prog_hlim = '{set[0], set[1], set[2]};
+    prog_region = '{set[3], set[4]};
+  endtask
+
+  // Sweep hresetn over the limit fetch of a lane restart. Every round first
+  // loads a set of its own, so that a stale copy of that fetch differs from
+  // the set programmed last and from the defaults. Odd rounds load it twice,
+  // so that the swept fetch finds the fetch toggle at either value.
   task automatic hreset_over_fetch();
-    limit_set_t programmed = '{100, 60, 150, 640, 96};
     limit_set_t defaults = '{256, 256, 256, 1024, 64};
     int picked[2] = '{0, 0};
-    for (int s = 0; s < 24; s++) begin
+    for (int s = 0; s < 20; s++) begin
+      limit_set_t earlier = '{100 + s, 60 + s, 150 + s, 640 + 4 * s, 96};
+      limit_set_t latest  = '{186 - s, 98 + 2 * s, 40 + s, 512 - 4 * s, 128 + 4 * s};
+      real offset = 6.0 + 1.0 * s;
+      int lane = s % 4;
       int seen;
-      reg_write(A_HLIM_P, programmed[0]);
-      reg_write(A_HLIM_NP, programmed[1]);
-      reg_write(A_HLIM_CPL, programmed[2]);
-      reg_write(A_REG_P, programmed[3]);
-      reg_write(A_REG_NP, programmed[4]);
-      prog_hlim = '{programmed[0], programmed[1], programmed[2]};
-      prog_region = '{programmed[3], programmed[4]};
-      load_choices = '{programmed, defaults};
+
+      // load the earlier set
+      program_limits(earlier);
+      for (int r = 0; r <= s % 2; r++) begin
+        pulse_lane_reset((lane + r) % 4);
+        wait_restart();
+      end
+
+      // program the latest set, then a lane reset with hresetn at the offset
+      program_limits(latest);
+      #250;
+      load_choices = '{latest, defaults, earlier};
+      fetch_offset = offset;
+      fetch_lane = lane;
+      fetch_latest = latest;
+      fetch_watch = 1;
       seen = restarts_seen;
       fork
-        pulse_lane_reset(s % 4);
+        pulse_lane_reset(lane);
         begin
-          #(2.0 * s);
-          pulse_hreset();
+          #(offset);
+          pulse_hreset(100.0);
         end
       join
       wait_ready();
-      if (restarts_seen == seen) fail($sformatf("hresetn %0d ns into a lane restart: cr_ready never fell", 2 * s));
+      fetch_watch = 0;
+      if (restarts_seen == seen) fail($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: cr_ready never fell", offset, lane));
+      if (loaded_choice == 2)
+        fail($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell: the restart loaded header limits %0d %0d %0d of the restart before, not the defaults or %0d %0d %0d programmed last",
+                       offset, lane, earlier[0], earlier[1], earlier[2], latest[0], latest[1], latest[2]));
       picked[loaded_choice]++;
-      traffic_after($sformatf("hresetn %0d ns into a lane restart", 2 * s), 40.0);
+      traffic_after($sformatf("hresetn %0.2f ns after rx_rst%0d_n fell", offset, lane), 40.0);
     end
     note($sformatf("hresetn over the limit fetch: %0d programmed, %0d default loads", picked[0], picked[1]));
   endtask
@@ -3246,6 +3294,7 @@ module rxtl_tb;
     reg_expect(A_LOG_ST, 0, "LOG_STATUS");
     for (int i = 0; i < 4; i++) reg_expect(A_LOG_HDR0 + 12'(4*i), 0, "LOG_HDR");
     note("reset values checked");
+    first_access_after_hreset();
 
     // header limits
     for (int c = 0; c < 3; c++) begin
@@ -3276,15 +3325,17 @@ module rxtl_tb;
     reg_write(A_REG_P, 31, 1);
     reg_write(A_REG_P, 1984, 1);
     reg_expect(A_REG_P, 100, "REGION_P after refusals");
-    reg_write(A_REG_P, 1952);
-    reg_expect(A_REG_CPL, 32, "REGION_CPL at its minimum");
+    reg_write(A_REG_P, 1952, 1);
+    reg_write(A_REG_P, 1948);
+    reg_expect(A_REG_CPL, 36, "REGION_CPL at its minimum");
     reg_write(A_REG_NP, 68, 1);
     reg_write(A_REG_NP, 32'h1F, 1);
     reg_write(A_REG_P, 1000);
-    reg_write(A_REG_NP, 32'h23);
-    reg_expect(A_REG_NP, 32, "REGION_NP at its minimum");
+    reg_write(A_REG_NP, 32'h23, 1);
+    reg_write(A_REG_NP, 32'h27);
+    reg_expect(A_REG_NP, 36, "REGION_NP at its minimum");
     reg_write(A_REG_NP, 16, 1);
-    reg_expect(A_REG_CPL, 2048 - 1000 - 32, "REGION_CPL");
+    reg_expect(A_REG_CPL, 2048 - 1000 - 36, "REGION_CPL");
     reg_write(A_REG_P, 1024);
     reg_write(A_REG_NP, 64);
     reg_expect(A_REG_CPL, 960, "REGION_CPL back");
@@ -3863,6 +3914,190 @@ module rxtl_tb;
     note("I/O and configuration requests with Attr[2] set held behind older writes");
   endtask
 
+  // ECRC example, smallest regions, first access after hresetn
+
+  // The MRd at 0x1000 carries the PCIe digest and must leave. The same MRd at
+  // 0x2000 carries the digest in CRC-32/BZIP2 order and must be dropped.
+  task automatic ecrc_example();
+    bit [31:0] good_dws[$];
+    bit [31:0] bzip_dws[$];
+    tlp_c      good;
+    tlp_c      bzip;
+    bit [8:0]  nph;
+    bit [31:0] count;
+    realtime   t0;
+    good_dws.push_back(32'h0000_8001);
+    good_dws.push_back(32'h0100_000F);
+    good_dws.push_back(32'h0000_1000);
+    good_dws.push_back(32'hFC15_8C8B);
+    bzip_dws = good_dws;
+    bzip_dws[2] = 32'h0000_2000;
+    bzip_dws[3] = 32'h0240_C897;
+    good = make_raw(good_dws, ERR_NONE);
+    bzip = make_raw(bzip_dws, ERR_ECRC);
+    check_credits_returned();
+    clear_errors();
+
+    // Watch cr_nph while the first MRd is on its way. A header credit that
+    // comes back before its header leaves means the block dropped it.
+    nph = cr_nph;
+    send(good);
+    t0 = $realtime;
+    while (good.state != ST_LEFT) begin
+      @(posedge core_clk or cr_nph);
+      if (cr_nph != nph && good.state != ST_LEFT)
+        fail("ECRC example: MRd 00008001 0100000F 00001000 with the PCIe digest FC158C8B was dropped, its header credit came back with no header out");
+      if ($realtime - t0 > 500.0) fail("ECRC example: MRd with the PCIe digest FC158C8B did not leave within 500 ns");
+    end
+    reg_expect(A_ERR_ECRC, 0, "ECRC example: ERR_ECRC after the PCIe digest");
+
+    // Hold NP so that a wrongly accepted MRd stays queued and the counter
+    // is read before the monitor sees its header.
+    ready_mode[CLS_NP] = 0;
+    settle(6);
+    send(bzip);
+    wait_sent();
+    settle(40);
+    reg_read(A_ERR_ECRC, count);
+    if (count != 1)
+      fail($sformatf("ECRC example: MRd 00008001 0100000F 00002000 with the CRC-32/BZIP2-order digest 0240C897 was not dropped, ERR_ECRC reads %0d", count));
+    ready_mode[CLS_NP] = 1;
+    drain();
+    check_errors("ECRC example");
+    check_credits_returned();
+    clear_errors();
+    note("ECRC example: PCIe digest accepted, CRC-32/BZIP2-order digest dropped");
+  endtask
+
+  // a region write that must be refused with ERROR and no effect
+  task automatic region_refused(bit [11:0] addr, int value, string what);
+    bit [31:0] unused;
+    bit        err;
+    ahb_xfer(1, addr, value, unused, err);
+    if (!err)
+      fail($sformatf("%s: write of %0d to %03h got OKAY, a region below 36 quads must be refused", what, value, addr));
+    check_limit_regs({"after the refused ", what});
+  endtask
+
+  // Send TLPs of 1, 32, 2 and 32 quads one at a time. The two short ones
+  // leave three quads below a counter step, and the 32-quad TLPs must still
+  // be sent.
+  task automatic smallest_region(int c, string name);
+    int lens[4] = '{1, 128, 8, 128};
+    foreach (lens[i]) begin
+      tlp_c    t = make_tlp(c == CLS_P ? K_MWR3 : K_CPLD, lens[i], 0);
+      realtime t0 = $realtime;
+      send(t);
+      while (t.state != ST_LEFT) begin
+        @(posedge core_clk);
+        if ($realtime - t0 > 1000.0)
+          fail($sformatf("%s at %0d quads: %s of %0d dwords not sent and left within 1 us, the link sees %0d free data credits",
+                         name, region_loaded[c], kind_name(t.kind), lens[i], (4 * int'(cr_d_of(c)) - cc_d[c]) & 4095));
+      end
+    end
+    drain();
+    check_credits_returned();
+    note($sformatf("%s at %0d quads: 128-dword TLPs sent behind short ones", name, region_loaded[c]));
+  endtask
+
+  task automatic region_minimum();
+    check_credits_returned();
+    reg_write(A_REG_P, 1024);
+    reg_write(A_REG_NP, 64);
+    prog_region = '{1024, 64};
+
+    // refuse every region below 36 quads
+    region_refused(A_REG_P, 32, "REGION_P of 32");
+    region_refused(A_REG_NP, 32, "REGION_NP of 32");
+    region_refused(A_REG_P, 1952, "REGION_P leaving REGION_CPL at 32");
+    region_refused(A_REG_NP, 992, "REGION_NP leaving REGION_CPL at 32");
+
+    // P region at its minimum
+    reg_write(A_REG_P, 36);
+    prog_region = '{36, 64};
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    smallest_region(CLS_P, "REGION_P");
+
+    // Cpl region at its minimum
+    reg_write(A_REG_P, 1948);
+    prog_region = '{1948, 64};
+    reg_expect(A_REG_CPL, 36, "REGION_CPL at its minimum");
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+    smallest_region(CLS_CPL, "REGION_CPL");
+
+    // load the default regions again
+    reg_write(A_REG_P, 1024);
+    prog_region = '{1024, 64};
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+  endtask
+
+  // The bus HREADY is high while hresetn rises between hclk edges E0 and E1.
+  // A single access is driven from E1, so its address phase completes at E2,
+  // and this slave drives HREADY from E2 on. Each access runs with the
+  // release early and late in the E0 cycle.
+  task automatic first_access_after_hreset();
+    bit [11:0] addrs[3] = '{A_HLIM_P, A_HLIM_NP, A_REG_NP};
+    int        values[3] = '{256, 77, 128};
+    string     names[3] = '{"read of HDR_LIMIT_P", "write of 77 to HDR_LIMIT_NP", "write of 128 to REGION_NP"};
+    for (int k = 0; k < 6; k++) begin
+      int        i = k % 3;
+      bit        write = (i != 0);
+      real       release_at = (k < 3) ? 0.4 : 3.4;
+      bit [31:0] got;
+      int        waits = 0;
+      string     what = $sformatf("first %s after hresetn rose %0.1f ns after an hclk edge", names[i], release_at);
+
+      // release hresetn inside the E0 cycle
+      hready_from_bus = 1;
+      @(posedge hclk);
+      #(release_at);
+      pulse_hreset(20.0);
+
+      // address phase from E1 to E2
+      @(posedge hclk);
+      #0.3;
+      ahb_hsel   = 1'b1;
+      ahb_haddr  = addrs[i];
+      ahb_htrans = HT_NONSEQ;
+      ahb_hwrite = write;
+      ahb_hsize  = 3'd2;
+      @(posedge hclk);
+      #0.3;
+      hready_from_bus = 0;
+      ahb_hsel   = 1'b0;
+      ahb_htrans = HT_IDLE;
+      ahb_haddr  = 12'(rnd32());
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = write ? 32'(values[i]) : rnd32();
+
+      // data phase
+      do begin
+        @(posedge hclk);
+        if (ahb_hresp) fail({what, ": ERROR response"});
+        if (++waits > 20) fail({what, ": data phase never ends"});
+      end while (!ahb_hreadyout);
+      got = ahb_hrdata;
+      #0.3;
+      ahb_hwdata = 32'h0;
+
+      // check the value
+      if (!write && got != 32'(values[i])) fail($sformatf("%s: returned %0d, expected %0d", what, got, values[i]));
+      if (write) begin
+        reg_read(addrs[i], got);
+        if (got != 32'(values[i])) fail($sformatf("%s: lost, the register reads back %0d", what, got));
+        if (i == 1) prog_hlim[CLS_NP] = values[i];
+        else prog_region[1] = values[i];
+      end
+    end
+
+    // defaults back
+    pulse_hreset();
+    note("first AHB access after hresetn with the bus HREADY high checked");
+  endtask
+
   // ------------------------------------------------------------------
 
   // one directed part alone, for checking the bench against a faulty design
@@ -3875,6 +4110,9 @@ module rxtl_tb;
       "backlog":   payload_backlog();
       "dense":     begin dense_payloads(1880, 36); dense_payloads(92, 36); end
       "fetch":     hreset_over_fetch();
+      "ecrc":      ecrc_example();
+      "min_region": region_minimum();
+      "first_ahb": first_access_after_hreset();
       "collide":   begin set_regions(100, 44); macro_collisions(); end
       "ido":       ido_every_hash();
       "np_burst":  np_burst_after_backlog();
