@@ -50,15 +50,16 @@ export POST_SYNTH_TCL        = $(RXTL_FLOW_DIR)/scan_enable.tcl
 # minutes without closing them, so only the mapper's buffers are removed
 # here, as timing-driven placement does anyway.
 export REMOVE_ABC_BUFFERS  = 1
-# The outline is fixed at RTL freeze: 53% utilization of the synthesis of
-# the frozen RTL (r19: cells 23,914.9 um2, scan swap 2,340.2 um2, macros
-# 20,572.4 um2), 1.4 times as tall as wide, rounded up to sites and rows,
-# with a 2.16 um core margin. Die 255.582 x 356.130 um = 91,020 um2.
-# outline.tcl sets DIE_AREA and CORE_AREA from these before the floorplan
-# is initialised and stops if a later netlist is off 53% by more than the
-# floorplan check's tolerance.
-export RXTL_CORE_AREA      = 2.160 2.160 253.422 353.970
-export RXTL_DIE_AREA       = 0 0 255.582 356.130
+# The outline is fixed: 53.5% utilization of the synthesis of the RTL of
+# commit 8f815f5 (r33: cells 24,920.0 um2, scan swap 2,355.8 um2, macros
+# 20,572.4 um2), so that the netlist can still grow by half a point within
+# the tolerance of the 53% target, 1.4 times as tall as wide, rounded up to
+# sites and rows, with a 2.16 um core margin. Die 257.094 x 358.290 um =
+# 92,114 um2. outline.tcl sets DIE_AREA and CORE_AREA from these before the
+# floorplan is initialised and stops if a later netlist is off 53% by more
+# than the floorplan check's tolerance.
+export RXTL_CORE_AREA      = 2.160 2.160 254.934 356.130
+export RXTL_DIE_AREA       = 0 0 257.094 358.290
 export RXTL_UTILIZATION    = 0.53
 export RXTL_UTILIZATION_TOLERANCE = 1.0
 export RXTL_ASPECT         = 1.4
