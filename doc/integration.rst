@@ -971,8 +971,9 @@ the counter held.
 
 The link layer must follow these rules:
 
-1. While ``cr_ready`` is low it sends nothing. Beats that arrive then are
-   dropped.
+1. While ``cr_ready`` is low it sends nothing. A beat whose cycle 0 comes
+   while ``cr_ready`` is low is dropped whole (:doc:`interface`, Lane
+   ports).
 2. A fall of ``cr_ready`` is a loss of all credits. It clears its
    consumed-credit counts.
 3. After ``cr_ready`` rises, it reads every counter again before it sends.

@@ -98,7 +98,8 @@ Restart
 
 A restart brings the credits and the lanes back to a known state. It begins
 when any of these happens: ``core_rst_n`` is released, a lane reset is seen,
-or a lane FIFO overflow is detected. During a restart:
+a lane FIFO overflow is detected, or a lane word comes too early after a
+restart (step 1). During a restart:
 
 1. ``cr_ready`` is low. From the start of the restart, and again from any
    lane reset or overflow during it, the words of each lane are dropped on

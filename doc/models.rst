@@ -20,7 +20,9 @@ Ordering model
 --------------
 
 ``ordering.m`` holds up to four TLPs at once, each of class P, NP or Cpl, with
-RO (Cpl only), IDO (NP and Cpl) and an ID out of three. IDs 1 and 2 have the
+RO (Cpl only), IDO (NP and Cpl, where an NP stands for a memory read, since
+the block ignores IDO on I/O and configuration requests) and an ID out of
+three. IDs 1 and 2 have the
 same hash, which models a collision of the 4-bit nibble XOR. TLPs arrive in
 any order into free slots, the fabric toggles each ready input at any time,
 and the block issues any queued TLP that rules 1 to 3 allow, with IDs compared

@@ -82,8 +82,9 @@ Beat merge to receive path
      - mark bits of dword k in ``[4k+3:4k]``
    * - ``beat_flush``
      - 1
-     - one-cycle pulse when a lane reset or an overflow is seen: drop the
-       open TLP and all partial state. Never in the same cycle as
+     - one-cycle pulse when a lane reset or an overflow is seen, or a lane
+       word comes while the lanes are split: drop the open TLP and all
+       partial state. Never in the same cycle as
        ``beat_valid``. A core reset clears that state by itself.
 
 All are registers. ``beat_valid`` is low whenever the core is in reset.
@@ -140,7 +141,7 @@ Payload streams
 The receive path also gives, for each class, the TLP payloads realigned to
 quads (payload dword 0 in dword 0 of a quad), in the same cycle as the result
 of a TLP that ends. Quads of a TLP that is still open are sent ahead of its
-verdict.
+verdict, up to its data credits.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,8 @@ after its result is registered by the receive path.
    * - ``head_ido``, ``head_ro``
      - queue to arbiter
      - 1 per class
-     - IDO and RO bits of the head
+     - IDO bit of the head (0 on I/O and configuration requests) and RO bit
+       of the head
    * - ``head_hdr``
      - queue to arbiter
      - 128 per class
@@ -292,7 +294,7 @@ They take from the credit unit the payload regions, loaded at each restart:
      - first quad of each region
    * - ``region_size``
      - 3 x 12
-     - quads in each region, a multiple of four, 32 to 2048
+     - quads in each region, a multiple of four, 36 to 1976
 
 Payload store
 -------------
@@ -398,13 +400,14 @@ Restart and credits
      - Meaning
    * - ``restart_req``
      - beat merge to credit
-     - pulse: a lane reset was seen or a FIFO overflowed
+     - pulse: a lane reset was seen, a FIFO overflowed, or a lane word came
+       after a restart while the lanes were still split
    * - ``overflow``
      - beat merge to error log
      - pulse: one lane FIFO overflow
    * - ``restart_active``
      - credit to beat merge
-     - drop every lane word
+     - drop beats (Restart step 1 of :doc:`interface`)
    * - ``lanes_ok``
      - beat merge to credit
      - every lane out of reset and all FIFO pointers matched for three cycles
