@@ -42,27 +42,35 @@ Runs
    * - ``mixes``
      - seven fixed mixes at line rate (a to g), each measured over a window
    * - ``errors``
-     - every drop class alone, in priority pairs, in shared beats, five TLP
-       ends in one beat, mixed with good traffic and behind a held fabric
+     - the ECRC example, every drop class alone, in priority pairs, in
+       shared beats, five TLP ends in one beat, mixed with good traffic and
+       behind a held fabric, and malformed completions carrying more dwords
+       than their data credits while completions are queued
    * - ``ordering``
      - each ready input held, relaxed and ID-based ordering, IDO TLPs behind
        two to four writes of their own hash released a few at a time, 16
        groups, bursts of 3-dword reads behind a released NP backlog,
        backlogs, long completions with posted payloads behind them, read
-       conflicts between released queues
+       conflicts between released queues, I/O and configuration requests
+       with Attr[2] set behind a held write
    * - ``regions``
-     - unequal regions with wraps, aligned tails, macro collisions, limit
+     - refused regions below 36 quads, 128-dword TLPs at the smallest P and
+       Cpl regions, unequal regions with wraps, aligned tails, macro
+       collisions, limit
        writes over queued payload, dense payloads, payload backlogs,
        dropped NP payloads across the NP region end over queued payload
    * - ``resets``
      - core, lane and ``hresetn`` resets alone and together, held lane
-       resets, a reset swept over a beat crossing, over register accesses
-       and over the limit fetch
+       resets, a reset swept over a beat crossing and over register
+       accesses, and ``hresetn`` swept over the limit fetch with a new set of
+       limits in every round
    * - ``lanes``
      - lanes 1.0 ns apart at line rate, lanes held back by whole words, a
-       forced overflow, a lane reset at every FIFO pointer value
+       forced overflow, a lane reset at every FIFO pointer value, a beat
+       split by the end of a restart with each lane late in turn
    * - ``regs``
-     - register map, refusals, wait states, counter saturation
+     - register map, refusals, wait states, the first access after
+       ``hresetn`` with the bus HREADY high, counter saturation
    * - ``random``
      - random traffic with errors, pauses and a lane reset (seed 1), and with
        random ready inputs (seed 2)
@@ -85,6 +93,8 @@ Once the core reset has acted, these checks run in every cycle of every run:
 * At most 16 headers are ahead of the payload stream. A header counts as
   ahead from the cycle it appears until the last quad of its payload has
   left.
+* The IDO exceptions of rules 2 and 3 apply to memory reads and Cpl TLPs
+  only, because Attr[2] is reserved on I/O and configuration requests.
 * The credit counters are sampled at random times in each ``rx_fclk``
   period. Each must move by at most one code per cycle and must never have
   returned more credits than have been freed.
@@ -94,7 +104,8 @@ Once the core reset has acted, these checks run in every cycle of every run:
 
 The link-layer model clears its consumed credits whenever ``cr_ready``
 falls, even for a fall shorter than a link cycle, and sends only what the
-counters allow. Error counters, the error log and the returned credits are
+counters allow. A random TLP may need up to the whole region of its class
+in data credits. Error counters, the error log and the returned credits are
 checked at the end of each part of a run.
 
 No register of the block has a defined value before the core reset has
@@ -165,6 +176,81 @@ write of its beat, at most 2.82 ns, so 2.0 ns of lane phase still leaves
 overwrite only through the data, so the 2.0 ns case shows that no beat
 leaves corrupted, not that the lap check works. The 2.5 and 3.0 ns cases and
 the forced overflow of 10 words show the lap and pointer checks.
+
+Receive path cases
+~~~~~~~~~~~~~~~~~~
+
+Each of these parts fails on the RTL of commit 98b659b with the message
+given and passes on the RTL of commit 8f815f5. ``+part=NAME`` runs a part
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run, part
+     - Stimulus and check
+     - Failure on commit 98b659b
+   * - ``errors``, ``ecrc``
+     - MRd 0x00008001 0x0100000F 0x00001000 with the PCIe digest 0xFC158C8B
+       must leave with ``ERR_ECRC`` at 0. The same MRd at 0x00002000 with
+       the digest in CRC-32/BZIP2 order (0x0240C897) must be dropped, and
+       ``ERR_ECRC`` then reads 1.
+     - 255.8 ns, the MRd with the PCIe digest dropped
+   * - ``regions``, ``min_region``
+     - region writes of 32 quads, and writes that leave the Cpl region at
+       32, get ERROR and change nothing. With ``REGION_P`` at 36, and with
+       a Cpl region of 36, TLPs of 1, 32, 2 and 32 quads are sent one at a
+       time after a lane reset, and each must leave within 1 us.
+     - 118.7 ns, a write of 32 to ``REGION_P`` got OKAY
+   * - ``regs``, ``first_ahb``
+     - ``hresetn`` is low for 20 ns and rises early or late between two
+       ``hclk`` edges. The bus HREADY stays high up to the address phase at
+       the second edge after the release. A read of ``HDR_LIMIT_P`` must
+       return 256, and writes of 77 to ``HDR_LIMIT_NP`` and 128 to
+       ``REGION_NP`` must read back.
+     - 468.9 ns, the first read returned 0
+   * - ``resets``, ``fetch``
+     - each of 20 rounds loads a set of limits of its own with a lane reset,
+       programs another set and waits 250 ns, then resets a lane for 10 ns
+       with ``hresetn`` low for 100 ns from 6 to 25 ns after ``rx_rstN_n``
+       falls (1 ns steps). Every second round loads its first set twice, so
+       that the fetch toggle is found at both values. The restart must load
+       the defaults or the set programmed last, and ``cr_ready`` may rise
+       while ``hresetn`` is low only with the set programmed last, since a
+       fetch answered before the reset acted cannot be recalled.
+     - 18,454.3 ns (with the ECRC mend alone), ``cr_ready`` rose with
+       ``hresetn`` low and the previous restart's limits loaded
+   * - ``errors``, ``overrun``
+     - regions 1936 and 48 (a Cpl region of 64 quads), ``fab_ready_cpl``
+       low. CplD A (Length 128) and B (Length 64) wait, then a CplD C of
+       Length 4 comes with 200 payload dwords, with 300 gap dwords inside,
+       or with no end mark followed by 40 ns of gap beats and an MRd, and
+       last a Cpl with 200 extra dwords. C must be dropped as malformed and
+       A and B must leave with every payload dword intact.
+     - 357.5 ns, quad 0 of A held C's extra dwords
+   * - ``lanes``, ``split``
+     - the link model stops and the part drives the lanes. For each lane in
+       turn as the late one (0.98 ns behind the first), a CplD of Length
+       128 sent one beat at a time is cut by a 10 ns lane reset and goes on
+       while ``cr_ready`` is low, with a beat aimed so that only the late
+       lane's word arrives less than two core cycles before ``cr_ready``
+       rises. The cut TLP must neither leave nor be counted, an MRd in the
+       late lane alone must leave within 12 cycles, and random traffic
+       follows.
+     - 460.3 ns, the MRd did not leave, so the late lane kept a word of the
+       split beat
+   * - ``ordering``, ``ido_io``
+     - ``fab_ready_p`` low, an MWr of ID hash 3, then an MRd with IDO and
+       hash 9, which must pass, and an IORd, IOWr, CfgRd0 and CfgWr0 with
+       Attr[2] set and hash 9, each of which must wait for the MWr.
+     - 129.5 ns, the IORd left before the MWr
+
+The ``split`` part aims its beat from the clock phases, which repeat every
+16 ns at the sign-off period of 0.94117 ns. At another ``+period_ns`` it may
+run out of its eight attempts per lane and fail its set-up check. The
+overflow restart with a beat in flight is covered by the lane unit bench
+(tb/unit/lane_tb.sv) only.
 
 Self-tests of the bench
 ~~~~~~~~~~~~~~~~~~~~~~~
