@@ -478,7 +478,9 @@ at least one step. Data credits are summed in quads and returned in steps of
 four, so up to three freed quads of a class can wait for later frees, even
 after all of its TLPs have left. The region sizes allow for them (see
 Register map), so the link layer can always send a TLP with up to 128 dwords
-of payload to a class that holds no TLP.
+of payload to a class that holds no TLP. A malformed TLP whose Length asks
+for more data credits than its region less three quads may wait for them
+forever once a smaller TLP of its class has left.
 
 Register map
 ------------
