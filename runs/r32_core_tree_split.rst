@@ -252,8 +252,9 @@ detailed route.
 r32c's detailed route: pin access and track assignment took 10 minutes,
 and the first iteration left 83,221 violations in 50:33 (r31: 83,835),
 peak 47.7 GB with about 19 GB of swap; its snapshot is
-``drt_snapshots/drt_iter0.odb``. The route went on beyond that, past the
-time of this record.
+``drt_snapshots/drt_iter0.odb``. The route was cut off by the machine's
+stop, and the build folder did not survive it, so r32c has no routed
+block.
 
 Not done in this record: the end of any detailed route of these plans, so the
 routed ``core_clk`` figures of r32c are not yet known; r32b and r32d were
