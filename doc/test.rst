@@ -20,7 +20,9 @@ make up the sign-off::
 Each run prints its progress and ends with ``BENCH PASS`` or with one
 ``BENCH FAIL:`` line that gives the first mismatch, the time and the
 ``core_clk`` edge. A watchdog stops a run after 60 us of simulated time
-(``+watchdog_ns``). The twelve runs together take 19.6 s in the sign-off.
+(``+watchdog_ns``). The twelve runs together simulate in 8.1 s of wall
+time in the sign-off bench of commit 8f815f5 (the sum of Verilator's
+walltime lines).
 
 To run another seed, build the bench with Verilator as the sign-off does and
 give the run's plusargs, for example ``+test=ordering +seed=4``.
