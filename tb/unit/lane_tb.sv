@@ -431,8 +431,8 @@ module lane_tb #(
     rises_start = lanes_ok_rises;
   endtask
 
-  task automatic recover(input string step, input int restarts_wanted, input int overflows_wanted, input int laps_wanted);
-    int beats_start;
+  // wait for cr_ready after a restart
+  task automatic wait_restart_end(input string step);
     run_ns(50);
     for (int wait_ns = 0; !cr_ready; wait_ns += 10) begin
       if (wait_ns > 2000) begin
@@ -441,6 +441,11 @@ module lane_tb #(
       end
       run_ns(10);
     end
+  endtask
+
+  task automatic recover(input string step, input int restarts_wanted, input int overflows_wanted, input int laps_wanted);
+    int beats_start;
+    wait_restart_end(step);
     beats_start = beats;
     run_ns(300);
     $display("%s: restart_req %0d, overflow %0d (lap bit %0d), lanes_ok rose %0d, %0d beats after the restart",
@@ -562,14 +567,7 @@ module lane_tb #(
     blind_every = 0;
 
     // Wait out a second restart, then check the traffic
-    run_ns(50);
-    for (int wait_ns = 0; !cr_ready; wait_ns += 10) begin
-      if (wait_ns > 2000) begin
-        fail($sformatf("%s: no restart end", what));
-        break;
-      end
-      run_ns(10);
-    end
+    wait_restart_end(what);
     beats_start = beats;
     run_ns(300);
     expect_count({what, " restart_req"}, restarts - restarts_before, 2);
