@@ -314,3 +314,12 @@ macros' typical-only views are estimates.
      - 
      - 
      - r32_core_tree_split.rst
+   * - r33
+     - full build of the RTL of commit 8f815f5 (receive path mends) on the die of commit 3f5c12b (92,114 um2)
+     - -174.26 placed
+     - -72.7 placed
+     - 
+     - 
+     - 
+     - 
+     - r33_mended_rtl.rst

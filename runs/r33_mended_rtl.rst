@@ -1,0 +1,55 @@
+Run r33: first layout of the mended receive path
+================================================
+
+r33 is a build from an empty build folder of the RTL of commit 8f815f5,
+which mends seven receive path defects (ECRC order, region minimum, first
+AHB access after ``hresetn``, payload bound, whole-beat drop through a
+restart, limit fetch toggle across ``hresetn``, IDO on I/O and
+configuration requests), with the flow of main since commit c99b417 and
+the outline of commit 3f5c12b.
+
+Outline
+-------
+
+The floorplan of commit 8f815f5 stopped on the outline check::
+
+   outline: cells 24920.0 um2, scan swap 2355.8 um2, macros 20572.4 um2
+   outline: fixed core 251.262 x 351.810 um at 54.13% utilization (target 53.0%)
+   Error: floorplan.tcl, 5 outline: utilization 54.13% is more than 1.0 points off 53.0%
+
+The die was fixed at the RTL freeze for 23,914.9 um2 of cells. Commit
+3f5c12b sizes it for this netlist at 53.5%, so that the netlist can still
+grow by half a point within the tolerance: core 252.774 x 353.970 um, die
+257.094 x 358.290 um = 92,114 um2 (limit 93,000), 53.48%.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+     - Result
+   * - synthesis
+     - 12
+     - 8:11
+     - 177,522 cells counted by the size check (``signoff run --only
+       size``), 32,315 flops, chip area 46,634.4 um2
+   * - floorplan
+     - 12
+     - 6:50
+     - 53.48%
+   * - placement
+     - 12
+     - 46:00
+     - -174.26 ps at SS, TNS -72.7 ns (r32, old RTL and die: -242.23 ps,
+       -164.9 ns); worst path ``u_arb.free_hdr_valid`` to
+       ``u_arb.issue_hdr[99]``
+
+On the synthesized netlist the four-state reset simulation passed
+(``four_state: PASS, 11 outputs checked over 400 core cycles, cr_ready high
+from 43.294 ns``), which covers the new reset of the limit fetch toggle.
+
+Not done in this record: everything after placement.
