@@ -57,7 +57,7 @@ reason = "Each reset port is sampled by the two-flop reset synchronizer of its o
 scheme = "reset"
 from = ["u_rsync_core.g_copies.g_copy[*].copy"]
 modes = ["func"]
-reason = "The per-unit copies of the core reset reach the write side of each lane FIFO and the STATUS register only through two-flop synchronizers."
+reason = "The per-unit copies of the core reset reach the write side of each lane FIFO and the register slave (its STATUS bit, its core access states and the clear of the limit fetch toggle) only through two-flop synchronizers."
 
 [[crossing]]
 scheme = "reset"
