@@ -1105,12 +1105,12 @@ the views above.
      - r17 sign-off
      - none on the views
    * - cells counted by the size check
-     - 175,240 against 150,000
-     - r18 synthesis
+     - 177,522 against 350,000
+     - r33 synthesis
      - none on the views
    * - outline
      - r17 is 255.636 x 356.4 um, the outline now fixed in flow/config.mk
-       is 255.582 x 356.130 um
+       is 257.094 x 358.290 um
      - r17, flow/config.mk
      - the pin positions above will move in the next layout
    * - SRAM views
