@@ -47,9 +47,25 @@ Results
      - -174.26 ps at SS, TNS -72.7 ns (r32, old RTL and die: -242.23 ps,
        -164.9 ns); worst path ``u_arb.free_hdr_valid`` to
        ``u_arb.issue_hdr[99]``
+   * - tree stage
+     - 12
+     - 29:11
+     - Vt swap 3,642 to 59 failing endpoints (worst -74.76 ps, SLVT 8.57%
+       to 12.16%), then repair: func setup -3.64 ps at SS (5 endpoints),
+       hold +16.01 ps (SS) and +15.00 ps (FF); ``shift`` hold at FF
+       -35.40 ps on 6 endpoints after its repair (600 cells)
 
 On the synthesized netlist the four-state reset simulation passed
 (``four_state: PASS, 11 outputs checked over 400 core cycles, cr_ready high
 from 43.294 ns``), which covers the new reset of the limit fetch toggle.
 
-Not done in this record: everything after placement.
+The ``shift`` misses left by the tree stage are paths from ``hclk``
+registers into the error log's ``core_clk`` registers, which the ``shift``
+mode times with one clock through both trees (the worst,
+``u_regs.reg_addr[3]`` to ``u_err_log.reg_rdata[4]``, launches at 105.0 ps
+and captures at 263.2 ps). Repair stalled at -48.6 ps on
+``u_err_log.u_sync_commit.stage1`` for 300 iterations before reaching
+-35.40 ps (RSZ-0064), so these six are left to the ``make shift-hold``
+step on the routed block.
+
+Not done in this record: everything after the tree stage.
