@@ -68,4 +68,37 @@ and captures at 263.2 ps). Repair stalled at -48.6 ps on
 -35.40 ps (RSZ-0064), so these six are left to the ``make shift-hold``
 step on the routed block.
 
-Not done in this record: everything after the tree stage.
+Clock figures of the tree stage's database (4_cts.odb, before the route
+stage's repairs), read by ``scripts/figures.py --global-route --only tree
+lane --corners SS`` on a global route made in the session, the estimate
+that read 414.6 ps and 79.5 ps for r32c's tree on the old die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r33 (global route estimate, SS)
+     - Limit
+   * - ``core_clk`` insertion, skew (28,644 sinks)
+     - 428.0 ps, 98.6 ps
+     - 350 ps, 80 ps
+   * - ``rx_fclk0`` to ``rx_fclk3`` insertion
+     - 117.3, 121.5, 123.8, 130.0 ps
+     - 120 ps
+   * - capture skew
+     - 10.2, 16.6, 18.4, 15.3 ps
+     - 20 ps
+   * - lane capture hold
+     - +5.5, +4.7, -5.2, -1.1 ps
+     - 0 ps
+
+On r31, the same kind of estimate of the lanes' tree stage was above what
+the routed block read (108.9 to 112.9 ps insertion and +15.4 ps or more of
+hold after routing), so these lane figures are not taken as misses yet.
+
+The global route (route stage of commit 3f5c12b, 12 threads) needed 15 of
+its 30 extra iterations and then left no overflow (M2 47.2%, M3 59.8%, M4
+25.2%, M5 33.2%, M6 20.3%, M7 11.3% of the derated resources), 2,732,043 um
+of wire on 211,762 nets, in 13:14 after 3:53 of pin access.
+
+Not done in this record: everything after the global route.
