@@ -101,4 +101,12 @@ its 30 extra iterations and then left no overflow (M2 47.2%, M3 59.8%, M4
 25.2%, M5 33.2%, M6 20.3%, M7 11.3% of the derated resources), 2,732,043 um
 of wire on 211,762 nets, in 13:14 after 3:53 of pin access.
 
+.. image:: r33_tree.png
+   :width: 320
+
+The picture shows the cells of the tree stage's database (4_cts.odb), drawn
+by scripts/layout_boxes.tcl and scripts/layout_picture.py: macros blue,
+lanes red, receive path orange, header queues green, payload store and east
+output cyan, clock tree and other cells grey.
+
 Not done in this record: everything after the global route.
