@@ -99,7 +99,36 @@ hold after routing), so these lane figures are not taken as misses yet.
 The global route (route stage of commit 3f5c12b, 12 threads) needed 15 of
 its 30 extra iterations and then left no overflow (M2 47.2%, M3 59.8%, M4
 25.2%, M5 33.2%, M6 20.3%, M7 11.3% of the derated resources), 2,732,043 um
-of wire on 211,762 nets, in 13:14 after 3:53 of pin access.
+of wire on 211,762 nets, in 13:14 after 3:53 of pin access. The stage's
+repairs then ran on its parasitics: design repair at the 20% slew margin
+(404 slew misses, 726 buffers on 392 nets, 11:20), the Vt swap (1,020 to
+164 failing endpoints, worst -91.40 to -88.96 ps, 1,931 cells, SLVT
+12.19%), setup repair (400 iterations, -14.01 ps on 6 endpoints) and hold
+repair (1,509 hold buffers), 29:49 for the two. The stage took 1:15:57 in
+all and ended at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r33
+     - r32c (old RTL and die)
+   * - setup at SS
+     - -14.21 ps, TNS -0.02 ns
+     - -43.08 ps (98 endpoints), TNS -1.37 ns
+   * - hold
+     - +9.44 ps worst (``u_hdrq_cpl.stage[3][96]`` scan input)
+     - clean
+   * - overflow
+     - 0
+     - 0
+
+The worst setup path runs from ``u_front.u_aligner.pay_rollback[1]`` to
+``u_payload.macro_wdata_q[785]``, with the launch flop reached at 326.3 ps
+through root buffer ``clkbuf_core_3_0`` and the capture flop at 273.3 ps
+(relative to its edge) through ``clkbuf_core_3_1``.
+
+The detailed route (``make route``, 14 threads) started at 16:13.
 
 .. image:: r33_tree.png
    :width: 320

@@ -315,11 +315,11 @@ macros' typical-only views are estimates.
      - 
      - r32_core_tree_split.rst
    * - r33
-     - full build of the RTL of commit 8f815f5 (receive path mends) on the die of commit 3f5c12b (92,114 um2)
-     - -174.26 placed
-     - -72.7 placed
-     - 
-     - 
-     - 
-     - 
+     - full build of the RTL of commit 8f815f5 (receive path mends) on the die of commit 3f5c12b (92,114 um2); global route; detailed route started
+     - -174.26 placed; -3.64 after the tree, its Vt swap and repair; -14.21 after global route and repair
+     - -72.7 placed; -0.02 after global route
+     - +16.01 SS, +15.00 FF after the tree (func); shift -35.40 FF on 6 endpoints; +9.44 after global route
+     - 0
+     - detailed route started
+     - 51,683 of cells at global route (58%)
      - r33_mended_rtl.rst
