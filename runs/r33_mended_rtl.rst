@@ -128,7 +128,11 @@ The worst setup path runs from ``u_front.u_aligner.pay_rollback[1]`` to
 through root buffer ``clkbuf_core_3_0`` and the capture flop at 273.3 ps
 (relative to its edge) through ``clkbuf_core_3_1``.
 
-The detailed route (``make route``, 14 threads) started at 16:13.
+The detailed route (``make route``, 14 threads) started at 16:13. Its
+first iteration left 83,827 violations in 34:44 (r32c: 83,221 in 50:33),
+peak 47.7 GB with about 19 GB of swap, snapshot
+``drt_snapshots/drt_iter0.odb``; the rest had not ended when this record
+was written.
 
 .. image:: r33_tree.png
    :width: 320
