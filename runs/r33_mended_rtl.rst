@@ -131,8 +131,9 @@ through root buffer ``clkbuf_core_3_0`` and the capture flop at 273.3 ps
 The detailed route (``make route``, 14 threads) started at 16:13. Its
 first iteration left 83,827 violations in 34:44 (r32c: 83,221 in 50:33),
 peak 47.7 GB with about 19 GB of swap, snapshot
-``drt_snapshots/drt_iter0.odb``; the rest had not ended when this record
-was written.
+``drt_snapshots/drt_iter0.odb``. The second left 13,162 in 49:10 and the
+third 9,902 in 21:20 (r31: 13,032 and 9,721); the rest had not ended when
+this record was written.
 
 .. image:: r33_tree.png
    :width: 320
