@@ -96,6 +96,14 @@ On r31, the same kind of estimate of the lanes' tree stage was above what
 the routed block read (108.9 to 112.9 ps insertion and +15.4 ps or more of
 hold after routing), so these lane figures are not taken as misses yet.
 
+.. image:: r33_tree.png
+   :width: 320
+
+The picture shows the cells of the tree stage's database (4_cts.odb), drawn
+by scripts/layout_boxes.tcl and scripts/layout_picture.py: macros blue,
+lanes red, receive path orange, header queues green, payload store and east
+output cyan, clock tree and other cells grey.
+
 The global route (route stage of commit 3f5c12b, 12 threads) needed 15 of
 its 30 extra iterations and then left no overflow (M2 47.2%, M3 59.8%, M4
 25.2%, M5 33.2%, M6 20.3%, M7 11.3% of the derated resources), 2,732,043 um
@@ -131,16 +139,76 @@ through root buffer ``clkbuf_core_3_0`` and the capture flop at 273.3 ps
 The detailed route (``make route``, 14 threads) started at 16:13. Its
 first iteration left 83,827 violations in 34:44 (r32c: 83,221 in 50:33),
 peak 47.7 GB with about 19 GB of swap, snapshot
-``drt_snapshots/drt_iter0.odb``. The second left 13,162 in 49:10 and the
-third 9,902 in 21:20 (r31: 13,032 and 9,721); the rest had not ended when
-this record was written.
+``drt_snapshots/drt_iter0.odb``. It converged to no violation in 1:57:37
+(83,827, 13,162, 9,902, 313, 28, 1, 1 and 0 after iterations 0 to 7; r31:
+83,835, 13,032, 9,721, 376, 14 and 0) with a clean antenna check, and the
+route stage ended at 18:17 (2:04:23 in all).
 
-.. image:: r33_tree.png
+Routed block
+------------
+
+Figures of the route stage's database (5_route.odb, before the ECO), with
+the wires extracted once by OpenRCX and read at each corner. The clock,
+lane and credit figures are ``scripts/figures.py`` on that database. Setup
+and hold were read by a session outside the repository that loads the
+database the same way (scripts/figures_load.tcl) and runs ``report_wns``,
+``report_worst_slack`` and the endpoint violation count in the ``func``
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - ``core_clk`` insertion, skew
+     - 344.7 ps, 71.2 ps
+     - 265.1 ps, 56.8 ps
+     - 350 ps, 80 ps
+   * - ``rx_fclk0`` to ``rx_fclk3`` insertion
+     - 117.4, 111.7, 116.1, 120.2 ps
+     - 81.0, 75.2, 78.9, 83.4 ps
+     - 120 ps
+   * - capture skew
+     - 18.4, 14.8, 15.5, 16.2 ps
+     - 19.3, 15.5, 16.1, 17.9 ps
+     - 20 ps
+   * - lane capture setup, hold
+     - +419.3 ps or more, +10.8 ps or more
+     - +491.7 ps or more, +30.0 ps or more
+     - 0 ps
+   * - credit buses, latest arrival and skew
+     - 524.9 ps, 152.1 ps at most (``cr_ready`` 464.9 ps)
+     -
+     - 800 ps
+   * - ``func`` setup
+     - -55.76 ps, 271 endpoints, TNS -3.50 ns
+     - +228.05 ps
+     - 0 ps
+   * - ``func`` hold
+     - +10.78 ps
+     - -3.07 ps on 3 endpoints
+     - 0 ps
+
+``core_clk`` meets its limits for the first time (r31's plan on the old
+die: 372.6 ps and 86.7 ps). The lane trees meet theirs but for
+``rx_fclk3`` at 120.2 ps, 0.2 ps over. The worst setup path runs from
+``u_front.u_aligner.pay_count[8]`` to ``u_payload.macro_wdata_q[432]``: its
+data cross the die from the aligner to the payload macros (126.9 ps and
+128.3 ps in its last two stages), and its launch flop is reached 50.2 ps
+later than its capture flop (root buffers ``clkbuf_core_3_0`` and
+``clkbuf_core_3_1``). The FF hold misses end at
+``u_hdrq_np.ring[1][39]`` and its neighbours.
+
+.. image:: r33_route.png
    :width: 320
 
-The picture shows the cells of the tree stage's database (4_cts.odb), drawn
-by scripts/layout_boxes.tcl and scripts/layout_picture.py: macros blue,
-lanes red, receive path orange, header queues green, payload store and east
-output cyan, clock tree and other cells grey.
+The picture shows the cells of the routed block (5_route.odb), coloured as
+the tree stage's picture.
 
-Not done in this record: everything after the global route.
+Not done in this record: the ECO (its skew step, Vt swaps and, as setup
+still fails, sizing, repair and a reroute of every net), ``make
+shift-hold`` for the six ``shift`` mode paths, the finish and sign-off. The
+FF setup and SS hold are from one SPEF extracted with the kit's single
+rule set.
