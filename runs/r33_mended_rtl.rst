@@ -207,8 +207,35 @@ later than its capture flop (root buffers ``clkbuf_core_3_0`` and
 The picture shows the cells of the routed block (5_route.odb), coloured as
 the tree stage's picture.
 
-Not done in this record: the ECO (its skew step, Vt swaps and, as setup
-still fails, sizing, repair and a reroute of every net), ``make
+The ECO (``make eco``, commit e7f162e, whose flow inputs are those of
+commit 3f5c12b, 14 threads) started at 18:31 and read the same figures
+(``ECO before slow: setup -55.76, hold 10.78``, ``fast: setup 228.05, hold
+-3.07``). The skew step did nothing (71.2 ps is under its 75 ps aim). On
+the extracted wires, before any new routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at FF
+   * - before
+     - -55.76 ps (271 endpoints)
+     - -3.07 ps
+   * - Vt swaps (458 cells, SLVT 12.25%)
+     - -53.08 ps (78 endpoints)
+     - -3.07 ps
+   * - sizing, Vt and pin swaps (81 cells resized)
+     - -30.38 ps
+     - -3.07 ps
+
+Design repair then mended the 11 pins over the slew limit (8 buffers), and
+hold repair added 960 buffers for 1,081 endpoints under the 15 ps margin.
+With 1,146 cells changed, the ECO began its reroute of all 215,168 nets at
+19:00, which had not ended when this record was written, so the figures
+after the reroute are not known.
+
+Not done in this record: the end of the ECO's reroute, ``make
 shift-hold`` for the six ``shift`` mode paths, the finish and sign-off. The
 FF setup and SS hold are from one SPEF extracted with the kit's single
 rule set.
