@@ -152,9 +152,13 @@ if { [info exists ::env(RXTL_ECO_STOP)] && $::env(RXTL_ECO_STOP) eq "vt" } {
 }
 
 # Repair what the swaps left
-# Setup repair is capped and, by default, only resizes, swaps Vt and swaps
-# pins (RXTL_ECO_SETUP_SEQUENCE), so that it makes no new net. Design
-# repair then mends slew and capacitance misses with the extracted wires.
+# Setup repair is capped (RXTL_ECO_SETUP_ITERATIONS). Since every net is
+# rerouted after it (below), it may buffer, clone and split loads as well
+# as resize and swap: its default is the resizer's full move sequence. On
+# r33 the sizing-only sequence (vt_swap,sizeup,swap, still available through
+# RXTL_ECO_SETUP_SEQUENCE) stopped at -31.19 ps on u_hdrq_np.ring[3][39]
+# after 81 resizes. Design repair then mends slew and capacitance misses
+# with the extracted wires.
 set fillers_removed 0
 if { $repair } {
   remove_fillers
@@ -166,7 +170,7 @@ if { $repair } {
   if { [env_var_exists_and_non_empty RXTL_ECO_SETUP_ITERATIONS] } {
     set setup_iters $::env(RXTL_ECO_SETUP_ITERATIONS)
   }
-  set setup_sequence "vt_swap,sizeup,swap"
+  set setup_sequence ""
   if { [info exists ::env(RXTL_ECO_SETUP_SEQUENCE)] } {
     set setup_sequence $::env(RXTL_ECO_SETUP_SEQUENCE)
   }
