@@ -10,9 +10,12 @@
 # miss, goes to sizing, hold buffers and design repair, which are then
 # legalized and rerouted. It
 # reads 5_3_fillcell.odb (the route stage's end) and writes 5_4_eco.odb,
-# which the finish stage reads as 5_route.odb. Func mode only: the shift
-# mode hold is repaired on the tree database by shift_hold.tcl, and
-# 'make shift-hold' takes a routed database and SPEF as a further step.
+# which the finish stage reads as 5_route.odb. Func mode only. 'make eco'
+# runs it in three steps, so that one reroute serves both modes: this
+# script up to the legalized repair (RXTL_ECO_STOP=repaired, which writes
+# 5_4_eco_repaired.odb), shift_hold.tcl on that database with the routed
+# wires' SPEF (5_4_eco_shift.odb), and eco_route.tcl, which reroutes and
+# fills. Run alone, without RXTL_ECO_STOP, it reroutes and fills itself.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -214,6 +217,24 @@ if { $repair } {
     set held {}
     detailed_placement
   }
+}
+
+# In three steps (RXTL_ECO_STOP=repaired), stop before any wire changes
+# Fillers go in every case, so that eco_route.tcl fills alike. The note
+# tells eco_route.tcl whether repair changed cells (a Vt swap changes none)
+# and how many cells there were, so that it can tell whether shift-mode
+# repair added any.
+if { [info exists ::env(RXTL_ECO_STOP)] && $::env(RXTL_ECO_STOP) eq "repaired" } {
+  if { !$fillers_removed } {
+    remove_fillers
+  }
+  rxtl_slacks repaired
+  set channel [open $::env(RESULTS_DIR)/5_4_eco_repaired.txt w]
+  puts $channel [list repair $repair cells [llength [$block getInsts]]]
+  close $channel
+  write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  puts "ECO: stopped after repair (RXTL_ECO_STOP), wrote 5_4_eco_repaired.odb"
+  exit
 }
 
 # Find every cell that is new, resized or moved, and its neighbours

@@ -1,5 +1,5 @@
-# Procedures shared by the timing ECO (eco.tcl) and its resumed route
-# (eco_resume.tcl)
+# Procedures shared by the timing ECO (eco.tcl), its reroute
+# (eco_route.tcl) and its resumed route (eco_resume.tcl)
 
 # Extract the routed wires and read them at every corner
 proc rxtl_extract {spef} {

@@ -1,8 +1,8 @@
 # Timing ECO: its reroute resumed from a saved router iteration
 
-# The ECO's detailed route, started from a snapshot that eco.tcl had the
-# router write (RXTL_ECO_FROM, relative to RESULTS_DIR, for example
-# eco_snapshots/drt_iter3.odb), then the rest of the ECO: antenna repair,
+# The ECO's detailed route, started from a snapshot that eco_route.tcl (or
+# eco.tcl run alone) had the router write (RXTL_ECO_FROM, relative to
+# RESULTS_DIR, for example eco_snapshots/drt_iter3.odb), then the rest of the ECO: antenna repair,
 # fill, supply connection, extraction and 5_4_eco.odb. The repair before the
 # reroute is in the snapshot already. Pin access is read from the database,
 # as in route_resume.tcl.
