@@ -1,7 +1,7 @@
 # Timing ECO, last step: reroute and fill
 
 # Reads the block that eco.tcl repaired (RXTL_ECO_STOP=repaired) and
-# shift_hold.tcl then repaired in the shift mode (5_4_eco_shift.odb, or
+# eco_shift.tcl then repaired in the shift mode (5_4_eco_shift.odb, or
 # 5_4_eco_repaired.odb with RXTL_SHIFT_HOLD_REPAIR=0), and writes
 # 5_4_eco.odb. Every net is rerouted from a new global route if either
 # repair changed a cell; a Vt swap alone changes none and keeps the wires.

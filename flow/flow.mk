@@ -41,7 +41,7 @@ RXTL_PLACE_IN = flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post_cts.tcl flow/vt_swap.tcl flow/port_buffers.tcl flow/scan_enable.tcl flow/shift_hold.tcl \
   constraints/rxtl_func.sdc constraints/rxtl_shift.sdc constraints/rxtl_common.tcl
 RXTL_ROUTE_IN = flow/pre_grt.tcl flow/vt_swap.tcl flow/pre_route.tcl flow/route_resume.tcl
-RXTL_ECO_IN   = flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/vt_swap.tcl flow/port_buffers.tcl \
+RXTL_ECO_IN   = flow/eco.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/vt_swap.tcl flow/port_buffers.tcl \
   flow/shift_hold.tcl flow/scan_enable.tcl constraints/rxtl_shift.sdc
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
@@ -139,19 +139,17 @@ route-resume:
 # Timing ECO on the routed block: 5_3_fillcell.odb, the end of the route
 # stage, to 5_4_eco.odb, which replaces 5_route.odb for the finish. Func
 # repair (flow/eco.tcl, stopped before any wire changes), shift-mode hold
-# repair on its result with the routed wires' SPEF (flow/shift_hold.tcl),
+# repair on its result with the routed wires' SPEF (flow/eco_shift.tcl, by
+# the sessions of flow/shift_hold.tcl),
 # then one reroute and fill for both (flow/eco_route.tcl).
-# On the ECO's block, whose changed nets keep their old SPEF, the shift
-# repair with the tree stage's guard of 0 ps added six failing func setup
-# endpoints (r33: 39 to 45, worst -45.23 ps on those estimates) and stopped;
-# here it keeps off nets under RXTL_ECO_SHIFT_HOLD_GUARD ps of func setup.
+# The shift step (flow/eco_shift.tcl) keeps off nets under
+# RXTL_ECO_SHIFT_HOLD_GUARD ps of func setup.
 RXTL_ECO_SHIFT_HOLD_GUARD ?= 30
 $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call rxtl_missing,5_4_eco.odb)
 	rm -f $(RXTL_STAMPS)/eco-* $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_4_eco_repaired.* $(RXTL_RESULTS)/5_4_eco_shift.odb
 	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco RXTL_ECO_STOP=repaired
-	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_hold \
-	  RXTL_SHIFT_HOLD_DB=$(abspath $(RXTL_RESULTS))/5_4_eco_repaired.odb RXTL_SHIFT_HOLD_OUT=$(abspath $(RXTL_RESULTS))/5_4_eco_shift.odb \
-	  RXTL_SHIFT_HOLD_SPEF=$(abspath $(RXTL_RESULTS))/5_4_eco_in.spef RXTL_SHIFT_HOLD_SETUP_GUARD=$(RXTL_ECO_SHIFT_HOLD_GUARD)
+	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+	  RXTL_SHIFT_HOLD_SETUP_GUARD=$(RXTL_ECO_SHIFT_HOLD_GUARD)
 	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	cp $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_route.odb
 	@sha1sum $(RXTL_ECO_IN) > $@
