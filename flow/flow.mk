@@ -43,6 +43,7 @@ RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post
 RXTL_ROUTE_IN = flow/pre_grt.tcl flow/vt_swap.tcl flow/pre_route.tcl flow/route_resume.tcl
 RXTL_ECO_IN   = flow/eco.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/vt_swap.tcl flow/port_buffers.tcl \
   flow/shift_hold.tcl flow/scan_enable.tcl constraints/rxtl_shift.sdc
+RXTL_TRIM_IN  = flow/eco_trim.tcl flow/eco_common.tcl flow/vt_swap.tcl flow/eco_vt.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
 RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
@@ -50,12 +51,13 @@ RXTL_PLACE_ID = $(call rxtl_hash,$(RXTL_FLOOR_ID),/^# Placement$$/$(rxtl_comma)/
 RXTL_CTS_ID   = $(call rxtl_hash,$(RXTL_PLACE_ID),/^# Clock tree$$/$(rxtl_comma)/^# Routing$$/p,$(RXTL_CTS_IN))
 RXTL_ROUTE_ID = $(call rxtl_hash,$(RXTL_CTS_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
 RXTL_ECO_ID   = $(call rxtl_hash,$(RXTL_ROUTE_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ECO_IN))
-RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_ECO_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
+RXTL_TRIM_ID  = $(call rxtl_hash,$(RXTL_ECO_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_TRIM_IN))
+RXTL_FINAL_ID = $(call rxtl_hash,$(RXTL_TRIM_ID),/^# Routing$$/$(rxtl_comma)$$p,$(RXTL_ROUTE_IN))
 
 # Reruns a stage whose database has gone, whatever its stamp says.
 rxtl_missing = $(if $(wildcard $(RXTL_RESULTS)/$(1)),,rxtl-force)
 
-.PHONY: synth floorplan gplace place cts shift-hold grt route eco eco-resume final check-floorplan check-floorplan-bad rxtl-force
+.PHONY: synth floorplan gplace place cts shift-hold grt route eco eco-resume trim final check-floorplan check-floorplan-bad rxtl-force
 rxtl-force:
 
 synth: $(RXTL_STAMPS)/synth-$(RXTL_SYNTH_ID)
@@ -65,6 +67,7 @@ cts: $(RXTL_STAMPS)/cts-$(RXTL_CTS_ID)
 grt: $(RXTL_STAMPS)/grt-$(RXTL_ROUTE_ID)
 route: $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID)
 eco: $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID)
+trim: $(RXTL_STAMPS)/trim-$(RXTL_TRIM_ID)
 final: $(RXTL_STAMPS)/final-$(RXTL_FINAL_ID)
 
 # Stages
@@ -169,7 +172,15 @@ eco-resume:
 	cp $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_route.odb
 	@sha1sum $(RXTL_ECO_IN) > $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID)
 
-$(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID) $(call rxtl_missing,6_final.odb)
+# Vt trim of the ECO's routed block (flow/eco_trim.tcl): 5_4_eco.odb to
+# 5_5_trim.odb, which replaces 5_route.odb for the finish. No wire changes.
+$(RXTL_STAMPS)/trim-$(RXTL_TRIM_ID): $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID) $(call rxtl_missing,5_5_trim.odb)
+	rm -f $(RXTL_STAMPS)/trim-* $(RXTL_RESULTS)/5_5_trim.odb
+	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_5_trim
+	cp $(RXTL_RESULTS)/5_5_trim.odb $(RXTL_RESULTS)/5_route.odb
+	@sha1sum $(RXTL_TRIM_IN) > $@
+
+$(RXTL_STAMPS)/final-$(RXTL_FINAL_ID): $(RXTL_STAMPS)/trim-$(RXTL_TRIM_ID) $(call rxtl_missing,6_final.odb)
 	rm -f $(RXTL_STAMPS)/final-*
 	$(RXTL_ORFS) do-finish
 	$(RXTL_ORFS) do-gds
