@@ -207,11 +207,31 @@ later than its capture flop (root buffers ``clkbuf_core_3_0`` and
 The picture shows the cells of the routed block (5_route.odb), coloured as
 the tree stage's picture.
 
-The ECO (``make eco``, commit e7f162e, whose flow inputs are those of
-commit 3f5c12b, 14 threads) started at 18:31 and read the same figures
+ECO
+---
+
+The first ECO (``make eco``, commit e7f162e, whose flow inputs are those
+of commit 3f5c12b, 14 threads) started at 18:31 and read the same figures
 (``ECO before slow: setup -55.76, hold 10.78``, ``fast: setup 228.05, hold
--3.07``). The skew step did nothing (71.2 ps is under its 75 ps aim). On
-the extracted wires, before any new routing:
+-3.07``). The skew step did nothing (71.2 ps is under its 75 ps aim). Its
+reroute of all 215,168 nets was in its global route when the machine
+stopped, and it left no router snapshot.
+
+Two changes went into the ECO before it ran again:
+
+* Setup repair uses the resizer's full move set (commit 3a06a1b). The
+  first ECO's sizing-only sequence had stopped at -30.38 ps on
+  ``u_hdrq_np.ring[3][39]`` after 81 resizes, and every net is rerouted
+  after the repair anyway.
+* The ECO runs in three steps (commit 0082e2a): func repair up to the
+  legalized block (5_4_eco_repaired.odb), the ``shift`` mode hold repair on
+  that block with the routed wires' SPEF, then one reroute for both modes
+  (flow/eco_route.tcl). The tree stage had left ``shift`` hold at -35.40
+  ps at FF on 6 paths, and its repair on the routed block after the ECO
+  would have needed a second reroute of several hours.
+
+The second ECO (commit 0082e2a, 14 threads) started at 19:27. On the
+extracted wires, before any new routing:
 
 .. list-table::
    :header-rows: 1
@@ -225,17 +245,45 @@ the extracted wires, before any new routing:
    * - Vt swaps (458 cells, SLVT 12.25%)
      - -53.08 ps (78 endpoints)
      - -3.07 ps
-   * - sizing, Vt and pin swaps (81 cells resized)
-     - -30.38 ps
+   * - setup repair, full move set (25 buffers inserted, 3 removed, 3
+       clones, 114 cells resized of which 78 by Vt, 9 pin swaps)
+     - -16.94 ps (23 endpoints)
      - -3.07 ps
+   * - design repair (8 buffers on 7 slew nets), hold repair (960 buffers
+       for 1,081 endpoints under the 15 ps margin)
+     - -16.94 ps
+     - +15.00 ps
 
-Design repair then mended the 11 pins over the slew limit (8 buffers), and
-hold repair added 960 buffers for 1,081 endpoints under the 15 ps margin.
-With 1,146 cells changed, the ECO began its reroute of all 215,168 nets at
-19:00, which had not ended when this record was written, so the figures
-after the reroute are not known.
+Changed nets are timed there on the session's global route. The ``shift``
+step times every net on the SPEF extracted before the ECO, so the nets that
+repair changed keep their old wires, and it read func setup at -45.23 ps on
+39 endpoints for the same block. Its shift hold before repair was -45.23 ps
+at FF on 115 endpoints (+36.87 ps at SS). With the tree stage's rule (a
+guard of 0 ps, then 30 ps, and no new failing func endpoint) the repair
+stopped twice (FLW-0959): func setup at SS went from 39 to 45 failing
+endpoints with the guard at 0, and from 39 to 52 with it at 30, the worst
+slack unchanged at -45.23 ps both times. The step is therefore its own
+script (flow/eco_shift.tcl, commit 29f74a4): the same sessions, with up to
+20 new failing func setup endpoints allowed on those estimates and the
+worst slack held within 1 ps. The session with the guard at 30 ps (6,429
+nets kept from repair; 506 hold buffers, 626 cells added) meets that rule,
+and its database, written by the sessions at commit ebf7fcd, was taken as
+5_4_eco_shift.odb by hand, as eco_shift.tcl would: ``shift`` hold +14.20 ps
+at FF and +37.25 ps at SS, func hold +15.00 ps at FF and +16.06 ps at SS.
+The reroute of every net (flow/eco_route.tcl, commit 29f74a4, 14 threads)
+started at 20:28.
 
-Not done in this record: the end of the ECO's reroute, ``make
-shift-hold`` for the six ``shift`` mode paths, the finish and sign-off. The
-FF setup and SS hold are from one SPEF extracted with the kit's single
-rule set.
+Routing check before the ECO
+----------------------------
+
+``signoff run signoff/rxtl.toml --only routing -j 2`` on the routed block
+before the ECO (5_route.odb given as the final database, in a worktree of
+commit 0082e2a) took 2,853 s and passed 6 of its 7 items; the seventh is
+the pending row ``rxtl:routing``, under which nothing fails now. The
+check's router-rule pass reported markers in each strip at both of its
+gcell sizes (for example 21, 48 and 20 in the first three strips at 2.43
+um, 14, 3 and 21 at 3.04 um), with no marker at the same place at both.
+Run on the database outside the check, OpenROAD's check_drc gave 273
+markers on the second strip with the database's own gcell grid, 48 with
+the check's 2.43 um grid, and none in a 3 by 4 um box around one of them,
+so these markers follow the gcell grid and the box, not the wires.
