@@ -287,3 +287,142 @@ Run on the database outside the check, OpenROAD's check_drc gave 273
 markers on the second strip with the database's own gcell grid, 48 with
 the check's 2.43 um grid, and none in a 3 by 4 um box around one of them,
 so these markers follow the gcell grid and the box, not the wires.
+
+ECO reroute and its result
+--------------------------
+
+The reroute (flow/eco_route.tcl) removed the wires of 212,633 nets, routed
+215,817 globally in 8:23 with no overflow (35.00% of the resources, against
+35.03% in the route stage), and routed them in detail in 1:56:53 on 14
+threads (peak 47.7 GB): 84,349, 13,414, 10,076, 364, 5 and 0 violations
+after iterations 0 to 5. The antenna check found nothing. The ECO ended at
+22:44.
+
+On its own extraction (``ECO after``) the block is worse than before the
+ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the ECO
+     - after the ECO
+   * - setup at SS
+     - -55.76 ps (271 endpoints)
+     - -191.64 ps (363 endpoints)
+   * - hold at FF
+     - -3.07 ps (3 endpoints)
+     - -16.77 ps (2 endpoints)
+   * - hold at SS, setup at FF
+     - +10.78 ps, +228.05 ps
+     - +7.17 ps, +174.17 ps
+   * - pins over the slew limit
+     - 11
+     - 337 (worst 990 ps against 320 ps)
+
+A session outside the repository (scripts/figures_load.tcl on 5_4_eco.odb
+and 5_4_eco_out.spef, SS and FF) read the same slacks and the paths behind
+them:
+
+* The reroute lengthened many nets. Between the SPEF extracted before the
+  ECO and the one after it, 449 nets that both hold grew to more than 1.5
+  times their capacitance and above 5 fF, some five to eight times (for
+  example ``u_hdrq_np.u_bank1.rdata[229]`` from 7.8 to 45.7 fF), while the
+  total stayed at 420 pF. The worst setup path,
+  ``u_arb.push_hdr[11]`` to ``u_hdrq_np.stage[0][11]``, runs through a
+  buffer (``place55412``, unchanged by the ECO, 17 pins) whose net went
+  from 30.3 to 62.0 fF, with a slew of 990 ps at the far gates.
+* The worst FF hold path is a scan shift path between neighbouring payload
+  flops, whose capture flop's clock pin sits 41.3 ps of wire behind its
+  leaf buffer.
+* The ``shift`` step's hold buffers lie on the ``hclk`` to ``core_clk``
+  paths into the error log, where the func bound of 900 ps now fails by up
+  to 78.0 ps (three to four HB4xp67 cells in series, over 100 ps each at
+  SS). The step's func sessions read these paths on the SPEF from before
+  the ECO, so its rule could not see them.
+
+So the timing that the ECO repaired against, on the old wires and
+estimates, did not hold once every net was routed anew. A full reroute is
+the wrong last step for this block as it stands: the next ECO is to keep
+the wires of the nets that it does not change.
+
+``make trim`` (commit 29a2766) then swapped 446 cells to a faster Vt
+(-191.64 to -126.03 ps at SS, 133 endpoints) and 10 to a slower one (FF
+hold unchanged at -16.77 ps), with no cell moved.
+
+Final database and sign-off groups
+----------------------------------
+
+``make final`` (commit 29a2766, 14 threads) wrote 6_final.odb and
+6_final.gds from the trimmed block in 15 minutes. The project's figures
+(scripts/figures.py on 6_final.odb at SS and FF, with OpenRCX extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - ``core_clk`` insertion, skew (ps)
+     - 350, 80
+     - 345.8, 75.4
+     - 278.3, 72.3
+   * - ``rx_fclkN`` insertion (ps)
+     - 120
+     - 109.9 to 119.9
+     - 72.3 to 83.5
+   * - capture skew (ps)
+     - 20
+     - 11.1 to 20.7 (``rx_fclk2``)
+     - 10.8 to 22.8 (``rx_fclk2``)
+   * - lane capture setup, hold slack (ps)
+     - 0
+     - +420.0 or more, +10.4 or more
+     - +492.9 or more, +27.6 or more
+   * - credit buses, latest arrival (ps)
+     - 800
+     - 535.6 (``cr_ready`` 455.6)
+     - 340.5 (``cr_ready`` 305.4)
+   * - SLVT, LVT, RVT share of 212,608 cells
+     - SLVT 25%
+     - 12.32%, 17.80%, 69.88%
+     -
+
+The sign-off checks ran in groups with ``signoff run signoff/rxtl.toml
+--only ...``, each with its own ``--out``, in the run's worktree at commit
+29a2766, beside one another. The function group (lock, design, bench,
+coverage, mutants) ran earlier in the session on commit 0082e2a, whose RTL
+and bench are those of 8f815f5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, design, bench, coverage, mutants
+     - all pass (bench 21 of 21 items in 1,475 s; mutants the same three
+       survivors)
+   * - size, structure, equiv, crossings, gatesim, rtl
+     - all pass (gatesim 24 of 24, rtl 7 of 7)
+   * - placement, grid, power, macros, ir
+     - all pass (201 mW on the workload, static drop 1.13%); goals has no
+       bench figures in a group without the bench, so it errs there
+   * - lvs
+     - fails on gds/wires: 49 shapes of the database missing from the GDS,
+       the first on M2 at 60.996, 56.655 um (6 of 7 items)
+   * - electrical
+     - open: 334 pins over the slew limit at SS (worst 0.984 ns against
+       0.32 ns), 174 at TT, 162 at FF, both modes
+   * - slack
+     - open: setup -126.03 ps at SS on 133 endpoints (worst
+       ``u_front.u_aligner.pay_count[1]`` to
+       ``u_payload.macro_wdata_q[822]``); hold -16.77 ps at FF and -7.87 ps
+       at TT on one scan shift path in both modes; 28 of 33 items pass,
+       ``shift`` hold among them apart from that path
+   * - corners, parasitics
+     - pass
+
+The database that the ECO wrote holds no RECT patch in its wires (its DEF
+has none, against 410,568 in the DEF of the route stage's 5_route.odb),
+although the router's own count ended at 0 in both.
