@@ -74,7 +74,7 @@ if { [env_var_exists_and_non_empty RXTL_ECO_SKEW_CLOCK] } {
 set skew_target $::env(RXTL_ECO_SKEW_TARGET)
 set skew_guard $::env(RXTL_ECO_SKEW_GUARD)
 
-rxtl_extract $spef
+rxtl_extract_apart 5_3_fillcell.odb $spef
 lassign [rxtl_skew_arrivals $skew_clock] arrivals drivers
 lassign [rxtl_skew_span $arrivals [dict keys $arrivals]] low high
 set skew_over [expr { $high - $low > $skew_target }]

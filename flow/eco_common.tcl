@@ -2,10 +2,38 @@
 # (eco_route.tcl) and its resumed route (eco_resume.tcl)
 
 # Extract the routed wires and read them at every corner
+# extract_parasitics drops the router's RECT patches from the wires in the
+# session (rxtl_eco_write), so a session that goes on to write its wires
+# extracts in a session of its own (rxtl_extract_apart).
 proc rxtl_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extract DB_FILE (under RESULTS_DIR) in a session of its own into SPEF, and
+# read that at every corner, so that this session's wires keep their patches
+proc rxtl_extract_apart {db_file spef} {
+  set script [file join $::env(OBJECTS_DIR) rxtl_extract.tcl]
+  set channel [open $script w]
+  puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl"
+  puts $channel [list load_design $db_file 5_1_grt.sdc]
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
+  puts $channel [list write_spef $spef.part]
+  close $channel
+  file delete $spef.part
+  if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                  $script >@ stdout 2>@ stderr } message] } {
+    error "ECO: extraction session failed: $message"
+  }
+  if { ![file readable $spef.part] } {
+    error "ECO: the extraction session wrote no $spef.part"
+  }
+  file rename -force $spef.part $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -91,10 +119,15 @@ proc rxtl_eco_fill {fillers_removed} {
   }
 }
 
-# Report the result on new extraction and write the database
+# Write the database, then report the result on new extraction
+# The database is written first: extract_parasitics drops the router's RECT
+# patches from the wires. On r33 the ECO's router snapshot of iteration 3
+# held 410,946 patches in its DEF before an extraction and none after it,
+# and the ECO's database, written after its extraction, had none, which
+# left 46,831 V1.M2.EN.2 markers of the kit's deck in the GDS.
 proc rxtl_eco_write {out} {
+  orfs_write_db $out
   rxtl_extract $::env(RESULTS_DIR)/5_4_eco_out.spef
   rxtl_slacks after
   rxtl_electrical after
-  orfs_write_db $out
 }

@@ -411,6 +411,10 @@ and bench are those of 8f815f5:
    * - lvs
      - fails on gds/wires: 49 shapes of the database missing from the GDS,
        the first on M2 at 60.996, 56.655 um (6 of 7 items)
+   * - drc (188 of 936 windows, 2,860 s)
+     - fails: V1.M2.EN.2 at 46,831 places, M3.S.6 at 5,171, M2.S.6 at
+       1,222, V1.S.3 at 73, M2.S.2 at 3, M4.S.2 at 2, and the same
+       gds/wires item (2 of 9 items)
    * - electrical
      - open: 334 pins over the slew limit at SS (worst 0.984 ns against
        0.32 ns), 174 at TT, 162 at FF, both modes
@@ -425,4 +429,6 @@ and bench are those of 8f815f5:
 
 The database that the ECO wrote holds no RECT patch in its wires (its DEF
 has none, against 410,568 in the DEF of the route stage's 5_route.odb),
-although the router's own count ended at 0 in both.
+although the router's own count ended at 0 in both. The deck's via
+enclosure count would fit that if those patches are what extends M2 round
+a V1 where a wire ends; that is not yet shown.
