@@ -432,3 +432,11 @@ has none, against 410,568 in the DEF of the route stage's 5_route.odb),
 although the router's own count ended at 0 in both. The deck's via
 enclosure count would fit that if those patches are what extends M2 round
 a V1 where a wire ends; that is not yet shown.
+
+The patches go in the ECO's last step. Its router snapshot of iteration 3
+(eco_snapshots/drt_iter3.odb) has 410,946 RECT patches in its DEF; the
+same database, after extract_parasitics in the same session (OpenROAD,
+outside the repository), has none. rxtl_eco_write extracted before it
+wrote 5_4_eco.odb. Commit 8232e17 writes first, and makes eco.tcl extract
+its input in a session of its own, since its Vt-only path keeps the wires
+of the session that extracted them.
