@@ -426,6 +426,11 @@ and bench are those of 8f815f5:
        ``shift`` hold among them apart from that path
    * - corners, parasitics
      - pass
+   * - routing (3,497 s)
+     - open: no open, no short, no net outside the die or above M7; rule
+       markers in 18 items, most of them min area (41,541 on M2) and
+       corner spacing (23,599 on M3); the check notes that no wire has a
+       patch, since extract_parasitics drops them
 
 The database that the ECO wrote holds no RECT patch in its wires (its DEF
 has none, against 410,568 in the DEF of the route stage's 5_route.odb),
