@@ -392,7 +392,7 @@ Final database and sign-off groups
 The sign-off checks ran in groups with ``signoff run signoff/rxtl.toml
 --only ...``, each with its own ``--out``, in the run's worktree at commit
 29a2766, beside one another. The function group (lock, design, bench,
-coverage, mutants) ran earlier in the session on commit 0082e2a, whose RTL
+coverage, mutants) ran earlier in the session on commit ebf7fcd, whose RTL
 and bench are those of 8f815f5:
 
 .. list-table::
