@@ -426,6 +426,13 @@ and bench are those of 8f815f5:
        ``shift`` hold among them apart from that path
    * - corners, parasitics
      - pass
+   * - exceptions, sdc, constrained (4,751 s, the constraint audit of
+       both modes)
+     - pass
+   * - clocks
+     - fails: clock slew at TT 127.82 ps against 60 ps at
+       ``u_payload.macro_wdata_q[104]`` (75 of 32,315 clock pins over), in
+       both modes (20 of 22 items)
    * - routing (3,497 s)
      - open: no open, no short, no net outside the die or above M7; rule
        markers in 18 items, most of them min area (41,541 on M2) and
@@ -445,3 +452,16 @@ outside the repository), has none. rxtl_eco_write extracted before it
 wrote 5_4_eco.odb. Commit 8232e17 writes first, and makes eco.tcl extract
 its input in a session of its own, since its Vt-only path keeps the wires
 of the session that extracted them.
+
+A resumed ECO
+-------------
+
+To get a database with its patches without a second full reroute, ``make
+eco-resume RXTL_ECO_FROM=eco_snapshots/drt_iter3.odb`` ran at commit
+8232e17 (14 threads) from 00:21: the ECO's router snapshot of iteration 3,
+the rest of its detailed route, then fill and the write before
+extraction. The router stopped in its first iteration, after 19 minutes
+and at 277 violations, with DRT-1231 (``u_fab.entry_q[207]/SE`` has no
+access point; eco_resume.tcl reads pin access from the database). The Vt
+trim and finish after it did not run, so the final database above is the
+one without patches.

@@ -315,7 +315,7 @@ macros' typical-only views are estimates.
      - 
      - r32_core_tree_split.rst
    * - r33
-     - full build of the RTL of commit 8f815f5 (receive path mends) on the die of commit 3f5c12b (92,114 um2); routed with no router violation; ECO in three steps with a full reroute (commit 29f74a4), Vt trim and finish (commit 29a2766); final database not signed off (sign-off groups: lvs, electrical and slack fail)
+     - full build of the RTL of commit 8f815f5 (receive path mends) on the die of commit 3f5c12b (92,114 um2); routed with no router violation; ECO in three steps with a full reroute (commit 29f74a4), Vt trim and finish (commit 29a2766); final database not signed off (sign-off groups: drc, lvs, routing, clocks, electrical and slack fail; the ECO wrote its database without the router's patches)
      - -174.26 placed; -3.64 after the tree, its Vt swap and repair; -14.21 after global route and repair; -55.76 routed and extracted; -16.94 after the ECO's repair on the old wires; -191.64 after its reroute; -126.03 after the Vt trim (final, sign-off)
      - -72.7 placed; -0.02 after global route; -3.50 routed and extracted
      - +16.01 SS, +15.00 FF after the tree (func); shift -35.40 FF on 6 endpoints; +9.44 after global route; -3.07 FF on 3 endpoints routed and extracted; final -16.77 FF, -7.87 TT on one scan shift path, both modes
