@@ -12,7 +12,10 @@
 # by no more than RXTL_SHIFT_HOLD_SETUP_TOLERANCE at a corner, and no func
 # hold miss may appear. On r33 the tree stage's rule stopped the step with
 # a guard of 0 ps (39 to 45 failing endpoints at SS, worst -45.23 ps
-# unchanged) and of 30 ps (39 to 52).
+# unchanged) and of 30 ps (39 to 52). The session procedure and the
+# comparison repeat those of shift_hold.tcl with this rule, since
+# shift_hold.tcl is an input of the tree stage, and a change to it would
+# rebuild every stage from there.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 if {!$::env(RXTL_SHIFT_HOLD_REPAIR)} {
