@@ -30,30 +30,16 @@ set spef $::env(RESULTS_DIR)/5_4_eco_in.spef
 source [file join [file dirname [info script]] eco_common.tcl]
 
 # Note each cell's footprint and place, and each net's pins
-# The kit's Vt flavours of a cell differ only in their implant layers, so a
-# cell is changed only if its footprint (its master without the Vt) or its
-# place changed: a Vt swap needs no legalization and no new routing.
-proc rxtl_footprint {inst} {
-  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
-  return $name
-}
-set before_master [dict create]
-set before_place [dict create]
+# A cell is changed only if its footprint (its master without the Vt) or
+# its place changed: a Vt swap needs no legalization and no new routing.
+set before_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set before_master [$inst getName] [rxtl_footprint $inst]
-  dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set before_cells [$inst getName] [list [rxtl_eco_footprint $inst] {*}[$inst getLocation] [$inst getOrient]]
 }
-proc rxtl_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set before_pins [dict create]
+set before_nets [dict create]
 foreach net [$block getNets] {
   if { ![$net isSpecial] } {
-    dict set before_pins [$net getName] [rxtl_pins $net]
+    dict set before_nets [$net getName] [rxtl_eco_pins $net]
   }
 }
 
@@ -155,8 +141,8 @@ if { [info exists ::env(RXTL_ECO_STOP)] && $::env(RXTL_ECO_STOP) eq "vt" } {
 }
 
 # Repair what the swaps left
-# Setup repair is capped (RXTL_ECO_SETUP_ITERATIONS). Since every net is
-# rerouted after it (below), it may buffer, clone and split loads as well
+# Setup repair is capped (RXTL_ECO_SETUP_ITERATIONS). Since every net it
+# changes is rerouted after it (below), it may buffer, clone and split loads as well
 # as resize and swap: its default is the resizer's full move sequence. On
 # r33 the sizing-only sequence (vt_swap,sizeup,swap, still available through
 # RXTL_ECO_SETUP_SEQUENCE) stopped at -31.19 ps on u_hdrq_np.ring[3][39]
@@ -200,8 +186,8 @@ if { $repair } {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $before_master $name]
-         && [dict get $before_master $name] == [rxtl_footprint $inst]
+    if { [dict exists $before_cells $name]
+         && [lindex [dict get $before_cells $name] 0] == [rxtl_eco_footprint $inst]
          && [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -237,65 +223,21 @@ if { [info exists ::env(RXTL_ECO_STOP)] && $::env(RXTL_ECO_STOP) eq "repaired" }
   exit
 }
 
-# Find every cell that is new, resized or moved, and its neighbours
-# The router, working incrementally, broke the wires of untouched nets whose
-# cells abut a changed one (DRT-0206, pin not visited, on the kit's small
-# example). Those nets are rerouted in full too: every net with a pin on a
-# cell within the halo (um) of a changed cell.
+# Find the nets to reroute
+# RXTL_ECO_REROUTE=changed reroutes the nets that repair changed, as
+# eco_route.tcl does, with the signal nets of the cells within RXTL_ECO_HALO
+# um (default 1.0 here) of a changed cell; all (the default when run
+# alone) reroutes every net from new guides. On the kit's small example
+# (gcd with a 260 ps clock, outside the repository), the router, given only
+# the changed nets and their neighbours', broke the connectivity of 6 to 16
+# nets it had not been given (checkConnectivity break), with a halo of 0 or
+# 1 um and with or without the incremental global route; rerouting every
+# net routed clean (52, 10, 8, 0 violations). With no cell and no net
+# changed (Vt swaps alone) nothing is rerouted.
 set halo [ord::microns_to_dbu 1.0]
 if { [env_var_exists_and_non_empty RXTL_ECO_HALO] } {
   set halo [ord::microns_to_dbu $::env(RXTL_ECO_HALO)]
 }
-set bin [ord::microns_to_dbu 10.0]
-set bins [dict create]
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  dict lappend bins "[expr { [$box xMin] / $bin }] [expr { [$box yMin] / $bin }]" $inst
-  if { ![dict exists $before_master $name]
-       || [dict get $before_master $name] != [rxtl_footprint $inst]
-       || [dict get $before_place $name] != [list {*}[$inst getLocation] [$inst getOrient]] } {
-    lappend changed_insts $inst
-  }
-}
-set near [dict create]
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set x0 [expr { ([$box xMin] - $halo) / $bin - 1 }]
-  set x1 [expr { ([$box xMax] + $halo) / $bin }]
-  set y0 [expr { ([$box yMin] - $halo) / $bin - 1 }]
-  set y1 [expr { ([$box yMax] + $halo) / $bin }]
-  for { set bx $x0 } { $bx <= $x1 } { incr bx } {
-    for { set by $y0 } { $by <= $y1 } { incr by } {
-      if { ![dict exists $bins "$bx $by"] } {
-        continue
-      }
-      foreach other [dict get $bins "$bx $by"] {
-        set obox [$other getBBox]
-        if { [$obox xMin] <= [$box xMax] + $halo && [$obox xMax] >= [$box xMin] - $halo
-             && [$obox yMin] <= [$box yMax] + $halo && [$obox yMax] >= [$box yMin] - $halo } {
-          dict set near [$other getName] 1
-        }
-      }
-    }
-  }
-}
-
-# Collect the nets to reroute
-# RXTL_ECO_REROUTE=changed reroutes the nets whose pins changed and those
-# with a pin on a changed or near cell; all (the default) reroutes every
-# net from new guides. On the kit's small example (gcd with a 260 ps clock,
-# outside the repository), the router, given only the changed nets and
-# their neighbours', broke the connectivity of 6 to 16 nets it had not been
-# given (checkConnectivity break), with a halo of 0 or 1 um and with or
-# without the incremental global route; rerouting every net routed clean
-# (52, 10, 8, 0 violations). With no cell and no net changed (Vt swaps
-# alone) nothing is rerouted. A net counts as changed if its pins changed or
-# it lost its wire: repair under the incremental global route drops the
-# wires of the nets it works on, Vt swaps included (on the kit's small
-# example the design was no longer routed after a setup repair of Vt swaps
-# alone).
 set reroute all
 if { [info exists ::env(RXTL_ECO_REROUTE)] && $::env(RXTL_ECO_REROUTE) ne "" } {
   set reroute $::env(RXTL_ECO_REROUTE)
@@ -303,37 +245,21 @@ if { [info exists ::env(RXTL_ECO_REROUTE)] && $::env(RXTL_ECO_REROUTE) ne "" } {
 if { $reroute ni {all changed} } {
   error "ECO: RXTL_ECO_REROUTE is $reroute, not all or changed"
 }
-set touched {}
-set changed_nets 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr { ![dict exists $before_pins $name]
-                      || [dict get $before_pins $name] != [rxtl_pins $net]
-                      || ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1) }]
-  incr changed_nets $changed
-  if { $reroute eq "all" } {
-    set changed 1
-  }
-  if { !$changed } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $near [[$iterm getInst] getName]] } {
-        set changed 1
-        break
-      }
+lassign [rxtl_eco_changed $block $before_cells $before_nets $halo] changed_insts touched
+set changed_nets [llength $touched]
+if { $reroute eq "all" } {
+  set touched {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      lappend touched $net
     }
-  }
-  if { $changed } {
-    lappend touched $net
   }
 }
 if { [llength $changed_insts] == 0 && $changed_nets == 0 } {
   set reroute none
   set touched {}
 }
-puts "ECO: [llength $held] cells held in place, [llength $changed_insts] changed, $changed_nets nets changed, [dict size $near] within the halo, [llength $touched] nets to reroute ($reroute)"
+puts "ECO: [llength $held] cells held in place, [llength $changed_insts] changed, $changed_nets nets changed or near a changed cell, [llength $touched] nets to reroute ($reroute)"
 
 # A trial can stop here (RXTL_ECO_STOP=route), before any wire changes
 if { [info exists ::env(RXTL_ECO_STOP)] && $::env(RXTL_ECO_STOP) eq "route" } {

@@ -131,3 +131,140 @@ proc rxtl_eco_write {out} {
   rxtl_slacks after
   rxtl_electrical after
 }
+
+# Cells and nets of a block, for telling what an ECO changed
+# The kit's Vt flavours of a cell differ only in their implant layers, so a
+# cell's footprint is its master without the Vt: a Vt swap moves no pin.
+set ::rxtl_eco_common [file normalize [info script]]
+proc rxtl_eco_footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+proc rxtl_eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Write each cell's footprint and place, and each signal net's pins, to FILE
+proc rxtl_eco_state {block file} {
+  set channel [open $file w]
+  foreach inst [$block getInsts] {
+    puts $channel [list i [$inst getName] [rxtl_eco_footprint $inst] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      puts $channel [list n [$net getName] {*}[rxtl_eco_pins $net]]
+    }
+  }
+  close $channel
+}
+
+# Read DB_FILE (under RESULTS_DIR) in a session of its own and return its
+# cells (name to footprint and place) and nets (name to pins) as two dicts
+proc rxtl_eco_state_apart {db_file} {
+  set state [file join $::env(OBJECTS_DIR) eco_state_[file rootname [file tail $db_file]].txt]
+  set script [file join $::env(OBJECTS_DIR) rxtl_eco_state.tcl]
+  set channel [open $script w]
+  puts $channel [list read_db [file join $::env(RESULTS_DIR) $db_file]]
+  puts $channel [list source $::rxtl_eco_common]
+  puts $channel "rxtl_eco_state \[ord::get_db_block\] [list $state.part]"
+  close $channel
+  file delete $state.part
+  if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash $script >@ stdout 2>@ stderr } message] } {
+    error "ECO: the session that reads $db_file failed: $message"
+  }
+  if { ![file readable $state.part] } {
+    error "ECO: the session that reads $db_file wrote no $state.part"
+  }
+  file rename -force $state.part $state
+  set cells [dict create]
+  set nets [dict create]
+  set channel [open $state]
+  while { [gets $channel line] >= 0 } {
+    set kind [lindex $line 0]
+    if { $kind eq "i" } {
+      dict set cells [lindex $line 1] [lrange $line 2 end]
+    } elseif { $kind eq "n" } {
+      dict set nets [lindex $line 1] [lrange $line 2 end]
+    } else {
+      close $channel
+      error "ECO: unparsed line in $state: $line"
+    }
+  }
+  close $channel
+  if { [dict size $cells] == 0 || [dict size $nets] == 0 } {
+    error "ECO: $state holds [dict size $cells] cells and [dict size $nets] nets"
+  }
+  return [list $cells $nets]
+}
+
+# Nets of BLOCK that an ECO changed against the state CELLS and NETS of the
+# block it started from (rxtl_eco_state_apart): a net is changed if it is
+# new, its pins changed, it has a pin on a cell that is new, resized or
+# moved, or it lost its wire. HALO (dbu, or -1 for none) adds the signal
+# nets with a pin on a cell within that distance of a changed cell. Clock
+# nets join only by their own pins, so that a leaf net beside a new buffer
+# keeps its wire. Returns the changed cells and the changed nets.
+proc rxtl_eco_changed {block cells nets halo} {
+  set changed_insts [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells $name]
+         || [dict get $cells $name] != [list [rxtl_eco_footprint $inst] {*}[$inst getLocation] [$inst getOrient]] } {
+      dict set changed_insts $name $inst
+    }
+  }
+  set near [dict create]
+  if { $halo >= 0 } {
+    set bin [ord::microns_to_dbu 10.0]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      dict lappend bins "[expr { [$box xMin] / $bin }] [expr { [$box yMin] / $bin }]" $inst
+    }
+    foreach inst [dict values $changed_insts] {
+      set box [$inst getBBox]
+      for { set bx [expr { ([$box xMin] - $halo) / $bin - 1 }] } { $bx <= ([$box xMax] + $halo) / $bin } { incr bx } {
+        for { set by [expr { ([$box yMin] - $halo) / $bin - 1 }] } { $by <= ([$box yMax] + $halo) / $bin } { incr by } {
+          if { ![dict exists $bins "$bx $by"] } {
+            continue
+          }
+          foreach other [dict get $bins "$bx $by"] {
+            set obox [$other getBBox]
+            if { [$obox xMin] <= [$box xMax] + $halo && [$obox xMax] >= [$box xMin] - $halo
+                 && [$obox yMin] <= [$box yMax] + $halo && [$obox yMax] >= [$box yMin] - $halo } {
+              dict set near [$other getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set touched {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr { ![dict exists $nets $name]
+                        || [dict get $nets $name] != [rxtl_eco_pins $net]
+                        || ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1) }]
+    if { !$changed } {
+      set clock [expr { [$net getSigType] eq "CLOCK" }]
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if { [dict exists $changed_insts $inst_name] || (!$clock && [dict exists $near $inst_name]) } {
+          set changed 1
+          break
+        }
+      }
+    }
+    if { $changed } {
+      lappend touched $net
+    }
+  }
+  return [list [dict values $changed_insts] $touched]
+}

@@ -1,20 +1,40 @@
-# Timing ECO, last step: reroute and fill
+# Timing ECO, last step: reroute of the changed nets, and fill
 
 # Reads the block that eco.tcl repaired (RXTL_ECO_STOP=repaired) and
 # eco_shift.tcl then repaired in the shift mode (5_4_eco_shift.odb, or
 # 5_4_eco_repaired.odb with RXTL_SHIFT_HOLD_REPAIR=0), and writes
-# 5_4_eco.odb. Every net is rerouted from a new global route if either
-# repair changed a cell; a Vt swap alone changes none and keeps the wires.
-# eco.tcl explains why the reroute takes every net.
+# 5_4_eco.odb. A Vt swap alone changes no cell and keeps every wire.
+#
+# Which nets are rerouted (RXTL_ECO_REROUTE):
+# - changed (the default): the nets that the two repairs changed, against
+#   the route stage's block (5_3_fillcell.odb, read in a session of its
+#   own): new nets, nets whose pins changed, nets with a pin on a new,
+#   resized or moved cell, nets without a wire, and the nets of the pins
+#   that the router found without access point in an earlier try
+#   (5_4_eco_route_pins.txt, which make writes from that try's log).
+#   RXTL_ECO_HALO (um) adds the signal nets with a pin on a cell that near
+#   a changed one. Every other net keeps its wires, RECT patches included.
+#   The global route gives guides to the nets without wires only.
+# - all: every wire is removed and every net is routed from a new global
+#   route. On r33 that lengthened 449 nets to over 1.5 times their
+#   capacitance, a leaf clock net among them, and setup at SS fell from
+#   -16.94 ps before the reroute to -191.64 ps after it.
 source $::env(SCRIPTS_DIR)/load.tcl
 set in 5_4_eco_shift.odb
 if { !$::env(RXTL_SHIFT_HOLD_REPAIR) } {
   set in 5_4_eco_repaired.odb
 }
-foreach file [list $in 5_4_eco_repaired.txt] {
+foreach file [list $in 5_4_eco_repaired.txt 5_3_fillcell.odb] {
   if { ![file readable $::env(RESULTS_DIR)/$file] } {
     error "ECO route: cannot read $::env(RESULTS_DIR)/$file"
   }
+}
+set reroute changed
+if { [env_var_exists_and_non_empty RXTL_ECO_REROUTE] } {
+  set reroute $::env(RXTL_ECO_REROUTE)
+}
+if { $reroute ni {all changed} } {
+  error "ECO route: RXTL_ECO_REROUTE is $reroute, not all or changed"
 }
 load_design $in 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -35,18 +55,59 @@ set added [expr { $cells - [dict get $note cells] }]
 puts "ECO route: func repair [dict get $note repair], $added cells added by shift-mode repair"
 
 if { [dict get $note repair] || $added != 0 } {
-  set count 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
+  if { $reroute eq "all" } {
+    set touched {}
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] } {
+        lappend touched $net
+      }
     }
+  } else {
+    set halo -1
+    if { [env_var_exists_and_non_empty RXTL_ECO_HALO] } {
+      set halo [ord::microns_to_dbu $::env(RXTL_ECO_HALO)]
+    }
+    lassign [rxtl_eco_state_apart 5_3_fillcell.odb] before_cells before_nets
+    lassign [rxtl_eco_changed $block $before_cells $before_nets $halo] changed_insts touched
+    puts "ECO route: [llength $changed_insts] cells new, resized or moved, [llength $touched] nets changed"
+    # Nets of the pins without access point in an earlier try
+    set pins_file $::env(RESULTS_DIR)/5_4_eco_route_pins.txt
+    if { [file exists $pins_file] } {
+      set channel [open $pins_file]
+      set count 0
+      foreach pin [split [string trim [read $channel]] \n] {
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr { $slash - 1 }]]
+        set inst [$block findInst $inst_name]
+        if { $inst eq "NULL" } {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if { $inst eq "NULL" } {
+          close $channel
+          error "ECO route: no cell $inst_name for pin $pin of $pins_file"
+        }
+        set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+        if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+          close $channel
+          error "ECO route: pin $pin of $pins_file has no net"
+        }
+        lappend touched [$iterm getNet]
+        incr count
+      }
+      close $channel
+      set touched [lsort -unique $touched]
+      puts "ECO route: $count pins without access point in an earlier try, [llength $touched] nets to reroute"
+    }
+  }
+  set count 0
+  foreach net $touched {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
       incr count
     }
   }
-  puts "ECO route: wires of $count nets removed, every net to reroute"
+  puts "ECO route: wires of $count nets removed ($reroute)"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   # Reroute, with a router snapshot after each iteration
   rxtl_eco_snapshots eco_snapshots

@@ -7,6 +7,7 @@ RXTL_CONFIG ?= flow/config.mk
 RXTL_WORK   ?= build/rxtl
 RXTL_RESULTS = $(RXTL_WORK)/results/asap7/rxtl/base
 RXTL_STAMPS  = $(RXTL_WORK)/stamps
+RXTL_LOGS    = $(RXTL_WORK)/logs/asap7/rxtl/base
 rxtl_comma := ,
 
 # Sources
@@ -144,7 +145,12 @@ route-resume:
 # repair (flow/eco.tcl, stopped before any wire changes), shift-mode hold
 # repair on its result with the routed wires' SPEF (flow/eco_shift.tcl, by
 # the sessions of flow/shift_hold.tcl),
-# then one reroute and fill for both (flow/eco_route.tcl).
+# then one reroute of the changed nets and fill for both (flow/eco_route.tcl).
+# The router can stop on a pin without access point (DRT-1231) on a net
+# that kept its wires; the reroute is then tried again, up to
+# RXTL_ECO_ROUTE_TRIES times in all, with the nets of the pins that the
+# last try's log names rerouted too.
+RXTL_ECO_ROUTE_TRIES ?= 3
 # The shift step (flow/eco_shift.tcl) keeps off nets under
 # RXTL_ECO_SHIFT_HOLD_GUARD ps of func setup.
 RXTL_ECO_SHIFT_HOLD_GUARD ?= 30
@@ -153,7 +159,14 @@ $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call 
 	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco RXTL_ECO_STOP=repaired
 	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
 	  RXTL_SHIFT_HOLD_SETUP_GUARD=$(RXTL_ECO_SHIFT_HOLD_GUARD)
-	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	rm -f $(RXTL_RESULTS)/5_4_eco_route_pins.txt
+	try=1; until $(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; do \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(RXTL_LOGS)/5_4_eco_route.log > $(RXTL_RESULTS)/5_4_eco_route_pins.new; \
+	  if [ $$try -ge $(RXTL_ECO_ROUTE_TRIES) ] || [ ! -s $(RXTL_RESULTS)/5_4_eco_route_pins.new ]; then exit 1; fi; \
+	  cat $(RXTL_RESULTS)/5_4_eco_route_pins.new >> $(RXTL_RESULTS)/5_4_eco_route_pins.txt; \
+	  cp $(RXTL_LOGS)/5_4_eco_route.log $(RXTL_LOGS)/5_4_eco_route_try$$try.log; \
+	  try=$$((try + 1)); \
+	done
 	cp $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_route.odb
 	@sha1sum $(RXTL_ECO_IN) > $@
 
