@@ -2,8 +2,10 @@
 
 # Reads 5_4_eco.odb, which the ECO wrote after its reroute, with the SPEF
 # that it extracted there (5_4_eco_out.spef), and swaps Vt only: to a
-# faster Vt on failing setup paths (vt_swap.tcl), then to a slower one on
-# paths under the hold margin where setup allows (eco_vt.tcl). A swap
+# faster Vt on failing setup paths (vt_swap.tcl), to a slower one on the
+# clock leaf buffers of endpoints that still fail (eco_useful_skew.tcl),
+# then to a slower one on paths under the hold margin where setup allows
+# (eco_vt.tcl). A swap
 # keeps the cell's footprint and pins, so every wire stays as routed and
 # the SPEF stays true. It writes 5_5_trim.odb, which the finish stage
 # reads as 5_route.odb, and stops with an error if any cell changed more
@@ -23,6 +25,8 @@ if { ![file readable $spef] } {
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] eco_vt.tcl]
+source [file join [file dirname [info script]] eco_skew.tcl]
+source [file join [file dirname [info script]] eco_useful_skew.tcl]
 
 proc rxtl_trim_footprint {inst} {
   regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
@@ -49,6 +53,14 @@ if { ![info exists ::env(RXTL_VT_SWAP_ROUNDS)] || $::env(RXTL_VT_SWAP_ROUNDS) eq
   set ::env(RXTL_VT_SWAP_ROUNDS) 3
 }
 rxtl_vt_swap trim_vt_swap placement $spef
+# Useful skew on the leaf buffers of the endpoints that still fail, where
+# their registers have RXTL_TRIM_SKEW_GUARD ps (default 20) of hold and
+# launch slack (eco_useful_skew.tcl)
+set skew_guard 20.0
+if { [env_var_exists_and_non_empty RXTL_TRIM_SKEW_GUARD] } {
+  set skew_guard $::env(RXTL_TRIM_SKEW_GUARD)
+}
+rxtl_useful_skew trim_useful_skew placement $spef $skew_guard
 set hold_guard 30.0
 if { [env_var_exists_and_non_empty RXTL_ECO_HOLD_VT_GUARD] } {
   set hold_guard $::env(RXTL_ECO_HOLD_VT_GUARD)

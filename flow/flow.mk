@@ -44,7 +44,7 @@ RXTL_CTS_IN   = flow/pre_cts.tcl flow/lane_tree.tcl flow/core_tree.tcl flow/post
 RXTL_ROUTE_IN = flow/pre_grt.tcl flow/vt_swap.tcl flow/pre_route.tcl flow/route_resume.tcl
 RXTL_ECO_IN   = flow/eco.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_resume.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/vt_swap.tcl flow/port_buffers.tcl \
   flow/shift_hold.tcl flow/scan_enable.tcl constraints/rxtl_shift.sdc
-RXTL_TRIM_IN  = flow/eco_trim.tcl flow/eco_common.tcl flow/vt_swap.tcl flow/eco_vt.tcl
+RXTL_TRIM_IN  = flow/eco_trim.tcl flow/eco_common.tcl flow/vt_swap.tcl flow/eco_vt.tcl flow/eco_skew.tcl flow/eco_useful_skew.tcl
 
 RXTL_SYNTH_ID = $(call rxtl_hash,$(RXTL_DONT_USE),1$(rxtl_comma)/^# Floorplan$$/p,$(RXTL_SYNTH_IN))
 RXTL_FLOOR_ID = $(call rxtl_hash,$(RXTL_SYNTH_ID),/^# Floorplan$$/$(rxtl_comma)/^# Placement$$/p,$(RXTL_FLOOR_IN))
