@@ -6,15 +6,25 @@
 # 5_4_eco.odb. A Vt swap alone changes no cell and keeps every wire.
 #
 # Which nets are rerouted (RXTL_ECO_REROUTE):
-# - changed (the default): the nets that the two repairs changed, against
+# - guides (the default): the nets that the two repairs changed, against
 #   the route stage's block (5_3_fillcell.odb, read in a session of its
-#   own): new nets, nets whose pins changed, nets with a pin on a new,
-#   resized or moved cell, nets without a wire, and the nets of the pins
-#   that the router found without access point in an earlier try
-#   (5_4_eco_route_pins.txt, which make writes from that try's log).
+#   own), get new guides from a global route: new nets, nets whose pins
+#   changed, nets with a pin on a new, resized or moved cell, nets without
+#   a wire, and the nets of pins named in 5_4_eco_route_pins.txt (below).
 #   RXTL_ECO_HALO (um) adds the signal nets with a pin on a cell that near
-#   a changed one. Every other net keeps its wires, RECT patches included.
-#   The global route gives guides to the nets without wires only.
+#   a changed one. Then every wire is removed and every net is routed in
+#   detail, each other net on the route stage's own guides.
+# - changed: as guides, but every other net keeps its wires and RECT
+#   patches, and the router works on the changed nets alone. On r33 that
+#   stopped twice with DRT-1231 (a pin without access point): once on a
+#   changed net, and, with that net removed too, in the router's third
+#   iteration on u_front.u_aligner.res_valid[1]/D, a net that had kept its
+#   wires and that the router had ripped up. Both pins fit the router
+#   finding access points only for the nets that it is to route (not
+#   shown in its source), so any net it rips up later could stop it.
+#   make tries the reroute again, up to
+#   RXTL_ECO_ROUTE_TRIES times in all, with the nets of the pins that the
+#   last try's log names (5_4_eco_route_pins.txt).
 # - all: every wire is removed and every net is routed from a new global
 #   route. On r33 that lengthened 449 nets to over 1.5 times their
 #   capacitance, a leaf clock net among them, and setup at SS fell from
@@ -29,12 +39,12 @@ foreach file [list $in 5_4_eco_repaired.txt 5_3_fillcell.odb] {
     error "ECO route: cannot read $::env(RESULTS_DIR)/$file"
   }
 }
-set reroute changed
+set reroute guides
 if { [env_var_exists_and_non_empty RXTL_ECO_REROUTE] } {
   set reroute $::env(RXTL_ECO_REROUTE)
 }
-if { $reroute ni {all changed} } {
-  error "ECO route: RXTL_ECO_REROUTE is $reroute, not all or changed"
+if { $reroute ni {all changed guides} } {
+  error "ECO route: RXTL_ECO_REROUTE is $reroute, not all, changed or guides"
 }
 load_design $in 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -109,6 +119,29 @@ if { [dict get $note repair] || $added != 0 } {
   }
   puts "ECO route: wires of $count nets removed ($reroute)"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  # The global route leaves wired nets and their guides alone, so only now
+  # do the other nets lose their wires
+  if { $reroute eq "guides" } {
+    set count 0
+    set unguided 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+      if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        incr unguided
+      }
+    }
+    puts "ECO route: wires of $count more nets removed, to be routed on their own guides"
+    if { $unguided > 0 } {
+      error "ECO route: $unguided nets with two pins or more have no guide"
+    }
+  }
   # Reroute, with a router snapshot after each iteration
   rxtl_eco_snapshots eco_snapshots
   rxtl_eco_route {}

@@ -145,11 +145,11 @@ route-resume:
 # repair (flow/eco.tcl, stopped before any wire changes), shift-mode hold
 # repair on its result with the routed wires' SPEF (flow/eco_shift.tcl, by
 # the sessions of flow/shift_hold.tcl),
-# then one reroute of the changed nets and fill for both (flow/eco_route.tcl).
-# The router can stop on a pin without access point (DRT-1231) on a net
-# that kept its wires; the reroute is then tried again, up to
-# RXTL_ECO_ROUTE_TRIES times in all, with the nets of the pins that the
-# last try's log names rerouted too.
+# then one reroute and fill for both (flow/eco_route.tcl): new guides for
+# the changed nets, every net routed in detail, the others on their own
+# guides. Where the router stops on a pin without access point (DRT-1231),
+# the reroute is tried again, up to RXTL_ECO_ROUTE_TRIES times in all, with
+# the nets of the pins that the last try's log names given new guides too.
 RXTL_ECO_ROUTE_TRIES ?= 3
 # The shift step (flow/eco_shift.tcl) keeps off nets under
 # RXTL_ECO_SHIFT_HOLD_GUARD ps of func setup.
