@@ -55,12 +55,17 @@ if { ![info exists ::env(RXTL_VT_SWAP_ROUNDS)] || $::env(RXTL_VT_SWAP_ROUNDS) eq
 rxtl_vt_swap trim_vt_swap placement $spef
 # Useful skew on the leaf buffers of the endpoints that still fail, where
 # their registers have RXTL_TRIM_SKEW_GUARD ps (default 20) of hold and
-# launch slack (eco_useful_skew.tcl)
+# launch slack and their clock pins' slew stays within
+# RXTL_TRIM_SKEW_SLEW ps (default 60) at both corners (eco_useful_skew.tcl)
 set skew_guard 20.0
 if { [env_var_exists_and_non_empty RXTL_TRIM_SKEW_GUARD] } {
   set skew_guard $::env(RXTL_TRIM_SKEW_GUARD)
 }
-rxtl_useful_skew trim_useful_skew placement $spef $skew_guard
+set skew_slew 60.0
+if { [env_var_exists_and_non_empty RXTL_TRIM_SKEW_SLEW] } {
+  set skew_slew $::env(RXTL_TRIM_SKEW_SLEW)
+}
+rxtl_useful_skew trim_useful_skew placement $spef $skew_guard $skew_slew
 set hold_guard 30.0
 if { [env_var_exists_and_non_empty RXTL_ECO_HOLD_VT_GUARD] } {
   set hold_guard $::env(RXTL_ECO_HOLD_VT_GUARD)

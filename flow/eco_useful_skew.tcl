@@ -14,11 +14,30 @@
 # GUARD ps of hold slack at their data inputs and of setup slack at their
 # outputs, at every corner loaded. After the swaps it times again and puts
 # back each swap that took its registers' hold or launch setup slack below
-# both zero and its earlier value. A round that lowers the worst setup or
+# both zero and its earlier value, or the slew at its registers' clock pins
+# above SLEW_LIMIT ps at any corner loaded (sign-off's clock slew limit is
+# 60 ps at TT, and the slow corner's slews are the higher). A round that
+# lowers the worst setup or
 # hold slack below both zero and its earlier value is undone. Only the
 # func mode is timed here: hold of the scan inputs in the shift mode is not
 # checked by this step, and sign-off's timing reads it.
-proc rxtl_useful_skew {label parasitics spef guard {rounds 3}} {
+# Worst slew (ps, over the corners loaded) at some clock pins
+proc rxtl_useful_skew_slew {pins} {
+  set worst 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "useful skew: no pin $name"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc rxtl_useful_skew {label parasitics spef guard slew_limit {rounds 3}} {
   set block [ord::get_db_block]
   set total 0
   set blocked [dict create]
@@ -29,6 +48,7 @@ proc rxtl_useful_skew {label parasitics spef guard {rounds 3}} {
     }
     # Leaf buffers of the failing endpoints' registers, with their registers
     set leaves [dict create]
+    set leaf_pins [dict create]
     set endpoints 0
     foreach path_end [find_timing_paths -path_delay max -slack_max -0.001 \
                         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -57,12 +77,15 @@ proc rxtl_useful_skew {label parasitics spef guard {rounds 3}} {
           continue
         }
         set registers {}
+        set clock_pins {}
         foreach sink [$net getITerms] {
           if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
             lappend registers [$sink getInst]
+            lappend clock_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
           }
         }
         dict set leaves $name $registers
+        dict set leaf_pins $name $clock_pins
       }
     }
     # Candidates: a slower Vt exists and every register has the guard
@@ -112,7 +135,8 @@ proc rxtl_useful_skew {label parasitics spef guard {rounds 3}} {
         set setup [expr {min($setup, [rxtl_inst_slack $register slack_max])}]
       }
       lassign [dict get $slacks $name] hold0 setup0
-      if {($hold < 0 && $hold < $hold0) || ($setup < 0 && $setup < $setup0)} {
+      set slew [rxtl_useful_skew_slew [dict get $leaf_pins $name]]
+      if {($hold < 0 && $hold < $hold0) || ($setup < 0 && $setup < $setup0) || $slew > $slew_limit} {
         replace_cell $name [lindex $masters 0]
         dict unset swaps $name
         dict set blocked $name 1

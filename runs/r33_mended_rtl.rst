@@ -465,3 +465,46 @@ and at 277 violations, with DRT-1231 (``u_fab.entry_q[207]/SE`` has no
 access point; eco_resume.tcl reads pin access from the database). The Vt
 trim and finish after it did not run, so the final database above is the
 one without patches.
+
+ECO of the changed nets
+-----------------------
+
+The third ECO keeps the route stage's wiring where it can. Its steps ran
+one after another from a script outside the repository, as flow/flow.mk's
+recipe runs them, on 14 threads. The first step (flow/eco.tcl at commit
+f8cfd85, 01:40 to 02:02) extracted its input in a session of its own and
+repaired as the second ECO had, to the same figures: Vt swaps -55.76 to
+-53.08 ps, full-move setup repair -16.94 ps (23 endpoints), design repair,
+960 hold buffers, FF hold +15.00 ps. Its ``shift`` step
+(flow/eco_shift.tcl at commit 944da28, 02:02 to 02:12) also repeated the
+second ECO's: 626 cells added, ``shift`` hold at FF from -45.23 ps (115
+endpoints) to +14.20 ps, and func setup at SS, read on the SPEF from before
+the ECO, from 39 to 52 failing endpoints with the worst unchanged at
+-45.23 ps.
+
+The reroute of the changed nets (flow/eco_route.tcl at commit 944da28)
+compared the repaired block with the route stage's (5_3_fillcell.odb,
+read in a session of its own): 2,136 cells new, resized or moved and 4,478
+nets changed, 1,294 of them still wired. It removed those wires; the
+global route gave guides to the 4,478 nets alone (38,331 um), and every
+other net kept its wires and guides. The router stopped twice with
+DRT-1231, a pin without access point:
+
+* The first try stopped at the start of the router's first iteration, 14
+  minutes after the step began, on ``u_front.u_aligner.pay_data[2248]/SE``,
+  a changed net.
+* The second try, with that net given new guides too, passed that point.
+  Its iterations 0 and 1 left 5,933 and 338 violations in 37:47 and 41:03
+  (the route stage's full route: 83,827 in 34:44, then 13,162), at a peak
+  of 47.7 GB with about 23 GB of swap. Iteration 2 stopped at 60% on
+  ``u_front.u_aligner.res_valid[1]/D``, a net that had kept its wires and
+  that the router had ripped up.
+
+Both pins fit the router finding access points only for the nets that it
+is to route (not shown in its source), so any kept net that it rips up
+could stop it again. The third try was stopped by hand at 04:03. Commit
+186b3fe makes the reroute keep the guides instead of the wires: the
+changed nets get new guides as before, then every wire is removed and every
+net is routed in detail, each unchanged net on the route stage's own
+guides (``RXTL_ECO_REROUTE=guides``, the default now).
+
