@@ -508,3 +508,64 @@ changed nets get new guides as before, then every wire is removed and every
 net is routed in detail, each unchanged net on the route stage's own
 guides (``RXTL_ECO_REROUTE=guides``, the default now).
 
+
+ECO on kept guides
+------------------
+
+The reroute on kept guides (flow/eco_route.tcl at commit 186b3fe, 14
+threads) started at 04:03 on the same repaired block
+(5_4_eco_shift.odb). It removed the wires of the 4,478 changed nets, whose
+new guides came to 38,331 um, then those of the 211,339 other wired nets,
+every one of which had its guides from the route stage. The router's
+iterations 0 and 1 left 83,531 and 13,015 violations in 32:46 and 47:52
+(the route stage: 83,827 and 13,162 in 34:44 and about 49 minutes), at a
+peak of 47.7 GB.
+It converged to no violation in 1:55:06 (83,531, 13,015, 10,003, 312,
+11, 7 and 0 after iterations 0 to 6) with a clean antenna check, placed
+322,863 fillers, wrote 5_4_eco.odb before its extraction, and ended at
+06:09 (2:06 for the step).
+
+On its own extraction (``ECO after``), against the route stage's block and
+the full reroute's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the ECO
+     - full reroute (second ECO)
+     - on kept guides (third ECO)
+   * - setup at SS
+     - -55.76 ps (271 endpoints)
+     - -191.64 ps (363 endpoints)
+     - -72.47 ps (59 endpoints)
+   * - hold at SS, FF
+     - +10.78 ps, -3.07 ps
+     - +7.17 ps, -16.77 ps
+     - +11.02 ps, +2.75 ps
+   * - setup at FF
+     - +228.05 ps
+     - +174.17 ps
+     - +244.31 ps
+   * - pins over the slew or capacitance limit
+     - 11, 0
+     - 337, 0
+     - 0, 0
+
+A session outside the repository (scripts/figures_load.tcl on 5_4_eco.odb
+and 5_4_eco_out.spef at SS, func mode) read the 59 failing endpoints: 17
+are ``u_err_log.reg_rdata`` and 2 ``u_err_log.clear_pending``, on the
+``hclk`` to ``core_clk`` paths that the 900 ps func bound holds (worst
+``u_regs.reg_addr[0]`` to ``u_err_log.reg_rdata[5]``, 943.41 ps of data
+path against 870.94 ps required, through four HB4xp67 hold buffers in
+series, 121 to 200 ps each); the other 40 lie in ``core_clk`` and fail by
+18.39 ps at most (``u_front.u_aligner.pay_rollback[1]`` to
+``u_payload.macro_wdata_q[407]``, 15 of them into ``macro_wdata_q``, 7 into
+``macro_addr_q``, 6 into ``u_fab.fab_data``). So the wires hold what the
+repair measured on ``core_clk`` (-16.94 ps before the reroute), and the
+bound paths fail as the full reroute's did: the ``shift`` step's func
+check read the nets of the new hold buffers with no wire at all (they are
+not in the SPEF from before the ECO, and that session reads only the
+SPEF), so it timed those paths short of their routed delay; its rule let
+func setup at SS go from 39 to 52 failing endpoints with the worst
+unchanged.
