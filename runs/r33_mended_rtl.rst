@@ -569,3 +569,12 @@ not in the SPEF from before the ECO, and that session reads only the
 SPEF), so it timed those paths short of their routed delay; its rule let
 func setup at SS go from 39 to 52 failing endpoints with the worst
 unchanged.
+
+``make trim`` (commit 78ce9de, 06:09 to 06:25) swapped 106 cells to a
+faster Vt (-72.47 to -28.24 ps at SS, 59 to 27 failing endpoints). Its
+useful skew step found 17 leaf buffers under the failing endpoints; 16
+had registers with less than 20 ps of func hold slack and 4 with less than
+20 ps of launch setup slack, and the one it slowed changed no worst slack.
+It then swapped 4 cells to a slower Vt for hold, with FF hold unchanged at
++2.75 ps and no slew miss. ``make final`` wrote 6_final.odb and
+6_final.gds in 15 minutes (to 06:40).
