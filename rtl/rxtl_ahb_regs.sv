@@ -61,9 +61,9 @@ module rxtl_ahb_regs (
   logic       ack_edge;
 
   logic [2:0][8:0] hdr_limit;
-  logic [9:0]      region_p;
-  logic [9:0]      region_np;
-  logic [9:0]      region_cpl;
+  logic [8:0]      region_p;
+  logic [8:0]      region_np;
+  logic [8:0]      region_cpl;
 
   logic        start;
   logic [5:0]  index;
@@ -78,7 +78,7 @@ module rxtl_ahb_regs (
   logic [5:0]  index_q;
   logic        write_q;
   logic        hdr_ok;
-  logic [10:0] region_sum;
+  logic [9:0]  region_sum;
   logic        region_ok;
   logic        write_ok;
   logic        commit_due;
@@ -129,7 +129,7 @@ module rxtl_ahb_regs (
   assign hclk_page = ahb_haddr[11:8] == 4'h0;
   assign core_page = ahb_haddr[11:8] == 4'h1;
 
-  assign region_cpl = 10'd512 - region_p - region_np;
+  assign region_cpl = 9'd256 - region_p - region_np;
 
   always_comb begin
     index_known = 1'b1;
@@ -151,14 +151,14 @@ module rxtl_ahb_regs (
         index_writable = 1'b1;
       end
       6'd8: begin
-        read_value = {20'd0, region_p, 2'd0};
+        read_value = {20'd0, region_p, 3'd0};
         index_writable = 1'b1;
       end
       6'd9: begin
-        read_value = {20'd0, region_np, 2'd0};
+        read_value = {20'd0, region_np, 3'd0};
         index_writable = 1'b1;
       end
-      6'd10: read_value = {20'd0, region_cpl, 2'd0};
+      6'd10: read_value = {20'd0, region_cpl, 3'd0};
       default: index_known = 1'b0;
     endcase
   end
@@ -170,16 +170,17 @@ module rxtl_ahb_regs (
 
   always_comb begin
     if (index_q[0]) begin
-      region_sum = {1'b0, ahb_hwdata[11:2]} + {1'b0, region_p};
+      region_sum = {1'b0, ahb_hwdata[11:3]} + {1'b0, region_p};
     end else begin
-      region_sum = {1'b0, ahb_hwdata[11:2]} + {1'b0, region_np};
+      region_sum = {1'b0, ahb_hwdata[11:3]} + {1'b0, region_np};
     end
   end
 
-  // Refuse any region below 36 quads (9 units of four). The data counters
+  // Refuse any region below 40 quads (5 units of eight). The data counters
   // step by four quads, so an idle class can hold back three, and a
-  // 128-dword TLP needs 32 above them.
-  assign region_ok = ahb_hwdata[31:12] == '0 && ahb_hwdata[11:2] >= 10'd9 && region_sum <= 11'd503;
+  // 128-dword TLP needs 32 above them. Regions come in steps of eight quads
+  // because a boundary at an odd multiple of four quads costs line rate.
+  assign region_ok = ahb_hwdata[31:12] == '0 && ahb_hwdata[11:3] >= 9'd5 && region_sum <= 10'd251;
   assign write_ok = index_q[3] ? region_ok : hdr_ok;
 
   // Transfer state
@@ -258,15 +259,15 @@ module rxtl_ahb_regs (
   always_ff @(posedge hclk) begin
     if (h_rst) begin
       hdr_limit <= {3{9'd256}};
-      region_p <= 10'd256;
-      region_np <= 10'd16;
+      region_p <= 9'd128;
+      region_np <= 9'd8;
     end else if (state == WCHECK && write_ok) begin
       case (index_q)
         6'd4: hdr_limit[0] <= ahb_hwdata[8:0];
         6'd5: hdr_limit[1] <= ahb_hwdata[8:0];
         6'd6: hdr_limit[2] <= ahb_hwdata[8:0];
-        6'd8: region_p <= ahb_hwdata[11:2];
-        default: region_np <= ahb_hwdata[11:2];
+        6'd8: region_p <= ahb_hwdata[11:3];
+        default: region_np <= ahb_hwdata[11:3];
       endcase
     end
   end
@@ -276,8 +277,8 @@ module rxtl_ahb_regs (
   // hresetn and is then answered with the defaults. The toggle is cleared
   // only while the core is in reset too (its own toggle is then 0 and it is
   // not loading), which gives it a known value after power-up.
-  logic [9:0] lim_p;
-  logic [9:0] lim_np;
+  logic [8:0] lim_p;
+  logic [8:0] lim_np;
 
   always_ff @(posedge hclk) begin
     if (h_rst && core_in_reset_h) begin
@@ -290,7 +291,7 @@ module rxtl_ahb_regs (
     end
   end
 
-  assign lim_region = {lim_np, 2'd0, lim_p, 2'd0};
+  assign lim_region = {lim_np, 3'd0, lim_p, 3'd0};
 
   // Launch core accesses and commit writes. The toggles and held fields
   // keep their values through a reset, and ack_seen follows the core at

@@ -39,7 +39,8 @@ module rxtl_beat_merge (
   logic fault;
   logic start;
   logic matched;
-  logic [1:0] matched_history;
+  logic [2:0] matched_count;
+  logic matched_long;
 
   assign lane_in_reset = fifo_lane_in_reset;
   assign any_lane_reset = |fifo_lane_in_reset;
@@ -84,28 +85,36 @@ module rxtl_beat_merge (
   end
 
   // Mark the lanes split from a fault until the pointers match
-  // The four words of a beat come into view within three cycles at 1.0 ns of
-  // lane skew, so no beat straddles three matched cycles.
+  // A lane reset drops its lane's word of a beat at the capture flop, and the
+  // core sees the reset end through two flops. The other lanes' words of that
+  // beat can show up to 1.0 ns of launch skew, a capture and write cycle and
+  // three synchronizer cycles later, up to 4.1 core cycles after the first
+  // matched one. Eight matched cycles end the split state with margin.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       split <= 1'b1;
     end else if (fault) begin
       split <= 1'b1;
-    end else if (matched & (&matched_history)) begin
+    end else if (matched_long) begin
       split <= 1'b0;
     end
   end
 
-  // Count three cycles with every pointer pair equal
+  // Count cycles with every pointer pair equal
   assign matched = ~any_word & ~any_lane_reset;
+  assign matched_long = matched & (&matched_count);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      matched_history <= '0;
+      matched_count <= '0;
       lanes_ok <= 1'b0;
     end else begin
-      matched_history <= {matched_history[0], matched};
-      lanes_ok <= matched & (&matched_history);
+      if (!matched) begin
+        matched_count <= '0;
+      end else if (!(&matched_count)) begin
+        matched_count <= matched_count + 3'd1;
+      end
+      lanes_ok <= matched_long;
     end
   end
 
