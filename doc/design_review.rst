@@ -79,7 +79,7 @@ checks in scripts/.
      - serious
      - Either reset clears both pointers and both synchronizers. The merge
        treats every FIFO as empty from the first cycle a reset is seen and
-       resumes after all pointers have matched for three cycles.
+       resumes after all pointers have matched for eight cycles.
      - ``lanes``, ``resets``: a reset at every pointer value, then traffic
    * - 8
      - The AHB handshake spans two reset domains. A core reset during a

@@ -103,7 +103,7 @@ restart (step 1). During a restart:
 
 1. ``cr_ready`` is low. From the start of the restart, and again from any
    lane reset or overflow during it, the words of each lane are dropped on
-   their own until the FIFO pointers have matched for three ``core_clk``
+   their own until the FIFO pointers have matched for eight ``core_clk``
    cycles with no lane in reset. After that, whole beats are dropped. A lane
    word that comes after ``cr_ready`` rises but before such a match starts
    another restart.
@@ -112,7 +112,7 @@ restart (step 1). During a restart:
 3. The block waits until every accepted TLP has left on the fabric ports
    (header and payload).
 4. The four lane FIFOs are emptied and their pointers must have matched for
-   three ``core_clk`` cycles.
+   eight ``core_clk`` cycles.
 5. The credit limits held in the ``hclk`` domain are fetched and loaded into
    the payload regions and the credit counters. Each credit counter is set
    to its limit in one step. The ``hclk`` side answers the fetch only when it
@@ -440,8 +440,9 @@ cycles before cycle 0, a TLP's header is on
 (defined under Lane ports). The block accepts one beat per ``rx_fclk`` cycle
 on every lane and never runs out of credits at full line rate, as long as
 the TLPs average at least 16 dwords over any 32 consecutive TLPs, the
-credit limits and regions are at their reset values, and the fabric holds
-every ready input high.
+credit limits are at their reset values, and the fabric holds every ready
+input high. This holds at any region setting that the Register map
+accepts.
 
 Credit ports
 ------------
@@ -548,7 +549,7 @@ return 0. Addresses are byte addresses.
      - hclk
      - RW
      - 1024
-     - P payload region in quads, bits ``[11:2]``, bits ``[1:0]`` read 0
+     - P payload region in quads, bits ``[11:3]``, bits ``[2:0]`` read 0
    * - 0x024
      - ``REGION_NP``
      - hclk
@@ -609,11 +610,13 @@ return 0. Addresses are byte addresses.
 A write to a read-only register (``ID``, ``STATUS``, ``REGION_CPL``,
 ``LOG_HDR0`` to ``LOG_HDR3``) is refused. A write to ``HDR_LIMIT_X`` outside
 1 to 256 is refused. A write to ``REGION_P`` or ``REGION_NP`` is refused when
-it would make any region, ``REGION_CPL`` included, smaller than 36 quads (so
-``REGION_P`` plus ``REGION_NP`` at most 2012). A region of 36 quads holds a
-128-dword payload (32 quads) above the three quads that its data counter can
-hold back. A region write with any of bits ``[31:12]`` set is refused. Bits
-``[1:0]`` of a region write are ignored.
+it would make any region, ``REGION_CPL`` included, smaller than 40 quads (so
+``REGION_P`` plus ``REGION_NP`` at most 2008). A region must hold a 128-dword
+payload (32 quads) above the three quads that its data counter can hold back.
+A region write with any of bits ``[31:12]`` set is refused. Bits ``[2:0]`` of
+a region write are ignored, so regions come in steps of eight quads. With a
+region boundary at an odd multiple of four quads, P and Cpl TLPs in turn
+would lose line rate.
 
 The P region starts at quad 0, NP at ``REGION_P`` and Cpl at ``REGION_P`` plus
 ``REGION_NP``. Each is a circular range of quads.

@@ -294,7 +294,7 @@ They take from the credit unit the payload regions, loaded at each restart:
      - first quad of each region
    * - ``region_size``
      - 3 x 12
-     - quads in each region, a multiple of four, 36 to 1976
+     - quads in each region, a multiple of eight, 40 to 1968
 
 Payload store
 -------------
@@ -410,7 +410,7 @@ Restart and credits
      - drop beats (Restart step 1 of :doc:`interface`)
    * - ``lanes_ok``
      - beat merge to credit
-     - every lane out of reset and all FIFO pointers matched for three cycles
+     - every lane out of reset and all FIFO pointers matched for eight cycles
    * - ``lane_in_reset``
      - beat merge to registers
      - 4 bits, lane N in reset, as seen in ``core_clk``
