@@ -180,6 +180,7 @@ export SKIP_INCREMENTAL_REPAIR      ?= 0
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
 export PRE_GLOBAL_ROUTE_TCL         = $(RXTL_FLOW_DIR)/pre_grt.tcl
 export RXTL_GRT_SETUP_ITERATIONS   ?= 400
+export RXTL_GRT_SETUP_MARGIN       ?= 40
 # The router saves the database after each iteration (pre_route.tcl), so a
 # route cut off with the machine resumes from its last iteration.
 export PRE_DETAIL_ROUTE_TCL = $(RXTL_FLOW_DIR)/pre_route.tcl

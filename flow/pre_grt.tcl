@@ -10,7 +10,18 @@ set ::env(SLEW_MARGIN) 20
 if { [env_var_exists_and_non_empty RXTL_GRT_SLEW_MARGIN] } {
   set ::env(SLEW_MARGIN) $::env(RXTL_GRT_SLEW_MARGIN)
 }
-utl::info FLW 970 "design repair after global routing: slew margin $::env(SLEW_MARGIN)%"
+utl::info FLW 969 "design repair after global routing: slew margin $::env(SLEW_MARGIN)%"
+
+# Setup margin for the repair after global routing
+# The global route's estimate reads setup high: r33 went from -14.21 ps at
+# its global route to -55.76 ps routed and extracted, r31 from -34.66 to
+# -64.21 ps. The repair after global routing therefore aims above zero by
+# RXTL_GRT_SETUP_MARGIN (ps), for this stage alone, so that the routed block
+# needs Vt swaps rather than sizing and a second detailed route.
+if { [env_var_exists_and_non_empty RXTL_GRT_SETUP_MARGIN] } {
+  set ::env(SETUP_SLACK_MARGIN) $::env(RXTL_GRT_SETUP_MARGIN)
+  utl::info FLW 979 "setup repair after global routing: setup margin $::env(SETUP_SLACK_MARGIN) ps"
+}
 
 # Cap setup repair after global routing
 # The stock stage repairs until it stops gaining. On r22 that ran for over an
@@ -29,6 +40,12 @@ if { [env_var_exists_and_non_empty RXTL_GRT_SETUP_ITERATIONS]
     # r30); a placement estimate clears them, and the global route's follows.
     estimate_parasitics -placement
     estimate_parasitics -global_routing
-    rxtl_stock_repair_timing_helper {*}$args -max_iterations $::env(RXTL_GRT_SETUP_ITERATIONS)
+    rxtl_stock_repair_timing_helper {*}$args -setup -max_iterations $::env(RXTL_GRT_SETUP_ITERATIONS)
+    # Hold repair keeps setup at zero slack, not at the setup margin, which
+    # would bar hold buffers from every path within the margin.
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) 0
+    rxtl_stock_repair_timing_helper {*}$args -hold -max_iterations $::env(RXTL_GRT_SETUP_ITERATIONS)
+    set ::env(SETUP_SLACK_MARGIN) $setup_margin
   }
 }
