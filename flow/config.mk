@@ -193,6 +193,11 @@ export RXTL_ROUTE_SNAPSHOTS ?= 1
 # arrival, so insertion stays where the tree put it.
 export RXTL_ECO_SKEW_TARGET ?= 75
 export RXTL_ECO_SKEW_GUARD  ?= 2
+# The ECO's shift step (eco_shift.tcl) keeps hold buffers off nets under
+# each guard in turn (ps of func setup slack) until func setup gains no
+# failing endpoint.
+export RXTL_ECO_SHIFT_HOLD_GUARDS ?= 30 60 120
+export RXTL_ECO_SHIFT_NEW_FAILS   ?= 0
 
 # Finish
 # The kit's SRAMs have no layout, so they stay empty cells in the GDS.

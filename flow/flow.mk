@@ -151,14 +151,10 @@ route-resume:
 # the reroute is tried again, up to RXTL_ECO_ROUTE_TRIES times in all, with
 # the nets of the pins that the last try's log names given new guides too.
 RXTL_ECO_ROUTE_TRIES ?= 3
-# The shift step (flow/eco_shift.tcl) keeps off nets under
-# RXTL_ECO_SHIFT_HOLD_GUARD ps of func setup.
-RXTL_ECO_SHIFT_HOLD_GUARD ?= 30
 $(RXTL_STAMPS)/eco-$(RXTL_ECO_ID): $(RXTL_STAMPS)/route-$(RXTL_ROUTE_ID) $(call rxtl_missing,5_4_eco.odb)
 	rm -f $(RXTL_STAMPS)/eco-* $(RXTL_RESULTS)/5_4_eco.odb $(RXTL_RESULTS)/5_4_eco_repaired.* $(RXTL_RESULTS)/5_4_eco_shift.odb
 	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco RXTL_ECO_STOP=repaired
-	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
-	  RXTL_SHIFT_HOLD_SETUP_GUARD=$(RXTL_ECO_SHIFT_HOLD_GUARD)
+	$(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	rm -f $(RXTL_RESULTS)/5_4_eco_route_pins.txt
 	try=1; until $(RXTL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; do \
 	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(RXTL_LOGS)/5_4_eco_route.log > $(RXTL_RESULTS)/5_4_eco_route_pins.new; \

@@ -20,11 +20,13 @@ proc rxtl_load {db_file} {
   set_wire_rc -clock {*}$::env(RXTL_CLOCK_WIRE_RC)
 }
 
-# Estimate parasitics, or read them from SPEF
+# Estimate parasitics, and read SPEF over the estimate where given
 # One SPEF serves every corner, or one is given for each corner in CORNERS.
+# Nets that the SPEF does not hold, such as those of cells added since its
+# extraction, keep their placement estimate instead of having no wire.
 proc rxtl_parasitics {} {
+  estimate_parasitics -placement
   if {![env_var_exists_and_non_empty RXTL_SHIFT_HOLD_SPEF]} {
-    estimate_parasitics -placement
     return
   }
   set files $::env(RXTL_SHIFT_HOLD_SPEF)
@@ -202,9 +204,7 @@ if {$phase eq "shift"} {
   check_placement -verbose
 
   # Time the legalized placement
-  # Nets the repair made have no SPEF, so they are estimated from placement
-  # whether or not SPEF was read.
-  estimate_parasitics -placement
+  rxtl_parasitics
   set after [rxtl_figures shift hold ""]
   report_checks -path_delay min -format full_clock_expanded -digits 1
 
