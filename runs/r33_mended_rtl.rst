@@ -578,3 +578,16 @@ had registers with less than 20 ps of func hold slack and 4 with less than
 It then swapped 4 cells to a slower Vt for hold, with FF hold unchanged at
 +2.75 ps and no slew miss. ``make final`` wrote 6_final.odb and
 6_final.gds in 15 minutes (to 06:40).
+
+Sign-off groups on the third ECO's final database
+-------------------------------------------------
+
+Groups of ``signoff run --only`` started on that database at 06:41, each
+with a folder of its own. The machine stopped before they ended, and its
+build folder was lost with it. By then size, structure, crossings and equiv
+had passed (logic group), placement and grid had passed (layout group), and
+lvs had passed 7 of its 8 items, the eighth being that its pending row must
+go since nothing failed under it. drc, routing, the timing checks, the
+audit checks, gatesim, rtl, power, ir and macros had not ended. These
+results are not carried further: the next layout, r34, is of the RTL of
+commit 2ffe5d1 (runs/r34_lane_and_region.rst).

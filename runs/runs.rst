@@ -315,11 +315,11 @@ macros' typical-only views are estimates.
      - 
      - r32_core_tree_split.rst
    * - r33
-     - full build of the RTL of commit 8f815f5 (receive path mends) on the die of commit 3f5c12b (92,114 um2); routed with no router violation; ECO in three steps with a full reroute (commit 29f74a4), Vt trim and finish (commit 29a2766); final database not signed off (sign-off groups: drc, lvs, routing, clocks, electrical and slack fail; the ECO wrote its database without the router's patches)
-     - -174.26 placed; -3.64 after the tree, its Vt swap and repair; -14.21 after global route and repair; -55.76 routed and extracted; -16.94 after the ECO's repair on the old wires; -191.64 after its reroute; -126.03 after the Vt trim (final, sign-off)
+     - full build of the RTL of commit 8f815f5 (receive path mends) on the die of commit 3f5c12b (92,114 um2); routed with no router violation; ECO in three steps with a full reroute (commit 29f74a4), Vt trim and finish (commit 29a2766); final database not signed off (sign-off groups: drc, lvs, routing, clocks, electrical and slack fail; the ECO wrote its database without the router's patches); third ECO rerouted on the route stage's guides, Vt trim and finish (commit 78ce9de), its sign-off groups cut off with the machine
+     - -174.26 placed; -3.64 after the tree, its Vt swap and repair; -14.21 after global route and repair; -55.76 routed and extracted; -16.94 after the ECO's repair on the old wires; -191.64 after its reroute; -126.03 after the Vt trim (final, sign-off); third ECO: -72.47 after its reroute on kept guides, -28.24 after the Vt trim (final)
      - -72.7 placed; -0.02 after global route; -3.50 routed and extracted
      - +16.01 SS, +15.00 FF after the tree (func); shift -35.40 FF on 6 endpoints; +9.44 after global route; -3.07 FF on 3 endpoints routed and extracted; final -16.77 FF, -7.87 TT on one scan shift path, both modes
      - 0
-     - 0 router violations after iteration 7 (83,827, 13,162, 9,902, 313, 28, 1, 1 after iterations 0 to 6); the ECO's reroute 0 after iteration 5 (84,349, 13,414, 10,076, 364, 5)
+     - 0 router violations after iteration 7 (83,827, 13,162, 9,902, 313, 28, 1, 1 after iterations 0 to 6); the ECO's reroute 0 after iteration 5 (84,349, 13,414, 10,076, 364, 5); the third ECO's reroute 0 after iteration 6 (83,531, 13,015, 10,003, 312, 11, 7)
      - 51,683 of cells at global route (58%)
      - r33_mended_rtl.rst
