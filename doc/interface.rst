@@ -440,9 +440,11 @@ cycles before cycle 0, a TLP's header is on
 (defined under Lane ports). The block accepts one beat per ``rx_fclk`` cycle
 on every lane and never runs out of credits at full line rate, as long as
 the TLPs average at least 16 dwords over any 32 consecutive TLPs, the
-credit limits are at their reset values, and the fabric holds every ready
-input high. This holds at any region setting that the Register map
-accepts.
+credit limits and regions are at their reset values, and the fabric holds
+every ready input high. For P and Cpl TLPs in turn the same holds with
+``REGION_P`` and ``REGION_NP`` at 984 and 40, 1000 and 64, or 1024 and 72.
+At other region settings the rate is not specified, and small P or Cpl
+regions run out of credits at line rate.
 
 Credit ports
 ------------

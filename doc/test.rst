@@ -42,7 +42,8 @@ Runs
    * - ``latency``
      - every TLP kind alone, ``FIGURE hdr_latency_cycles`` (bound 12)
    * - ``mixes``
-     - seven fixed mixes at line rate (a to g), each measured over a window
+     - seven fixed mixes at line rate (a to g), each measured over a window,
+       then mix e from its first TLP at five region settings
    * - ``errors``
      - the ECRC example, every drop class alone, in priority pairs, in
        shared beats, five TLP ends in one beat, mixed with good traffic and
@@ -56,7 +57,7 @@ Runs
        conflicts between released queues, I/O and configuration requests
        with Attr[2] set behind a held write
    * - ``regions``
-     - refused regions below 36 quads, 128-dword TLPs at the smallest P and
+     - refused regions below 40 quads, 128-dword TLPs at the smallest P and
        Cpl regions, unequal regions with wraps, aligned tails, macro
        collisions, limit
        writes over queued payload, dense payloads, payload backlogs,
@@ -69,7 +70,8 @@ Runs
    * - ``lanes``
      - lanes 1.0 ns apart at line rate, lanes held back by whole words, a
        forced overflow, a lane reset at every FIFO pointer value, a beat
-       split by the end of a restart with each lane late in turn
+       split by the end of a restart with each lane late in turn, and a lane
+       reset that ends inside a beat with each lane in turn
    * - ``regs``
      - register map, refusals, wait states, the first access after
        ``hresetn`` with the bus HREADY high, counter saturation
@@ -145,14 +147,14 @@ results are for the current RTL.
    * - 12
      - ``mixes``, mix e
      - 17-dword posted writes and completions in turn, 22 link dwords each,
-       P pointer at quad 0 and Cpl pointer at quad 1026 (checked before the
-       mix starts), same window check
-     - pass, backlog 0 TLPs and 44 quads
+       regions 984/40/1024, P pointer at quad 0 and Cpl pointer at quad 1026
+       (checked before the mix starts), same window check
+     - pass, backlog 0 TLPs and 16 quads
    * - 13
      - ``resets``
      - a lane reset at a time (lane 2 first) while IDO reads stream past held
-       writes, until the reads lost in flight exceed 256 (14 resets, 275
-       lost in the sign-off run). ``cr_ready`` must stay low while the writes are held. Then 256
+       writes, until the reads lost in flight exceed 256 (14 resets and 268
+       reads lost on the RTL of commit 2ffe5d1). ``cr_ready`` must stay low while the writes are held. Then 256
        reads must go out on the NP header credits and the 257th wait, after
        the lane resets and again after a core reset.
      - pass
@@ -199,12 +201,6 @@ alone.
        the digest in CRC-32/BZIP2 order (0x0240C897) must be dropped, and
        ``ERR_ECRC`` then reads 1.
      - 255.8 ns, the MRd with the PCIe digest dropped
-   * - ``regions``, ``min_region``
-     - region writes of 32 quads, and writes that leave the Cpl region at
-       32, get ERROR and change nothing. With ``REGION_P`` at 36, and with
-       a Cpl region of 36, TLPs of 1, 32, 2 and 32 quads are sent one at a
-       time after a lane reset, and each must leave within 1 us.
-     - 118.7 ns, a write of 32 to ``REGION_P`` got OKAY
    * - ``regs``, ``first_ahb``
      - ``hresetn`` is low for 20 ns and rises early or late between two
        ``hclk`` edges. The bus HREADY stays high up to the address phase at
@@ -253,6 +249,75 @@ The ``split`` part aims its beat from the clock phases, which repeat every
 run out of its eight attempts per lane and fail its set-up check. The
 overflow restart with a beat in flight is covered by the lane unit bench
 (tb/unit/lane_tb.sv) only.
+
+Lane reset and region step cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these parts fails on the RTL of commit e47052c with the message
+given and passes on the RTL of commit 2ffe5d1, which ends the split state
+after eight matched cycles and sets the regions in steps of eight quads.
+The time in brackets is that of the whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run, part
+     - Stimulus and check
+     - Failure on commit e47052c
+   * - ``lanes``, ``reset_edge``
+     - for each lane in turn, that lane runs 0.98 to 1.0 ns ahead of the
+       other three. The link model stops and the part drives the lanes with
+       a CplD of Length 128, one beat at a time, cut by a 10 ns reset of the
+       lane. Beat X is launched so that the lane's word reaches its capture
+       flop on the last edge of the lane's synchronized reset and is
+       dropped, while the other three words are captured. The part picks a
+       beat whose other words show three core edges after the core sees the
+       lane leave reset (see below). Two more beats of the CplD follow, five and ten link cycles
+       after X, while ``cr_ready`` is low. Once ``cr_ready`` has risen, 24
+       short TLPs of every class with IDO and RO clear must leave in order
+       and intact, no counter may return a credit that was not freed, and
+       the cut CplD must neither leave nor be counted.
+     - 272.1 ns (10,312.5 ns), ``header counter 2 returned 1 credits, only 0
+       freed``: with lane 3 reset, a Cpl header credit came back with no Cpl
+       header out and no TLP dropped. Each lane reset alone fails at the
+       same time, on counter 0 for lanes 0 and 1 and on counter 1 for lane 2.
+   * - ``mixes``, ``region_rate``
+     - regions written as 988/36, 1024/60, 984/40, 1000/64 and 1024/72 and
+       loaded by a lane reset, then one 8-dword CplD that moves the Cpl
+       pointer on by two quads. Then 2,000 TLPs of mix e (17-dword MWr and
+       CplD in turn, 3-dword headers, no ECRC, two gap dwords after each)
+       at one beat per link cycle with every ready input high. The link must
+       never wait for credits, and at most 24 TLPs may be sent and not yet
+       out. The count includes the TLPs on the lanes and in the receive
+       path, and settles at 11 to 21 with regions in steps of eight quads.
+       After each stream the registers must read as the Register map gives
+       (988 reads 984, 60 reads 56, and a write of 36 is refused).
+     - 1,933.5 ns (11,487.2 ns), ``regions 988/36/1024 written as 988/36: 25
+       TLPs queued after 1258, 12 P and 13 Cpl, the east ports fall behind
+       the link``
+   * - ``regions``, ``min_region``
+     - region writes of 36 and 39 quads to either register, and writes that
+       leave the Cpl region at 32 (``REGION_P`` of 1952 and 1959,
+       ``REGION_NP`` of 992), get ERROR and change nothing. With
+       ``REGION_P`` at 40, and with a Cpl region of 40, TLPs of 1, 32, 2 and
+       32 quads are sent one at a time after a lane reset, and each must
+       leave within 1 us.
+     - 118.7 ns, the same in the whole run, ``REGION_P of 36: write of 36
+       to 020 got OKAY, a region below 40 quads must be refused``
+
+The ``regs`` run checks the same steps and minimum through the register
+map and fails on commit e47052c at 1,448.9 ns with ``REGION_P low bits (020)
+reads 0000006c, expected 00000068``. The register unit bench
+(tb/unit/regs_tb.sv) fails there first at 332.0 ns, where a write of 517 to
+``REGION_P`` reads back 516.
+
+The ``reset_edge`` part picks its beat from the clock phases, like
+``split``. At the sign-off period the other words show three core edges
+late when the first core edge after the lane's reset flop falls comes
+within 0.096 ns of that fall, and the part picks among 48 lane edges the one
+nearest the middle of that window. It fails its set-up check when the best
+edge is within 0.015 ns of either end.
 
 Self-tests of the bench
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,16 +375,17 @@ which the bench did not catch before:
        once the writes of their own hash have left.
    * - ``rxtl_payload_store.sv:148``, NP region size bit 2 inverted in the
        slice 2 term of the next write's landing
-     - caught in ``regions`` at 35,631.6 ns (``+part=np_ends`` at 702.3 ns):
-       the one-quad NP write queued at quad 6 of the 44-quad NP region
-       leaves with other data. In a cycle that starts one quad before the
-       region end with four NP quads, the mutant writes the quad for region
-       quad 2 into the other bank, at quad 6. Accepted NP writes never bring
+     - caught in ``regions`` at 35,086.2 ns (``+part=np_ends`` at 710.7 ns)
+       on the RTL of commit 2ffe5d1, with the term inverted by hand: a
+       one-quad NP write queued in the 40-quad NP region leaves with other
+       data. Regions now come in steps of eight quads, so size bit 2 is
+       always 0, and the mutant puts a slice 2 quad that lands past the NP
+       region end into the other bank. Accepted NP writes never bring
        four quads in a cycle, but a long malformed NP write does, and the
-       fill of the case keeps quad 6 queued. It leaves the drop only its own
-       credits plus up to three quads, so a correct store never writes over
-       queued payload, and the link pauses inside the drop so that its
-       quads are written before its verdict.
+       fill of the case keeps the early quads of the region queued. It
+       leaves the drop only its own credits plus up to three quads, so a
+       correct store never writes over queued payload, and the link pauses
+       inside the drop so that its quads are written before its verdict.
 
 Three other mutants of that draw survive, and no bench case kills them. The
 line numbers are those of the RTL at commit 78da38f. Reading the RTL
@@ -556,9 +622,16 @@ Limits of the bench
 * The lanes differ in phase only by their clock offsets (up to 1.05 ns) and
   by whole words of hold. A skew between 1.0 and 2.0 ns other than the
   offsets, or a skew that changes while a beat is in flight, is not driven.
-* Payload rate is judged only through the window backlog at line rate. A
-  design that is slower by less than about 5% in some corner, or whose write
-  order between classes on one macro changes, is not seen.
+* Payload rate is judged through the window backlog at line rate, and for
+  mix e through the count of TLPs sent and not yet out. A design that is
+  slower by less than about 5% in some corner, or whose write order between
+  classes on one macro changes, is not seen.
+* The ``region_rate`` part sends 2,000 TLPs per setting. In runs of
+  12,000 TLPs of mix e at the reset regions (1024/64) with seeds 1 to 6,
+  the count of TLPs not yet out rose slowly to about 95 in one seed on each
+  RTL (seed 1 on commit 2ffe5d1, seed 3 on commit e47052c), with no credit
+  wait, and stayed at 11 to 21 in the others. A longer run with the same
+  bound would fail there.
 * The outputs are not checked in the first four ``core_clk`` cycles of a
   run.
 * TLPs sent within 8 ns (14 ns for a lane overflow) before a restart are

@@ -1796,14 +1796,14 @@ module rxtl_tb;
     mix_shape("mix d", 19.0, 2.0, 168.0 / 16.0 / core_period);
 
     // P pointer at quad 0, Cpl pointer at quad 1026
-    reg_write(A_REG_P, 988);
-    reg_write(A_REG_NP, 36);
-    prog_region = '{988, 36};
+    reg_write(A_REG_P, 984);
+    reg_write(A_REG_NP, 40);
+    prog_region = '{984, 40};
     pulse_core_reset();
     wait_ready();
     send(make_tlp(K_CPLD, rnd(5, 8)));
     drain();
-    if (region_loaded[CLS_P] != 988 || region_loaded[CLS_CPL] != 1024 || freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
+    if (region_loaded[CLS_P] != 984 || region_loaded[CLS_CPL] != 1024 || freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
       fail($sformatf("mix e set-up: P at quad %0d of %0d, Cpl at quad %0d of %0d", freed_q[CLS_P], region_loaded[CLS_P],
                      region_base(CLS_CPL) + freed_q[CLS_CPL], region_loaded[CLS_CPL]));
     note($sformatf("mix e starts with the P pointer at quad 0 and the Cpl pointer at quad %0d",
@@ -1813,6 +1813,100 @@ module rxtl_tb;
     line_rate(8, "mix f", 150.0, 1200.0, 1);
     line_rate(12, "mix g", 150.0, 1000.0, 1);
     check_errors("mixes");
+    region_rates();
+  endtask
+
+  // Mix e from the first TLP, with the regions that a write of p and np
+  // leaves. The link must never wait for credits, and the TLPs sent but not
+  // yet out must stay within QUEUED_BOUND. The count includes the TLPs on
+  // the lanes and in the receive path, and settles at 11 to 21 with regions
+  // in steps of eight quads. A block that falls behind by one TLP in thirty
+  // crosses the bound within about 1,000 TLPs.
+  localparam int QUEUED_BOUND = 24;
+
+  task automatic region_rate(int p, int np, int tlps);
+    bit [31:0] unused;
+    bit        refused[2];
+    bit [31:0] held[3];
+    int        want[2] = prog_region;
+    bit        want_refused[2];
+    int        first;
+    int        most = 0;
+    longint    beats0;
+    longint    cycles0;
+    string     name;
+
+    // write the regions and load what the registers hold
+    ahb_xfer(1, A_REG_P, p, unused, refused[0]);
+    ahb_xfer(1, A_REG_NP, np, unused, refused[1]);
+    reg_read(A_REG_P, held[0]);
+    reg_read(A_REG_NP, held[1]);
+    reg_read(A_REG_CPL, held[2]);
+    name = $sformatf("regions %0d/%0d/%0d written as %0d/%0d", held[0], held[1], held[2], p, np);
+    prog_region = '{int'(held[0]), int'(held[1])};
+    pulse_lane_reset(rnd(0, 3));
+    wait_restart();
+
+    // move the Cpl pointer on by two quads
+    send(make_tlp(K_CPLD, 8, 0));
+    drain();
+    if (freed_q[CLS_P] != 0 || freed_q[CLS_CPL] != 2)
+      fail($sformatf("%s set-up: P pointer at quad %0d, Cpl pointer at quad %0d", name, freed_q[CLS_P],
+                     region_base(CLS_CPL) + freed_q[CLS_CPL]));
+
+    // MWr and CplD of 17 dwords in turn at line rate
+    link_gap_policy = 0;
+    gen_mode = 5;
+    gen_state = 0;
+    stall_cycles = 0;
+    beats0 = beats_sent;
+    cycles0 = link_cycles;
+    first = seq_next;
+    measuring = 1;
+    gen_on = 1;
+    while (seq_next - first < tlps) begin
+      int queued = pend[CLS_P].size() + pend[CLS_NP].size() + pend[CLS_CPL].size();
+      @(posedge core_clk);
+      if (queued > most) most = queued;
+      if (stall_cycles != 0)
+        fail($sformatf("%s: the link waited for credits after %0d TLPs, %0d P and %0d Cpl TLPs queued",
+                       name, seq_next - first, pend[CLS_P].size(), pend[CLS_CPL].size()));
+      if (queued > QUEUED_BOUND)
+        fail($sformatf("%s: %0d TLPs queued after %0d, %0d P and %0d Cpl, the east ports fall behind the link",
+                       name, queued, seq_next - first, pend[CLS_P].size(), pend[CLS_CPL].size()));
+    end
+    gen_on = 0;
+    measuring = 0;
+    if (beats_sent - beats0 < link_cycles - cycles0 - 2)
+      fail($sformatf("%s: the link did not send at line rate", name));
+    drain();
+    check_credits_returned();
+    note($sformatf("%s: %0d TLPs at line rate with no credit wait, at most %0d queued", name, tlps, most));
+
+    // Check the registers after the stream, so that a design that takes an
+    // odd boundary shows its rate loss first.
+    for (int i = 0; i < 2; i++) begin
+      int value = (i == 0) ? p : np;
+      int trimmed = value & 32'hFF8;
+      int rest = 2048 - trimmed - want[1 - i];
+      want_refused[i] = value[31:12] != 0 || trimmed < 40 || rest < 40;
+      if (!want_refused[i]) want[i] = trimmed;
+    end
+    if (refused[0] != want_refused[0] || refused[1] != want_refused[1] || held[0] != want[0] || held[1] != want[1] ||
+        held[2] != 2048 - want[0] - want[1])
+      fail($sformatf("%s: writes %s and %s, expected regions %0d/%0d/%0d with the writes %s and %s",
+                     name, refused[0] ? "refused" : "taken", refused[1] ? "refused" : "taken",
+                     want[0], want[1], 2048 - want[0] - want[1],
+                     want_refused[0] ? "refused" : "taken", want_refused[1] ? "refused" : "taken"));
+  endtask
+
+  task automatic region_rates();
+    region_rate(988, 36, 2000);
+    region_rate(1024, 60, 2000);
+    region_rate(984, 40, 2000);
+    region_rate(1000, 64, 2000);
+    region_rate(1024, 72, 2000);
+    note("P and Cpl TLPs in turn at line rate at every region setting");
   endtask
 
   // the measured window must hold whole groups of the intended shape
@@ -2360,10 +2454,10 @@ module rxtl_tb;
     link_gap_policy = 0;
     region_minimum();
 
-    set_regions(92, 36);
-    wrap_regions("regions 92/36/1920");
-    set_regions(1500, 480);
-    wrap_regions("regions 1500/480/68");
+    set_regions(88, 40);
+    wrap_regions("regions 88/40/1920");
+    set_regions(1496, 480);
+    wrap_regions("regions 1496/480/72");
 
     // three one-quad payloads ending in one beat, tails equal in Q[2:0]
     set_regions(64, 40);
@@ -2407,10 +2501,10 @@ module rxtl_tb;
     reg_write(A_HLIM_CPL, 256);
     prog_hlim = '{256, 256, 256};
 
-    // odd region sizes with the fabric holding at random
-    set_regions(100, 44);
+    // small regions with the fabric holding at random
+    set_regions(104, 40);
     gen_err_pct = 0;
-    held_traffic("regions 100/44/1904 with random ready", 2500.0);
+    held_traffic("regions 104/40/1904 with random ready", 2500.0);
     macro_collisions();
     gen_mode = 9;
     link_gap_policy = 2;
@@ -2421,12 +2515,12 @@ module rxtl_tb;
     link_gap_policy = 0;
     check_credits_returned();
     note("packed one-quad payloads checked");
-    dense_payloads(1880, 36);
-    dense_payloads(92, 36);
+    dense_payloads(1872, 40);
+    dense_payloads(88, 40);
     payload_backlog();
-    np_drops_at_end(100, 44);
-    np_drops_at_end(96, 36);
-    np_drops_at_end(92, 48);
+    np_drops_at_end(104, 40);
+    np_drops_at_end(96, 56);
+    np_drops_at_end(88, 48);
     check_errors("regions");
   endtask
 
@@ -2530,9 +2624,9 @@ module rxtl_tb;
     note($sformatf("dropped NP payloads across the end of regions %0d/%0d/%0d checked", p, np, 2048 - p - np));
   endtask
 
-  // All three classes at line rate with every ready input high, in regions
-  // with an odd number of four-quad groups, so that region wraps, slot
-  // reloads and reads meet on the macros
+  // All three classes at line rate with every ready input high, in small and
+  // unequal regions, so that region wraps, slot reloads and reads meet on the
+  // macros
   task automatic dense_payloads(int p, int np);
     set_regions(p, np);
     gen_mode = 10;
@@ -2996,8 +3090,8 @@ module rxtl_tb;
     limit_set_t defaults = '{256, 256, 256, 1024, 64};
     int picked[2] = '{0, 0};
     for (int s = 0; s < 20; s++) begin
-      limit_set_t earlier = '{100 + s, 60 + s, 150 + s, 640 + 4 * s, 96};
-      limit_set_t latest  = '{186 - s, 98 + 2 * s, 40 + s, 512 - 4 * s, 128 + 4 * s};
+      limit_set_t earlier = '{100 + s, 60 + s, 150 + s, 640 + 8 * s, 96};
+      limit_set_t latest  = '{186 - s, 98 + 2 * s, 40 + s, 512 - 8 * s, 128 + 8 * s};
       real offset = 6.0 + 1.0 * s;
       int lane = s % 4;
       int seen;
@@ -3219,6 +3313,7 @@ module rxtl_tb;
     end
     check_errors("lanes");
     restart_split();
+    reset_edge();
   endtask
 
   task automatic lane_skew(int lane, int words);
@@ -3318,24 +3413,24 @@ module rxtl_tb;
     end
 
     // regions and their refusals
-    reg_write(A_REG_P, 32'h67);
-    reg_expect(A_REG_P, 32'h64, "REGION_P low bits");
-    reg_expect(A_REG_CPL, 2048 - 100 - 64, "REGION_CPL");
+    reg_write(A_REG_P, 32'h6F);
+    reg_expect(A_REG_P, 32'h68, "REGION_P low bits");
+    reg_expect(A_REG_CPL, 2048 - 104 - 64, "REGION_CPL");
     reg_write(A_REG_P, 28, 1);
-    reg_write(A_REG_P, 31, 1);
+    reg_write(A_REG_P, 39, 1);
     reg_write(A_REG_P, 1984, 1);
-    reg_expect(A_REG_P, 100, "REGION_P after refusals");
+    reg_expect(A_REG_P, 104, "REGION_P after refusals");
     reg_write(A_REG_P, 1952, 1);
-    reg_write(A_REG_P, 1948);
-    reg_expect(A_REG_CPL, 36, "REGION_CPL at its minimum");
-    reg_write(A_REG_NP, 68, 1);
-    reg_write(A_REG_NP, 32'h1F, 1);
+    reg_write(A_REG_P, 1951);
+    reg_expect(A_REG_CPL, 40, "REGION_CPL at its minimum");
+    reg_write(A_REG_NP, 72, 1);
+    reg_write(A_REG_NP, 32'h27, 1);
     reg_write(A_REG_P, 1000);
-    reg_write(A_REG_NP, 32'h23, 1);
-    reg_write(A_REG_NP, 32'h27);
-    reg_expect(A_REG_NP, 36, "REGION_NP at its minimum");
+    reg_write(A_REG_NP, 36, 1);
+    reg_write(A_REG_NP, 32'h2F);
+    reg_expect(A_REG_NP, 40, "REGION_NP at its minimum");
     reg_write(A_REG_NP, 16, 1);
-    reg_expect(A_REG_CPL, 2048 - 1000 - 36, "REGION_CPL");
+    reg_expect(A_REG_CPL, 2048 - 1000 - 40, "REGION_CPL");
     reg_write(A_REG_P, 1024);
     reg_write(A_REG_NP, 64);
     reg_expect(A_REG_CPL, 960, "REGION_CPL back");
@@ -3695,18 +3790,20 @@ module rxtl_tb;
 
   // The link sends a CplD of Length 128 one beat at a time, and a 10 ns
   // reset of `lane` ending at `reset_end` cuts it. The link goes on with the
-  // TLP while cr_ready is low: a beat before the reset, one inside it, and
-  // one on link edge `aim` (none when aim is negative). From the third link
-  // edge after cr_ready rises it obeys cr_ready again. The cut TLP is not on
-  // the scoreboard, so any part of it that leaves fails, and no counter may
-  // move for it.
-  task automatic rogue_restart(int lane, real reset_end, longint aim, output real rise);
+  // TLP while cr_ready is low: a beat before the reset, one inside it, one
+  // on link edge `aim` (none when aim is negative) and `trailing` more, five
+  // link cycles apart. From the third link edge after cr_ready rises it
+  // obeys cr_ready again. The cut TLP is not on the scoreboard, so any part
+  // of it that leaves fails, and no counter may move for it.
+  longint rogue_last_beat;
+
+  task automatic rogue_restart(int lane, real reset_end, longint aim, output real rise, input int trailing = 0);
     tlp_c   t = make_tlp(K_CPLD, 128, 0, 0, 0);
     sdw_t   dwords[$];
-    sdw_t   beat[4][16];
+    sdw_t   beat[8][16];
     real    fall = reset_end - 10.0;
     longint cut = longint'($floor(fall));
-    longint times[4];
+    longint times[8];
     longint now;
     real    stop_at = -1.0;
 
@@ -3715,15 +3812,17 @@ module rxtl_tb;
     dwords = stream;
     stream.delete();
     stream_owner.delete();
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4 + trailing; k++)
       for (int d = 0; d < 16; d++) beat[k][d] = dwords[16*k + d];
     if (!credit_ok(t)) fail("rogue link set-up: no credit for the CplD");
+    if (trailing > 4 || (trailing > 0 && aim < 0)) fail("rogue link set-up: trailing beats need an aimed beat");
 
     // schedule two beats before the reset and one inside it
     times[1] = cut - 5;
     times[0] = times[1] - rnd(5, 25);
     times[2] = cut + 4;
     times[3] = aim;
+    for (int i = 4; i < 8; i++) times[i] = (i < 4 + trailing) ? aim + 5 * (i - 3) : -1;
     if ($realtime > real'(times[0] - 3)) fail("rogue link set-up: the reset ends too soon");
     while ($realtime < real'(times[0] - 2) - 0.5) @(posedge ref_clk);
     #0.3;
@@ -3741,10 +3840,14 @@ module rxtl_tb;
       now = longint'($realtime);
       begin
         int k = -1;
-        for (int i = 0; i < 4; i++) if (times[i] == now) k = i;
-        if (k == 3 && stop_at >= 0.0) k = -1;
-        if (k >= 0) push_beat(beat[k], -1);
-        else push_idle();
+        for (int i = 0; i < 8; i++) if (times[i] == now) k = i;
+        if (k >= 3 && stop_at >= 0.0) k = -1;
+        if (k >= 0) begin
+          push_beat(beat[k], -1);
+          rogue_last_beat = now;
+        end else begin
+          push_idle();
+        end
       end
       if (stop_at < 0.0 && cr_rise_time > fall) stop_at = cr_rise_time + 2.5;
       if (stop_at >= 0.0 && $realtime > stop_at) break;
@@ -3884,6 +3987,85 @@ module rxtl_tb;
     note($sformatf("beats split by a restart, each lane late in turn, %0d restarts", trials));
   endtask
 
+  // Short TLPs of every class, strictly ordered, after a restart
+  task automatic short_tlps_after(string name);
+    kind_e kinds[8] = '{K_MWR3, K_MRD3, K_CPLD, K_CPL, K_MSGD, K_IORD, K_CFGWR0, K_MRD4};
+    for (int i = 0; i < 24; i++) begin
+      kind_e k = kinds[i % 8];
+      send(make_tlp(k, has_data(k) ? rnd(1, 8) : -1, 0, 0, 0));
+    end
+    drain();
+    check_credits_returned();
+    note({name, ": short TLPs of every class left in order"});
+  endtask
+
+  // A lane reset that ends inside a beat. The reset lane runs 0.98 to 1.0 ns
+  // ahead of the other three, and beat X is launched so that the reset
+  // lane's word reaches its capture flop on the last rx_fclk edge of the
+  // lane's synchronized reset, where it is dropped. The other three words of
+  // X are captured and come into view three core edges after the core sees
+  // the lane leave reset. Two more beats of the cut CplD follow
+  // while cr_ready is low. Every later beat must be read with its own four
+  // words.
+  task automatic reset_edge();
+    real saved[4] = lane_offset;
+    real skews[3] = '{1.0, 0.99, 0.98};
+    real period;
+    real edge0;
+
+    for (int lane = 3; lane >= 0; lane--) begin
+      real    offsets[4];
+      real    window;
+      real    best_phase = -1.0;
+      longint aim = -1;
+      longint first;
+      real    rise;
+      int     j = 0;
+
+      // the reset lane ahead of the others
+      offsets[lane] = 0.05;
+      for (int n = 0; n < 4; n++) if (n != lane) offsets[n] = 0.05 + skews[j++];
+      move_lanes(offsets);
+
+      // measure the core clock
+      @(posedge core_clk);
+      edge0 = $realtime;
+      repeat (20) @(posedge core_clk);
+      period = ($realtime - edge0) / 20.0;
+
+      // The core sees the lane out of reset on the second core edge after
+      // the lane's reset flop falls, one lane cycle after X is launched. The
+      // other words of X show three core edges later than that when the
+      // first core edge comes less than `window` after the fall.
+      window = skews[2] + 1.0 - 2.0 * period;
+      first = longint'($ceil($realtime + 80.0));
+      for (longint k = first; k < first + 48; k++) begin
+        real out_of_reset = real'(k) + offsets[lane] + LANE_PERIOD;
+        real phase = edge0 + period * $ceil((out_of_reset - edge0) / period) - out_of_reset;
+        if (phase < 0.001) phase += period;
+        if (aim < 0 || (phase - window / 2.0) ** 2 < (best_phase - window / 2.0) ** 2) begin
+          aim = k;
+          best_phase = phase;
+        end
+      end
+      if (best_phase < 0.015 || best_phase > window - 0.015)
+        fail($sformatf("reset edge set-up: no lane %0d edge with its core edge inside %0.3f ns", lane, window));
+
+      // end the reset half a cycle before the reset lane launches X
+      rogue_restart(lane, real'(aim) + offsets[lane] - 0.5, aim, rise, 2);
+      if (rogue_last_beat != aim + 10 || real'(rogue_last_beat) + offsets[lane] + skews[0] + 2.0 + 3.0 * period > rise - 1.0)
+        fail($sformatf("reset edge set-up: the last beat of the cut CplD went at %0d ns, too close to the rise of cr_ready at %0.3f ns",
+                       rogue_last_beat, rise));
+      note($sformatf("lane %0d reset ended at %0.2f ns inside beat X, launched at %0.2f ns and %0.2f to %0.2f ns later on the other lanes, core edge %0.3f ns after the lane's reset flop fell, cr_ready rose at %0.3f ns",
+                     lane, real'(aim) + offsets[lane] - 0.5, real'(aim) + offsets[lane], skews[2], skews[0], best_phase, rise));
+      short_tlps_after($sformatf("lane %0d reset inside a beat", lane));
+    end
+
+    move_lanes(saved);
+    check_errors("reset edge");
+    note("lane resets ending inside a beat, every lane in turn");
+  endtask
+
   // An I/O or configuration request with Attr[2] set waits for an older MWr
   // of another ID hash. An MRd with IDO passes it.
   task automatic ido_reserved();
@@ -3975,7 +4157,7 @@ module rxtl_tb;
     bit        err;
     ahb_xfer(1, addr, value, unused, err);
     if (!err)
-      fail($sformatf("%s: write of %0d to %03h got OKAY, a region below 36 quads must be refused", what, value, addr));
+      fail($sformatf("%s: write of %0d to %03h got OKAY, a region below 40 quads must be refused", what, value, addr));
     check_limit_regs({"after the refused ", what});
   endtask
 
@@ -4006,23 +4188,26 @@ module rxtl_tb;
     reg_write(A_REG_NP, 64);
     prog_region = '{1024, 64};
 
-    // refuse every region below 36 quads
-    region_refused(A_REG_P, 32, "REGION_P of 32");
+    // refuse every region below 40 quads
+    region_refused(A_REG_P, 36, "REGION_P of 36");
+    region_refused(A_REG_P, 39, "REGION_P of 39");
     region_refused(A_REG_NP, 32, "REGION_NP of 32");
+    region_refused(A_REG_NP, 36, "REGION_NP of 36");
     region_refused(A_REG_P, 1952, "REGION_P leaving REGION_CPL at 32");
+    region_refused(A_REG_P, 1959, "REGION_P of 1959 leaving REGION_CPL at 32");
     region_refused(A_REG_NP, 992, "REGION_NP leaving REGION_CPL at 32");
 
     // P region at its minimum
-    reg_write(A_REG_P, 36);
-    prog_region = '{36, 64};
+    reg_write(A_REG_P, 40);
+    prog_region = '{40, 64};
     pulse_lane_reset(rnd(0, 3));
     wait_restart();
     smallest_region(CLS_P, "REGION_P");
 
     // Cpl region at its minimum
-    reg_write(A_REG_P, 1948);
-    prog_region = '{1948, 64};
-    reg_expect(A_REG_CPL, 36, "REGION_CPL at its minimum");
+    reg_write(A_REG_P, 1944);
+    prog_region = '{1944, 64};
+    reg_expect(A_REG_CPL, 40, "REGION_CPL at its minimum");
     pulse_lane_reset(rnd(0, 3));
     wait_restart();
     smallest_region(CLS_CPL, "REGION_CPL");
@@ -4108,17 +4293,19 @@ module rxtl_tb;
       "long_cpl":  long_cpl_then_posted();
       "conflicts": read_conflicts();
       "backlog":   payload_backlog();
-      "dense":     begin dense_payloads(1880, 36); dense_payloads(92, 36); end
+      "dense":     begin dense_payloads(1872, 40); dense_payloads(88, 40); end
       "fetch":     hreset_over_fetch();
       "ecrc":      ecrc_example();
       "min_region": region_minimum();
       "first_ahb": first_access_after_hreset();
-      "collide":   begin set_regions(100, 44); macro_collisions(); end
+      "collide":   begin set_regions(104, 40); macro_collisions(); end
       "ido":       ido_every_hash();
       "np_burst":  np_burst_after_backlog();
-      "np_ends":   begin np_drops_at_end(100, 44); np_drops_at_end(96, 36); np_drops_at_end(92, 48); end
+      "np_ends":   begin np_drops_at_end(104, 40); np_drops_at_end(96, 56); np_drops_at_end(88, 48); end
       "overrun":   malformed_overrun();
       "split":     restart_split();
+      "reset_edge": reset_edge();
+      "region_rate": region_rates();
       "ido_io":    ido_reserved();
       default:     fail({"unknown part ", part});
     endcase
