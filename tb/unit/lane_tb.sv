@@ -293,7 +293,7 @@ module lane_tb #(
   int flushes = 0;
   int lanes_ok_rises = 0;
   logic lanes_ok_before = 1'b0;
-  logic [2:0] matched_seen = '0;
+  logic [7:0] matched_seen = '0;
   int edge_min = 99;
   int edge_max = 0;
   realtime residence_max = 0.0;
@@ -399,7 +399,7 @@ module lane_tb #(
     if (lanes_ok != (!core_rst && &matched_seen)) begin
       fail($sformatf("%0.0f ps: lanes_ok %b after matched pointers %b", $realtime, lanes_ok, matched_seen));
     end
-    matched_seen = core_rst ? 3'b000 : {matched_seen[1:0], !(|fifo_has_word) && !(|fifo_lane_in_reset)};
+    matched_seen = core_rst ? 8'h00 : {matched_seen[6:0], !(|fifo_has_word) && !(|fifo_lane_in_reset)};
     restarts += int'(restart_req);
     overflows += int'(overflow);
     lanes_ok_rises += int'(lanes_ok && !lanes_ok_before);
@@ -530,7 +530,7 @@ module lane_tb #(
   // Reset one lane during the fetch while the link sends a beat every two
   // cycles, and end the fetch a given number of core edges after the lane
   // leaves reset
-  // Beats every two cycles leave no three matched cycles, so the lanes are
+  // Beats every two cycles leave no eight matched cycles, so the lanes are
   // still split when cr_ready rises and the next word must restart.
   task automatic late_reset_case(input string step, input int lane, input int offset);
     int beats_start;
