@@ -37,3 +37,44 @@ floorplan reads::
    outline: fixed core 252.774 x 353.970 um at 52.82% utilization (target 53.0%)
 
 so r34 keeps r33's die (92,114 um2).
+
+Placement, tree stage and global route
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (12 threads)
+     - Result at SS
+     - r33
+   * - placement
+     - 47:12
+     - -227.18 ps, TNS -175.9 ns
+     - -174.26 ps, TNS -72.7 ns
+   * - tree stage
+     - 39:35
+     - Vt swap 4,606 to 432 failing endpoints (worst -103.86 to -97.61 ps,
+       SLVT 6.37% to 11.38%), then repair: func setup -25.64 ps on 89
+       endpoints, func hold +16.07 ps (SS) and +14.49 ps (FF); ``shift``
+       hold repaired from -80.59 ps at FF (158 endpoints) to +15.01 ps with
+       567 cells
+     - -3.64 ps (5 endpoints), ``shift`` hold -35.40 ps at FF on 6
+       endpoints
+   * - global route and its repairs
+     - 1:11:34
+     - no overflow (M2 45.2%, M3 56.8% of the derated resources), 2,532,228
+       um on 206,681 nets; Vt swap 986 cells (SLVT 11.22%), setup repair at
+       the 40 ps margin, 1,234 hold buffers; setup -5.63 ps, TNS -0.02 ns
+     - -14.21 ps, TNS -0.02 ns
+
+Placement read worse than r33's on the same kind of path (the worst from
+``u_arb.free_hdr_valid`` to ``u_hdrq_p.head_hash[8]``), and the tree
+stage's repair left more than r33's. The tree stage's ``shift`` hold
+repair, which on r33 stalled at -35.40 ps, this time reached no miss. The
+setup repair after global routing worked on 77 of the 1,550 endpoints
+under its 40 ps margin (the worst 5%) and stopped with its worst at
+-5.72 ps, so the margin did not reach zero slack plus 40 ps on any of them;
+what it bought is seen only once the block is routed and extracted.
+
+The detailed route (``make route``, 14 threads) started at 10:10.
