@@ -185,6 +185,10 @@ export RXTL_GRT_SETUP_MARGIN       ?= 40
 # route cut off with the machine resumes from its last iteration.
 export PRE_DETAIL_ROUTE_TCL = $(RXTL_FLOW_DIR)/pre_route.tcl
 export RXTL_ROUTE_SNAPSHOTS ?= 1
+
+# ECO
+# The global and detailed route read none of this section, so its settings
+# rename the ECO and the stages after it but not the route.
 # The timing ECO (eco.tcl) first balances core_clk on the extracted wires
 # (eco_skew.tcl) where its skew is over the aim: 5 ps under the
 # specification's 80 ps at SS, for the difference between the ECO's timing
