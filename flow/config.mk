@@ -201,9 +201,10 @@ export RXTL_ECO_SKEW_GUARD  ?= 2
 # each guard in turn (ps of func setup slack) until func setup gains no
 # more than RXTL_ECO_SHIFT_NEW_FAILS failing endpoints, with its worst slack
 # held within RXTL_SHIFT_HOLD_SETUP_TOLERANCE. On r34, with none allowed,
-# every guard failed on two endpoints (u_err_log.reg_rdata[14] and [15], at
-# -0.00 ps) while all other func slacks stayed as they were; make trim
-# follows the ECO for misses of that size.
+# every guard failed on two endpoints of the error log's read data
+# (u_err_log.reg_rdata[14] and [15], new at -5.07 and -5.00 ps) while every
+# other func slack stayed as it was; make trim follows the ECO for misses
+# of that size.
 export RXTL_ECO_SHIFT_HOLD_GUARDS ?= 30 60 120
 export RXTL_ECO_SHIFT_NEW_FAILS   ?= 5
 

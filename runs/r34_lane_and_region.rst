@@ -78,3 +78,68 @@ under its 40 ps margin (the worst 5%) and stopped with its worst at
 what it bought is seen only once the block is routed and extracted.
 
 The detailed route (``make route``, 14 threads) started at 10:10.
+It converged to no violation in 2:12:49 (75,671, 10,981, 7,847, 262, 16
+and 0 after iterations 0 to 5; r33: 83,827 after its first of eight) at a
+peak of 47.8 GB, with a clean antenna check, and the stage ended at 12:31
+(2:20:11 in all).
+
+Routed block
+------------
+
+Figures of the route stage's database (5_route.odb, before the ECO), with
+the wires extracted once by OpenRCX and read at each corner. The clock,
+lane and credit figures are ``scripts/figures.py`` on that database (7 of 7
+parts pass); setup and hold are the ECO's own first reading (``ECO
+before``), and the worst path was read by a session outside the
+repository that loads the database with the ECO's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - ``core_clk`` insertion, skew
+     - 335.9 ps, 64.0 ps
+     - 265.9 ps, 58.7 ps
+     - 350 ps, 80 ps
+   * - ``rx_fclk0`` to ``rx_fclk3`` insertion
+     - 110.5, 111.5, 118.1, 115.6 ps
+     - 72.1, 74.8, 81.6, 77.2 ps
+     - 120 ps
+   * - capture skew
+     - 11.7, 13.3, 15.8, 14.5 ps
+     - 11.7, 14.5, 17.8, 15.0 ps
+     - 20 ps
+   * - lane capture setup, hold
+     - +425.0 ps or more, +11.1 ps or more
+     - +492.5 ps or more, +29.4 ps or more
+     - 0 ps
+   * - credit buses, latest arrival and skew
+     - 527.4 ps, 159.0 ps at most (``cr_ready`` 469.4 ps)
+     - 335.0 ps, 80.9 ps at most
+     - 800 ps
+   * - ``func`` setup
+     - -56.27 ps
+     - +283.52 ps
+     - 0 ps
+   * - ``func`` hold
+     - +11.11 ps
+     - +1.24 ps
+     - 0 ps
+   * - SLVT, LVT, RVT share of 205,098 cells
+     - 11.40%, 18.08%, 70.52%
+     -
+     - SLVT 25%
+
+Every clock figure is within its limit on the routed block, the first time
+for the lane trees (r33: ``rx_fclk3`` 0.2 ps over). Setup lost 50.6 ps
+from the global route (-5.63 ps) to the extracted wires, about what r33
+lost (41.5 ps) without the 40 ps margin, so the margin bought nothing that
+lasted. 148 endpoints fail at SS, 110 of them in ``u_hdrq_np.ring``. The
+worst path runs from ``u_hdrq_np.fetch[1]`` through a chain of placement
+buffers to a 35-pin net (``place47615``, 26.6 fF, 93 ps slew, then 189 ps
+at the next gate) to ``u_hdrq_np.ring[0][25]``, with its launch flop
+reached 49.3 ps after its capture flop (root buffers ``clkbuf_core_3_3``
+and ``clkbuf_core_3_1``).
