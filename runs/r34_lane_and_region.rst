@@ -199,3 +199,116 @@ the ECO's name at that commit. The shift step kept its repair at the
 70 failing endpoints, worst -32.37 ps, func hold +15.08 ps at SS and
 +14.53 ps at FF). The reroute on kept guides (flow/eco_route.tcl) started
 at 16:50.
+
+ECO reroute and its result
+--------------------------
+
+The reroute compared the repaired block with the route stage's: 1,614
+cells new, resized or moved and 3,372 nets changed, 679 of them still
+wired. It gave the changed nets new guides, removed the wires of the
+206,374 other wired nets and routed every net in detail, each unchanged
+one on the route stage's guides. The router converged to no violation in
+2:26:07 on 14 threads (75,510, 11,519, 7,731, 287, 5 and 0 after
+iterations 0 to 5; the route stage: 75,671 and 10,981 after its first
+two) at a peak of 47.8 GB, with a clean antenna check, placed 320,323
+fillers and ended at 19:29. No DRT-1231 stop came.
+
+On its own extraction (``ECO after``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the ECO
+     - after the ECO
+     - r33's third ECO
+   * - setup at SS
+     - -56.27 ps
+     - -23.63 ps
+     - -72.47 ps
+   * - hold at SS, FF
+     - +11.11 ps, +1.24 ps
+     - +14.90 ps, +7.77 ps
+     - +11.02 ps, +2.75 ps
+   * - setup at FF
+     - +283.52 ps
+     - +282.50 ps
+     - +244.31 ps
+   * - pins over the slew or capacitance limit
+     -
+     - 1, 0
+     - 0, 0
+
+The routed block reads 18.6 ps worse than the repair's own reading
+(-5.06 ps), where r33's third ECO read 55.5 ps worse (-16.94 ps).
+
+A session outside the repository (the ECO's database and its extraction
+5_4_eco_out.spef, SS) read 28 failing endpoints: 18 in
+``u_hdrq_np.ring``, 5 in ``u_hdrq_cpl.ring`` and 5 in the payload
+store's slot and macro registers. The worst runs, as before the ECO, from
+``u_hdrq_np.fetch[1]`` through its chain of placement buffers, now four
+deep with 35 and 36 pins on the last two nets, to
+``u_hdrq_np.ring[1][62]``, and its launch flop is reached 56.3 ps after its
+capture flop (root buffers ``clkbuf_core_3_3`` and ``clkbuf_core_3_1``).
+The error log paths on the 900 ps bound pass, the nearest by +10.65 ps
+(``u_regs.reg_addr[2]`` to ``u_err_log.reg_rdata[6]``).
+
+Vt trim and finish
+------------------
+
+``make trim`` (commit 3c4f9e1, 19:29 to 19:44) swapped 21 cells to a
+faster Vt, which took the failing endpoints from 28 to 22 with the worst
+unchanged at -23.63 ps: the gates of the worst path are SLVT already,
+and its buffers and inverter are LVT, whose SLVT forms the flow does not
+use (DONT_USE_CELLS). Its
+useful skew step found 7 leaf buffers under the failing endpoints, all
+short of 20 ps of hold slack on their registers, and slowed none. It
+swapped 3 cells to a slower Vt for hold (FF hold unchanged at +7.77 ps).
+``make final`` (commit 3c4f9e1) wrote 6_final.odb and 6_final.gds from
+the trimmed block in 21 minutes (to 20:05); its report reads setup -23.63
+ps at SS, TNS -0.17 ns. The database holds 390,321 RECT patches in its
+DEF (r33's final database had none). The project's figures
+(scripts/figures.py on 6_final.odb at SS and FF, with OpenRCX extraction,
+7 of 7 parts pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - ``core_clk`` insertion, skew (ps)
+     - 350, 80
+     - 335.6, 63.2
+     - 265.7, 58.0
+   * - ``rx_fclkN`` insertion (ps)
+     - 120
+     - 109.7, 113.4, 117.3, 119.6
+     - 71.0, 77.1, 80.7, 82.6
+   * - capture skew (ps)
+     - 20
+     - 9.9, 15.3, 16.2, 18.6
+     - 9.7, 16.9, 18.0, 19.9
+   * - lane capture setup, hold slack (ps)
+     - 0
+     - +423.8 or more, +14.9 or more
+     - +492.0 or more, +31.5 or more
+   * - credit buses, latest arrival (ps)
+     - 800
+     - 526.0 (``cr_ready`` 471.1)
+     - 334.5 (``cr_ready`` 314.3)
+   * - SLVT, LVT, RVT share of 206,534 cells
+     - SLVT 25%
+     - 11.40%, 17.98%, 70.63%
+     -
+
+Every clock figure is within its limit on the final database, the
+lane capture skew of ``rx_fclk3`` at FF by 0.1 ps. Standard cells take
+30,437.9 um2, 44.18% of the core less the macros.
+
+.. image:: r34_final.png
+   :width: 320
+
+The picture shows the cells of the final database, coloured as r33's;
+runs/r34_route.png is the routed block before the ECO.

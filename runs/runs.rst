@@ -323,3 +323,12 @@ macros' typical-only views are estimates.
      - 0 router violations after iteration 7 (83,827, 13,162, 9,902, 313, 28, 1, 1 after iterations 0 to 6); the ECO's reroute 0 after iteration 5 (84,349, 13,414, 10,076, 364, 5); the third ECO's reroute 0 after iteration 6 (83,531, 13,015, 10,003, 312, 11, 7)
      - 51,683 of cells at global route (58%)
      - r33_mended_rtl.rst
+   * - r34
+     - full build of the RTL of commit 2ffe5d1 (lane reset and region step mends) from an empty folder on r33's die (flow of commit 55f5b8a to the route stage); routed with no router violation; ECO (repair, ``shift`` step, reroute on the route stage's guides; commits a85665c and 4b12a17), Vt trim and finish (commit 3c4f9e1); final database not signed off (runs/r34_lane_and_region.rst gives the sign-off groups)
+     - -227.18 placed; -25.64 after the tree, its Vt swap and repair; -5.63 after global route and repair (40 ps margin); -56.27 routed and extracted; -5.06 after the ECO's repair on its session's global route; -23.63 after its reroute; -23.63 after the Vt trim (final, 22 endpoints)
+     - -175.9 placed; -0.02 after global route; -0.17 final (finish report)
+     - +16.07 SS, +14.49 FF after the tree (func); shift +15.01 FF after the tree; +1.24 FF routed and extracted; +15.00 FF after the ECO's repair; +14.90 SS, +7.77 FF after its reroute and after the trim
+     - 0
+     - 0 router violations after iteration 5 (75,671, 10,981, 7,847, 262, 16 after iterations 0 to 4); the ECO's reroute 0 after iteration 5 (75,510, 11,519, 7,731, 287, 5)
+     - 24,341.6 of cells at the floorplan (52.82% of the 92,114 um2 die)
+     - r34_lane_and_region.rst
