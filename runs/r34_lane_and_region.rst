@@ -312,3 +312,36 @@ lane capture skew of ``rx_fclk3`` at FF by 0.1 ps. Standard cells take
 
 The picture shows the cells of the final database, coloured as r33's;
 runs/r34_route.png is the routed block before the ECO.
+
+Sign-off groups
+---------------
+
+Groups of ``signoff run signoff/rxtl.toml --only ...`` started on the final
+database at 20:05 in the run's worktree (commit 3c4f9e1), each with its own
+``--out`` and beside one another. The lock check has nothing to compare in
+that worktree (N/A).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - placement, grid, macros, antenna, lvs (412 s)
+     - placement, grid and macros pass; antenna N/A (the kit has no
+       antenna rules); lvs passes 7 of 8 items, the eighth being that its
+       pending row must go, since nothing fails under it
+   * - size, structure, equiv, crossings, gatesim, rtl (2,695 s)
+     - size (193,900 synthesized cells), structure, crossings, equiv and
+       gatesim (24 of 24) pass; rtl fails, 4 of 6 items: the top bit of
+       each ``cr_`` credit counter and 7,545 of 32,591 register next states
+       not shown equal to the RTL (4 registers listed as differing,
+       ``u_arb.head_pass``, ``u_front.u_aligner.accept4``, ``open1`` and
+       ``res_valid4``; 508 undecided; 7,541 unmatched; 132 RTL registers,
+       among them ``u_hdrq_cpl.ring[0..4][109]``, and 35 netlist registers,
+       among them ``u_arb.g_order[0].last_run``, without a partner); cause
+       not yet traced
+   * - corners, parasitics, slack, clocks, electrical
+     - corners and parasitics pass; slack passes 32 of 33 items, the miss
+       being func setup at SS, -23.64 ps on 22 of 66,901 endpoints (0.174
+       ns in all); electrical passes 11 of 13, one pin over the slew limit
+       at SS in each mode (``scan_out_buf_9/Y``, 0.3504 ns against 0.32)
