@@ -340,6 +340,13 @@ that worktree (N/A).
        among them ``u_hdrq_cpl.ring[0..4][109]``, and 35 netlist registers,
        among them ``u_arb.g_order[0].last_run``, without a partner); cause
        not yet traced
+   * - drc (188 of 936 windows, 3,319 s)
+     - passes 3 of 4 items, the fourth being that its pending row must go,
+       since nothing fails under it (120,823 markers in 16 rules that the
+       check does not judge, as stock blocks break them too)
+   * - routing (2,937 s)
+     - passes 6 of 7 items, the seventh being that its pending row must
+       go; 2,115,900 um of wire
    * - corners, parasitics, slack, clocks, electrical
      - corners and parasitics pass; slack passes 32 of 33 items, the miss
        being func setup at SS, -23.64 ps on 22 of 66,901 endpoints (0.174
