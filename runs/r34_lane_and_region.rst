@@ -340,6 +340,15 @@ that worktree (N/A).
        among them ``u_hdrq_cpl.ring[0..4][109]``, and 35 netlist registers,
        among them ``u_arb.g_order[0].last_run``, without a partner); cause
        not yet traced
+   * - lock, design, bench, coverage, mutants, goals, power, ir (4,647 s)
+     - design, bench (21 of 21 items, 3,582 s beside the other groups),
+       coverage (98.7% of lines, 97.9% of branches), mutants (30 of 30 over
+       all modules, 17 of 20 in control logic, the same three survivors),
+       power (198.7 mW on the workload, 100.0 mW of it in the macros) and
+       ir (1.18% static drop) pass; lock has nothing to compare in the
+       worktree (N/A); goals errs on the die area, a figure that this group
+       does not measure, as on r33. The bench's figures: no credit stall,
+       a header latency of 10 cycles
    * - drc (188 of 936 windows, 3,319 s)
      - passes 3 of 4 items, the fourth being that its pending row must go,
        since nothing fails under it (120,823 markers in 16 rules that the
