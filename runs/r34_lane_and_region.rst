@@ -360,4 +360,16 @@ that worktree (N/A).
      - corners and parasitics pass; slack passes 32 of 33 items, the miss
        being func setup at SS, -23.64 ps on 22 of 66,901 endpoints (0.174
        ns in all); electrical passes 11 of 13, one pin over the slew limit
-       at SS in each mode (``scan_out_buf_9/Y``, 0.3504 ns against 0.32)
+       at SS in each mode (``scan_out_buf_9/Y``, 0.3504 ns against 0.32);
+       clocks passes 20 of 22 items, the misses being clock slew at TT in
+       each mode, 25 of 32,131 clock pins over 60 ps (worst 62.88 ps at
+       ``g_lane[2].u_fifo.g_entry[1].word[139]/CLK``). Worst hold slack
+       +7.36 ps. The group took 5,561 s
+   * - exceptions, sdc, constrained (5,626 s)
+     - all pass (19 exceptions over 3,070 endpoints)
+
+Every group has run on this database, apart from frozen, rebuilt,
+levels, faults and record, which these groups do not include. Open:
+func setup at SS (-23.64 ps, 22 endpoints), rtl, one output port buffer
+over the slew limit, and 25 clock pins over the clock slew limit at TT.
+No whole ``make signoff`` has run on it.
