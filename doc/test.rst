@@ -65,8 +65,9 @@ Runs
    * - ``resets``
      - core, lane and ``hresetn`` resets alone and together, held lane
        resets, a reset swept over a beat crossing and over register
-       accesses, and ``hresetn`` swept over the limit fetch with a new set of
-       limits in every round
+       accesses, a core reset with all 16 ordering runs of NP and Cpl in
+       use followed by an NP and a Cpl behind a held write, and ``hresetn``
+       swept over the limit fetch with a new set of limits in every round
    * - ``lanes``
      - lanes 1.0 ns apart at line rate, lanes held back by whole words, a
        forced overflow, a lane reset at every FIFO pointer value, a beat
@@ -357,8 +358,9 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutant draw changes the synthesized RTL one term at a time. The
-IDO count case and the NP region end case were added for these mutants,
-which the bench did not catch before:
+IDO count case and the NP region end case were added for two mutants of
+that draw, and the core reset over 16 groups for a lost reset found outside
+it, none of which the bench caught before:
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +388,19 @@ which the bench did not catch before:
        leaves the drop only its own credits plus up to three quads, so a
        correct store never writes over queued payload, and the link pauses
        inside the drop so that its quads are written before its verdict.
+   * - ``rxtl_order_arb.sv:496``, the reset of ``run_valid`` lost (the
+       valid bits of the NP and Cpl ordering runs keep their values through
+       a core reset)
+     - caught in ``resets`` at 17,967.2 ns on the RTL of commit 35588de,
+       with the line removed by hand: after a core reset taken with all 16
+       runs of each class in use, an I/O read that arrives behind a held
+       write leaves before it. With ``+seed=2`` to ``5`` and ``7`` the same
+       case catches it (``+seed=6`` fails earlier on the correct RTL, see
+       Limits of the bench). The bench starts every register at zero, so
+       only a reset that finds runs in use shows the mutant. After it the
+       first arrival opens slot 0, whose stale valid bit sends the head test
+       to the slot's old barrier (0, which passes any count of P entries)
+       for the cycle before the new barrier is loaded.
 
 Three other mutants of that draw survive, and no bench case kills them. The
 line numbers are those of the RTL at commit 78da38f. Reading the RTL
@@ -632,6 +647,12 @@ Limits of the bench
   RTL (seed 1 on commit 2ffe5d1, seed 3 on commit e47052c), with no credit
   wait, and stayed at 11 to 21 in the others. A longer run with the same
   bound would fail there.
+* ``+test=resets`` fails at ``+seed=6``, ``15`` and ``27`` (3 of the 30
+  seeds 2 to 31) with ``link could not send 6 TLPs``: a malformed TLP of
+  the NP class asks for nearly the whole 64-quad NP region in data credits,
+  and the counter, which returns credits in steps of four quads, stays one
+  to three credits short (README, What is open). The sign-off runs use the
+  default seed, which passes.
 * The outputs are not checked in the first four ``core_clk`` cycles of a
   run.
 * TLPs sent within 8 ns (14 ns for a lane overflow) before a restart are

@@ -3049,8 +3049,42 @@ module rxtl_tb;
         fail($sformatf("ERR_PARITY %0d after an abandoned clear", got));
       clear_errors();
     end
+    reset_over_groups();
     hreset_over_fetch();
     traffic_after("resets done", 100.0);
+  endtask
+
+  // A core reset with all 16 ordering runs of NP and of Cpl in use. After it
+  // one P is held with one NP and one Cpl behind it: neither may leave before
+  // the P. The rings start empty at the reset before, so slot 0 of each holds
+  // a run with barrier 0, which after a reset would let any arrival pass.
+  task automatic reset_over_groups();
+    pulse_core_reset();
+    wait_ready();
+    ready_mode = '{0, 0, 0};
+    for (int i = 0; i < 20; i++) begin
+      send(make_tlp(kind_of_class(CLS_NP), -1, 0, 0, 0));
+      send(make_tlp(K_CPL, -1, 0, 0, 0));
+      send(make_tlp(K_MWR3, rnd(1, 4), 0));
+    end
+    wait_sent();
+    #80;
+    if (pend[CLS_NP].size() != 20 || pend[CLS_CPL].size() != 20)
+      fail($sformatf("groups before a core reset: %0d NP and %0d Cpl queued, expected 20 each",
+                     pend[CLS_NP].size(), pend[CLS_CPL].size()));
+    pulse_core_reset();
+    wait_ready();
+    ready_mode = '{0, 1, 1};
+    send(make_tlp(K_MWR3, rnd(1, 4), 0));
+    send(make_tlp(kind_of_class(CLS_NP), -1, 0, 0, 0));
+    send(make_tlp(K_CPL, -1, 0, 0, 0));
+    wait_sent();
+    #80;
+    if (pend[CLS_NP].size() != 1 || pend[CLS_CPL].size() != 1)
+      fail($sformatf("after a core reset over 16 groups: %0d NP and %0d Cpl queued behind a held P, expected 1 each",
+                     pend[CLS_NP].size(), pend[CLS_CPL].size()));
+    drain();
+    note("core reset over 16 groups per class: a held P still orders the next NP and Cpl");
   endtask
 
   // A restart may end while hresetn is low only if the fetch was answered
