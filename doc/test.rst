@@ -20,9 +20,9 @@ make up the sign-off::
 Each run prints its progress and ends with ``BENCH PASS`` or with one
 ``BENCH FAIL:`` line that gives the first mismatch, the time and the
 ``core_clk`` edge. A watchdog stops a run after 60 us of simulated time
-(``+watchdog_ns``). The twelve runs together simulate in 8.1 s of wall
-time in the sign-off bench of commit 8f815f5 (the sum of Verilator's
-walltime lines).
+(``+watchdog_ns``). The twelve runs together simulate in 15.7 s of wall
+time in the sign-off bench of CI on commit b466818 (the sum of Verilator's
+walltime lines; ``resets`` 1.6 s).
 
 To run another seed, build the bench with Verilator as the sign-off does and
 give the run's plusargs, for example ``+test=ordering +seed=4``.
@@ -391,7 +391,7 @@ it, none of which the bench caught before:
    * - ``rxtl_order_arb.sv:496``, the reset of ``run_valid`` lost (the
        valid bits of the NP and Cpl ordering runs keep their values through
        a core reset)
-     - caught in ``resets`` at 17,967.2 ns on the RTL of commit 35588de,
+     - caught in ``resets`` at 17,967.2 ns on the RTL of commit 2ffe5d1,
        with the line removed by hand: after a core reset taken with all 16
        runs of each class in use, an I/O read that arrives behind a held
        write leaves before it. With ``+seed=2`` to ``5`` and ``7`` the same
